@@ -1,0 +1,155 @@
+Sarod-BPM design review
+=======================
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it and recomputing its budgets. Rows R1
+to R8 are the faults found in that review. Rows S1 to S4 were found
+afterwards by working further cases through the plan. Every fix is part
+of *Sarod-BPM plan* and *Sarod-BPM interface*. Bench runs are named as in
+the testbench, and layout runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A high ``spi_cs_n`` cleared the whole SPI domain. The master may
+       raise it 25 ns after the last SCK rise while the core copies the
+       word 21 to 41 ns after that rise, so the clear races the copy and
+       the toggle falling to 0 reads as a second request of zeros. A reset
+       synchronizer on SCK also lost the first bits of the first frame, and
+       a read had no turnaround.
+     - high
+     - ``spi_cs_n`` clears only the bit counter, shift register and MISO,
+       asynchronously, with its release timed as recovery against the
+       first SCK rise. The toggles and holding registers are reset by
+       ``rst_n`` alone and keep a word until the core takes it. A read
+       frame has eight turnaround bits, enough for the longest memory wait.
+     - bench ``spi``
+   * - R2
+     - One set of fit coefficients served two template sets. After a set
+       switch the new templates were fitted with the old coefficients (a
+       template scaled by 2 gives amplitudes off by 2), and a reload with
+       processing off lost about 900 bunches.
+     - high
+     - The fitter reads the peak template back from the template macros,
+       and the fit memory holds constants per set, phase and electrode, so
+       templates and constants switch together. Validity comes from the
+       peak value, which keeps the fitter out of the servo loop.
+     - bench ``sets``
+   * - R3
+     - Pairing followed FIFO order with a fixed delay. A reset released
+       between the two ADC clocks' edges starts one stream a sample early
+       (about a quarter of resets at 5 ns of skew), and resetting one side
+       alone made its Gray write pointer jump by several bits.
+     - high
+     - A resync resets both ADC ports, both FIFO read sides and
+       ``sample_align`` together. After each start ``sample_align``
+       measures the A to B offset and pairs by it, and the offset is
+       readable in ``ALIGN_STATUS``.
+     - bench ``align``, ``domain_reset``
+   * - R4
+     - BIST drove one address to every macro. A 1024-word March C- wrapped
+       in the 256- and 512-word macros, so every good die failed. The
+       macro also forbids an access in the cycle on either side of an
+       ``A_BIST_EN`` change.
+     - medium
+     - Each macro's ``A_BIST_MEN`` and compare are bounded by its own
+       depth, and every ``A_BIST_MEN`` is low for a cycle around each
+       ``A_BIST_EN`` change.
+     - bench ``bist``, a pass on all 8 macros and a faulty model that
+       fails one macro alone
+   * - R5
+     - A BIST start or a coefficient reload could land while an accepted
+       bunch was still reading templates and constants, and a bad amplitude
+       moved ``phase_code``.
+     - medium
+     - A disable takes effect at a bunch boundary, ``STATUS.IDLE`` shows
+       when nothing is in flight, and BIST starts only from that state.
+     - bench ``drain``
+   * - R6
+     - A trigger in the first cycles after reset or resync took its window
+       from a history with no fresh samples, and a trigger held high
+       through the reset release was taken as an edge.
+     - medium
+     - A trigger is accepted only once the history holds ``PRETRIGGER``
+       fresh samples, and the edge detector resets to high.
+     - bench ``reset_trigger``, four-state reset simulation
+   * - R7
+     - The correlator channel (300 x 784.48 um) held about 155,000 um2 of
+       logic, 66% before tree and repair and 76 to 79% after, and the
+       200 um fitter channel 71%. With 2 x 346 macro pins and 128 template
+       bits a cycle in the first, neither routes.
+     - high
+     - Channels are sized for at most 55% synthesized logic: correlator
+       400 um, fitter 280 um. Column A is derived again from the LEF
+       heights, with the results macro at y 457.66.
+     - placement and global-route runs with channel density and the
+       overflow map
+   * - R8
+     - The loop figure was timed to a change of ``phase_code``. A settled
+       servo or an invalid bunch never changes it, so the worst case came
+       only from the first bunches.
+     - medium
+     - Every processed bunch gives a ``phase_strobe`` pulse, and
+       ``loop_cycles`` is timed to the strobe over every bunch of the
+       sustained run.
+     - bench ``workload``
+   * - S1
+     - The A to B sample offset measured on 10 ns core edges can be one
+       sample off, depending on the clock phase and the start sample,
+       because each ADC port starts through its own synchronizer.
+     - high
+     - Each start is timestamped on both core edges (5 ns), the
+       programmed ``AB_PHASE`` is subtracted, and the result is rounded to
+       samples.
+     - bench ``align``, sweeping the A to B phase through zero with random
+       start moments
+   * - S2
+     - Scan capture (``test_mode`` 1, ``scan_en`` 0) is timed in neither
+       ``func`` nor ``shift``, so hold between the domains that are
+       asynchronous in function is never checked on the common core clock.
+     - high
+     - A third timing mode, ``capture``, with every domain on ``core_clk``
+       at 40 ns.
+     - routed timing in ``capture`` at the slow and fast corners
+   * - S3
+     - A short ``freeze`` pulse may be missed or followed as a level, and
+       no rearm was defined.
+     - medium
+     - The synchronized rising edge is latched, the current window is
+       finished, and the ring holds until an SPI rearm with ``freeze`` low.
+       ``STATUS.RING_FROZEN`` shows the state.
+     - bench ``freeze``
+   * - S4
+     - An ADC resync during a window joins samples from before and after
+       the gap into one valid bunch.
+     - medium
+     - An incomplete window is aborted with no servo update, strobe,
+       record or ring entry, and counted in ``DROP_COUNT``. A complete
+       window finishes.
+     - bench ``domain_reset``
+
+Some figures of the plan were corrected in the review without a fault
+behind them. The SRAM input hold at the slow corner is 1.04 to 1.07 ns on
+``A_DIN`` and ``A_BM`` at fast clock and data edges, and the hold buffers
+stay well under 8% with the SRAM clocks early. The drop limit is 3% of the
+slow corner's supply, so power and drop are both taken at that corner. The
+ADC input pad falls in 0.74 ns at the slow corner, which is why the
+falling-edge capture gets about 0.45 ns of data delay. The macros are
+784.48 um wide.
+
+One reported fault was not taken. It held that only a bench line named
+``FIGURE cycles`` becomes a sign-off figure. The sign-off command reads
+every ``FIGURE name number`` line as the figure ``bench_name``, so
+``bench_bunch_cycles`` and ``bench_loop_cycles`` are read as planned.
+
+The review also recomputed these budgets and found them sound: pads per
+side, the core side and both columns, latency and bunch spacing, the SRAM
+read paths, clock insertion, the forwarded outputs at 10 pF, SPI MISO and
+scan out.

@@ -1,0 +1,858 @@
+Sarod-BPM plan
+==============
+
+Sarod-BPM measures every bunch on a four-electrode stripline pickup. It
+gives the bunch's sub-sample arrival phase, each electrode's amplitude and
+baseline, and an 8-bit code for the board's sampling-clock delay line. Two
+dual-channel 12-bit ADCs deliver the electrode signals at 50 MSPS on
+source-synchronous DDR buses, and the core runs at 100 MHz, twice the
+sample rate. The chip is built in IHP SG13G2 with 68 pads in an 80-lead
+QFP, about 32,000 cells once scan and the clock tree are in, and eight
+single-port SRAMs.
+
+We build it flat as one sign-off level, ``sarod``. The top module
+``sarod_chip`` holds the pad ring and the core module ``sarod_core``. The
+only unit that is hard to time is the correlator, and it sits between its
+own two macros. A partition would add abstracts, boundary antennas and a
+split IR budget and would save no run time.
+
+What is seen at the pins and over SPI is specified in *Sarod-BPM
+interface*. The figures below are estimates from the kit's LEF and
+Liberty views until a run in ``runs/`` replaces them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 16 10
+
+   * - Unit (instance)
+     - Job
+     - Clock
+     - Planned cells
+   * - ``adc_capture`` (``u_adc_a``, ``u_adc_b``)
+     - DDR capture at the pads, 8-deep Gray-pointer FIFO into the core
+     - ``adc_a_clk``, ``adc_b_clk``, ``core_clk``
+     - 1,200
+   * - ``sample_align`` (``u_align``)
+     - start timestamps, A to B offset, pairing, delay of 0 to 3 samples
+       per ADC
+     - ``core_clk``
+     - 400
+   * - ``window_buffer`` (``u_win``)
+     - sample history, 4 x 16 window, sum and full-scale flags, rotating
+       read for the correlator and fitter
+     - ``core_clk``
+     - 3,500
+   * - ``bunch_control`` (``u_bunch``)
+     - trigger synchronizer, acceptance, drop and overrun events, drain,
+       resync sequence, bunch number
+     - ``core_clk``
+     - 400
+   * - ``correlator`` (``u_corr``) with ``LANES`` x ``corr_lane``
+     - template addressing, set select, multiply-accumulate
+     - ``core_clk``
+     - 7,500
+   * - ``peak_pick`` (``u_corr.u_peak``)
+     - group maximum and running maximum
+     - ``core_clk``
+     - 600
+   * - ``fitter`` (``u_fit_unit``)
+     - template read-back, four multiply-accumulates, normalization,
+       amplitude and baseline
+     - ``core_clk``
+     - 5,000
+   * - ``phase_servo`` (``u_servo``)
+     - PI update, saturation, hold on invalid bunches
+     - ``core_clk``
+     - 900
+   * - ``result_tx``, ``phase_tx``
+     - 50 MHz forwarded-clock output ports
+     - ``core_clk``
+     - 400
+   * - ``ring_writer``, ``result_writer``
+     - post-mortem ring with freeze, last 256 results
+     - ``core_clk``
+     - 450
+   * - ``spi_slave`` (``u_spi``)
+     - frame, shift register, MISO launch
+     - ``spi_sck``
+     - 400
+   * - ``spi_bridge``, ``reg_file``
+     - toggle handshake into the core, registers and counters
+     - ``core_clk``
+     - 1,800
+   * - ``mem_access`` (``u_mem``)
+     - SRAM wrappers, per-macro selection between function, SPI and BIST
+     - ``core_clk``
+     - 1,500
+   * - ``mbist`` (``u_bist``)
+     - March C- on the BIST ports, each macro to its own depth
+     - ``core_clk``
+     - 2,000
+   * - ``clock_reset`` (``u_clk``)
+     - test clock muxes, reset synchronizers, test bypass
+     - all
+     - 50
+   * - total
+     -
+     -
+     - 26,100
+
+Planned cells are synthesized cells before scan replacement, the clock
+tree and repair. About a quarter of them are flip-flops. With 6,500
+flip-flops at 52.6 um2 (``sg13g2_dfrbp_1``) and 19,600 other cells at
+about 11 um2, the planned cell area is 0.55 mm2.
+
+Kit cells appear only in the pad instances of ``sarod_chip`` and inside the
+wrappers ``sram_256x64``, ``sram_512x64``, ``sram_1024x64``,
+``clock_gate`` (``sg13g2_slgcp_1``), ``clock_mux`` and ``sync_cell``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 22 36
+
+   * - Memory
+     - Instances in ``u_mem``
+     - Macro
+     - Contents
+   * - templates
+     - ``u_tpl0``, ``u_tpl1``
+     - 256x64
+     - two sets, macro 0 lanes 0 to 3, macro 1 lanes 4 to 7
+   * - fit constants
+     - ``u_fit``
+     - 512x64
+     - c1, c2, c3 per set, phase and electrode
+   * - post-mortem ring
+     - ``u_ring0`` to ``u_ring3``
+     - 1024x64
+     - 256 windows of 16 words
+   * - results
+     - ``u_res``
+     - 512x64
+     - last 256 records of two words
+
+All macros are ``RM_IHPSG13_1P_<depth>x64_c2_bm_bist``. Read data is
+registered in the wrapper beside the macro, and ``A_DLY`` is tied high.
+
+Core and die
+------------
+
+The core is square. Its starting utilization is 52%, counted as cell area
+plus macro area over the core area less the 300 x 300 um keep-out:
+
+   (A_cells + A_macros) / (S^2 - 90,000 um2) = 0.52
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - LEF size (um)
+     - Count
+     - Area (um2)
+   * - 256x64
+     - 784.48 x 118.78
+     - 2
+     - 186,361
+   * - 512x64
+     - 784.48 x 191.34
+     - 2
+     - 300,205
+   * - 1024x64
+     - 784.48 x 336.46
+     - 4
+     - 1,055,785
+   * - total
+     -
+     - 8
+     - 1,542,350
+
+With the planned 0.55 mm2 of cells:
+
+   S^2 = (550,000 + 1,542,350) / 0.52 + 90,000 = 4,113,751 um2, so
+   S = 2,028.2 um
+
+The macros then take 38% of the usable core. The side is recomputed from
+each synthesis until RTL freeze and then fixed. The floorplan rounds it up
+to the row and site grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Cell area
+     - Core side
+     - Die side
+   * - plan
+     - 0.55 mm2
+     - 2,028 um
+     - 2,748 um
+   * - first synthesis
+     - *pending first synthesis*
+     - *pending first synthesis*
+     - *pending first synthesis*
+
+Scan replacement (``sg13g2_sdfrbp_1``, 16.3 um2 larger than
+``sg13g2_dfrbp_1``) adds about 0.106 mm2 for 6,500 flip-flops. The placed
+utilization before the tree is therefore about 55%.
+
+From the die edge inwards each side holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Width (um)
+   * - seal ring offset
+     - 70
+   * - bond pad (``bondpad_70x70``)
+     - 70
+   * - I/O cell
+     - 180
+   * - channel for the core power ring
+     - 40
+   * - per side
+     - 360
+
+The die is 2,028 + 2 x 360 = 2,748 um square (7.55 mm2). The seal ring is
+drawn over the full die with the kit's seal ring script.
+
+The pad row between the 180 um corner cells is 2,108 um long
+(2,748 - 2 x (70 + 70 + 180)), and every I/O cell is 80 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 12 10 60
+
+   * - Side
+     - Pads
+     - Pad width
+     - Row used
+     - Order from the west or south end
+   * - West
+     - 17
+     - 1,360 um
+     - 65%
+     - ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``, then ``adc_a_data[11:0]``
+       with ``adc_a_clk`` in the middle, in the north two-thirds
+   * - North
+     - 15
+     - 1,200 um
+     - 57%
+     - ``adc_b_data[11:0]`` with ``adc_b_clk`` in the middle, in the west
+       two-thirds, then ``IOVDD``, ``IOVSS``
+   * - East
+     - 19
+     - 1,520 um
+     - 72%
+     - ``res_data[7:0]``, ``res_valid``, ``res_clk``, ``spi_sck``,
+       ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``rst_n``, ``trigger``,
+       ``freeze``, then ``VDD``, ``VSS`` nearest the keep-out
+   * - South
+     - 17
+     - 1,360 um
+     - 65%
+     - ``phase_code[7:0]``, ``phase_strobe``, ``phase_clk`` in the west
+       half, ``core_clk`` opposite the column gap, then ``scan_en``,
+       ``test_mode``, ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``
+
+Every side has room for its pads with I/O fillers between them. The QFP has
+20 leads a side, so 12 leads are unconnected. Outputs use
+``sg13g2_IOPadOut16mA`` and inputs ``sg13g2_IOPadIn``.
+
+Floorplan
+---------
+
+Every macro pin lies on the bottom edge of the LEF view (Metal2, y = 0).
+We therefore place the macros in two columns of facing pairs. An R0 macro
+has its pins facing down and an MX macro has them facing up, and each pair
+shares the logic channel between them. No other orientation is used.
+Coordinates are from the core's lower-left corner for a 2,028 um core.
+
+Column A (x 200.00 to 984.48) carries the processing chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Orientation
+     - y from (um)
+     - y to (um)
+   * - template 0 (``u_tpl0``)
+     - R0
+     - 1,659.00
+     - 1,777.78
+   * - correlator channel, 400 um
+     -
+     - 1,259.00
+     - 1,659.00
+   * - template 1 (``u_tpl1``)
+     - MX
+     - 1,140.22
+     - 1,259.00
+   * - gap between back edges
+     -
+     - 1,120.34
+     - 1,140.22
+   * - fit constants (``u_fit``)
+     - R0
+     - 929.00
+     - 1,120.34
+   * - fitter channel, 280 um
+     -
+     - 649.00
+     - 929.00
+   * - results (``u_res``)
+     - MX
+     - 457.66
+     - 649.00
+   * - servo and ``phase_tx``
+     -
+     - 0
+     - 457.66
+
+Lanes 0 to 3 sit under template 0 and lanes 4 to 7 over template 1, so
+each lane takes its 16 template bits from the nearer macro.
+
+Column B (x 1,054.48 to 1,838.96) carries the ring as two facing pairs,
+below the keep-out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Orientation
+     - y from (um)
+     - y to (um)
+   * - ring 3 (``u_ring3``)
+     - R0
+     - 1,371.54
+     - 1,708.00
+   * - ring channel, 60 um
+     -
+     - 1,311.54
+     - 1,371.54
+   * - ring 2 (``u_ring2``)
+     - MX
+     - 975.08
+     - 1,311.54
+   * - gap between back edges
+     -
+     - 956.92
+     - 975.08
+   * - ring 1 (``u_ring1``)
+     - R0
+     - 620.46
+     - 956.92
+   * - ring channel, 60 um
+     -
+     - 560.46
+     - 620.46
+   * - ring 0 (``u_ring0``)
+     - MX
+     - 224.00
+     - 560.46
+
+The keep-out covers x and y from 1,728 to 2,028, so column B ends 20 um
+below it. The rest of the core is used as follows:
+
+- West strip (x 0 to 200): ADC A capture, ``sample_align`` and
+  ``window_buffer``, beside the mouths of both column A channels.
+- North strip (above y 1,777.78, west of the keep-out): ADC B capture.
+- East strip (x 1,838.96 to the edge, below the keep-out): SPI, registers,
+  ``result_tx`` and the asynchronous inputs.
+- South (below the columns): servo, ``phase_tx`` and the clock root.
+- Column gap (x 984.48 to 1,054.48): clock trunk and the ring write bus.
+
+Each channel is sized so that its synthesized logic is at most 55% of its
+area before scan, tree and repair. The estimate counts 52.6 um2 per
+flip-flop and about 11 um2 per other cell. The channel's share of
+``mem_access`` is its macros' read registers, write buffers and port
+selection.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 28 10 10 10 7 7
+
+   * - Channel
+     - Area (um2)
+     - Contents
+     - Cells
+     - Flip-flops
+     - Logic (um2)
+     - Density
+     - With scan
+   * - correlator
+     - 313,792
+     - correlator, ``peak_pick``, template ports
+     - 8,500
+     - 1,460
+     - 154,200
+     - 49%
+     - 57%
+   * - fitter
+     - 219,654
+     - ``fitter``, ``result_writer``, fit and results ports
+     - 5,600
+     - 1,000
+     - 103,200
+     - 47%
+     - 54%
+   * - each ring
+     - 47,069
+     - ports of two ring macros
+     - 380
+     - 130
+     - 9,600
+     - 20%
+     - 25%
+   * - each channel, first synthesis
+     -
+     - as above
+     -
+     -
+     - *pending*
+     - *pending*
+     - *pending*
+
+Scan flops take the correlator channel to about 57% before the tree. If
+the first placement shows that channel congested, template 0 moves up by
+up to 50 um into the north strip to widen it.
+
+Keep-out. The 300 x 300 um square at the northeast corner gets a placement
+blockage and routing blockages on Metal1 to TopMetal1. Power stripes and
+fill stop at its edge. Every 800 um density window that overlaps it must
+still reach 25%, so the fill around it is denser.
+
+Routing. Signals use Metal1 to Metal5 and TopMetal1. Macro bodies block
+Metal1 to Metal4, so long low-rate buses cross them on Metal5 and
+TopMetal1.
+
+Power. A core ring on TopMetal1 and TopMetal2 in the 40 um channel is fed
+by the three core supply pairs (west, east and south). A TopMetal2 and
+TopMetal1 mesh covers the core. Metal5 stripes run over the macros and
+cross their Metal4 supply pins, and Metal1 rails run under the cells.
+
+The static drop limit is 3% of the slow corner's 1.08 V, which is 32.4 mV
+on VDD and 32.4 mV on VSS. It is taken at the slow corner with the
+workload run's activity, with current fed only at the supply pads. The
+north edge has no core supply pad, so we expect the largest drop in the
+north part of column A. That region also draws the most current, because
+both template macros are read every correlator cycle. From the Liberty
+read energy (42 pJ per 256x64 read at the slow corner), the two macros
+average about 4.3 mW over a bunch. The rest of the power is taken from the
+workload run.
+
+Latency and throughput
+----------------------
+
+The loop runs from the last window sample at its ADC pad to
+``phase_strobe`` at its pad. The nominal count with 8 lanes is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - pad to DDR capture register
+     - 1
+   * - capture staging and FIFO write, one ADC clock
+     - 2
+   * - pointer synchronizer and FIFO read
+     - 3
+   * - pairing, window write and sum
+     - 2
+   * - correlator, 8 groups of 16 taps
+     - 128
+   * - correlator pipeline (SRAM read, operand register, two multiply
+       stages, accumulate)
+     - 5
+   * - peak compare
+     - 2
+   * - validity
+     - 1
+   * - servo (error, gain products, saturation)
+     - 3
+   * - output register, wait for the forwarded clock edge, pad
+     - 3
+   * - total, against the limit of 180
+     - 150
+
+The pointer synchronizer, the ADC edge against the core edge, the later of
+the two ADCs at pairing and the forwarded clock edge can each add a cycle
+or two. We expect about 157 cycles in the worst case, 23 under the limit.
+The fitter runs beside the servo and is outside the loop. It takes about
+27 cycles after the peak, and its result goes to the results memory and
+the ``res_`` port.
+
+The window is single-buffered. After acceptance it fills for up to 16
+samples (32 cycles with ``PRETRIGGER`` = 0), the last sample reaches the
+window 8 cycles later, the correlator and peak take 135 cycles, and the
+fitter's 16 rotations and pipeline about 20 more. The window is released
+about 200 cycles after acceptance. With triggers every 250 cycles that
+leaves about 50 cycles, and a closer trigger is dropped and counted as an
+overrun. A result record takes 32 cycles on the ``res_`` port and starts
+within 40 cycles of its strobe, so it is sent before the next bunch's
+record. The template macros are busy 144 of every 250 cycles, which
+leaves the rest for SPI writes.
+
+The testbench prints two figures that sign-off holds to the limits:
+
+- ``FIGURE bunch_cycles N``, the mean spacing of completed bunches in the
+  sustained run with triggers every 250 cycles and none dropped (at most
+  250)
+- ``FIGURE loop_cycles N``, the worst loop time in core cycles over every
+  processed bunch of that run (at most 180)
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 14 22 26
+
+   * - Clock
+     - Source
+     - Period (func)
+     - In capture and shift
+     - Notes
+   * - ``core_clk``
+     - south pad
+     - 10 ns
+     - 40 ns
+     - all processing
+   * - ``adc_a_clk``, ``adc_b_clk``
+     - west and north pads
+     - 20 ns
+     - ``core_clk`` through ``clock_mux``
+     - DDR, asynchronous to the core and to each other
+   * - ``spi_sck``
+     - east pad
+     - 50 ns
+     - ``core_clk`` through ``clock_mux``
+     - runs only during a frame
+   * - ``res_clk``, ``phase_clk``
+     - toggle registers on ``core_clk``
+     - 20 ns
+     - not used
+     - forwarded with their data
+
+There is no other generated clock. Uncertainty is 0.3 ns for setup and
+50 ps for hold on every clock, with 5% OCV. Crossings use Gray pointers
+from the ADC ports, a toggle handshake between SPI and the core, and
+two-flop ``sync_cell`` synchronizers for ``trigger``, ``freeze`` and
+control levels.
+
+Core tree. ``core_clk`` enters at the south pad opposite the column gap. A
+placed trunk runs up the gap to a central tap near y = 1,000 um. Branches
+go west to column A and the west strip, east to column B and the east
+strip, and north around the west and south edges of the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insertion at the slow corner
+     - Estimate (ns)
+   * - input pad, rising edge
+     - 0.2
+   * - about 2,500 um from the pad to the farthest sink, five stages of
+       ``sg13g2_buf_16`` at about 0.22 ns
+     - 1.1
+   * - clock gate (``sg13g2_slgcp_1``)
+     - 0.3
+   * - three leaf levels
+     - 0.75
+   * - total, against the limit of 3.5
+     - 2.35
+
+Skew must stay within 0.6 ns in every domain with the SRAM clock pins
+included. We aim for 0.3 ns among registers and place the SRAM clock pins
+0.2 to 0.3 ns early, which helps both the SRAM hold and the read path. A
+report gives the insertion delay at every SRAM clock pin at each corner.
+
+The ADC and SPI trees are local to their pads, behind their
+``clock_mux``. The capture registers sit beside the pads. ADC data is
+valid from 1.0 to 4.0 ns after each edge and is captured on the opposite
+edge, which leaves about 6 ns of setup and 1 ns of hold. The input pad
+falls in 0.74 ns at the slow corner, so the falling-edge capture needs
+about 0.45 ns of added data delay.
+
+Output ports. ``res_clk`` and ``phase_clk`` pass through the same test
+multiplexer cell and the same ``sg13g2_IOPadOut16mA`` as their data, so
+the pad delays at 10 pF match. Data changes on the core edge at which the
+forwarded clock falls, half a forwarded period before the receiver's
+rising edge, against 4.5 ns of setup and 0.5 ns of hold.
+
+SRAM hold
+~~~~~~~~~
+
+The binding arcs are ``hold_rising`` of ``A_DIN`` and ``A_BM`` against
+``A_CLK`` (rise constraint, when ``A_WEN & A_MEN``). The fall constraint
+is about 0.12 ns lower. The 256x64, 512x64 and 1024x64 tables agree to
+within 1 ps, and the ``A_BIST_*`` inputs have the same tables as their
+function pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Corner
+     - Clock transition (ns)
+     - Data transition (ns)
+     - Hold (ns)
+   * - ``A_DIN``, ``A_BM``
+     - slow
+     - 0.029 to 0.062
+     - 0.008 to 0.029
+     - 1.04 to 1.07
+   * - ``A_DIN``, ``A_BM``
+     - slow
+     - 0.192
+     - 0.029 to 0.062
+     - 1.05 to 1.09
+   * - ``A_ADDR``
+     - slow
+     - 0.029 to 0.062
+     - 0.008 to 0.029
+     - 0.85 to 0.90
+   * - ``A_ADDR``
+     - slow
+     - 0.192
+     - 0.008 to 0.029
+     - 1.00 to 1.02
+   * - ``A_WEN``, ``A_REN``, ``A_MEN``
+     - slow
+     - 0.192
+     - 0.008 to 0.062
+     - 0.49 to 0.57
+   * - ``A_DIN``, ``A_BM``
+     - fast
+     - 0.018 to 0.034
+     - 0.004 to 0.018
+     - 0.40 to 0.42
+
+The kit has SRAM fast timing only at -55 C, so the fast corner reads the
+macros from that view.
+
+We budget a data input at the slow corner with a 0.19 ns clock
+transition. It needs 1.09 ns of hold, 0.05 ns of uncertainty and about
+0.05 ns of OCV on the clock paths outside their common part, 1.19 ns in
+all. The launching register gives 0.43 ns (``sg13g2_dfrbp_1``, clock to
+Q), the wire about 0.05 ns and the early SRAM clock 0.30 ns, 0.78 ns in
+all. The missing 0.41 ns is covered by one ``sg13g2_dlygate4sd3_1``
+(0.58 ns at the slow corner, 0.27 ns at the fast). At the fast corner the
+same path then has about 0.62 ns against 0.48 ns. The address inputs take
+one such cell too, and the control inputs need none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers (estimate)
+     - Nets
+     - Cells
+     - Area (um2)
+   * - ``A_DIN`` and ``A_BM`` of 8 macros
+     - 1,024
+     - 1,024
+     - 16,720
+   * - ``A_ADDR`` of 8 macros
+     - 74
+     - 74
+     - 1,210
+   * - BIST inputs, driven from common pattern nets
+     - about 120
+     - 120
+     - 1,960
+   * - domain crossings in capture mode
+     - about 150
+     - about 220
+     - 3,590
+   * - register to register at the fast corner
+     -
+     - about 300
+     - 4,350
+   * - total
+     -
+     - about 1,740
+     - about 27,800
+
+The cell area after scan, tree and repair is about 0.69 mm2 (0.55 mm2
+planned, 0.106 mm2 for scan and about 0.03 mm2 for tree and repair). Hold
+buffers then take about 4% against the limit of 8%. The BIST line
+assumes that ``mbist`` drives each macro's ``A_BIST_DIN`` and
+``A_BIST_BM`` from a few pattern bits, as March C- needs.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+Read data goes into a register beside the macro. At the slow corner, with
+a 0.19 ns clock transition and about 10 fF of load, the slack is the
+period less the setup uncertainty (0.3 ns), the access time with a 5% late
+derate, about 0.05 ns of wire and the register's setup (0.19 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Access (ns)
+     - Slack, clock on time (ns)
+     - Slack, clock 0.3 ns early (ns)
+   * - 256x64
+     - 5.24
+     - 3.96
+     - 4.26
+   * - 512x64
+     - 6.50
+     - 2.64
+     - 2.94
+   * - 1024x64
+     - 7.36
+     - 1.73
+     - 2.03
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 18 46
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+     - Purpose
+   * - ``func``
+     - 0
+     - 0
+     - own clocks, periods above
+     - operation
+   * - ``shift``
+     - 1
+     - 1
+     - all on ``core_clk``, 40 ns
+     - scan load and unload
+   * - ``capture``
+     - 1
+     - 0
+     - all on ``core_clk``, 40 ns
+     - scan capture
+
+In ``func`` both test pins are held at 0 by case analysis. In ``shift`` and
+``capture`` every domain is clocked from ``core_clk`` through its
+``clock_mux`` and the reset synchronizers are bypassed.
+
+We added ``capture`` because neither of the other modes times it. In
+``func`` the crossings between the ADC, SPI and core domains are
+asynchronous, and their constraints carry no hold check. In ``capture``
+the same paths launch and capture on one clock through different trees.
+Each crossing is then an ordinary single-cycle path, and its hold must be
+checked at the fast corner. The ``core_clk`` input of each ``clock_mux``
+is taken from the core tree at a depth that keeps the capture-mode
+insertion of the ADC and SPI domains close to the core's. Sign-off times
+``capture`` as a third mode with its own constraints, at the slow and fast
+corners.
+
+Design decisions
+----------------
+
+ADC alignment. Each ADC port starts through its own synchronizer, so a
+start seen on 10 ns core edges can put the A to B offset one sample off,
+depending on the clock phase and the start sample. ``sample_align``
+therefore timestamps each port's start on both core edges (5 ns steps),
+takes the difference, subtracts the programmed ``AB_PHASE`` and rounds to
+whole samples. Pairing drops the first k samples of the port that started
+first, then ``DELAY_A`` and ``DELAY_B`` more. The rounding is correct while
+``AB_PHASE`` is within 2.5 ns of the true clock phase, and an offset
+outside -3 to 3 is clamped and flagged in ``ALIGN_STATUS``.
+
+Freeze. ``freeze`` may be a pulse of only two core cycles, so we latch the
+synchronized rising edge instead of following the level. The window being
+written is completed, and the ring then stays frozen, with
+``STATUS.RING_FROZEN`` set, until ``COMMAND.RING_REARM`` is written while
+``freeze`` is low. A rearm with ``freeze`` high is ignored, because it
+would freeze the ring again at once. ``freeze`` held high through the
+release of reset is not an edge.
+
+Resync abort. ``COMMAND.ADC_RESYNC`` restarts both ADC ports, both FIFO
+read sides and the pairing together. A window that is not yet complete
+would join samples from before and after the gap, so it is aborted with no
+servo update, strobe, record or ring entry, and counted in
+``DROP_COUNT``. A window that is already complete holds only valid samples
+and finishes normally. Triggers are dropped until the history is fresh
+again.
+
+Test
+----
+
+Scan:
+
+- Eight chains of about equal length, from ``adc_a_data[7:0]`` to
+  ``res_data[7:0]`` behind a ``test_mode`` multiplexer, shifted at 25 MHz.
+  With about 6,500 flip-flops a chain is about 810 long.
+- Chains are stitched by location after a first placement.
+- A chain that changes domain gets a lockup latch (``sg13g2_dllrq_1``).
+  Falling-edge flops come first in their segment, and no chain ends on the
+  first stage of a synchronizer.
+- Clock gates take ``scan_en`` on their test enable. Macros are not in the
+  chains.
+- The tester budget in ``shift`` starts at a quarter of the 40 ns period
+  each way (10 ns input delay and 10 ns output delay).
+- A scan shift simulation flushes every chain.
+
+BIST:
+
+- ``COMMAND.BIST_START`` is taken only while ``STATUS.IDLE`` is 1, after a
+  disable has drained every bunch in flight.
+- March C- runs on all 8 macros at once through their ``A_BIST_*`` ports.
+  Each macro's enable and compare are bounded by its own depth, and every
+  ``A_BIST_MEN`` is held low for a cycle on each side of an ``A_BIST_EN``
+  change.
+- A run takes about 10 x 1,024 + 100 cycles, sets ``BIST_RESULT`` per
+  macro and destroys every macro's contents.
+
+The testbench runs that cover the review findings are listed in *Sarod-BPM
+design review*.
+
+Lane count
+----------
+
+``LANES`` (8 or 16, a divisor of 64) is the parameter that moves size
+most. We take 8. It holds one bunch per 250 cycles and the 180-cycle loop
+with the specified 8 SRAMs. At 16 the template store needs four macros,
+10 SRAMs in all, and the lanes add about 6,000 cells. We would take 16
+only if the first synthesis showed it nearer the specified size by a wide
+margin, and the limits of 186 and 116 cycles would then apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``LANES`` = 8
+     - ``LANES`` = 16
+   * - template macros (256x64)
+     - 2
+     - 4
+   * - SRAMs in all
+     - 8
+     - 10
+   * - correlator cycles per bunch
+     - 128
+     - 64
+   * - bunch spacing limit (cycles)
+     - 250
+     - 186
+   * - loop limit (cycles)
+     - 180
+     - 116
+   * - planned cells
+     - 26,100
+     - about 32,100 (estimate)
+   * - synthesized cells
+     - *pending first synthesis*
+     - *pending first synthesis*
+   * - synthesized cell area
+     - *pending first synthesis*
+     - *pending first synthesis*
