@@ -1,0 +1,97 @@
+// Clock selection and reset release for every clock domain.
+module clock_reset (
+  input  logic core_clk,
+  input  logic adc_a_clk,
+  input  logic adc_b_clk,
+  input  logic spi_sck,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic resync_hold,
+  output logic clk_adc_a,
+  output logic clk_adc_b,
+  output logic clk_spi,
+  output logic rst_core_n,
+  output logic rst_adc_a_n,
+  output logic rst_adc_b_n,
+  output logic rst_spi_n,
+  output logic rst_fifo_rd_n
+);
+
+  // TEST CLOCK SELECTION
+  clock_mux u_mux_adc_a (
+    .clk_func  (adc_a_clk),
+    .clk_test  (core_clk),
+    .test_mode (test_mode),
+    .clk_out   (clk_adc_a)
+  );
+
+  clock_mux u_mux_adc_b (
+    .clk_func  (adc_b_clk),
+    .clk_test  (core_clk),
+    .test_mode (test_mode),
+    .clk_out   (clk_adc_b)
+  );
+
+  clock_mux u_mux_spi (
+    .clk_func  (spi_sck),
+    .clk_test  (core_clk),
+    .test_mode (test_mode),
+    .clk_out   (clk_spi)
+  );
+
+  // CORE RESET
+  logic core_release;
+
+  sync_cell u_sync_rst_core (
+    .clk   (core_clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (core_release)
+  );
+
+  assign rst_core_n = test_mode ? rst_n : core_release;
+
+  // ADC RESETS
+  // A resync asserts both ADC resets at once, so that neither write pointer
+  // moves while the other side is held.
+  logic adc_clear_n;
+  logic adc_a_release;
+  logic adc_b_release;
+
+  assign adc_clear_n = rst_n & ~resync_hold;
+
+  sync_cell u_sync_rst_adc_a (
+    .clk   (clk_adc_a),
+    .rst_n (adc_clear_n),
+    .d     (1'b1),
+    .q     (adc_a_release)
+  );
+
+  sync_cell u_sync_rst_adc_b (
+    .clk   (clk_adc_b),
+    .rst_n (adc_clear_n),
+    .d     (1'b1),
+    .q     (adc_b_release)
+  );
+
+  assign rst_adc_a_n = test_mode ? rst_n : adc_a_release;
+  assign rst_adc_b_n = test_mode ? rst_n : adc_b_release;
+
+  // SPI RESET
+  // The SPI clock runs only during a frame, so its reset is not synchronized.
+  assign rst_spi_n = rst_n;
+
+  // FIFO READ SIDE RESET
+  logic fifo_rd_release;
+
+  always_ff @(posedge core_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fifo_rd_release <= 1'b0;
+    end else begin
+      fifo_rd_release <= ~resync_hold;
+    end
+  end
+
+  assign rst_fifo_rd_n = test_mode ? rst_n : fifo_rd_release;
+
+endmodule
