@@ -207,7 +207,8 @@ Registers
 ~~~~~~~~~
 
 Fields not listed read 0. Counters are 32 bits, stop at their maximum, and
-clear on ``COMMAND.CLEAR_COUNTS``.
+clear on ``COMMAND.CLEAR_COUNTS``. A clear in the same cycle as a counted
+event wins.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +292,8 @@ clear on ``COMMAND.CLEAR_COUNTS``.
      - ``REJECT_COUNT``
      - R
      - 0
-     - template and fit-constant writes dropped
+     - template and fit-constant writes dropped by the set rule (writes
+       ignored during BIST are not counted)
    * - 0x0E
      - ``PHASE``
      - R
@@ -459,7 +461,8 @@ Resets and resync
      - What the other side sees
    * - ``rst_n`` low
      - everything, in every domain; registers to their reset values
-     - outputs low, forwarded clocks stopped; SPI frames are ignored
+     - outputs low but ``phase_code`` (0x80), forwarded clocks stopped;
+       a frame that overlaps the reset is ignored until ``spi_cs_n`` rises
    * - ``COMMAND.ADC_RESYNC``
      - both ADC ports, both FIFO read sides and the pairing, for 8 core
        cycles; ``STATUS.RESYNC_BUSY`` is set until both ports restart
@@ -486,8 +489,7 @@ ignored otherwise. BIST runs March C- on all 8 macros together, each to its
 own depth, through their BIST ports, then sets ``BIST_DONE`` and, for each
 failing macro, its ``BIST_RESULT`` bit and ``BIST_FAIL``. It destroys every
 memory's contents, so templates and fit constants must be loaded again.
-Triggers during BIST are dropped and counted. It takes about 10 * 1024 + 100
-core cycles.
+Triggers during BIST are dropped and counted. It takes 10,252 core cycles.
 
 Test
 ----
@@ -496,4 +498,5 @@ With ``test_mode`` = 1 every clock domain runs from ``core_clk`` and the
 reset synchronizers are bypassed. With ``scan_en`` = 1 as well, eight scan
 chains shift at up to 25 MHz from ``adc_a_data[i]`` to ``res_data[i]``.
 ``res_clk`` and ``phase_clk`` pass through the same test multiplexer as
-the data.
+the data. During shift ``rst_n`` must be high and ``spi_cs_n`` low,
+because both clear SPI-domain flops asynchronously.
