@@ -64,12 +64,14 @@ module adc_capture (
   // STORAGE
   logic [23:0] words [DEPTH];
 
+  // Each word's clock gate is also open in reset, so that the word is
+  // cleared in simulation even when the reset arrives without an edge.
   for (genvar index = 0; index < DEPTH; index++) begin : gen_word
     logic        write_word;
     logic        word_clk;
     logic [23:0] stored;
 
-    assign write_word = sample_valid & (write_count[2:0] == index);
+    assign write_word = (sample_valid & (write_count[2:0] == index)) | ~rst_adc_n;
 
     clock_gate u_gate (
       .clk     (clk_adc),

@@ -75,7 +75,7 @@ module bunch_control (
   assign overrun      = trigger_edge & ~blocked & (window != FREE);
   assign trigger_drop = trigger_edge & blocked;
   assign abort        = resync_cmd & (window == FILL) & ~win_ready;
-  assign start        = (window == FILL) & win_ready & ~abort;
+  assign start        = (window == FILL) & win_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

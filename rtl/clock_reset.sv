@@ -49,7 +49,14 @@ module clock_reset (
     .q     (core_release)
   );
 
-  assign rst_core_n = test_mode ? rst_n : core_release;
+  // Test bypass on a kit mux cell, so that synthesis adds no hazard term
+  // that would let the raw reset reach the registers in function.
+  clock_mux u_rst_mux_core (
+    .clk_func  (core_release),
+    .clk_test  (rst_n),
+    .test_mode (test_mode),
+    .clk_out   (rst_core_n)
+  );
 
   // ADC RESETS
   // A resync asserts both ADC resets at once, so that neither write pointer
@@ -74,8 +81,19 @@ module clock_reset (
     .q     (adc_b_release)
   );
 
-  assign rst_adc_a_n = test_mode ? rst_n : adc_a_release;
-  assign rst_adc_b_n = test_mode ? rst_n : adc_b_release;
+  clock_mux u_rst_mux_adc_a (
+    .clk_func  (adc_a_release),
+    .clk_test  (rst_n),
+    .test_mode (test_mode),
+    .clk_out   (rst_adc_a_n)
+  );
+
+  clock_mux u_rst_mux_adc_b (
+    .clk_func  (adc_b_release),
+    .clk_test  (rst_n),
+    .test_mode (test_mode),
+    .clk_out   (rst_adc_b_n)
+  );
 
   // SPI RESET
   // The SPI clock runs only during a frame, so its reset is not synchronized.
@@ -92,6 +110,11 @@ module clock_reset (
     end
   end
 
-  assign rst_fifo_rd_n = test_mode ? rst_n : fifo_rd_release;
+  clock_mux u_rst_mux_fifo (
+    .clk_func  (fifo_rd_release),
+    .clk_test  (rst_n),
+    .test_mode (test_mode),
+    .clk_out   (rst_fifo_rd_n)
+  );
 
 endmodule

@@ -93,11 +93,16 @@ module ring_writer (
   end
 
   // WRITE PORT
+  // The gate is also open in reset, so that the port registers are cleared
+  // in simulation even when the reset arrives without an edge.
   logic port_clk;
+  logic port_load;
+
+  assign port_load = write_now | ~rst_n;
 
   clock_gate u_gate_port (
     .clk     (clk),
-    .enable  (write_now),
+    .enable  (port_load),
     .scan_en (scan_en),
     .gclk    (port_clk)
   );

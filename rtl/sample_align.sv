@@ -72,8 +72,11 @@ module sample_align (
   );
 
   // START TIMESTAMPS
-  // A start seen first by the falling-edge synchronizer is half a cycle
-  // later than one already seen by the rising-edge synchronizer.
+  // The falling-edge synchronizer is retimed to the next rising edge, so at
+  // each rising edge it shows the half cycle ahead of the rising-edge
+  // synchronizer. A start that only the retimed one shows is the earlier.
+  logic       fall_a;
+  logic       fall_b;
   logic       seen_a;
   logic       seen_b;
   logic       late_a;
@@ -84,12 +87,14 @@ module sample_align (
   logic       new_b;
   logic       one_seen_next;
 
-  assign new_a         = ~seen_a & (start_a_rise | start_a_fall);
-  assign new_b         = ~seen_b & (start_b_rise | start_b_fall);
+  assign new_a         = ~seen_a & (start_a_rise | fall_a);
+  assign new_b         = ~seen_b & (start_b_rise | fall_b);
   assign one_seen_next = (seen_a | new_a) ^ (seen_b | new_b);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      fall_a  <= 1'b0;
+      fall_b  <= 1'b0;
       seen_a  <= 1'b0;
       seen_b  <= 1'b0;
       late_a  <= 1'b0;
@@ -97,13 +102,15 @@ module sample_align (
       a_first <= 1'b0;
       elapsed <= '0;
     end else begin
+      fall_a <= start_a_fall;
+      fall_b <= start_b_fall;
       if (new_a) begin
         seen_a <= 1'b1;
-        late_a <= ~start_a_rise;
+        late_a <= ~fall_a;
       end
       if (new_b) begin
         seen_b <= 1'b1;
-        late_b <= ~start_b_rise;
+        late_b <= ~fall_b;
       end
       if (new_a & ~seen_b & ~new_b) begin
         a_first <= 1'b1;

@@ -62,12 +62,17 @@ module window_buffer (
   assign sample_word = {stage_full, sum, stage_x};
 
   // HISTORY
+  // Every clock gate of this unit is also open in reset, so that its bank
+  // is cleared in simulation even when the reset arrives without an edge.
   logic [62:0] history [8];
   logic        history_clk;
+  logic        history_load;
+
+  assign history_load = stage_valid | ~rst_n;
 
   clock_gate u_gate_history (
     .clk     (clk),
-    .enable  (stage_valid),
+    .enable  (history_load),
     .scan_en (scan_en),
     .gclk    (history_clk)
   );
@@ -158,9 +163,9 @@ module window_buffer (
     logic [62:0] stored;
 
     if (entry < 8) begin : gen_copy
-      assign load = win_accept | (write_sample & (write_entry == entry));
+      assign load = win_accept | (write_sample & (write_entry == entry)) | ~rst_n;
     end else begin : gen_new
-      assign load = write_sample & (write_entry == entry);
+      assign load = (write_sample & (write_entry == entry)) | ~rst_n;
     end
 
     clock_gate u_gate (
