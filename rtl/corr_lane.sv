@@ -4,7 +4,7 @@ module corr_lane (
   input  logic               rst_n,
   input  logic signed [15:0] weight,    // template tap h[t]
   input  logic signed [13:0] sample,    // window sum s[t]
-  input  logic               restart,   // product of tap 0 arrives
+  input  logic               restart,   // tap 0 is in multiply stage 1
   output logic signed [33:0] total
 );
 
@@ -44,13 +44,18 @@ module corr_lane (
   end
 
   // MULTIPLY STAGE 2
+  // The restart mark is registered in every lane, so that its fan-out over
+  // the accumulator stays local.
   logic signed [29:0] product;
+  logic               product_restart;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
+      product_restart <= 1'b0;
     end else begin
       product <= (30'(part_high) <<< 8) + 30'(part_low);
+      product_restart <= restart;
     end
   end
 
@@ -58,7 +63,7 @@ module corr_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       total <= '0;
-    end else if (restart) begin
+    end else if (product_restart) begin
       total <= 34'(product);
     end else begin
       total <= total + 34'(product);

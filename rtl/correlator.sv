@@ -51,6 +51,9 @@ module correlator #(
     end
   end
 
+  // A bunch starts only while the correlator is idle.
+  assert property (@(posedge clk) bunch_start |-> !running);
+
   assign win_rotate = running;
   assign tpl_rd_en = running;
   assign tpl_rd_addr = 8'({set, group, tap});
@@ -73,7 +76,6 @@ module correlator #(
   logic               part_first;
   logic               part_last;
   logic               product_valid;
-  logic               product_first;
   logic               product_last;
   logic               group_done;
 
@@ -94,22 +96,17 @@ module correlator #(
       part_first <= 1'b0;
       part_last <= 1'b0;
       product_valid <= 1'b0;
-      product_first <= 1'b0;
       product_last <= 1'b0;
       group_done <= 1'b0;
     end else begin
       read_valid <= running;
       read_first <= running & (tap == 4'd0);
       read_last <= running & (tap == 4'd15);
-      if (running) begin
-        read_sample <= win_word[61:48];
-      end
+      read_sample <= win_word[61:48];
       data_valid <= read_valid;
       data_first <= read_first;
       data_last <= read_last;
-      if (read_valid) begin
-        data_sample <= read_sample;
-      end
+      data_sample <= read_sample;
       operand_valid <= data_valid;
       operand_first <= data_first;
       operand_last <= data_last;
@@ -117,7 +114,6 @@ module correlator #(
       part_first <= operand_first;
       part_last <= operand_last;
       product_valid <= part_valid;
-      product_first <= part_first;
       product_last <= part_last;
       group_done <= product_valid & product_last;
     end
@@ -133,10 +129,10 @@ module correlator #(
   assign lane_enable = data_valid | operand_valid | part_valid | product_valid;
 
   clock_gate u_lane_gate (
-    .clk       (clk),
-    .enable    (lane_enable),
-    .scan_en   (scan_en),
-    .gclk      (lane_clk)
+    .clk     (clk),
+    .enable  (lane_enable),
+    .scan_en (scan_en),
+    .gclk    (lane_clk)
   );
 
   // LANES
@@ -149,7 +145,7 @@ module correlator #(
     .rst_n   (rst_n),
     .weight  (tpl_rdata),
     .sample  (data_sample),
-    .restart (product_first),
+    .restart (part_first),
     .total   (lane_total)
   );
 

@@ -71,6 +71,9 @@ module fitter #(
     end
   end
 
+  // The next peak cannot come before this fit ends.
+  assert property (@(posedge clk) peak_done |-> !busy);
+
   assign tap_read = step - TAP_READ;
   assign tap_use = step - TAP_USE;
   assign fit_read = step - FIT_READ;

@@ -65,27 +65,21 @@ module phase_servo (
   end
 
   // STAGE 2: GAIN PRODUCTS
+  // Stage 1 holds until the next peak, so stage 2 needs no enable and
+  // stage 3 takes the update and the error from stage 1 directly.
   logic               gain_valid;
-  logic               gain_update;
-  logic signed [3:0]  gain_error;
   logic signed [13:0] proportional;
   logic signed [12:0] integral;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gain_valid <= 1'b0;
-      gain_update <= 1'b0;
-      gain_error <= '0;
       proportional <= '0;
       integral <= '0;
     end else begin
       gain_valid <= error_valid;
-      if (error_valid) begin
-        gain_update <= update;
-        gain_error <= error;
-        proportional <= 14'(signed'({1'b0, kp_q})) * 14'(error_step);
-        integral <= 13'(signed'({1'b0, ki_q})) * 13'(error);
-      end
+      proportional <= 14'(signed'({1'b0, kp_q})) * 14'(error_step);
+      integral <= 13'(signed'({1'b0, ki_q})) * 13'(error);
     end
   end
 
@@ -114,9 +108,9 @@ module phase_servo (
       if (load_now) begin
         acc <= {phase_init, 8'h00};
         error_prev <= '0;
-      end else if (gain_valid & gain_update) begin
+      end else if (gain_valid & update) begin
         acc <= clamped;
-        error_prev <= gain_error;
+        error_prev <= error;
       end
     end
   end

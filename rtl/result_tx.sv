@@ -77,4 +77,7 @@ module result_tx (
 
   assign tx_busy = queued | res_valid;
 
+  // A new record must wait until tx_busy has fallen.
+  assert property (@(posedge clk) record_valid |-> !tx_busy);
+
 endmodule
