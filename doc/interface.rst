@@ -337,7 +337,11 @@ Processing
 Window. A rising edge of ``trigger`` is accepted when ``ENABLE`` is 1, the
 window is free, no BIST or resync is running, and the history holds at
 least ``PRETRIGGER`` samples paired since the last reset or resync.
-Otherwise it is dropped and counted. The window then holds 16 paired
+Otherwise it is dropped and counted: in ``DROP_COUNT`` when processing
+is disabled, in BIST, in resync (from the command's own cycle) or before
+the history is fresh, else in ``OVERRUN_COUNT`` when the window is in use.
+A trigger in the cycle of a resync that aborts a window counts twice in
+``DROP_COUNT``. The window then holds 16 paired
 samples ``x_e[t]`` (t = 0 to 15), of which the first ``PRETRIGGER`` were
 paired before the acceptance. The trigger and ADC clocks are asynchronous
 to the core, so the window's first sample is known only to within one
@@ -363,7 +367,11 @@ last error ``e_prev``. For a valid bunch with ``SERVO_ENABLE`` = 1:
 ``acc = clamp(acc + KP * (e - e_prev) + KI * e, 0, 65535)`` and
 ``e_prev = e``. Otherwise both hold. ``phase_code`` is ``acc[15:8]``.
 Reset sets ``acc`` to 0x8000 and ``e_prev`` to 0, and ``SERVO_LOAD`` sets
-``acc`` to ``PHASE_INIT * 256`` and ``e_prev`` to 0.
+``acc`` to ``PHASE_INIT * 256`` and ``e_prev`` to 0. A ``SERVO_LOAD`` that
+meets a bunch's update acts right after it: that bunch's strobe shows the
+updated code, ``PHASE`` shows the loaded code at once, and the pins show it
+at the next strobe. Gains, target and threshold are sampled when the peak
+is known.
 
 Fit. With ``h = h_p*`` of the bunch's set, for each electrode e:
 
@@ -431,7 +439,9 @@ Post-mortem ring word, one per window sample, at {window mod 256, t}:
      - t equals ``PRETRIGGER`` (the trigger's sample)
 
 Freeze. A rising edge of ``freeze`` stops the ring once the window being
-written, if any, is complete. The ring then stays frozen
+written, if any, is complete. A freeze edge in the same cycle as a
+window's start stops the ring before that window, and a rearm with
+``freeze`` low also cancels a freeze that still waits for its window. The ring then stays frozen
 (``STATUS.RING_FROZEN`` = 1) until ``COMMAND.RING_REARM`` is written while
 ``freeze`` is low, and ``POINTERS`` shows the next window number. A rearm
 while ``freeze`` is high is ignored. Processing, results and the servo go on
@@ -448,7 +458,16 @@ offset k (``ALIGN_STATUS``) is the number of samples by which B started
 after A. Pairing drops the first k samples of A (or -k of B), then
 ``DELAY_A`` further samples of A and ``DELAY_B`` of B. An offset outside -3
 to 3 sets the out-of-range bit and is clamped. The rounding is correct
-while ``AB_PHASE`` is within 2.5 ns of the true clock phase.
+while ``AB_PHASE`` is within 2.5 ns of the true clock phase, and halves
+round up.
+
+A port may start late. Once one port has run 8 core cycles with the other
+silent, the early port drops the samples that are certain to go (3 plus
+its delay). If the other is still silent at 10 cycles, ``ALIGN_STATUS``
+shows an offset of 3 (or -3) with the out-of-range bit, the early port's
+FIFO is emptied until the late port starts, and both delays are dropped
+from there, so the 8-word FIFOs never overflow. ``ALIGN_STATUS`` reads 0
+during a resync.
 
 Resets and resync
 -----------------
