@@ -65,7 +65,18 @@ module clock_reset (
   logic adc_a_release;
   logic adc_b_release;
 
-  assign adc_clear_n = rst_n & ~resync_hold;
+  logic adc_clear_func_n;
+
+  assign adc_clear_func_n = rst_n & ~resync_hold;
+
+  // In test mode the resync register is a scan flop, so it must not clear
+  // the synchronizers while the chains shift.
+  clock_mux u_rst_mux_adc_clear (
+    .clk_func  (adc_clear_func_n),
+    .clk_test  (rst_n),
+    .test_mode (test_mode),
+    .clk_out   (adc_clear_n)
+  );
 
   sync_cell u_sync_rst_adc_a (
     .clk   (clk_adc_a),
