@@ -1,0 +1,108 @@
+# PATHS
+set platform $::env(PLATFORM_DIR)
+set pnr_dir $::env(PNR_DIR)
+set netlist $::env(NETLIST)
+set sdc_files $::env(SDC_FILES)
+set design_top sarod_chip
+file mkdir $pnr_dir
+
+# SETUP
+set threads $::env(THREADS)
+set tech_lef $platform/lef/sg13g2_tech.lef
+set macro_masters {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_1024x64_c2_bm_bist
+}
+set lef_files [list $platform/lef/sg13g2_stdcell.lef $platform/lef/sg13g2_io.lef $platform/lef/bondpad_70x70.lef]
+set lib_files [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $macro_masters {
+  lappend lef_files $platform/lef/$master.lef
+  lappend lib_files $platform/lib/${master}_slow_1p08V_125C.lib
+}
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold}
+
+# FLOORPLAN
+set core_utilization 0.52
+set keepout_size 300.0
+set ring_channel 40.0
+set io_length 180.0
+set bondpad_size 70.0
+set sealring_offset 70.0
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set origin_grid 30.24            ;# common multiple of site width and row height
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set physical_only_cells [concat $io_fillers {sg13g2_Corner bondpad_70x70}]
+
+# PADS
+# Each side from its west or south end, as groups spread evenly over a share of the row.
+set pads_west {
+  {0.0 0.3333 {vdd_w vss_w iovdd_w iovss_w}}
+  {0.3333 1.0 {adc_a_data_0 adc_a_data_1 adc_a_data_2 adc_a_data_3 adc_a_data_4 adc_a_data_5 adc_a_clk
+               adc_a_data_6 adc_a_data_7 adc_a_data_8 adc_a_data_9 adc_a_data_10 adc_a_data_11}}
+}
+set pads_north {
+  {0.0 0.6667 {adc_b_data_0 adc_b_data_1 adc_b_data_2 adc_b_data_3 adc_b_data_4 adc_b_data_5 adc_b_clk
+               adc_b_data_6 adc_b_data_7 adc_b_data_8 adc_b_data_9 adc_b_data_10 adc_b_data_11}}
+  {0.6667 1.0 {iovdd_n iovss_n}}
+}
+set pads_east {
+  {0.0 1.0 {res_data_0 res_data_1 res_data_2 res_data_3 res_data_4 res_data_5 res_data_6 res_data_7
+            res_valid res_clk spi_sck spi_cs_n spi_mosi spi_miso rst_n trigger freeze vdd_e vss_e}}
+}
+# The south side is split at the core_clk pad, which faces the gap between the macro columns.
+set pads_south_west {phase_code_0 phase_code_1 phase_code_2 phase_code_3 phase_code_4 phase_code_5
+                     phase_code_6 phase_code_7 phase_strobe phase_clk}
+set pad_south_clock core_clk
+set pads_south_east {scan_en test_mode vdd_s vss_s iovdd_s iovss_s}
+
+# MACROS
+# Core coordinates. Heights come from the LEF, and pins face the channel named.
+set column_a_x 200.0
+set column_gap 70.0
+set results_y 458.0
+set fitter_channel 280.0
+set back_gap 20.0
+set correlator_channel 400.0
+set column_b_bottom 224.0
+set column_b_top 1708.0
+set ring_pair_channel 60.0
+set macro_halo 10.0
+
+# POWER GRID
+set ring_layers {TopMetal1 TopMetal2}
+set ring_width 10.0
+set ring_spacing 4.0
+set ring_core_offset 6.0
+set mesh_width 2.2
+set mesh_pitch 75.6
+set mesh_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 15.0
+set macro_strap_offset 4.0
+
+# ROUTING
+set signal_layers Metal2-TopMetal1
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+
+# PLACEMENT
+set place_density 0.60
+
+# SCAN
+set scan_chains 8
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_pad pad_scan_en
+set test_mode_pad pad_test_mode
+set scan_in_pads {pad_adc_a_data_0 pad_adc_a_data_1 pad_adc_a_data_2 pad_adc_a_data_3
+                  pad_adc_a_data_4 pad_adc_a_data_5 pad_adc_a_data_6 pad_adc_a_data_7}
+set scan_out_pads {pad_res_data_0 pad_res_data_1 pad_res_data_2 pad_res_data_3
+                   pad_res_data_4 pad_res_data_5 pad_res_data_6 pad_res_data_7}
+set lockup_master sg13g2_dllrq_1
+set synchronizer_pattern {u_sync}
