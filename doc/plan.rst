@@ -189,10 +189,10 @@ to the row and site grid.
      - 0.55 mm2
      - 2,028 um
      - 2,748 um
-   * - first synthesis
-     - *pending first synthesis*
-     - *pending first synthesis*
-     - *pending first synthesis*
+   * - first synthesis (run 01)
+     - 0.569 mm2
+     - 2,037.6 um
+     - 2,764 um
 
 Scan replacement (``sg13g2_sdfrbp_1``, 16.3 um2 larger than
 ``sg13g2_dfrbp_1``) adds about 0.106 mm2 for 6,500 flip-flops. The placed
@@ -408,14 +408,29 @@ selection.
      - 9,600
      - 20%
      - 25%
-   * - each channel, first synthesis
-     -
+   * - correlator, first synthesis
+     - 313,792
      - as above
-     -
-     -
-     - *pending*
-     - *pending*
-     - *pending*
+     - 11,973
+     - 1,291
+     - 166,497
+     - 53%
+     - 60%
+   * - fitter, first synthesis
+     - 219,654
+     - as above
+     - 9,997
+     - 859
+     - 130,701
+     - 60%
+     - 66%
+
+The first synthesis puts the fitter channel over the 55% rule if its
+units were fenced there, so the first placement leaves every unit free and
+the placer spreads the fitter into the correlator channel and the
+correlator into the west strip. The densities it reached (correlator
+channel 51.9%, fitter channel 55.1%, ring channels 59% and 68%) and the
+global-route overflow map are in run 01 of ``runs/``.
 
 Scan flops take the correlator channel to about 57% before the tree. If
 the first placement shows that channel congested, template 0 moves up by
@@ -850,9 +865,9 @@ margin, and the limits of 186 and 116 cycles would then apply.
    * - planned cells
      - 26,100
      - about 32,100 (estimate)
-   * - synthesized cells
-     - *pending first synthesis*
-     - *pending first synthesis*
+   * - synthesized cells (runs 01 and 04)
+     - 34,621
+     - 47,364
    * - synthesized cell area
-     - *pending first synthesis*
-     - *pending first synthesis*
+     - 568,809 um2
+     - 740,513 um2

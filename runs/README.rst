@@ -28,7 +28,7 @@ and pads, and in brackets the synthesized logic area.
      - 0
      - not run
      - 699,888 (568,809)
-     - uncommitted
+     - ff7cea4
    * - `02 <02_equivalence_pads.rst>`_ equivalence with pad models
      - placed netlist proved equal to the RTL
      - as 01
@@ -37,7 +37,7 @@ and pads, and in brackets the synthesized logic area.
      - as 01
      - not run
      - as 01
-     - uncommitted
+     - ff7cea4
    * - `03 <03_checks_seen_to_fail.rst>`_ checks seen to fail
      - placed, with faults put in a copy
      - as 01
@@ -46,7 +46,7 @@ and pads, and in brackets the synthesized logic area.
      - as 01
      - not run
      - as 01
-     - uncommitted
+     - ff7cea4
    * - `04 <04_lanes16_count.rst>`_ 16 lanes
      - synthesis
      - not run
@@ -55,7 +55,7 @@ and pads, and in brackets the synthesized logic area.
      - not run
      - not run
      - (740,513)
-     - uncommitted
+     - ff7cea4
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the
