@@ -1,0 +1,1522 @@
+// Self-checking top-level testbench of the Sarod-BPM chip.
+`timescale 1ns / 1ps
+
+module sarod_tb;
+
+  // REGISTER MAP
+  localparam logic [14:0] REG_ID            = 15'h00;
+  localparam logic [14:0] REG_CONTROL       = 15'h01;
+  localparam logic [14:0] REG_COMMAND       = 15'h02;
+  localparam logic [14:0] REG_STATUS        = 15'h03;
+  localparam logic [14:0] REG_PRETRIGGER    = 15'h04;
+  localparam logic [14:0] REG_THRESHOLD     = 15'h05;
+  localparam logic [14:0] REG_SERVO         = 15'h06;
+  localparam logic [14:0] REG_PHASE_INIT    = 15'h07;
+  localparam logic [14:0] REG_ALIGN         = 15'h08;
+  localparam logic [14:0] REG_ALIGN_STATUS  = 15'h09;
+  localparam logic [14:0] REG_BUNCH_COUNT   = 15'h0A;
+  localparam logic [14:0] REG_OVERRUN_COUNT = 15'h0B;
+  localparam logic [14:0] REG_DROP_COUNT    = 15'h0C;
+  localparam logic [14:0] REG_REJECT_COUNT  = 15'h0D;
+  localparam logic [14:0] REG_PHASE         = 15'h0E;
+  localparam logic [14:0] REG_PEAK_LOW      = 15'h0F;
+  localparam logic [14:0] REG_PEAK_HIGH     = 15'h10;
+  localparam logic [14:0] REG_POINTERS      = 15'h11;
+  localparam logic [14:0] REG_BIST_RESULT   = 15'h12;
+  localparam logic [14:0] REG_SCRATCH       = 15'h13;
+  localparam int          REGISTERS         = 20;
+
+  localparam logic [14:0] TEMPLATE_BASE = 15'h1000;
+  localparam logic [14:0] FIT_BASE      = 15'h2000;
+  localparam logic [14:0] RING_BASE     = 15'h4000;
+  localparam logic [14:0] RESULT_BASE   = 15'h6000;
+
+  localparam logic [14:0] UNMAPPED [0:9] = '{15'h0014, 15'h003F, 15'h00FF, 15'h0100, 15'h0FFF,
+                                             15'h1400, 15'h1FFF, 15'h2400, 15'h3000, 15'h7FFF};
+
+  localparam logic [31:0] CHIP_ID     = 32'h5342504D;
+  localparam int          BIST_CYCLES = 10252;
+
+  // CONTROL, COMMAND AND STATUS BITS
+  localparam logic [31:0] ENABLE       = 32'h1;
+  localparam logic [31:0] SERVO_ENABLE = 32'h2;
+  localparam logic [31:0] ACTIVE_SET   = 32'h4;
+
+  localparam logic [31:0] ADC_RESYNC   = 32'h01;
+  localparam logic [31:0] BIST_START   = 32'h02;
+  localparam logic [31:0] RING_REARM   = 32'h04;
+  localparam logic [31:0] CLEAR_COUNTS = 32'h08;
+  localparam logic [31:0] SERVO_LOAD   = 32'h10;
+
+  localparam int IDLE        = 0;
+  localparam int BIST_BUSY   = 1;
+  localparam int BIST_DONE   = 2;
+  localparam int BIST_FAIL   = 3;
+  localparam int RING_FROZEN = 4;
+  localparam int ALIGN_VALID = 5;
+  localparam int SET_IN_USE  = 6;
+  localparam int RESYNC_BUSY = 7;
+  localparam logic [31:0] RUN_BITS = 32'hF;  // IDLE and the three BIST bits
+
+  // CASE FILE SIZES
+  localparam int TRIGGERS_MAX    = 128;
+  localparam int OFFSETS         = 5;  // window offsets -2 to +2
+  localparam int TAPS            = 16;
+  localparam int CASE_PRETRIGGER = 6;
+  localparam int TIMES           = 8192;
+
+  // PINS
+  logic       core_clk  = 1'b0;
+  logic       rst_n     = 1'b1;
+  logic       trigger   = 1'b0;
+  logic       freeze    = 1'b0;
+  logic       scan_en   = 1'b0;
+  logic       test_mode = 1'b0;
+  wire        adc_a_clk;
+  wire [11:0] adc_a_data;
+  wire        adc_b_clk;
+  wire [11:0] adc_b_data;
+  wire        spi_sck;
+  wire        spi_cs_n;
+  wire        spi_mosi;
+  wire        spi_miso;
+  wire        res_clk;
+  wire [7:0]  res_data;
+  wire        res_valid;
+  wire        phase_clk;
+  wire [7:0]  phase_code;
+  wire        phase_strobe;
+  int         a_position;
+  int         b_position;
+
+  adc_port #(.FIRST(0)) u_adc_a (.clk(adc_a_clk), .data(adc_a_data), .position(a_position));
+  adc_port #(.FIRST(2)) u_adc_b (.clk(adc_b_clk), .data(adc_b_data), .position(b_position));
+  spi_host u_spi (.sck(spi_sck), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
+
+  sarod_chip dut (
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .adc_a_clk    (adc_a_clk),
+    .adc_a_data   (adc_a_data),
+    .adc_b_clk    (adc_b_clk),
+    .adc_b_data   (adc_b_data),
+    .trigger      (trigger),
+    .freeze       (freeze),
+    .spi_sck      (spi_sck),
+    .spi_cs_n     (spi_cs_n),
+    .spi_mosi     (spi_mosi),
+    .spi_miso     (spi_miso),
+    .res_clk      (res_clk),
+    .res_data     (res_data),
+    .res_valid    (res_valid),
+    .phase_clk    (phase_clk),
+    .phase_code   (phase_code),
+    .phase_strobe (phase_strobe),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode)
+  );
+
+  // RUN SETTINGS
+  string test = "workload";
+  int    seed = 1;
+  real   period = 10.0;
+  bit    core_running = 0;
+
+  always begin
+    wait (core_running);
+    #(period / 2.0) core_clk = ~core_clk;
+  end
+
+  // CASE FILES
+  logic [31:0] params      [0:8];
+  logic [15:0] trigger_at  [0:TRIGGERS_MAX-1];
+  logic [3:0]  accept      [0:TRIGGERS_MAX-1];
+  logic [63:0] templates   [0:511];
+  logic [63:0] fit         [0:511];
+  logic [63:0] expect_rows [0:TRIGGERS_MAX*2*OFFSETS*6-1];
+  logic [63:0] ring_rows   [0:TRIGGERS_MAX*OFFSETS*TAPS*4-1];
+  int          stream_length;
+  int          case_triggers;
+  int          sustained;
+  logic [31:0] case_threshold;
+  logic [31:0] case_servo;
+  logic [7:0]  case_phase_init;
+  bit          fit_needed [0:1][0:63];
+
+  function automatic int expect_index(int k, int set, int d, int field);
+    return (((k * 2 + set) * OFFSETS) + d + 2) * 6 + field;
+  endfunction
+
+  function automatic logic [63:0] expect_word(int k, int set, int d, int which);
+    return expect_rows[expect_index(k, set, d, 3 + which)];
+  endfunction
+
+  function automatic int effective_pretrigger(int value);
+    return (value & 15) > 8 ? 8 : (value & 15);
+  endfunction
+
+  // The case files mark sample PRETRIGGER, so the marker bit moves with the register.
+  function automatic logic [63:0] ring_expected(int k, int d, int t, int pretrigger);
+    logic [63:0] word = ring_rows[((k * OFFSETS + d + 2) * TAPS + t) * 4 + 3];
+    word[63] = (t == effective_pretrigger(pretrigger));
+    return word;
+  endfunction
+
+  // FAILURES
+  int errors = 0;
+  int checks = 0;
+
+  function automatic void fail(string what);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL %s at %0.1f ns: %s", test, $realtime, what);
+    if (errors == 40)
+      $display("further failures are counted but not printed");
+  endfunction
+
+  function automatic void expect_equal(string what, logic [63:0] got, logic [63:0] want);
+    checks++;
+    if (got !== want) fail($sformatf("%s: expected 0x%0h, got 0x%0h", what, want, got));
+  endfunction
+
+  function automatic void expect_true(string what, bit condition);
+    checks++;
+    if (!condition) fail(what);
+  endfunction
+
+  function automatic bit near(real a, real b);
+    return a - b < 0.002 && b - a < 0.002;
+  endfunction
+
+  // BENCH STATE
+  // What the chip must show, kept from the bench's own writes and from the
+  // records it has matched.
+  logic [31:0] shadow [0:REGISTERS-1];
+  bit          records_checked = 1;  // templates loaded, records compared with the model
+  int          bunch_number;
+  longint      bunch_count;
+  longint      overrun_count;
+  longint      drop_count;
+  longint      reject_count;
+  int          ring_count;
+  bit          ring_open;
+  int          active_set;
+  int          servo_acc;
+  int          servo_error;
+  int          last_peak_index;
+  bit          last_valid;
+  logic [33:0] last_peaks [$];
+  bit          monitors_on = 0;
+
+  // BUNCHES IN FLIGHT
+  typedef struct {
+    int     k;           // case trigger
+    int     set;
+    longint origin;      // stream position of case sample 0
+    int     pretrigger;
+    bit     ring;        // its window goes to the ring
+    real    fired;
+  } bunch_t;
+
+  typedef struct {
+    real        at;
+    logic [7:0] code;
+  } strobe_t;
+
+  bunch_t  pending [$];
+  strobe_t strobes [$];
+
+  // Ring windows, with the offsets that their reads so far allow
+  int          ring_case       [0:255];
+  int          ring_pretrigger [0:255];
+  logic [4:0]  ring_offsets    [0:255];
+  bit          ring_named      [0:255];
+  int          ring_checked = 0;
+
+  // Result slots as the records brought them
+  logic [63:0] slot_words [0:511];
+  bit          slot_known [0:255];
+
+  // Figures
+  real sustained_strobes [$];
+  real loop_worst = 0.0;
+  int  offset_seen [0:OFFSETS-1] = '{default: 0};
+  bit  measure = 0;
+
+  // RESULT PORT STATE
+  logic [7:0] record_bytes [0:15];
+  int         record_fill = 0;
+  real        valid_rise = 0.0;
+  real        res_last_rise = 0.0;
+  real        res_fall = -1.0;
+
+  // PHASE PORT STATE
+  logic [7:0] held_code = 8'h80;
+  real        strobe_rise = 0.0;
+  real        phase_last_rise = 0.0;
+  real        phase_fall = -1.0;
+  bit         strobe_before = 0;
+
+  function automatic void reset_state();
+    for (int r = 0; r < REGISTERS; r++) shadow[r] = 0;
+    shadow[REG_PRETRIGGER] = 32'h4;
+    shadow[REG_PHASE_INIT] = 32'h80;
+    bunch_number    = 0;
+    bunch_count     = 0;
+    overrun_count   = 0;
+    drop_count      = 0;
+    reject_count    = 0;
+    ring_count      = 0;
+    ring_checked    = 0;
+    ring_open       = 1;
+    active_set      = 0;
+    servo_acc       = 32'h8000;
+    servo_error     = 0;
+    last_peak_index = 0;
+    last_valid      = 0;
+    last_peaks.delete();
+    last_peaks.push_back('0);
+    for (int w = 0; w < 256; w++) begin
+      ring_named[w] = 0;
+      slot_known[w] = 0;
+    end
+    pending.delete();
+    strobes.delete();
+    record_fill     = 0;
+    held_code       = 8'h80;
+    res_last_rise   = 0.0;
+    phase_last_rise = 0.0;
+    strobe_before   = 0;
+  endfunction
+
+  // SAMPLE TIMES AT THE PINS
+  real a_time [0:TIMES-1];
+  real b_time [0:TIMES-1];
+
+  function automatic int time_slot(longint position);
+    longint slot = position % TIMES;
+    return int'(slot < 0 ? slot + TIMES : slot);
+  endfunction
+
+  always @(a_position) a_time[time_slot(a_position)] = $realtime;
+  always @(b_position) b_time[time_slot(b_position)] = $realtime;
+
+  // RESULT PORT
+  always @(posedge res_valid) valid_rise = $realtime;
+  always @(negedge res_clk) res_fall = $realtime;
+
+  always @(posedge res_clk) begin
+    if (rst_n && monitors_on) begin
+      if (res_last_rise > 0.0 && !near($realtime - res_last_rise, 2.0 * period))
+        fail($sformatf("res_clk period %0.3f ns, not two core cycles", $realtime - res_last_rise));
+      res_last_rise = $realtime;
+      if (res_valid === 1'b1) begin
+        record_bytes[record_fill] = res_data;
+        record_fill++;
+        if (record_fill == 16) begin
+          check_record();
+          record_fill = 0;
+        end
+      end else begin
+        if (res_valid !== 1'b0 || res_data !== 8'h00)
+          fail($sformatf("between records res_valid is %b and res_data 0x%h, not 0", res_valid, res_data));
+        if (record_fill != 0)
+          fail($sformatf("record cut short after %0d bytes", record_fill));
+        record_fill = 0;
+      end
+    end
+  end
+
+  always @(res_data or res_valid) begin
+    real changed;
+    changed = $realtime;
+    #0.001;
+    if (rst_n && monitors_on && !near(changed, res_fall))
+      fail($sformatf("res_ data changed at %0.3f ns, not on a falling edge of res_clk", changed));
+  end
+
+  // PHASE PORT
+  always @(posedge phase_strobe) strobe_rise = $realtime;
+  always @(negedge phase_clk) phase_fall = $realtime;
+
+  always @(negedge phase_strobe) begin
+    if (rst_n && monitors_on && !near($realtime - strobe_rise, 2.0 * period))
+      fail($sformatf("phase_strobe high for %0.3f ns, not one phase_clk period", $realtime - strobe_rise));
+  end
+
+  always @(posedge phase_clk) begin
+    if (rst_n && monitors_on) begin
+      if (phase_last_rise > 0.0 && !near($realtime - phase_last_rise, 2.0 * period))
+        fail($sformatf("phase_clk period %0.3f ns, not two core cycles", $realtime - phase_last_rise));
+      phase_last_rise = $realtime;
+      if (phase_strobe === 1'b1) begin
+        if (strobe_before) fail("phase_strobe seen on two phase_clk edges running");
+        strobes.push_back('{at: strobe_rise, code: phase_code});
+        held_code = phase_code;
+        strobe_before = 1;
+      end else begin
+        strobe_before = 0;
+        if (phase_strobe !== 1'b0) fail($sformatf("phase_strobe is %b", phase_strobe));
+        if (phase_code !== held_code)
+          fail($sformatf("phase_code 0x%h without a strobe, held 0x%h", phase_code, held_code));
+      end
+    end
+  end
+
+  always @(phase_code or phase_strobe) begin
+    real changed;
+    changed = $realtime;
+    #0.001;
+    if (rst_n && monitors_on && !near(changed, phase_fall))
+      fail($sformatf("phase_ data changed at %0.3f ns, not on a falling edge of phase_clk", changed));
+  end
+
+  // FORWARDED CLOCKS RUNNING, OUTPUTS IN RESET, MISO WHILE DESELECTED
+  real release_time = 0.0;
+  real reset_fall = 0.0;
+  bit  reset_reported = 0;
+  bit  stop_reported = 0;
+
+  always @(negedge rst_n) begin
+    reset_fall = $realtime;
+    reset_reported = 0;
+  end
+
+  always @(posedge core_clk) begin
+    #0.01;
+    if (!rst_n && core_running && $realtime > 3.0 * period && $realtime - reset_fall > 0.02 && !reset_reported) begin
+      if (res_clk !== 1'b0 || phase_clk !== 1'b0 || res_valid !== 1'b0 || res_data !== 8'h00 ||
+          phase_strobe !== 1'b0 || spi_miso !== 1'b0 || phase_code !== 8'h80) begin
+        fail($sformatf("outputs %0.1f ns into reset: res_clk %b res_valid %b res_data 0x%h phase_clk %b phase_strobe %b phase_code 0x%h spi_miso %b",
+                       $realtime - reset_fall, res_clk, res_valid, res_data, phase_clk, phase_strobe, phase_code, spi_miso));
+        reset_reported = 1;
+      end
+    end
+    if (rst_n && monitors_on && !stop_reported && $realtime - release_time > 20.0 * period &&
+        ($realtime - res_last_rise > 3.0 * period || $realtime - phase_last_rise > 3.0 * period)) begin
+      fail("res_clk or phase_clk stopped after the reset release");
+      stop_reported = 1;
+    end
+  end
+
+  always @(spi_miso or spi_cs_n) begin
+    #0.001;
+    if (spi_cs_n === 1'b1 && spi_miso !== 1'b0 && core_running && $realtime > 3.0 * period)
+      fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
+  end
+
+  // RECORD CHECK
+  function automatic int field14(logic [63:0] word, int e);
+    logic [13:0] value = word[14*e +: 14];
+    return int'($signed(value));
+  endfunction
+
+  function automatic string describe(logic [63:0] word0, logic [63:0] word1);
+    return $sformatf("p* %0d valid %0d full-scale %0d A %0d %0d %0d %0d B %0d %0d %0d %0d",
+                     word0[61:56], word0[63], word0[62],
+                     field14(word0, 0), field14(word0, 1), field14(word0, 2), field14(word0, 3),
+                     field14(word1, 0), field14(word1, 1), field14(word1, 2), field14(word1, 3));
+  endfunction
+
+  function automatic int lowest_offset(logic [4:0] offsets);
+    for (int d = -2; d <= 2; d++) if (offsets[d + 2]) return d;
+    return 99;
+  endfunction
+
+  // The window must start within one sample of the trigger's, as the case
+  // files take it. A wider offset is counted and reported once a run.
+  function automatic void note_offset(int d, int k);
+    offset_seen[d + 2]++;
+    if ((d < -1 || d > 1) && offset_seen[0] + offset_seen[4] == 1)
+      fail($sformatf("case trigger %0d: window starts %0d samples from the trigger's, beyond one (reported once a run)", k, d));
+  endfunction
+
+  function automatic void check_record();
+    logic [63:0] word0;
+    logic [63:0] word1;
+    bunch_t      bunch;
+    strobe_t     strobe;
+    logic [4:0]  matched;
+    int          first;
+    longint      last_sample;
+    real         sample_time;
+    for (int i = 0; i < 8; i++) begin
+      word0[8*i +: 8] = record_bytes[i];
+      word1[8*i +: 8] = record_bytes[8 + i];
+    end
+    checks++;
+    if (pending.size() == 0) begin
+      fail($sformatf("record with no bunch expected: %s", describe(word0, word1)));
+      return;
+    end
+    bunch = pending.pop_front();
+    if (strobes.size() == 0) begin
+      fail($sformatf("record of bunch %0d before its phase_strobe", bunch_number));
+      strobe = '{at: $realtime, code: held_code};
+    end else begin
+      strobe = strobes.pop_front();
+    end
+    if (valid_rise - strobe.at > 40.0 * period + 0.01)
+      fail($sformatf("record of bunch %0d starts %0.1f core cycles after its strobe, over 40",
+                     bunch_number, (valid_rise - strobe.at) / period));
+
+    // Offset match
+    matched = '1;
+    if (records_checked) begin
+      matched = '0;
+      for (int d = -2; d <= 2; d++)
+        if (word0 == expect_word(bunch.k, bunch.set, d, 0) && word1[55:0] == expect_word(bunch.k, bunch.set, d, 1)[55:0])
+          matched[d + 2] = 1;
+      if (matched == 0) begin
+        fail($sformatf("bunch %0d (case trigger %0d, set %0d): record %s; the model at offset 0 gives %s",
+                       bunch_number, bunch.k, bunch.set, describe(word0, word1),
+                       describe(expect_word(bunch.k, bunch.set, 0, 0), expect_word(bunch.k, bunch.set, 0, 1))));
+        for (int d = -2; d <= 2; d++)
+          if (d != 0 && word0[61:56] == expect_word(bunch.k, bunch.set, d, 0)[61:56])
+            $display("  the model at offset %0d gives %s", d,
+                     describe(expect_word(bunch.k, bunch.set, d, 0), expect_word(bunch.k, bunch.set, d, 1)));
+      end else begin
+        note_offset(lowest_offset(matched), bunch.k);
+      end
+    end
+    if (word1[63:56] != bunch_number[7:0])
+      fail($sformatf("record carries bunch number %0d, expected %0d", word1[63:56], bunch_number[7:0]));
+
+    // Servo, from the bench's registers and the record's peak and validity
+    servo_update(int'(word0[61:56]), word0[63]);
+    checks++;
+    if (strobe.code !== servo_acc[15:8])
+      fail($sformatf("bunch %0d (p* %0d, valid %0d): phase_code 0x%h at its strobe, expected 0x%h",
+                     bunch_number, word0[61:56], word0[63], strobe.code, servo_acc[15:8]));
+    last_peak_index = int'(word0[61:56]);
+    last_valid = word0[63];
+    last_peaks.delete();
+    for (int d = -2; d <= 2; d++)
+      if (records_checked && matched[d + 2]) last_peaks.push_back(expect_word(bunch.k, bunch.set, d, 2)[33:0]);
+
+    // Loop time, from the last window sample at the pins to the strobe
+    first = lowest_offset(matched);
+    if (records_checked && matched != 0) begin
+      last_sample = bunch.origin + trigger_at[bunch.k] - CASE_PRETRIGGER + first + TAPS - 1;
+      sample_time = a_time[time_slot(last_sample)] > b_time[time_slot(last_sample)] ?
+                    a_time[time_slot(last_sample)] : b_time[time_slot(last_sample)];
+      if (measure && (strobe.at - sample_time) / period > loop_worst)
+        loop_worst = (strobe.at - sample_time) / period;
+    end
+    if (measure && bunch.k < sustained) sustained_strobes.push_back(strobe.at);
+
+    // Memories
+    slot_words[2 * (bunch_number % 256)]     = word0;
+    slot_words[2 * (bunch_number % 256) + 1] = word1;
+    slot_known[bunch_number % 256] = 1;
+    if (bunch.ring) begin
+      ring_case[ring_count % 256]       = bunch.k;
+      ring_pretrigger[ring_count % 256] = bunch.pretrigger;
+      ring_offsets[ring_count % 256]    = matched;
+      ring_named[ring_count % 256]      = records_checked;
+      ring_count++;
+    end
+    bunch_number++;
+    bunch_count++;
+  endfunction
+
+  function automatic void servo_update(int peak_index, bit valid);
+    int error;
+    int next;
+    if (!(valid && shadow[REG_CONTROL][1])) return;
+    error = ((peak_index % 16) - int'(shadow[REG_SERVO][19:16])) & 15;
+    if (error >= 8) error -= 16;
+    next = servo_acc + int'(shadow[REG_SERVO][7:0]) * (error - servo_error) + int'(shadow[REG_SERVO][15:8]) * error;
+    servo_acc = next < 0 ? 0 : next > 65535 ? 65535 : next;
+    servo_error = error;
+  endfunction
+
+  // REGISTER ACCESS
+  function automatic logic [31:0] writable(logic [14:0] address);
+    case (address)
+      REG_CONTROL:    return 32'h7;
+      REG_PRETRIGGER: return 32'hF;
+      REG_THRESHOLD:  return 32'hFFFF_FFFF;
+      REG_SERVO:      return 32'hF_FFFF;
+      REG_PHASE_INIT: return 32'hFF;
+      REG_ALIGN:      return 32'h7F;
+      REG_SCRATCH:    return 32'hFFFF_FFFF;
+      default:        return 32'h0;
+    endcase
+  endfunction
+
+  task automatic reg_write(logic [14:0] address, logic [31:0] data);
+    u_spi.write(address, data);
+    if (address < REGISTERS && writable(address) != 0) shadow[address] = data & writable(address);
+    if (address == REG_COMMAND) begin
+      if (data & SERVO_LOAD) begin
+        servo_acc = int'(shadow[REG_PHASE_INIT][7:0]) << 8;
+        servo_error = 0;
+      end
+      if (data & CLEAR_COUNTS) begin
+        bunch_count = 0;
+        overrun_count = 0;
+        drop_count = 0;
+        reject_count = 0;
+      end
+    end
+  endtask
+
+  task automatic reg_read(logic [14:0] address, output logic [31:0] data);
+    u_spi.read(address, data);
+  endtask
+
+  task automatic check_reg(logic [14:0] address, logic [31:0] want, string what, logic [31:0] mask = '1);
+    logic [31:0] got;
+    reg_read(address, got);
+    expect_equal($sformatf("%s (0x%0h)", what, address), got & mask, want & mask);
+  endtask
+
+  task automatic check_counters(string when);
+    check_reg(REG_BUNCH_COUNT, 32'(bunch_count), {"BUNCH_COUNT ", when});
+    check_reg(REG_OVERRUN_COUNT, 32'(overrun_count), {"OVERRUN_COUNT ", when});
+    check_reg(REG_DROP_COUNT, 32'(drop_count), {"DROP_COUNT ", when});
+    check_reg(REG_REJECT_COUNT, 32'(reject_count), {"REJECT_COUNT ", when});
+    check_reg(REG_POINTERS, {16'h0, 8'(ring_count), 8'(bunch_number)}, {"POINTERS ", when});
+  endtask
+
+  task automatic check_last_bunch(string when);
+    logic [31:0] low;
+    logic [31:0] high;
+    bit          found;
+    check_reg(REG_PHASE, {17'h0, last_valid, 6'(last_peak_index), 8'(servo_acc >> 8)}, {"PHASE ", when});
+    if (!records_checked) return;
+    reg_read(REG_PEAK_LOW, low);
+    reg_read(REG_PEAK_HIGH, high);
+    found = 0;
+    foreach (last_peaks[i]) if ({high[1:0], low} == last_peaks[i] && high[31:2] == 0) found = 1;
+    expect_true($sformatf("PEAK_HIGH/PEAK_LOW %s: 0x%h_%h, expected 0x%h", when, high, low, last_peaks[0]), found);
+  endtask
+
+  task automatic wait_status(int bit_index, bit value, int limit_cycles, string what);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + limit_cycles * period;
+    do begin
+      reg_read(REG_STATUS, status);
+    end while (status[bit_index] !== value && $realtime < deadline);
+    expect_true($sformatf("%s: STATUS bit %0d not %0d within %0d cycles (0x%h)", what, bit_index, value, limit_cycles, status),
+                status[bit_index] === value);
+  endtask
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // MEMORY LOADING
+  task automatic write_word(logic [14:0] address, logic [63:0] word);
+    u_spi.write(address, word[31:0]);
+    u_spi.write(address | 15'h1, word[63:32]);
+  endtask
+
+  task automatic read_word(logic [14:0] address, output logic [63:0] word);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(address, low);
+    reg_read(address | 15'h1, high);
+    word = {high, low};
+  endtask
+
+  task automatic load_templates(int set);
+    int index;
+    for (int macro = 0; macro < 2; macro++)
+      for (int group = 0; group < 8; group++)
+        for (int tap = 0; tap < TAPS; tap++) begin
+          index = macro << 8 | set << 7 | group << 4 | tap;
+          write_word(TEMPLATE_BASE | 15'(index << 1), templates[index]);
+        end
+  endtask
+
+  // Constants are loaded for the phases that some record of the cases names,
+  // the only ones that the fitter can read.
+  task automatic load_fit(int set);
+    int index;
+    for (int p = 0; p < 64; p++)
+      if (fit_needed[set][p])
+        for (int e = 0; e < 4; e++) begin
+          index = set << 8 | p << 2 | e;
+          write_word(FIT_BASE | 15'(index << 1), fit[index]);
+        end
+  endtask
+
+  // ADC clocks stop while a set is loaded, which halves the simulation's
+  // work. A resync after they restart gives both ports a common start.
+  task automatic load_set_quietly(int set);
+    u_adc_a.running = 0;
+    u_adc_b.running = 0;
+    load_templates(set);
+    load_fit(set);
+    u_adc_a.running = 1;
+    u_adc_b.running = 1;
+    cycles(8);
+    reg_write(REG_COMMAND, ADC_RESYNC);
+    wait_status(RESYNC_BUSY, 0, 400, "resync after the ADC clocks restart");
+  endtask
+
+  // RESET
+  task automatic chip_reset(int low_cycles, bit first_frame = 1);
+    #(period * real'($urandom_range(999)) / 1000.0);
+    rst_n = 1'b0;
+    monitors_on = 0;
+    reset_state();
+    cycles(low_cycles);
+    #(period * real'($urandom_range(999)) / 1000.0);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    stop_reported = 0;
+    monitors_on = 1;
+    if (first_frame) begin
+      #(2.0 * period);
+      check_reg(REG_ID, CHIP_ID, "ID in the first frame after reset");
+    end
+  endtask
+
+  task automatic program_case_registers();
+    reg_write(REG_PRETRIGGER, params[0]);
+    reg_write(REG_THRESHOLD, case_threshold);
+    reg_write(REG_SERVO, case_servo);
+    reg_write(REG_PHASE_INIT, {24'h0, case_phase_init});
+    reg_write(REG_COMMAND, SERVO_LOAD);
+  endtask
+
+  task automatic check_registers_at_reset();
+    check_reg(REG_ID, CHIP_ID, "ID");
+    check_reg(REG_CONTROL, 32'h0, "CONTROL at reset");
+    check_reg(REG_COMMAND, 32'h0, "COMMAND at reset");
+    check_reg(REG_STATUS, 32'h1, "STATUS at reset", 32'hFF & ~32'(1 << ALIGN_VALID));
+    check_reg(REG_PRETRIGGER, 32'h4, "PRETRIGGER at reset");
+    check_reg(REG_THRESHOLD, 32'h0, "THRESHOLD at reset");
+    check_reg(REG_SERVO, 32'h0, "SERVO at reset");
+    check_reg(REG_PHASE_INIT, 32'h80, "PHASE_INIT at reset");
+    check_reg(REG_ALIGN, 32'h0, "ALIGN at reset");
+    for (int r = REG_BUNCH_COUNT; r <= REG_REJECT_COUNT; r++) check_reg(15'(r), 32'h0, "counter at reset");
+    check_reg(REG_PHASE, 32'h80, "PHASE at reset");
+    check_reg(REG_PEAK_LOW, 32'h0, "PEAK_LOW at reset");
+    check_reg(REG_PEAK_HIGH, 32'h0, "PEAK_HIGH at reset");
+    check_reg(REG_POINTERS, 32'h0, "POINTERS at reset");
+    check_reg(REG_BIST_RESULT, 32'h0, "BIST_RESULT at reset");
+    check_reg(REG_SCRATCH, 32'h0, "SCRATCH at reset");
+    expect_equal("phase_code after reset", phase_code, 8'h80);
+  endtask
+
+  // TRIGGERS
+  typedef enum {TAKEN, OVERRUN, DROPPED, ABORTED} fate_t;
+
+  // The stream position of the sample that a case trigger marks, for the
+  // PRETRIGGER value in the shadow.
+  function automatic longint marked_sample(int k, longint origin);
+    return origin + trigger_at[k] - CASE_PRETRIGGER + effective_pretrigger(shadow[REG_PRETRIGGER]);
+  endfunction
+
+  function automatic longint pins_at();
+    return a_position > b_position ? a_position : b_position;
+  endfunction
+
+  task automatic pulse_trigger(fate_t fate);
+    trigger = 1'b1;
+    if (fate == OVERRUN) overrun_count++;
+    if (fate == DROPPED || fate == ABORTED) drop_count++;
+    #(4.0 * period);
+    trigger = 1'b0;
+  endtask
+
+  // The edge rises once the port that sends the marked sample last has put
+  // its second word on the pins, in the middle of that sample's time there.
+  task automatic fire(int k, longint origin, fate_t fate);
+    longint sample = marked_sample(k, origin);
+    real now;
+    wait (a_position >= sample && b_position >= sample);
+    if (a_position > sample && b_position > sample)
+      fail($sformatf("bench late for case trigger %0d (sample %0d, pins at %0d and %0d)", k, sample, a_position, b_position));
+    now = $realtime;
+    if (fate == TAKEN)
+      pending.push_back('{k: k, set: active_set, origin: origin, pretrigger: int'(shadow[REG_PRETRIGGER]),
+                          ring: ring_open, fired: now});
+    pulse_trigger(fate);
+  endtask
+
+  // Stream position 0 is sent a few samples from now on both ports.
+  task automatic begin_stream();
+    longint now = u_adc_a.edges > u_adc_b.edges ? u_adc_a.edges : u_adc_b.edges;
+    u_adc_a.base = now + 3;
+    u_adc_b.base = now + 3;
+    wait (a_position >= 0 && a_position < TAPS && b_position >= 0 && b_position < TAPS);
+  endtask
+
+  // The next sustained case trigger at least margin samples ahead of the pins.
+  task automatic next_trigger(int margin, output int k, output longint origin);
+    longint ahead = pins_at() + margin;
+    origin = ((ahead - trigger_at[0]) / stream_length) * stream_length;
+    if (origin < 0) origin = 0;
+    k = 0;
+    while (marked_sample(k, origin) < ahead) begin
+      k++;
+      if (k == sustained) begin
+        k = 0;
+        origin += stream_length;
+      end
+    end
+  endtask
+
+  task automatic fire_run(int count, int margin = 40);
+    int k;
+    longint origin;
+    next_trigger(margin, k, origin);
+    repeat (count) begin
+      fire(k, origin, TAKEN);
+      k++;
+      if (k == sustained) next_trigger(margin, k, origin);
+    end
+  endtask
+
+  task automatic wait_drain(int limit_cycles = 3000);
+    real deadline = $realtime + limit_cycles * period;
+    while ((pending.size() != 0 || record_fill != 0) && $realtime < deadline) @(posedge core_clk);
+    if (pending.size() != 0)
+      fail($sformatf("no record for case trigger %0d fired at %0.1f ns within %0d cycles (%0d bunches waiting)",
+                     pending[0].k, pending[0].fired, limit_cycles, pending.size()));
+    pending.delete();
+    cycles(20);
+    if (strobes.size() != 0) fail($sformatf("%0d phase_strobe pulses with no record", strobes.size()));
+    strobes.delete();
+  endtask
+
+  // A frame that waits before its last write bit until release_frame.
+  task automatic held_write(logic [14:0] address, logic [31:0] data);
+    u_spi.hold_bit = 47;
+    u_spi.go_on = 0;
+    fork
+      reg_write(address, data);
+    join_none
+    wait (u_spi.holding);
+  endtask
+
+  task automatic release_frame();
+    u_spi.go_on = 1;
+    wait (!u_spi.holding);
+    wait (!u_spi.busy);
+  endtask
+
+  // RING AND RESULT READS
+  // Each read narrows the offsets that the window's bunch may have had.
+  task automatic check_ring_half(int window, int t, int half);
+    logic [31:0] got;
+    logic [63:0] want;
+    logic [4:0]  keep;
+    int          d0;
+    window = window % 256;
+    reg_read(RING_BASE | 15'(window << 5 | t << 1 | half), got);
+    if (ring_offsets[window] == 0 || window >= ring_count && ring_count < 256) return;
+    keep = '0;
+    for (int d = -2; d <= 2; d++) begin
+      want = ring_expected(ring_case[window], d, t, ring_pretrigger[window]);
+      if (ring_offsets[window][d + 2] && got == (half ? want[63:32] : want[31:0])) keep[d + 2] = 1;
+    end
+    checks++;
+    d0 = lowest_offset(ring_offsets[window]);
+    want = ring_expected(ring_case[window], d0, t, ring_pretrigger[window]);
+    if (keep == 0)
+      fail($sformatf("ring window %0d sample %0d half %0d (case trigger %0d): got 0x%h, the model gives 0x%h at offset %0d",
+                     window, t, half, ring_case[window], got, half ? want[63:32] : want[31:0], d0));
+    ring_offsets[window] = keep;
+  endtask
+
+  task automatic check_ring_window(int window);
+    expect_true($sformatf("ring window %0d was never written", window % 256), window < ring_count);
+    for (int t = 0; t < TAPS; t++) begin
+      check_ring_half(window, t, 0);
+      check_ring_half(window, t, 1);
+    end
+  endtask
+
+  // Windows written since the last call are read at the trigger's sample,
+  // which fixes their offset where the records were not compared.
+  task automatic name_new_windows();
+    int t;
+    while (ring_checked < ring_count) begin
+      t = effective_pretrigger(ring_pretrigger[ring_checked % 256]);
+      check_ring_half(ring_checked, t, 0);
+      check_ring_half(ring_checked, t, 1);
+      if (!ring_named[ring_checked % 256] && ring_offsets[ring_checked % 256] != 0) begin
+        note_offset(lowest_offset(ring_offsets[ring_checked % 256]), ring_case[ring_checked % 256]);
+        ring_named[ring_checked % 256] = 1;
+      end
+      ring_checked++;
+    end
+  endtask
+
+  task automatic check_result_half(int slot, int word, int half);
+    logic [31:0] got;
+    logic [63:0] want;
+    slot = slot % 256;
+    reg_read(RESULT_BASE | 15'(slot << 2 | word << 1 | half), got);
+    if (!slot_known[slot]) return;
+    want = slot_words[2 * slot + word];
+    expect_equal($sformatf("result slot %0d word %0d half %0d", slot, word, half), got, half ? want[63:32] : want[31:0]);
+  endtask
+
+  // Host reads of finished windows and results while later windows are
+  // written, until polling_stop is set.
+  bit polling_stop = 0;
+  bit polling_done = 0;
+  int polling_reads = 0;
+
+  task automatic host_polling();
+    while (!polling_stop) begin
+      if (ring_count > 1) begin
+        check_ring_half(ring_count - 1 - $urandom_range(ring_count > 8 ? 7 : ring_count - 1),
+                        $urandom_range(TAPS - 1), $urandom_range(1));
+        polling_reads++;
+      end
+      if (!polling_stop && bunch_number > 1) begin
+        check_result_half(bunch_number - 1 - $urandom_range(1), $urandom_range(1), $urandom_range(1));
+        polling_reads++;
+      end
+      cycles(1 + $urandom_range(30));
+    end
+    polling_done = 1;
+  endtask
+
+  // RUNS
+  // The sustained run with its figures and host reads under load, then
+  // triggers closer than a window allows.
+  task automatic run_workload();
+    real first;
+    real last;
+
+    chip_reset(8);
+    program_case_registers();
+    load_set_quietly(0);
+    reg_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
+    begin_stream();
+    fork
+      host_polling();
+    join_none
+
+    // Sustained section
+    measure = 1;
+    $display("FIGURE sustained_start_ns %0.1f", $realtime);
+    for (int k = 0; k < sustained; k++) fire(k, 0, TAKEN);
+    wait_drain();
+    measure = 0;
+    $display("FIGURE sustained_end_ns %0.1f", $realtime);
+    expect_true($sformatf("%0d sustained bunches measured, expected %0d", sustained_strobes.size(), sustained),
+                sustained_strobes.size() == sustained);
+    if (sustained_strobes.size() > 1) begin
+      first = sustained_strobes[0];
+      last = sustained_strobes[sustained_strobes.size() - 1];
+      $display("FIGURE bunch_cycles %0.2f", (last - first) / period / real'(sustained_strobes.size() - 1));
+      $display("FIGURE loop_cycles %0.1f", loop_worst);
+    end
+
+    // Triggers closer than the window allows
+    for (int k = sustained; k < case_triggers; k++) fire(k, 0, accept[k] ? TAKEN : OVERRUN);
+    wait_drain();
+    polling_stop = 1;
+    wait (polling_done);
+    expect_true($sformatf("only %0d host reads during traffic", polling_reads), polling_reads >= 20);
+    check_counters("after the close triggers");
+    check_last_bunch("after the close triggers");
+  endtask
+
+  // Set 1 is loaded while set 0 runs and is switched in at a bunch boundary.
+  // A word for the running set is refused and must not reach its macro.
+  localparam int REFUSED = 3 << 4 | 8;  // template macro 0, set 0, group 3, tap 8
+
+  task automatic run_setswitch();
+    bit loaded;
+    logic [63:0] word;
+
+    chip_reset(8);
+    program_case_registers();
+    load_set_quietly(0);
+    reg_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
+    begin_stream();
+    loaded = 0;
+    fork
+      begin
+        load_templates(1);
+        load_fit(1);
+        write_word(TEMPLATE_BASE | 15'(REFUSED << 1), 64'h7FFF_7FFF_7FFF_7FFF);
+        reject_count++;
+        loaded = 1;
+      end
+    join_none
+    while (!loaded) fire_run(1, 300);
+    wait_drain();
+    check_counters("after loading set 1");
+    check_reg(TEMPLATE_BASE | 15'h2, 32'h0, "template read while processing is enabled");
+    check_reg(FIT_BASE | 15'h2, 32'h0, "fit constant read while processing is enabled");
+
+    // Switch right after an accepted trigger: that bunch keeps set 0
+    fire_run(4);
+    held_write(REG_CONTROL, ENABLE | SERVO_ENABLE | ACTIVE_SET);
+    fire_run(1);
+    #(2.0 * period);
+    release_frame();
+    active_set = 1;
+    fire_run(10);
+    wait_drain();
+    check_reg(REG_STATUS, 32'(1 << SET_IN_USE), "STATUS after the switch to set 1", 32'(1 << SET_IN_USE));
+
+    // A word for set 0, now inactive, is taken while set 1 runs
+    loaded = 0;
+    fork
+      begin
+        write_word(TEMPLATE_BASE | 15'(REFUSED << 1), templates[REFUSED]);
+        loaded = 1;
+      end
+    join_none
+    fire_run(3);
+    wait (loaded);
+    wait_drain();
+
+    // And back to set 0
+    held_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
+    fire_run(1);
+    #(2.0 * period);
+    release_frame();
+    active_set = 0;
+    fire_run(6);
+    wait_drain();
+    check_counters("after the set switches");
+    check_last_bunch("after the set switches");
+    check_reg(REG_STATUS, 32'h0, "STATUS after the switch back to set 0", 32'(1 << SET_IN_USE));
+
+    // Reads while idle return what was loaded
+    reg_write(REG_CONTROL, 32'h0);
+    cycles(10);
+    read_word(TEMPLATE_BASE | 15'((1 << 8 | 1 << 7 | 5 << 4 | 9) << 1), word);
+    expect_equal("template word of set 1 read while idle", word, templates[1 << 8 | 1 << 7 | 5 << 4 | 9]);
+    read_word(TEMPLATE_BASE | 15'(REFUSED << 1), word);
+    expect_equal("refused template word of set 0 read while idle", word, templates[REFUSED]);
+    read_word(FIT_BASE | 15'((1 << 8 | 9 << 2 | 2) << 1), word);
+    expect_equal("fit constants of set 1 read while idle", word, fit[1 << 8 | 9 << 2 | 2]);
+  endtask
+
+  // A to B clock phase swept through zero, each step restarted by a resync or
+  // a reset at a random moment, with resyncs in mid-traffic. No templates are
+  // loaded: each window is read back from the ring and compared there.
+  task automatic run_align();
+    real phase;
+    real phase_first;
+    int  ab;
+    int  delay_a;
+    int  delay_b;
+    logic [31:0] status;
+
+    records_checked = 0;
+    phase_first = -10.0 + real'($urandom_range(3000)) / 1000.0 - 1.5;
+    u_adc_b.start = u_adc_a.start + phase_first;
+    chip_reset(5 + $urandom_range(10));
+    program_case_registers();
+    reg_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
+    begin_stream();
+
+    for (int step = 0; step < 5; step++) begin
+      phase = step == 0 ? phase_first : -10.0 + 5.0 * real'(step) + real'($urandom_range(3000)) / 1000.0 - 1.5;
+      u_adc_b.offset = phase - phase_first;
+      delay_a = step == 2 ? 0 : $urandom_range(3);
+      delay_b = step == 2 ? 0 : $urandom_range(3);
+      u_adc_a.delay = delay_a;
+      u_adc_b.delay = delay_b;
+      ab = phase >= 0.0 ? $rtoi((phase + 2.5) / 5.0) : -$rtoi((2.5 - phase) / 5.0);
+      $display("align step %0d: B lags A by %0.3f ns, AB_PHASE %0d, DELAY_A %0d, DELAY_B %0d",
+               step, phase, ab, delay_a, delay_b);
+      cycles($urandom_range(200));
+
+      // Step 2 lies near zero phase and starts from the reset alone.
+      if (step == 1 || step == 2 || step == 4) begin
+        chip_reset(2 + $urandom_range(8));
+        program_case_registers();
+        if (step != 2) begin
+          reg_write(REG_ALIGN, 32'(delay_a | delay_b << 2 | (ab & 7) << 4));
+          reg_write(REG_COMMAND, ADC_RESYNC);
+        end
+        reg_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
+      end else begin
+        reg_write(REG_ALIGN, 32'(delay_a | delay_b << 2 | (ab & 7) << 4));
+        reg_write(REG_COMMAND, ADC_RESYNC);
+      end
+      wait_status(RESYNC_BUSY, 0, 400, "restart");
+      reg_read(REG_ALIGN_STATUS, status);
+      expect_true($sformatf("step %0d: ALIGN_STATUS 0x%h, expected valid and in range with an offset within one sample",
+                            step, status),
+                  status[4] && !status[5] && $signed(status[3:0]) >= -1 && $signed(status[3:0]) <= 1);
+      fire_run(3, 60);
+      wait_drain();
+      name_new_windows();
+
+      if (step == 1) resync_in_flight(1);
+      if (step == 3) resync_in_flight(0);
+    end
+    check_counters("after the phase sweep");
+    check_last_bunch("after the phase sweep");
+  endtask
+
+  // A resync that lands while a window fills aborts it, and one that lands
+  // after the window is complete leaves the bunch alone. A trigger right
+  // after either is dropped, since the history is not fresh.
+  task automatic resync_in_flight(bit filling);
+    int k;
+    longint origin;
+    if (filling) reg_write(REG_PRETRIGGER, 0);
+    held_write(REG_COMMAND, ADC_RESYNC);
+    next_trigger(20, k, origin);
+    fire(k, origin, filling ? ABORTED : TAKEN);
+    cycles(filling ? 2 : 56);
+    release_frame();
+    pulse_trigger(DROPPED);
+    wait_status(RESYNC_BUSY, 0, 400, "resync in flight");
+    if (filling) reg_write(REG_PRETRIGGER, params[0]);
+    wait_drain();
+    fire_run(2, 60);
+    wait_drain();
+    name_new_windows();
+  endtask
+
+  // BIST on every macro, first clean and then with the fault that
+  // +sram_fault arms, which the macro model shows from its second session.
+  task automatic run_bist();
+    logic [31:0] status;
+    logic [31:0] result;
+    logic [31:0] expect_fail;
+    string       fault;
+    real         started;
+    real         took;
+    logic [63:0] word;
+
+    records_checked = 0;
+    chip_reset(8);
+    reg_write(REG_COMMAND, BIST_START);
+    started = u_spi.last_edge;
+    reg_read(REG_STATUS, status);
+    expect_true($sformatf("STATUS 0x%h right after BIST start, expected BIST_BUSY", status), status[BIST_BUSY] === 1'b1);
+
+    // Every memory window reads 0 and takes no write, and triggers are dropped
+    write_word(TEMPLATE_BASE | 15'h4, 64'h1111_2222_3333_4444);
+    check_reg(TEMPLATE_BASE | 15'h4, 32'h0, "template read during BIST");
+    check_reg(FIT_BASE | 15'h4, 32'h0, "fit constant read during BIST");
+    check_reg(RING_BASE | 15'h4, 32'h0, "ring read during BIST");
+    check_reg(RESULT_BASE | 15'h2, 32'h0, "result read during BIST");
+    reg_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
+    cycles(10);
+    pulse_trigger(DROPPED);
+    cycles(10);
+    reg_write(REG_CONTROL, SERVO_ENABLE);
+    wait_status(BIST_DONE, 1, 12000, "first BIST");
+    took = ($realtime - started) / period;
+    expect_true($sformatf("BIST seen done %0.0f core cycles after its start, expected %0d plus at most one status read",
+                          took, BIST_CYCLES), took > BIST_CYCLES && took < BIST_CYCLES + 500);
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS after a clean BIST (idle, done, no fail)", status & RUN_BITS, 32'(1 << IDLE | 1 << BIST_DONE));
+    check_reg(REG_BIST_RESULT, 32'h0, "BIST_RESULT after a clean BIST");
+    check_counters("after the clean BIST");
+
+    // The functional port works again
+    write_word(TEMPLATE_BASE | 15'h22, 64'h0123_4567_89AB_CDEF);
+    read_word(TEMPLATE_BASE | 15'h22, word);
+    expect_equal("template word written and read after BIST", word, 64'h0123_4567_89AB_CDEF);
+    write_word(FIT_BASE | 15'h1F0, 64'h9357_9BDF_0246_8ACE);
+    read_word(FIT_BASE | 15'h1F0, word);
+    expect_equal("fit word written and read after BIST", word, 64'h9357_9BDF_0246_8ACE);
+
+    // Faulty macro
+    if (!$value$plusargs("sram_fault=%s", fault) || !$value$plusargs("bist_expect=%h", expect_fail)) begin
+      fail("the faulty-memory part needs +sram_fault=PATH_PART and +bist_expect=HEX");
+      return;
+    end
+    reg_write(REG_COMMAND, BIST_START);
+    wait_status(BIST_DONE, 1, 12000, "BIST with a faulty macro");
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS after BIST with a faulty macro (idle, done, fail)", status & RUN_BITS, 32'(1 << IDLE | 1 << BIST_DONE | 1 << BIST_FAIL));
+    reg_read(REG_BIST_RESULT, result);
+    expect_equal($sformatf("BIST_RESULT with a fault in %s", fault), result, expect_fail);
+  endtask
+
+  // Each domain's reset alone in mid-traffic, with an access right after it,
+  // and disable and BIST start right after accepted triggers.
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [31:0] status;
+    bit done;
+
+    // Trigger and freeze held high through the release are no edges
+    trigger = 1'b1;
+    freeze = 1'b1;
+    chip_reset(8);
+    cycles(20);
+    trigger = 1'b0;
+    freeze = 1'b0;
+    check_reg(REG_DROP_COUNT, 32'h0, "DROP_COUNT after a trigger held high through reset");
+    check_reg(REG_STATUS, 32'h1, "STATUS after freeze held high through reset", 32'hFF & ~32'(1 << ALIGN_VALID));
+    check_registers_at_reset();
+
+    // A trigger edge in the first core cycle after the release may meet its
+    // synchronizer still in reset, so it may or may not be counted. One ten
+    // cycles later is counted, since processing is disabled.
+    chip_reset(4, 0);
+    #(period);
+    trigger = 1'b1;
+    #(3.0 * period);
+    trigger = 1'b0;
+    check_reg(REG_ID, CHIP_ID, "ID after a trigger at the reset release");
+    reg_read(REG_DROP_COUNT, value);
+    expect_true($sformatf("DROP_COUNT %0d after a trigger in the first cycle after reset, expected 0 or 1", value), value <= 1);
+    drop_count = value;
+    pulse_trigger(DROPPED);
+    cycles(10);
+    check_reg(REG_DROP_COUNT, 32'(drop_count), "DROP_COUNT after a disabled trigger");
+
+    // Traffic
+    program_case_registers();
+    load_set_quietly(0);
+    reg_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
+    begin_stream();
+    fire_run(2);
+    wait_drain();
+
+    // Chip select raised mid-frame during traffic, then a frame at once
+    done = 0;
+    fork
+      begin
+        fire_run(3);
+        done = 1;
+      end
+    join_none
+    reg_write(REG_SCRATCH, 32'hA5A5_0001);
+    u_spi.cut_after = 30;
+    u_spi.write(REG_SCRATCH, 32'h5A5A_FFFF);
+    check_reg(REG_SCRATCH, 32'hA5A5_0001, "SCRATCH after a write cut at bit 30");
+    u_spi.cut_after = 47;
+    u_spi.write(REG_SCRATCH, 32'h5A5A_FFFF);
+    check_reg(REG_SCRATCH, 32'hA5A5_0001, "SCRATCH after a write cut before bit 47");
+    u_spi.write(REG_SCRATCH, 32'h5A5A_0002, 56);
+    check_reg(REG_SCRATCH, 32'h5A5A_0002, "SCRATCH after a write with eight bits more");
+    wait (done);
+    wait_drain();
+
+    // ADC resync alone in mid-traffic: registers, counters and bunch numbers stay
+    resync_in_flight(0);
+    check_reg(REG_SCRATCH, 32'h5A5A_0002, "SCRATCH after a resync");
+    check_reg(REG_CONTROL, ENABLE | SERVO_ENABLE, "CONTROL after a resync");
+    check_counters("after a resync in mid-traffic");
+    check_last_bunch("after a resync in mid-traffic");
+
+    // BIST start right after acceptance, while enabled, is ignored
+    held_write(REG_COMMAND, BIST_START);
+    fire_run(1);
+    #(2.0 * period);
+    release_frame();
+    wait_drain();
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS after a BIST start during a bunch (not idle, no BIST)", status & RUN_BITS, 32'h0);
+
+    // Disable right after acceptance: the bunch completes, then idle
+    held_write(REG_CONTROL, SERVO_ENABLE);
+    fire_run(1);
+    #(2.0 * period);
+    release_frame();
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS while a disabled bunch drains (not idle)", status & RUN_BITS, 32'h0);
+    wait_drain();
+    reg_read(REG_STATUS, status);
+    expect_equal("STATUS after the drained bunch (idle)", status & RUN_BITS, 32'(1 << IDLE));
+    pulse_trigger(DROPPED);
+    cycles(10);
+    check_counters("after the drained bunch");
+    check_last_bunch("after the drained bunch");
+
+    // Chip reset in mid-traffic, while a record is sent and a frame is shifted in
+    reg_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
+    fork
+      fire_run(1);
+    join_none
+    wait (res_valid === 1'b1);
+    cycles(6);
+    fork
+      u_spi.write(REG_SCRATCH, 32'h1111_2222);
+    join_none
+    cycles(40);
+    #(0.37 * period);
+    rst_n = 1'b0;
+    cycles(3);
+    expect_true("res_clk and phase_clk stopped in reset", res_clk === 1'b0 && phase_clk === 1'b0);
+    wait (!u_spi.busy);
+    chip_reset(2);
+    check_reg(REG_SCRATCH, 32'h0, "SCRATCH after a write frame during reset");
+    check_registers_at_reset();
+
+    // Traffic after the reset, numbered from 0 again, first with the servo held
+    program_case_registers();
+    reg_write(REG_CONTROL, ENABLE);
+    fire_run(3, 60);
+    wait_drain();
+    reg_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
+    fire_run(3);
+    wait_drain();
+    check_counters("after a reset in mid-traffic");
+    check_last_bunch("after a reset in mid-traffic");
+  endtask
+
+  // Register port: fields, read-only registers, unmapped addresses, memory
+  // staging and the rules on template and constant access.
+  task automatic run_spi();
+    logic [63:0] word;
+    chip_reset(8);
+    check_registers_at_reset();
+
+    // Read-write fields, back to back
+    for (int r = 0; r < REGISTERS; r++)
+      if (writable(15'(r)) != 0) reg_write(15'(r), 32'hFFFF_FFFF);
+    for (int r = 0; r < REGISTERS; r++)
+      if (writable(15'(r)) != 0) check_reg(15'(r), writable(15'(r)), "all-ones write");
+    for (int r = 0; r < REGISTERS; r++)
+      if (writable(15'(r)) != 0) reg_write(15'(r), 32'h5A5A_5A5A + 32'(r));
+    for (int r = 0; r < REGISTERS; r++)
+      if (writable(15'(r)) != 0) check_reg(15'(r), (32'h5A5A_5A5A + 32'(r)) & writable(15'(r)), "pattern write");
+    reg_write(REG_CONTROL, 32'h0);
+
+    // Read-only registers ignore writes, unmapped addresses read 0
+    u_spi.write(REG_ID, 32'h0);
+    u_spi.write(REG_BUNCH_COUNT, 32'h1234);
+    u_spi.write(REG_PHASE, 32'h0);
+    u_spi.write(REG_BIST_RESULT, 32'hFF);
+    check_reg(REG_ID, CHIP_ID, "ID after a write");
+    check_reg(REG_BUNCH_COUNT, 32'h0, "BUNCH_COUNT after a write");
+    check_reg(REG_PHASE, 32'h80, "PHASE after a write");
+    check_reg(REG_BIST_RESULT, 32'h0, "BIST_RESULT after a write");
+    foreach (UNMAPPED[i]) begin
+      u_spi.write(UNMAPPED[i], 32'hFFFF_FFFF);
+      check_reg(UNMAPPED[i], 32'h0, "unmapped address");
+    end
+
+    // Short and long frames, and a slow clock
+    u_spi.write(REG_SCRATCH, 32'h0000_0001, 47);
+    check_reg(REG_SCRATCH, 32'h5A5A_5A5A + 32'(REG_SCRATCH), "SCRATCH after a 47-bit frame");
+    u_spi.write(REG_SCRATCH, 32'h0000_0002, 56);
+    check_reg(REG_SCRATCH, 32'h2, "SCRATCH after a 56-bit frame");
+    u_spi.half_ns = 500.0;
+    reg_write(REG_SCRATCH, 32'hC0DE_0003);
+    check_reg(REG_SCRATCH, 32'hC0DE_0003, "SCRATCH at 1 MHz");
+    u_spi.half_ns = 25.0;
+
+    // Staging: the odd write joins the last even one
+    u_spi.write(TEMPLATE_BASE | 15'h10, 32'h1111_1111);
+    u_spi.write(TEMPLATE_BASE | 15'h10, 32'h2222_2222);
+    u_spi.write(TEMPLATE_BASE | 15'h11, 32'h3333_3333);
+    read_word(TEMPLATE_BASE | 15'h10, word);
+    expect_equal("template word after two even writes and one odd", word, 64'h3333_3333_2222_2222);
+    u_spi.write(TEMPLATE_BASE | 15'h13, 32'h4444_4444);
+    read_word(TEMPLATE_BASE | 15'h12, word);
+    expect_equal("template word after an odd write alone", word[63:32], 32'h4444_4444);
+    write_word(FIT_BASE | 15'h3FE, 64'hFFFF_FFFF_FFFF_FFFF);
+    read_word(FIT_BASE | 15'h3FE, word);
+    expect_equal("last fit constant word", word, 64'hFFFF_FFFF_FFFF_FFFF);
+    write_word(TEMPLATE_BASE | 15'h3FE, 64'h8000_0001_8000_0001);
+    read_word(TEMPLATE_BASE | 15'h3FE, word);
+    expect_equal("last template word", word, 64'h8000_0001_8000_0001);
+
+    // While enabled, reads give 0 and a write to the active set is refused
+    reg_write(REG_CONTROL, ENABLE);
+    check_reg(TEMPLATE_BASE | 15'h10, 32'h0, "template read while enabled");
+    check_reg(FIT_BASE | 15'h3FE, 32'h0, "fit constant read while enabled");
+    write_word(TEMPLATE_BASE | 15'h10, 64'hDEAD_BEEF_DEAD_BEEF);
+    reject_count++;
+    write_word(TEMPLATE_BASE | 15'h110, 64'h0BAD_F00D_0BAD_F00D);
+    write_word(FIT_BASE | 15'h100, 64'h0000_0000_0000_0001);
+    reject_count++;
+    write_word(FIT_BASE | 15'h300, 64'h0000_0000_0000_0002);
+    check_reg(REG_REJECT_COUNT, 32'(reject_count), "REJECT_COUNT after writes to the active set");
+    reg_write(REG_CONTROL, ACTIVE_SET);
+    cycles(10);
+    read_word(TEMPLATE_BASE | 15'h10, word);
+    expect_equal("refused template word", word, 64'h3333_3333_2222_2222);
+    read_word(TEMPLATE_BASE | 15'h110, word);
+    expect_equal("template word of the inactive set written while enabled", word, 64'h0BAD_F00D_0BAD_F00D);
+    read_word(FIT_BASE | 15'h300, word);
+    expect_equal("fit word of the inactive set written while enabled", word, 64'h2);
+    reg_write(REG_COMMAND, CLEAR_COUNTS);
+    check_counters("after CLEAR_COUNTS");
+    check_reg(REG_COMMAND, 32'h0, "COMMAND reads 0");
+
+    // Servo load moves PHASE at once and the pin at the next strobe
+    reg_write(REG_PHASE_INIT, 32'h3C);
+    reg_write(REG_COMMAND, SERVO_LOAD);
+    cycles(10);
+    check_reg(REG_PHASE, 32'h3C, "PHASE after SERVO_LOAD");
+    expect_equal("phase_code after SERVO_LOAD, before any strobe", phase_code, 8'h80);
+  endtask
+
+  // Freeze in the middle of a bunch, rearm with freeze high and low. No
+  // templates are loaded: the ring is compared with the case windows.
+  task automatic run_freeze();
+    int frozen_at;
+
+    records_checked = 0;
+    chip_reset(8);
+    program_case_registers();
+    reg_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
+    begin_stream();
+    fire_run(6);
+    cycles(100);
+    freeze = 1'b1;
+    ring_open = 0;
+    fire_run(4);
+    wait_drain();
+    frozen_at = ring_count;
+    expect_equal("ring windows before the freeze", ring_count, 6);
+    check_reg(REG_STATUS, 32'(1 << RING_FROZEN), "RING_FROZEN after freeze", 32'(1 << RING_FROZEN));
+    check_counters("while frozen");
+
+    // Rearm with freeze high is ignored
+    reg_write(REG_COMMAND, RING_REARM);
+    check_reg(REG_STATUS, 32'(1 << RING_FROZEN), "RING_FROZEN after a rearm with freeze high", 32'(1 << RING_FROZEN));
+    name_new_windows();
+    check_ring_window(5);
+    check_ring_window(4);
+
+    freeze = 1'b0;
+    cycles(10);
+    check_reg(REG_STATUS, 32'(1 << RING_FROZEN), "RING_FROZEN after freeze falls", 32'(1 << RING_FROZEN));
+    reg_write(REG_COMMAND, RING_REARM);
+    ring_open = 1;
+    check_reg(REG_STATUS, 32'h0, "RING_FROZEN after a rearm with freeze low", 32'(1 << RING_FROZEN));
+
+    // A PRETRIGGER over 8 acts as 8, in the window and in the ring's marker bit
+    reg_write(REG_PRETRIGGER, 32'd12);
+    fire_run(3);
+    wait_drain();
+    reg_write(REG_PRETRIGGER, params[0]);
+    check_counters("after the rearm");
+    name_new_windows();
+    check_ring_window(frozen_at);
+
+    // Freeze between bunches stops the ring at once
+    freeze = 1'b1;
+    ring_open = 0;
+    cycles(4);
+    freeze = 1'b0;
+    fire_run(2);
+    wait_drain();
+    check_counters("after a freeze between bunches");
+    check_reg(REG_STATUS, 32'(1 << RING_FROZEN), "RING_FROZEN after a freeze between bunches", 32'(1 << RING_FROZEN));
+    check_ring_half(ring_count - 1, 15, 0);
+    check_last_bunch("after the freeze");
+  endtask
+
+  // CASE FILES
+  task automatic load_cases();
+    $readmemh("tests/cases/params.hex", params);
+    $readmemh("tests/cases/triggers.hex", trigger_at);
+    $readmemh("tests/cases/accept.hex", accept);
+    $readmemh("tests/cases/templates.hex", templates);
+    $readmemh("tests/cases/fit.hex", fit);
+    $readmemh("tests/cases/expect.hex", expect_rows);
+    $readmemh("tests/cases/ring.hex", ring_rows);
+    case_threshold  = params[1];
+    case_servo      = params[2] & 32'hFF | (params[3] & 32'hFF) << 8 | (params[4] & 32'hF) << 16;
+    case_phase_init = params[5][7:0];
+    stream_length   = int'(params[6]);
+    case_triggers   = int'(params[7]);
+    sustained       = int'(params[8]);
+    if (params[0] != CASE_PRETRIGGER || case_triggers > TRIGGERS_MAX || stream_length > 16384 || sustained > case_triggers) begin
+      fail($sformatf("case parameters out of range: PRETRIGGER %0d, %0d triggers, %0d samples",
+                     params[0], case_triggers, stream_length));
+      return;
+    end
+    u_adc_a.length = stream_length;
+    u_adc_b.length = stream_length;
+    for (int p = 0; p < 64; p++) begin
+      fit_needed[0][p] = 0;
+      fit_needed[1][p] = 0;
+    end
+    for (int k = 0; k < case_triggers; k++)
+      for (int set = 0; set < 2; set++)
+        for (int d = -2; d <= 2; d++) begin
+          if (expect_rows[expect_index(k, set, d, 0)] != k || expect_rows[expect_index(k, set, d, 1)] != set ||
+              expect_rows[expect_index(k, set, d, 2)] != 64'(d & 15))
+            fail($sformatf("expect.hex row for trigger %0d set %0d offset %0d is out of place", k, set, d));
+          fit_needed[set][expect_word(k, set, d, 0)[61:56]] = 1;
+        end
+  endtask
+
+  // MAIN
+  // Reset falls just after time 0, so that the asynchronous resets see an edge.
+  initial #0.001 rst_n = 1'b0;
+
+  initial begin
+    real limit_us;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period));
+    void'($urandom(seed));
+    reset_state();
+    load_cases();
+
+    // The ADCs run at half the core rate. In the workload their phases are
+    // fixed, elsewhere random, with the launch time random in its window.
+    u_adc_a.period = 2.0 * period;
+    u_adc_b.period = 2.0 * period;
+    u_adc_a.start = 23.7;
+    u_adc_b.start = 23.7 + 1.9;
+    u_adc_a.launch_min = 2.5;
+    u_adc_a.launch_max = 2.5;
+    u_adc_b.launch_min = 2.5;
+    u_adc_b.launch_max = 2.5;
+    if (test != "workload") begin
+      u_adc_a.start = 20.0 + real'($urandom_range(19999)) / 1000.0;
+      u_adc_b.start = u_adc_a.start + real'($urandom_range(4000)) / 1000.0 - 2.0;
+      u_adc_a.launch_min = 1.0;
+      u_adc_a.launch_max = 4.0;
+      u_adc_b.launch_min = 1.0;
+      u_adc_b.launch_max = 4.0;
+    end
+    if (test == "align") begin
+      u_adc_a.period = 2.0 * period * (1.0 + real'($urandom_range(200)) * 1.0e-6 - 1.0e-4);
+      u_adc_b.period = u_adc_a.period;
+    end
+    core_running = 1;
+    u_adc_a.running = 1;
+    u_adc_b.running = 1;
+
+    limit_us = test == "setswitch" ? 8000.0 : 5000.0;
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: the run did not end within %0.0f us", limit_us));
+        $display("BENCH FAIL %s: %0d failures in %0d checks", test, errors, checks);
+        $finish;
+      end
+    join_none
+
+    case (test)
+      "workload":  run_workload();
+      "setswitch": run_setswitch();
+      "align":     run_align();
+      "bist":      run_bist();
+      "resets":    run_resets();
+      "spi":       run_spi();
+      "freeze":    run_freeze();
+      default:     fail($sformatf("no run named %s", test));
+    endcase
+
+    $display("bunches matched at window offsets -2..+2: %0d %0d %0d %0d %0d",
+             offset_seen[0], offset_seen[1], offset_seen[2], offset_seen[3], offset_seen[4]);
+    if (offset_seen[0] + offset_seen[4] != 0)
+      fail($sformatf("%0d bunches with a window more than one sample from the trigger's", offset_seen[0] + offset_seen[4]));
+    if (errors == 0 && checks > 0) begin
+      $display("%s: %0d checks passed", test, checks);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d failures in %0d checks", test, errors, checks);
+    end
+    $finish;
+  end
+
+endmodule
