@@ -1,0 +1,89 @@
+# BENCH SETTINGS
+TB_BUILD   ?= build/tb
+TB_THREADS ?= 3
+TB_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TB_STDCELL := $(TB_KIT)/sg13g2_stdcell
+TB_IO      := $(TB_KIT)/sg13g2_io/verilog/sg13g2_io.v
+
+# Sources, runs and the first clock's period, as design.json gives them
+TB_DESIGN  := import json, glob; d = json.load(open("design.json"))
+TB_RTL     = $(shell python3 -c '$(TB_DESIGN); print(" ".join(f for p in d["files"] for f in sorted(glob.glob(p))))')
+TB_FILES   = $(shell python3 -c '$(TB_DESIGN); print(" ".join(f for p in d["bench"]["files"] for f in sorted(glob.glob(p))))')
+TB_TOP     = $(shell python3 -c '$(TB_DESIGN); print(d["bench"]["top"])')
+TB_PERIOD  = $(shell python3 -c '$(TB_DESIGN); print("%g" % d["clocks"][0]["period_ns"])')
+TB_LIST    := python3 -c '$(TB_DESIGN); print("\n".join(d["bench"]["plusargs"]))'
+
+# A run passes when it exits 0, prints no BENCH FAIL and ends with BENCH PASS.
+# Arguments: log file, exit status, run name.
+TB_VERDICT = verdict=$$(grep -v -e '^FIGURE ' -e '^- ' -e '^SIGNOFF ' -e '^ *$$' $(1) | tail -n 1); \
+  cpu=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(1)); \
+  if [ $(2) -eq 0 ] && ! grep -q 'BENCH FAIL' $(1) && [ "$$verdict" = "BENCH PASS" ]; then \
+    echo "pass  $(3) $${cpu:+($$cpu s)}"; \
+  else \
+    echo "FAIL  $(3) $${cpu:+($$cpu s)}: $$(grep -m 1 'BENCH FAIL' $(1) || echo "$$verdict")"; failed=1; \
+  fi
+
+# VERILATOR
+# The kit's sequential UDPs do not simulate in Verilator, so cell models
+# made from the Liberty come first and the kit's Verilog fills in the cells
+# that Yosys cannot import (the clock gate). Of two modules with one name
+# Verilator keeps the first.
+TB_V_DIR   := $(TB_BUILD)/verilator
+TB_V_BENCH := $(TB_V_DIR)/obj/bench
+TB_CELLS   := $(TB_V_DIR)/cells_liberty.v
+
+$(TB_CELLS): $(TB_STDCELL)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+$(TB_V_BENCH): $(TB_RTL) $(TB_FILES) $(TB_CELLS) design.json
+	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
+	  -DFUNCTIONAL -DUNIT_DELAY= --top-module $(TB_TOP) -Itb -Irtl \
+	  $(TB_RTL) $(TB_FILES) $(TB_CELLS) $(TB_STDCELL)/verilog/sg13g2_udp.v $(TB_STDCELL)/verilog/sg13g2_stdcell.v $(TB_IO) \
+	  --Mdir $(TB_V_DIR)/obj -o bench -j $(TB_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+.PHONY: tb-verilator tb-sim tb-one
+tb-verilator: $(TB_V_BENCH)
+	@$(TB_LIST) > $(TB_V_DIR)/runs.txt; failed=0; total=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -s ' +=' '___' | sed 's/^_//'); \
+	  log=$(TB_V_DIR)/run.$$name.log; \
+	  $(TB_V_BENCH) +verilator+seed+1 $$args +period_ns=$(TB_PERIOD) > $$log 2>&1; status=$$?; \
+	  $(call TB_VERDICT,$$log,$$status,$$name); \
+	  total=$$(echo "$$total $$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log)" | awk '{print $$1 + $$2}'); \
+	done < $(TB_V_DIR)/runs.txt; \
+	echo "cpu in all runs: $$total s"; \
+	exit $$failed
+
+# SIMULATOR
+# Four states, with the kit's own cell and pad models.
+TB_P_DIR := $(TB_BUILD)/sim
+
+$(TB_P_DIR)/files.f: $(TB_RTL) $(TB_FILES) design.json
+	mkdir -p $(@D)
+	printf '%s\n' $(TB_RTL) $(TB_FILES) $(TB_STDCELL)/verilog/sg13g2_udp.v $(TB_STDCELL)/verilog/sg13g2_stdcell.v $(TB_IO) > $@
+
+TB_POPPY = poppy sim -f $(TB_P_DIR)/files.f --top $(TB_TOP) --timescale 1ns/1ps -DFUNCTIONAL -Itb -Irtl -nospecify \
+  --seed 1 --threads 1 --build-threads $(TB_THREADS) --cache $(TB_P_DIR)/cache
+
+tb-sim: $(TB_P_DIR)/files.f
+	@$(TB_LIST) > $(TB_P_DIR)/runs.txt; failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | tr -s ' +=' '___' | sed 's/^_//'); \
+	  log=$(TB_P_DIR)/run.$$name.log; \
+	  $(TB_POPPY) $$args +period_ns=$(TB_PERIOD) > $$log 2>&1; status=$$?; \
+	  $(call TB_VERDICT,$$log,$$status,$$name); \
+	done < $(TB_P_DIR)/runs.txt; \
+	exit $$failed
+
+# One run in either tool: make tb-one TB_RUN="+test=spi +seed=6" TB_TOOL=sim
+TB_RUN  ?= +test=workload
+TB_TOOL ?= verilator
+
+tb-one: $(if $(filter sim,$(TB_TOOL)),$(TB_P_DIR)/files.f,$(TB_V_BENCH))
+	@name=$$(echo "$(TB_RUN)" | tr -s ' +=' '___' | sed 's/^_//'); log=$(TB_BUILD)/one.$$name.log; failed=0; \
+	if [ "$(TB_TOOL)" = sim ]; then $(TB_POPPY) $(TB_RUN) +period_ns=$(TB_PERIOD) > $$log 2>&1; \
+	else $(TB_V_BENCH) +verilator+seed+1 $(TB_RUN) +period_ns=$(TB_PERIOD) > $$log 2>&1; fi; status=$$?; \
+	$(call TB_VERDICT,$$log,$$status,$$name); \
+	echo "log: $$log"; exit $$failed
