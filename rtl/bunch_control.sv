@@ -59,7 +59,22 @@ module bunch_control (
     end
   end
 
-  assign trigger_edge = trigger_was_low & ~trigger_low;
+  // Samples reach the history about two sample periods after the trigger
+  // edge reaches this point, so the edge waits four cycles to put the
+  // trigger's own sample at PRETRIGGER.
+  localparam int TRIGGER_DELAY = 4;
+
+  logic [TRIGGER_DELAY-1:0] edge_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_delay <= '0;
+    end else begin
+      edge_delay <= {edge_delay[TRIGGER_DELAY-2:0], trigger_was_low & ~trigger_low};
+    end
+  end
+
+  assign trigger_edge = edge_delay[TRIGGER_DELAY-1];
 
   // ACCEPTANCE
   window_t window;
