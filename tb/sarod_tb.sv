@@ -423,6 +423,15 @@ module sarod_tb;
     return 99;
   endfunction
 
+  // A window with no bunch can match at several offsets, so the offset that
+  // is judged is the matching one nearest the trigger's.
+  function automatic int nearest_offset(logic [4:0] offsets);
+    if (offsets[2]) return 0;
+    if (offsets[1]) return -1;
+    if (offsets[3]) return 1;
+    return lowest_offset(offsets);
+  endfunction
+
   // The window must start within one sample of the trigger's, as the case
   // files take it. A wider offset is counted and reported once a run.
   function automatic void note_offset(int d, int k);
@@ -476,7 +485,7 @@ module sarod_tb;
             $display("  the model at offset %0d gives %s", d,
                      describe(expect_word(bunch.k, bunch.set, d, 0), expect_word(bunch.k, bunch.set, d, 1)));
       end else begin
-        note_offset(lowest_offset(matched), bunch.k);
+        note_offset(nearest_offset(matched), bunch.k);
       end
     end
     if (word1[63:56] != bunch_number[7:0])
