@@ -41,7 +41,7 @@ the testbench, and layout runs are recorded in ``runs/``.
        and the fit memory holds constants per set, phase and electrode, so
        templates and constants switch together. Validity comes from the
        peak value, which keeps the fitter out of the servo loop.
-     - bench ``sets``
+     - bench ``setswitch``
    * - R3
      - Pairing followed FIFO order with a fixed delay. A reset released
        between the two ADC clocks' edges starts one stream a sample early
@@ -52,7 +52,7 @@ the testbench, and layout runs are recorded in ``runs/``.
        ``sample_align`` together. After each start ``sample_align``
        measures the A to B offset and pairs by it, and the offset is
        readable in ``ALIGN_STATUS``.
-     - bench ``align``, ``domain_reset``
+     - bench ``align`` (resync in mid-traffic) and ``resets``
    * - R4
      - BIST drove one address to every macro. A 1024-word March C- wrapped
        in the 256- and 512-word macros, so every good die failed. The
@@ -71,7 +71,7 @@ the testbench, and layout runs are recorded in ``runs/``.
      - medium
      - A disable takes effect at a bunch boundary, ``STATUS.IDLE`` shows
        when nothing is in flight, and BIST starts only from that state.
-     - bench ``drain``
+     - bench ``resets`` (BIST start and disable right after an accepted trigger)
    * - R6
      - A trigger in the first cycles after reset or resync took its window
        from a history with no fresh samples, and a trigger held high
@@ -79,7 +79,7 @@ the testbench, and layout runs are recorded in ``runs/``.
      - medium
      - A trigger is accepted only once the history holds ``PRETRIGGER``
        fresh samples, and the edge detector resets to high.
-     - bench ``reset_trigger``, four-state reset simulation
+     - bench ``resets``, four-state reset check (``make check-reset-x``)
    * - R7
      - The correlator channel (300 x 784.48 um) held about 155,000 um2 of
        logic, 66% before tree and repair and 76 to 79% after, and the
@@ -89,8 +89,8 @@ the testbench, and layout runs are recorded in ``runs/``.
      - Channels are sized for at most 55% synthesized logic: correlator
        400 um, fitter 280 um. Column A is derived again from the LEF
        heights, with the results macro at y 457.66.
-     - placement and global-route runs with channel density and the
-       overflow map
+     - run 01 in ``runs/``: placement and global route with channel
+       density and the overflow map
    * - R8
      - The loop figure was timed to a change of ``phase_code``. A settled
        servo or an invalid bunch never changes it, so the worst case came
@@ -117,7 +117,9 @@ the testbench, and layout runs are recorded in ``runs/``.
      - high
      - A third timing mode, ``capture``, with every domain on ``core_clk``
        at 40 ns.
-     - routed timing in ``capture`` at the slow and fast corners
+     - ``constraints/capture.sdc``, held by the early sign-off of the
+       placed design; routed timing in ``capture`` at the slow and fast
+       corners is still to run
    * - S3
      - A short ``freeze`` pulse may be missed or followed as a level, and
        no rearm was defined.
@@ -133,7 +135,7 @@ the testbench, and layout runs are recorded in ``runs/``.
      - An incomplete window is aborted with no servo update, strobe,
        record or ring entry, and counted in ``DROP_COUNT``. A complete
        window finishes.
-     - bench ``domain_reset``
+     - bench ``align`` (resync while a window fills)
 
 Some figures of the plan were corrected in the review without a fault
 behind them. The SRAM input hold at the slow corner is 1.04 to 1.07 ns on
