@@ -7,6 +7,9 @@ REFERENCE = TMPDIR=/tmp gatesyn ref --threads $(THREADS)
 # Flow scripts take OpenROAD's commands.
 PLACE_ROUTE = laypnr -exit
 
+# The router names the buffers that its hold repair inserts holdN.
+HOLD_BUFFER_NAMES = ^hold[0-9]+$$
+
 # EQUIVALENCE
 EQUIVALENCE = eqcheck
 
