@@ -36,6 +36,7 @@ export SYNTH_OUT := $(SYNTH_DIR)
 export NETLIST
 export PNR_DIR
 export SDC_FILES := $(FUNC_SDC)
+export SDC_DIR := constraints
 
 include tools/tools.mk
 
@@ -46,6 +47,7 @@ PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report_
                  flow/report_congestion.tcl
 
 .PHONY: all synth floorplan place flow-checks picture equivalence early check-floorplan check-faults
+.PHONY: cts route final gds signoff check-floorplan-routed check-gds-keepout sim-checks-routed routed-picture check-clocks check-hold-buffers check-backend-faults
 .PHONY: ci-flow ci clean-flow FORCE
 
 all: place picture
@@ -100,6 +102,216 @@ $(PLACED) $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt
 	$(PLACE_ROUTE) flow/place.tcl > $(PNR_DIR)/3_place.log 2>&1 || { tail -30 $(PNR_DIR)/3_place.log; exit 1; }
 	@grep '^SCAN' $(PNR_DIR)/3_place.log
 	@cat $(PNR_DIR)/reports/3_place_summary.rpt
+
+# CLOCK TREE, ROUTING AND FILL
+# Each stage reads the database of the one before and writes its own, with a
+# DEF beside it. A stage runs again when its input, its scripts or the
+# constraints change.
+TIMING_REPORTS := flow/report_timing.tcl flow/report_scan_enable.tcl
+BACKEND_STAGES := 4_1_cts 4_2_repair 5_1_grt 5_2_antenna 5_3_route 6_1_fill 6_final
+stage_input_4_1_cts := 3_place
+stage_input_4_2_repair := 4_1_cts
+stage_input_5_1_grt := 4_2_repair
+stage_input_5_2_antenna := 5_1_grt
+stage_input_5_3_route := 5_2_antenna
+stage_input_6_1_fill := 5_3_route
+stage_input_6_final := 6_1_fill
+stage_script_4_1_cts := flow/cts.tcl
+stage_script_4_2_repair := flow/cts_repair.tcl
+stage_script_5_1_grt := flow/global_route.tcl
+stage_script_5_2_antenna := flow/antenna.tcl
+stage_script_5_3_route := flow/route.tcl
+stage_script_6_1_fill := flow/fill.tcl
+stage_script_6_final := flow/final.tcl
+stage_outputs_6_final := $(PNR_DIR)/6_final.v
+stage_summary_4_2_repair := timing
+stage_summary_5_1_grt := timing
+
+define backend_stage
+$(STAMPS)/$(1): $(PNR_DIR)/$(stage_input_$(1)).odb $(stage_script_$(1)) $(FLOW_COMMON) $(TIMING_REPORTS) $(CONSTRAINTS) FORCE
+	$$(call content_stamp,)
+
+$(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def $(stage_outputs_$(1)) &: $(STAMPS)/$(1)
+	$(PLACE_ROUTE) $(stage_script_$(1)) > $(PNR_DIR)/$(1).log 2>&1 || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
+	@grep -h '^SCAN\|^ROUTE' $(PNR_DIR)/$(1).log || true
+	$(if $(stage_summary_$(1)),@cat $(PNR_DIR)/reports/$(1)_summary.rpt)
+endef
+$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage))))
+
+# Extraction and the routed timing of every scene.
+$(PNR_DIR)/6_final.spef $(PNR_DIR)/6_final_openroad.odb &: $(PNR_DIR)/6_final.def flow/extract.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF=$(PNR_DIR)/6_final.spef EXTRACT_ODB=$(PNR_DIR)/6_final_openroad.odb \
+	  LAYOUT_LEFS="$(LAYOUT_LEFS)" openroad -no_init -exit flow/extract.tcl \
+	  > $(PNR_DIR)/6_final_extract.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/6_final_extract.log; exit 1; }
+
+$(PNR_DIR)/reports/6_final_summary.rpt: $(PNR_DIR)/6_final.spef $(PNR_DIR)/6_final.odb flow/final_report.tcl $(TIMING_REPORTS)
+	$(PLACE_ROUTE) flow/final_report.tcl > $(PNR_DIR)/6_final_report.log 2>&1 || \
+	  { rm -f $@; tail -30 $(PNR_DIR)/6_final_report.log; exit 1; }
+	@grep -h '^SCAN' $(PNR_DIR)/6_final_report.log
+	@cat $@
+
+cts: $(PNR_DIR)/4_2_repair.odb
+route: $(PNR_DIR)/5_3_route.odb
+final: $(PNR_DIR)/reports/6_final_summary.rpt
+
+# GDS
+# The DEF is streamed with the cells' own layouts and the seal ring, then
+# filled. Activ and GatPoly get a tiled fill of our own outside the cells,
+# because the kit's front-end fill does not finish on a die of this size.
+# Metal1 to Metal5 get our own fill too, at the rules' spacing, because the
+# kit's wider spacing left 800 um windows at 22 to 25% (MFil.h). The kit's
+# fill does TopMetal1 and TopMetal2. All fill stays out of the keep-out.
+GDS_DIR := $(BUILD)/gds
+GDS := $(GDS_DIR)/$(TOP).gds
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
+KIT_KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef \
+               $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+LAYOUT_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/gds/$(macro).gds)
+
+gds: $(GDS)
+
+$(GDS_DIR)/sealring.gds: $(PNR_DIR)/6_final.def
+	@mkdir -p $(GDS_DIR)
+	side=$$(awk '/^DIEAREA/ { if ($$3 != 0 || $$4 != 0 || $$7 != $$8) exit 1; print $$7 / 1000 }' $<) && test -n "$$side" && \
+	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
+	  -rd output=$(abspath $@) > $(GDS_DIR)/sealring.log 2>&1 || { tail -20 $(GDS_DIR)/sealring.log; exit 1; }
+	test -s $@
+
+$(GDS_DIR)/stream.gds: $(PNR_DIR)/6_final.def $(GDS_DIR)/sealring.gds flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def_file=$< -rd lyt_file=$(PLATFORM_DIR)/sg13g2.lyt \
+	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(LAYOUT_LEFS)" -rd gds_files="$(LAYOUT_GDS)" \
+	  -rd seal_file=$(GDS_DIR)/sealring.gds -rd out_file=$@ > $(GDS_DIR)/stream.log 2>&1 || \
+	  { rm -f $@; grep -v '^Warning: No mapping' $(GDS_DIR)/stream.log | tail -20; exit 1; }
+	@grep '^stream:' $(GDS_DIR)/stream.log
+
+$(GDS_DIR)/active.gds: $(GDS_DIR)/stream.gds flow/fill_active.py
+	klayout -zz -r flow/fill_active.py -rd in_file=$< -rd out_file=$@ > $(GDS_DIR)/active.log 2>&1 || \
+	  { rm -f $@; tail -20 $(GDS_DIR)/active.log; exit 1; }
+	@grep '^active fill:' $(GDS_DIR)/active.log
+
+$(GDS_DIR)/metal.gds: $(GDS_DIR)/active.gds flow/fill_metal.py
+	klayout -zz -r flow/fill_metal.py -rd in_file=$< -rd out_file=$@ > $(GDS_DIR)/metal.log 2>&1 || \
+	  { rm -f $@; tail -20 $(GDS_DIR)/metal.log; exit 1; }
+	@grep '^metal fill:' $(GDS_DIR)/metal.log
+
+$(GDS): $(GDS_DIR)/metal.gds
+	rm -f $@
+	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(abspath $@) -rd no_activ \
+	  -rd no_metal $(abspath $<) > $(GDS_DIR)/top_metal_fill.log 2>&1 || { rm -f $@; tail -20 $(GDS_DIR)/top_metal_fill.log; exit 1; }
+	grep -q '^Start filling TopMetal' $(GDS_DIR)/top_metal_fill.log && test -s $@
+
+# CLOCK REPORT AND HOLD BUFFERS
+# Arrivals at every register and SRAM clock pin come from the routed netlist
+# and its parasitics, one corner a session. The report of SRAM clock pins is
+# a hand-off file, and runs/clock_report.rst is its committed copy.
+CLOCK_DIR := $(BUILD)/clocks
+CLOCK_NAMES := core_clk adc_a_clk adc_b_clk spi_sck
+CLOCK_INSERTION_MAX := 3.5
+CLOCK_SKEW_MAX := 0.6
+HOLD_BUFFER_MAX_PERCENT := 8
+SRAM_INSTANCES := 8
+CLOCK_REPORT_NOTE := The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C (the SRAMs' fast \
+  view is at -55 C). Both take the same nominal parasitics, extracted with the kit's rules.
+CORNER_LIBS_slow := $(SLOW_LIBS)
+CORNER_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+CLOCK_CHECK = python3 scripts/check_clocks.py --corners slow fast --clocks $(CLOCK_NAMES) \
+              --insertion-clock core_clk --max-insertion $(CLOCK_INSERTION_MAX) --max-skew $(CLOCK_SKEW_MAX) \
+              --srams $(SRAM_INSTANCES) --note "$(CLOCK_REPORT_NOTE)"
+HOLD_CHECK = python3 scripts/check_hold_buffers.py --lef-dir $(PLATFORM_DIR)/lef --pattern '$(HOLD_BUFFER_NAMES)' \
+             --max-percent $(HOLD_BUFFER_MAX_PERCENT)
+
+$(CLOCK_DIR)/arrivals_%.tsv: $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef scripts/clock_arrivals.tcl $(CONSTRAINTS)
+	@mkdir -p $(CLOCK_DIR)
+	CLOCK_CORNER=$* CLOCK_LIBS="$(CORNER_LIBS_$*)" CLOCK_MACROS="$(MACROS)" CLOCK_NETLIST=$(PNR_DIR)/6_final.v \
+	  CLOCK_TOP=$(TOP) CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF=$(PNR_DIR)/6_final.spef CLOCK_NAMES="$(CLOCK_NAMES)" CLOCK_OUT=$@.new \
+	  sta -no_init -exit scripts/clock_arrivals.tcl > $(CLOCK_DIR)/arrivals_$*.log 2>&1 || \
+	  { rm -f $@.new; grep -v '^Warning' $(CLOCK_DIR)/arrivals_$*.log | tail -10; exit 1; }
+	grep -q '^CLOCK' $(CLOCK_DIR)/arrivals_$*.log && ! grep -q '^Error' $(CLOCK_DIR)/arrivals_$*.log || \
+	  { rm -f $@.new; tail -10 $(CLOCK_DIR)/arrivals_$*.log; exit 1; }
+	mv $@.new $@
+
+check-clocks: $(CLOCK_DIR)/arrivals_slow.tsv $(CLOCK_DIR)/arrivals_fast.tsv
+	$(CLOCK_CHECK) $^ --report $(CLOCK_DIR)/clock_report.rst
+
+check-hold-buffers: $(PNR_DIR)/6_final.def
+	$(HOLD_CHECK) --def $<
+
+# Each check fails once on a bad copy of its input: an SRAM clock pin made
+# 1 ns late, a table without the fast corner, a DEF in which 8,000 cells
+# carry the names of hold buffers, and a GDS with a square of Metal3 fill in
+# the middle of the keep-out.
+check-backend-faults: $(CLOCK_DIR)/arrivals_slow.tsv $(CLOCK_DIR)/arrivals_fast.tsv $(PNR_DIR)/6_final.def $(GDS)
+	rm -rf $(FAULT_DIR)/backend
+	mkdir -p $(FAULT_DIR)/backend
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$5 == "sram" && !done { $$6 += 1; $$7 += 1; done = 1 } { print }' \
+	  $(CLOCK_DIR)/arrivals_slow.tsv > $(FAULT_DIR)/backend/late_sram.tsv
+	$(CLOCK_CHECK) $(FAULT_DIR)/backend/late_sram.tsv $(CLOCK_DIR)/arrivals_fast.tsv \
+	  --report $(FAULT_DIR)/backend/late_sram.rst > $(FAULT_DIR)/backend/late_sram.txt && \
+	  { echo "late_sram: the check passed"; exit 1; }; grep '^FAIL clock_skew: core_clk rise at slow' $(FAULT_DIR)/backend/late_sram.txt
+	$(CLOCK_CHECK) $(CLOCK_DIR)/arrivals_slow.tsv --report $(FAULT_DIR)/backend/one_corner.rst \
+	  > $(FAULT_DIR)/backend/one_corner.txt && { echo "one_corner: the check passed"; exit 1; }; \
+	  grep "^FAIL clock_arrivals: no arrivals for the corners \['fast'\]" $(FAULT_DIR)/backend/one_corner.txt
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && /^ *- / && count < 8000 && $$3 !~ /fill|Filler|IOPad|Corner|bondpad|RM_IHPSG13/ { $$2 = "hold_fault" count; count++ } { print }' \
+	  $(PNR_DIR)/6_final.def | sed 's/hold_fault\([0-9]*\)/hold9\1/' > $(FAULT_DIR)/backend/many_holds.def
+	$(HOLD_CHECK) --def $(FAULT_DIR)/backend/many_holds.def > $(FAULT_DIR)/backend/many_holds.txt && \
+	  { echo "many_holds: the check passed"; exit 1; }; grep '^FAIL hold_buffers' $(FAULT_DIR)/backend/many_holds.txt
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  top = layout.top_cells()[0]; box = top.shapes(layout.layer(160, 0)).each().__next__().bbox(); \
+	  top.shapes(layout.layer(30, 22)).insert(db.Box(box.center(), box.center() + db.Vector(1000, 1000))); \
+	  layout.write(sys.argv[2])' $(GDS) $(FAULT_DIR)/backend/fill_in_keepout.gds
+	$(GDS_KEEPOUT_CHECK) -rd gds_file=$(FAULT_DIR)/backend/fill_in_keepout.gds > $(FAULT_DIR)/backend/fill_in_keepout.txt && \
+	  { echo "fill_in_keepout: the check passed"; exit 1; }; grep -A1 '^FAIL gds_keepout' $(FAULT_DIR)/backend/fill_in_keepout.txt
+
+# SIGN-OFF
+# The command judges the whole chip, and the project's own checks cover the
+# rest on the routed design. Every check runs, even after one has failed.
+SIGNOFF_DIR := $(BUILD)/signoff/sarod
+ROUTED_CHECKS := check-floorplan-routed check-gds-keepout check-clocks check-hold-buffers check-backend-faults \
+                 sim-checks-routed
+
+signoff: $(GDS) $(PNR_DIR)/6_final_openroad.odb $(PNR_DIR)/reports/6_final_summary.rpt doc/sarod_routed.png
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/sarod.toml -j $(THREADS) --record --out $(SIGNOFF_DIR) > $(BUILD)/signoff/sarod.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/sarod.status
+	@tail -n 40 $(BUILD)/signoff/sarod.log
+	@failed=""; \
+	for check in $(ROUTED_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  grep -h 'PASS\|FAIL' $(BUILD)/signoff/$$check.log | tail -20; \
+	done; \
+	test -z "$$failed" || { echo "project checks failed:$$failed (logs in $(BUILD)/signoff)"; exit 1; }
+	test "$$(cat $(BUILD)/signoff/sarod.status)" = 0
+
+check-floorplan-routed: $(PNR_DIR)/6_final.def $(PNR_DIR)/scan_chains.txt $(NETLIST)
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/6_final.def --chains $(PNR_DIR)/scan_chains.txt \
+	  --settings flow/settings.tcl --synth-summary $(SYNTH_DIR)/summary.rpt --lef-dir $(PLATFORM_DIR)/lef
+
+# The floor plan check holds the DEF to the keep-out. This one holds the GDS,
+# with its fill, to it.
+KEEPOUT_UM := $(shell sed -n 's/^set keepout_size \([0-9.]*\).*/\1/p' flow/settings.tcl)
+GDS_KEEPOUT_CHECK = klayout -zz -r scripts/check_gds_keepout.py -rd def_file=$(PNR_DIR)/6_final.def -rd keepout_um=$(KEEPOUT_UM)
+
+check-gds-keepout: $(GDS) $(PNR_DIR)/6_final.def
+	$(GDS_KEEPOUT_CHECK) -rd gds_file=$(GDS)
+
+sim-checks-routed: $(PNR_DIR)/6_final.v
+	$(MAKE) sim-checks SCAN_NETLIST=$(PNR_DIR)/6_final.v
+
+# ROUTED PICTURE
+routed-picture: doc/sarod_routed.png
+
+doc/sarod_routed.png: $(PNR_DIR)/6_final.def flow/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $(PNR_DIR)/routed.png) PICTURE_RESOLUTION=3 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/routed_picture.log 2>&1 || \
+	  { tail -20 $(PNR_DIR)/routed_picture.log; exit 1; }
+	test -s $(PNR_DIR)/routed.png || { tail -5 $(PNR_DIR)/routed_picture.log; exit 1; }
+	mv $(PNR_DIR)/routed.png $@
 
 # Constraints that match nothing, unconstrained endpoints, illegal macros
 # and open supplies stop the flow here.
@@ -159,7 +371,10 @@ ci-flow:
 	$(MAKE) check-faults
 
 ci:
-	signoff run signoff/sarod.toml --only lock,design,bench
+	python3 model/test_model.py
+	python3 tests/gen_cases.py --check
+	signoff run signoff/sarod.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
+	$(MAKE) check-reset-x check-reset-x-bad
 	$(MAKE) ci-flow
 
 clean-flow:

@@ -20,7 +20,17 @@ foreach master $macro_masters {
   lappend lef_files $platform/lef/$master.lef
   lappend lib_files $platform/lib/${master}_slow_1p08V_125C.lib
 }
+set fast_lib_files [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $macro_masters {
+  lappend fast_lib_files $platform/lib/${master}_fast_1p32V_m55C.lib
+}
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold}
+
+# MODES AND CORNERS
+# Every stage from the clock tree on times each mode at both corners.
+set sdc_dir $::env(SDC_DIR)
+set modes {func shift capture}
+set corners {slow fast}
 
 # FLOORPLAN
 set core_utilization 0.52
@@ -89,6 +99,32 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree's leaves too.
+set cts_cluster_size 8
+set cts_max_skew 0.3
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# TIMING REPAIR
+# Hold is repaired with 0.1 ns in hand. On this kit a margin of 0.03 ns has
+# left nothing at sign-off, and hold into the SRAMs needed 0.1. Sign-off
+# times the slow corner with 1.12 times the extracted capacitance, so load
+# and slew keep 15% in hand.
+set setup_margin 0.05
+set hold_margin 0.1
+set cap_margin 15
+set slew_margin 15
+
+# GLOBAL AND DETAILED ROUTING
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set route_time_limit 3600
+
+# FILLER CELLS
+# Plain fill only, because the decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # SCAN
 set scan_chains 8

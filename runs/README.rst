@@ -6,7 +6,10 @@ Each run that decided something has a record here. Timing is in the
 the flow's own reports. Before the clock tree the clocks are ideal, so the
 hold figure only shows where hold repair will work. Overflow is the global
 route's, in tracks. Area is the placed standard-cell area, without macros
-and pads, and in brackets the synthesized logic area.
+and pads, and in brackets the synthesized logic area. From the clock tree
+on, hold is the worst of six scenes (three modes at two corners), and
+routed figures take OpenROAD's extraction. DRC is the router's count, and
+from run 07 on the kit's deck as sign-off runs it.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +59,59 @@ and pads, and in brackets the synthesized logic area.
      - not run
      - (740,513)
      - ff7cea4
+   * - `05 <05_first_route.rst>`_ first clock tree and route
+     - routed, filler cells, extracted
+     - 0.00 (worst +1.21)
+     - 0.00
+     - +0.05
+     - 0 (936 over the derated capacity)
+     - 0, antennas 0
+     - 736,247
+     - uncommitted
+   * - `06 <06_pad_extraction.rst>`_ extraction at the pads
+     - routed, extracted twice
+     - -1.90 with the router's extraction, +1.21 with OpenROAD's
+     - -12.03, then 0.00
+     - -0.44, then +0.05
+     - as 05
+     - as 05
+     - as 05
+     - uncommitted
+   * - `07 <07_gds_fill.rst>`_ GDS and fill
+     - GDS with seal ring and fill
+     - as 05
+     - as 05
+     - as 05
+     - as 05
+     - density: 22 windows, then none
+     - as 05
+     - uncommitted
+   * - `08 <08_first_signoff.rst>`_ first sign-off, run 2
+     - whole sign-off
+     - +1.127 (sign-off)
+     - 0.00
+     - +0.030 (sign-off)
+     - as 05
+     - 5 rules (density windows)
+     - 736,247
+     - uncommitted
+   * - `08 <08_first_signoff.rst>`_ first sign-off, run 4
+     - whole sign-off
+     - +1.136 (sign-off)
+     - 0.00
+     - +0.042 (sign-off)
+     - 0 (894 over the derated capacity)
+     - 0
+     - 729,989
+     - uncommitted
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the
 faults of run 03. On 8 threads it took 70 s from a clean build folder,
 of which equivalence took about 25 s and early sign-off about 30 s.
+
+``make signoff`` (outside CI) builds from the synthesized netlist through
+clock tree, routing, fill and GDS, runs the sign-off command and then the
+project's checks of the routed design. On 8 threads it took 29 minutes, of
+which the command took 23. ``runs/clock_report.rst`` is the committed copy
+of the clock report that it writes to ``build/clocks/``.

@@ -281,13 +281,14 @@ def check_chains(design, chains):
             if pin in OUTPUT_PINS:
                 driver[net] = inst
 
-    # Back through buffers and inverters that repair put on a net.
+    # Back through buffers, inverters and hold delay cells that repair put on
+    # a net.
     def source(net):
         inverted = False
         for _ in range(64):
             inst = driver.get(net)
             master = components.get(inst, ("",))[0]
-            if not master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
+            if not master.startswith(("sg13g2_buf_", "sg13g2_inv_", "sg13g2_dlygate")):
                 break
             inverted ^= master.startswith("sg13g2_inv_")
             net = pin_net.get((inst, "A"))

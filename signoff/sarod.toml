@@ -3,8 +3,14 @@ design = "design.json"
 
 [files]
 synth = "build/synth/sarod_chip.v"
-def = "build/pnr/6_final.def"
+odb = "build/pnr/6_final_openroad.odb"
 gds = "build/gds/sarod_chip.gds"
+
+# DECKS
+# The extra rules run on one core and take over an hour on this die. They
+# are left out as at a release, which does so above 10,000 cells.
+[decks]
+extra_rules = false
 
 # CORNERS
 # The pads take the I/O Liberty at the same core supply and temperature.
@@ -23,15 +29,15 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/sram_models.sv"]
+model = ["tb/bench_state.sv", "tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-model = ["tb/sram_models.sv"]
+model = ["tb/bench_state.sv", "tb/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-model = ["tb/sram_models.sv"]
+model = ["tb/bench_state.sv", "tb/sram_models.sv"]
 
 # MODES
 [[mode]]
