@@ -5,7 +5,7 @@ module adc_port #(
   parameter int FIRST = 0  // electrode sent after the rising edge
 ) (
   output logic        clk,
-  output logic [11:0] data,
+  output wire  [11:0] data,
   output int          position  // stream position of the last sample complete at the pins
 );
 
@@ -13,6 +13,14 @@ module adc_port #(
 
   logic [47:0] stream [0:STREAM_WORDS-1];
   int length = 1;
+
+  // SCAN INPUT
+  // While forced is set the pins carry forced_word instead of the stream.
+  bit          forced = 0;
+  logic [11:0] forced_word = '0;
+  logic [11:0] word;
+
+  assign data = forced ? forced_word : word;
 
   // CLOCK AND LAUNCH
   real period = 20.0;
@@ -50,7 +58,7 @@ module adc_port #(
     real settle;
     longint at;
     clk = 1'b0;
-    data = '0;
+    word = '0;
     position = -(1 << 30);
     forever begin
       // A stopped clock resumes on its own edge grid, so both ports keep
@@ -66,12 +74,12 @@ module adc_port #(
       clk = 1'b1;
       settle = launch();
       #(settle);
-      data = electrode(at, FIRST);
+      word = electrode(at, FIRST);
       wait_until(edge_time + period / 2.0);
       clk = 1'b0;
       settle = launch();
       #(settle);
-      data = electrode(at, FIRST + 1);
+      word = electrode(at, FIRST + 1);
       position = int'(at);
       edges++;
     end

@@ -121,10 +121,11 @@ module sarod_tb;
   int    seed = 1;
   real   period = 10.0;
   bit    core_running = 0;
+  real   shift_period = 0.0;  // core clock period during scan shift, 0 outside it
 
   always begin
     wait (core_running);
-    #(period / 2.0) core_clk = ~core_clk;
+    #((shift_period > 0.0 ? shift_period : period) / 2.0) core_clk = ~core_clk;
   end
 
   // CASE FILES
@@ -1417,6 +1418,443 @@ module sarod_tb;
     check_reg(REG_STATUS, 32'(1 << RING_FROZEN), "RING_FROZEN after a freeze between bunches", 32'(1 << RING_FROZEN));
     check_ring_half(ring_count - 1, 15, 0);
     check_last_bunch("after the freeze");
+
+    // Freeze edges stepped across a window's start
+    reg_write(REG_COMMAND, RING_REARM);
+    ring_open = 1;
+    freeze_sweep();
+    check_counters("after the freeze sweep");
+  endtask
+
+  // Fit constants that drive sat14 to both limits and leave products just
+  // under a multiple of 65536, over enough bunches to take the ring through
+  // all four of its macros.
+  localparam int LONG_RUN = 200;
+
+  task automatic run_stress();
+    int windows [4];
+
+    $readmemh("tests/cases/fit_stress.hex", fit);
+    $readmemh("tests/cases/expect_stress.hex", expect_rows);
+    index_expectations("expect_stress.hex");
+    chip_reset(8);
+    program_case_registers();
+    load_set_quietly(0);
+    reg_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
+    begin_stream();
+    fork
+      host_polling();
+    join_none
+    fire_run(LONG_RUN);
+    wait_drain();
+    polling_stop = 1;
+    wait (polling_done);
+    check_counters("after the long run");
+    check_last_bunch("after the long run");
+
+    // One whole window from each ring macro
+    expect_equal("ring windows written in the long run", ring_count, LONG_RUN);
+    windows = '{40, 104, 168, LONG_RUN - 1};
+    foreach (windows[macro]) check_ring_window(windows[macro]);
+  endtask
+
+  // RING WORDS FROM THE STREAM
+  // For windows whose ports are paired at a clamped offset, which no case
+  // file holds: x_0 and x_1 come from port A's stream position and x_2 and
+  // x_3 from port B's.
+  function automatic logic [47:0] stream_at(longint position);
+    longint index = position % stream_length;
+    return u_adc_a.stream[index < 0 ? index + stream_length : index];
+  endfunction
+
+  function automatic logic [63:0] stream_ring_word(longint a_first, longint b_first, int t, int pretrigger);
+    logic [47:0]        a = stream_at(a_first + t);
+    logic [47:0]        b = stream_at(b_first + t);
+    logic [47:0]        x = {b[47:24], a[23:0]};
+    logic signed [13:0] sum = 0;
+    bit                 full = 0;
+    for (int e = 0; e < 4; e++) begin
+      sum += 14'(signed'(x[12*e +: 12]));
+      if (x[12*e +: 12] == 12'h7FF || x[12*e +: 12] == 12'h800) full = 1;
+    end
+    return {t == effective_pretrigger(pretrigger), full, sum, x};
+  endfunction
+
+  // Window t = 0 lies within three samples of a_guess on port A, and port B
+  // is rel_low to rel_high samples ahead of A. Every low half and some high
+  // halves are read. Returns the offset from a_guess and the rel that match.
+  task automatic check_stream_window(int window, longint a_guess, int rel_low, int rel_high, string what,
+                                     output int offset, output int rel);
+    logic [31:0] got;
+    logic [63:0] want;
+    bit          alive [-3:3][-3:3];
+    int          left;
+    int          pretrigger = int'(shadow[REG_PRETRIGGER]);
+    for (int d = -3; d <= 3; d++)
+      for (int r = -3; r <= 3; r++) alive[d][r] = r >= rel_low && r <= rel_high;
+    for (int t = 0; t < TAPS; t++)
+      for (int half = 0; half < 2; half++) begin
+        if (half == 1 && t != 0 && t != effective_pretrigger(pretrigger) && t != TAPS - 1) continue;
+        reg_read(RING_BASE | 15'((window % 256) << 5 | t << 1 | half), got);
+        for (int d = -3; d <= 3; d++)
+          for (int r = rel_low; r <= rel_high; r++) begin
+            want = stream_ring_word(a_guess + d, a_guess + d + r, t, pretrigger);
+            if (got != (half ? want[63:32] : want[31:0])) alive[d][r] = 0;
+          end
+      end
+    left = 0;
+    offset = 99;
+    rel = 99;
+    for (int d = -3; d <= 3; d++)
+      for (int r = rel_low; r <= rel_high; r++)
+        if (alive[d][r]) begin
+          if (left == 0 || d * d < offset * offset) begin
+            offset = d;
+            rel = r;
+          end
+          left++;
+        end
+    checks++;
+    if (left == 0)
+      fail($sformatf("%s: ring window %0d matches the stream at no start within 3 samples of %0d with port B %0d to %0d samples ahead",
+                     what, window % 256, a_guess, rel_low, rel_high));
+  endtask
+
+  // Fires count sustained triggers and compares each window with the stream.
+  task automatic fire_stream_windows(int count, int rel_low, int rel_high, string what, bit judge_offset);
+    int     k;
+    longint origin;
+    int     first_window = ring_count;
+    longint marks [$];
+    int     ks [$];
+    int     offset;
+    int     rel;
+    int     rel_first = 99;
+    next_trigger(60, k, origin);
+    repeat (count) begin
+      marks.push_back(marked_sample(k, origin));
+      ks.push_back(k);
+      fire(k, origin, TAKEN);
+      k++;
+      if (k == sustained) next_trigger(60, k, origin);
+    end
+    wait_drain();
+    foreach (marks[i]) begin
+      check_stream_window(first_window + i, marks[i] - effective_pretrigger(shadow[REG_PRETRIGGER]),
+                          rel_low, rel_high, what, offset, rel);
+      if (rel_first == 99) rel_first = rel;
+      if (rel != 99 && rel != rel_first)
+        fail($sformatf("%s: port B %0d samples ahead of A in one window and %0d in another", what, rel_first, rel));
+      if (judge_offset && offset != 99) note_offset(offset, ks[i]);
+    end
+  endtask
+
+  // PORT STARTS AND LAGS
+  task automatic expect_align_status(logic [31:0] want, string what);
+    logic [31:0] status;
+    reg_read(REG_ALIGN_STATUS, status);
+    expect_equal({"ALIGN_STATUS ", what}, status, want);
+  endtask
+
+  // One port's stream held back by three samples, its clock 5 ns behind the
+  // other's, so that its FIFO runs nearly empty and each of its words is read
+  // soon after it is written.
+  task automatic lagging_port(bit b_lags);
+    logic [31:0] status;
+    string what = b_lags ? "port B three samples late" : "port A three samples late";
+    int delay_a = b_lags ? 0 : 3;
+    int delay_b = b_lags ? 3 : 0;
+    int ab = b_lags ? 1 : -1;
+    u_adc_b.offset = 5.0 * real'(ab) - (u_adc_b.start - u_adc_a.start);
+    u_adc_a.delay = delay_a;
+    u_adc_b.delay = delay_b;
+    reg_write(REG_ALIGN, 32'(delay_a | delay_b << 2 | (ab & 7) << 4));
+    reg_write(REG_COMMAND, ADC_RESYNC);
+    wait_status(RESYNC_BUSY, 0, 400, what);
+    reg_read(REG_ALIGN_STATUS, status);
+    expect_true($sformatf("%s: ALIGN_STATUS 0x%h, expected valid and in range with an offset within one sample", what, status),
+                status[4] && !status[5] && $signed(status[3:0]) >= -1 && $signed(status[3:0]) <= 1);
+    fire_stream_windows(2, 0, 0, what, 1);
+  endtask
+
+  // Both ADC clocks stop, a resync clears the ports, and the late port's
+  // clock resumes some sample periods and 5 ns after the early one's. From
+  // 8 to 10 core cycles apart the early port drops 3 samples at once, so the
+  // pairs are the true offset less 3 apart. Past 10 cycles the early port's
+  // FIFO is emptied until the late one starts, which pairs samples of the
+  // same time to within one.
+  task automatic late_start(bit b_late, int samples);
+    string  what = $sformatf("port %s started %0d samples late", b_late ? "B" : "A", samples);
+    longint early_edge;
+    longint late_edge;
+    real    resume;
+    int     apart;
+    int     rel;
+    u_adc_a.running = 0;
+    u_adc_b.running = 0;
+    u_adc_a.delay = 0;
+    u_adc_b.delay = 0;
+    u_adc_b.offset = (b_late ? 5.0 : -5.0) - (u_adc_b.start - u_adc_a.start);
+    reg_write(REG_ALIGN, 32'h0);
+    reg_write(REG_COMMAND, ADC_RESYNC);
+    cycles(20);
+
+    if (b_late) u_adc_a.running = 1;
+    else u_adc_b.running = 1;
+    #0.001;
+    if (b_late) begin
+      early_edge = u_adc_a.edges;
+      resume = u_adc_a.start + u_adc_a.offset + u_adc_a.period * real'(early_edge + samples) - 1.0;
+    end else begin
+      early_edge = u_adc_b.edges;
+      resume = u_adc_b.start + u_adc_b.offset + u_adc_b.period * real'(early_edge + samples) - 1.0;
+    end
+    #(resume - $realtime);
+    if (b_late) u_adc_b.running = 1;
+    else u_adc_a.running = 1;
+    #0.001;
+    late_edge = b_late ? u_adc_b.edges : u_adc_a.edges;
+    apart = int'(late_edge - early_edge);
+    wait_status(RESYNC_BUSY, 0, 400, what);
+    expect_align_status(b_late ? 32'h33 : 32'h3D, what);
+
+    if (samples * 2 < 10) begin
+      rel = b_late ? apart - 3 : 3 - apart;
+      fire_stream_windows(2, rel, rel, what, 0);
+    end else begin
+      fire_stream_windows(2, -1, 1, what, 0);
+    end
+  endtask
+
+  task automatic run_ports();
+    records_checked = 0;
+    chip_reset(8);
+    program_case_registers();
+    reg_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
+    begin_stream();
+    lagging_port(0);
+    lagging_port(1);
+    late_start(1, 4);
+    late_start(0, 4);
+    late_start(1, 7);
+    late_start(0, 7);
+    check_counters("after the port starts");
+    check_last_bunch("after the port starts");
+  endtask
+
+  // TEST MODE
+  // Entered while a record is on the result port. In shift, res_data[i]
+  // carries scan chain i. The RTL and a netlist before stitching tie every
+  // chain output low, so either all eight bits stay 0 from test mode on, or
+  // each bit shows the pattern driven on adc_a_data[i] after that chain's
+  // length, inverted or not, once the chain has been flushed.
+  localparam int    CHAIN_MAX = 2048;
+  localparam int    CHAIN_TAIL = 256;
+  localparam int    CAPTURE_CYCLES = 4;
+  localparam real   SHIFT_PERIOD = 40.0;  // 25 MHz
+
+  function automatic bit chain_found(logic [7:0] shifted_in [$], logic [7:0] seen [$], int bit_index, int first);
+    bit same;
+    bit inverse;
+    for (int length = 1; length <= CHAIN_MAX; length++) begin
+      same = 1;
+      inverse = 1;
+      for (int n = first; n < seen.size() && (same || inverse); n++) begin
+        if (seen[n][bit_index] !== shifted_in[n - length][bit_index]) same = 0;
+        if (seen[n][bit_index] !== ~shifted_in[n - length][bit_index]) inverse = 0;
+      end
+      if (same || inverse) begin
+        $display("scan chain %0d: %0d cycles%s", bit_index, length, inverse ? ", inverted" : "");
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic run_scan();
+    logic [7:0] shifted_in [$];
+    logic [7:0] seen [$];
+    logic [7:0] ever_high;
+    int         chains;
+
+    records_checked = 0;
+    chip_reset(8);
+    program_case_registers();
+    reg_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
+    begin_stream();
+    fork
+      fire_run(1);
+    join_none
+    wait (res_valid === 1'b1);
+    @(posedge core_clk);
+    #(0.2 * period);
+
+    // Test mode with the record in flight, first capturing, then shifting
+    monitors_on = 0;
+    bench_state::scan_active = 1;
+    u_spi.busy = 1;
+    u_spi.cs_n = 1'b0;
+    test_mode = 1'b1;
+    ever_high = '0;
+    repeat (CAPTURE_CYCLES) begin
+      @(negedge core_clk);
+      ever_high |= res_data;
+    end
+    scan_en = 1'b1;
+    shift_period = SHIFT_PERIOD;
+    u_adc_a.forced = 1;
+    for (int n = 0; n < CHAIN_MAX + CHAIN_TAIL; n++) begin
+      @(negedge core_clk);
+      seen.push_back(res_data);
+      ever_high |= res_data;
+      u_adc_a.forced_word = 12'($urandom);
+      shifted_in.push_back(u_adc_a.forced_word[7:0]);
+    end
+    @(negedge core_clk);
+    scan_en = 1'b0;
+    u_adc_a.forced = 0;
+    test_mode = 1'b0;
+    shift_period = 0.0;
+    u_spi.cs_n = 1'b1;
+    u_spi.busy = 0;
+    bench_state::scan_active = 0;
+
+    if (ever_high === 8'h00) begin
+      $display("res_data stayed 0 in test mode: no scan chains in this design");
+    end else begin
+      chains = 0;
+      for (int i = 0; i < 8; i++) chains += chain_found(shifted_in, seen, i, CHAIN_MAX);
+      expect_true($sformatf("in test mode res_data is neither held at 0 nor eight scan chains (%0d chains found, bits seen high 0x%h)",
+                            chains, ever_high), chains == 8);
+    end
+
+    // Function after a reset
+    chip_reset(8);
+    check_registers_at_reset();
+    program_case_registers();
+    reg_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
+    fire_run(2, 60);
+    wait_drain();
+    check_counters("after test mode and a reset");
+    check_last_bunch("after test mode and a reset");
+  endtask
+
+  // FREEZE AT A WINDOW START
+  // Freeze edges are stepped across a window's start, 4 cycles apart and
+  // then one cycle apart before the first step whose window reaches the
+  // ring. Each edge rises the same number of cycles after its trigger, and
+  // the ADC launch is fixed, so every bunch meets the core clock alike.
+  // STATUS is sampled within ten cycles of the edge: bit 15 of its read rises
+  // four cycles after the edge, and a register read takes at most six.
+  // Before the start the window must stay out of the ring and RING_FROZEN
+  // must read 1. The first step that writes the window has its edge at most
+  // one cycle after the start, and a window's 16 words take at least 16
+  // cycles to write, so RING_FROZEN must still read 0 there.
+  task automatic freeze_step(int delay, output bit written, output bit frozen);
+    int          k;
+    longint      origin;
+    logic [31:0] status;
+    logic [31:0] pointers;
+    bit          sampled;
+
+    reg_read(REG_POINTERS, pointers);
+    expect_equal("POINTERS before a freeze step", pointers[15:8], 8'(ring_count));
+    next_trigger(60, k, origin);
+    u_spi.hold_bit = 15;
+    u_spi.go_on = 0;
+    sampled = 0;
+    fork
+      begin
+        reg_read(REG_STATUS, status);
+        sampled = 1;
+      end
+    join_none
+    wait (u_spi.holding);
+    ring_open = 0;
+    fork
+      fire(k, origin, TAKEN);
+    join_none
+    @(posedge trigger);
+    #(real'(delay) * period);
+    freeze = 1'b1;
+    #(4.0 * period);
+    u_spi.go_on = 1;
+    #(2.0 * period);
+    freeze = 1'b0;
+    wait (sampled);
+    wait_drain();
+    ring_open = 1;
+
+    reg_read(REG_POINTERS, pointers);
+    written = pointers[15:8] != 8'(ring_count);
+    expect_true($sformatf("freeze %0d cycles after the trigger: POINTERS window %0d, expected %0d or %0d",
+                          delay, pointers[15:8], ring_count % 256, (ring_count + 1) % 256),
+                !written || pointers[15:8] == 8'(ring_count + 1));
+    if (written) begin
+      ring_case[ring_count % 256]       = k;
+      ring_pretrigger[ring_count % 256] = int'(shadow[REG_PRETRIGGER]);
+      ring_offsets[ring_count % 256]    = '1;
+      ring_named[ring_count % 256]      = 0;
+      ring_count++;
+    end
+    frozen = status[RING_FROZEN];
+    $display("freeze %0d cycles after the trigger: window written %0d, RING_FROZEN %0d within ten cycles",
+             delay, written, frozen);
+    reg_write(REG_COMMAND, RING_REARM);
+    check_reg(REG_STATUS, 32'h0, "RING_FROZEN after a rearm in the sweep", 32'(1 << RING_FROZEN));
+  endtask
+
+  task automatic freeze_sweep();
+    int delays [$];
+    bit written [$];
+    bit frozen [$];
+    int first_written;
+    bit w;
+    bit f;
+
+    u_adc_a.launch_min = 2.5;
+    u_adc_a.launch_max = 2.5;
+    u_adc_b.launch_min = 2.5;
+    u_adc_b.launch_max = 2.5;
+    first_written = -1;
+    for (int delay = 8; delay <= 64 && first_written < 0; delay += 4) begin
+      freeze_step(delay, w, f);
+      delays.push_back(delay);
+      written.push_back(w);
+      frozen.push_back(f);
+      if (w) first_written = delay;
+    end
+    if (first_written < 0) begin
+      fail("no freeze from 8 to 64 cycles after the trigger let its window reach the ring");
+      return;
+    end
+    if (first_written == 8) begin
+      fail("a freeze 8 cycles after the trigger let its window reach the ring, before the window can have been complete");
+      return;
+    end
+    for (int delay = first_written - 3; delay < first_written; delay++) begin
+      freeze_step(delay, w, f);
+      delays.push_back(delay);
+      written.push_back(w);
+      frozen.push_back(f);
+      if (w && delay < first_written) first_written = delay;
+    end
+
+    foreach (delays[i]) begin
+      if (delays[i] < first_written) begin
+        expect_true($sformatf("freeze %0d cycles after the trigger, before the first that let its window through (%0d), wrote the window",
+                              delays[i], first_written), !written[i]);
+        expect_true($sformatf("freeze %0d cycles after the trigger, before its window started: RING_FROZEN read 0 ten cycles later",
+                              delays[i]), frozen[i]);
+      end else begin
+        expect_true($sformatf("freeze %0d cycles after the trigger, from the first that let its window through (%0d), left it out",
+                              delays[i], first_written), written[i]);
+      end
+      if (delays[i] == first_written)
+        expect_true($sformatf("freeze %0d cycles after the trigger, at most one cycle after its window started: RING_FROZEN read 1 while the window was still written",
+                              delays[i]), !frozen[i]);
+    end
+    name_new_windows();
   endtask
 
   // CASE FILES
@@ -1441,6 +1879,10 @@ module sarod_tb;
     end
     u_adc_a.length = stream_length;
     u_adc_b.length = stream_length;
+    index_expectations("expect.hex");
+  endtask
+
+  function automatic void index_expectations(string file);
     for (int p = 0; p < 64; p++) begin
       fit_needed[0][p] = 0;
       fit_needed[1][p] = 0;
@@ -1450,10 +1892,10 @@ module sarod_tb;
         for (int d = -2; d <= 2; d++) begin
           if (expect_rows[expect_index(k, set, d, 0)] != k || expect_rows[expect_index(k, set, d, 1)] != set ||
               expect_rows[expect_index(k, set, d, 2)] != 64'(d & 15))
-            fail($sformatf("expect.hex row for trigger %0d set %0d offset %0d is out of place", k, set, d));
+            fail($sformatf("%s row for trigger %0d set %0d offset %0d is out of place", file, k, set, d));
           fit_needed[set][expect_word(k, set, d, 0)[61:56]] = 1;
         end
-  endtask
+  endfunction
 
   // MAIN
   // Reset falls just after time 0, so that the asynchronous resets see an edge.
@@ -1512,6 +1954,9 @@ module sarod_tb;
       "resets":    run_resets();
       "spi":       run_spi();
       "freeze":    run_freeze();
+      "stress":    run_stress();
+      "ports":     run_ports();
+      "scan":      run_scan();
       default:     fail($sformatf("no run named %s", test));
     endcase
 

@@ -96,7 +96,12 @@ module sarod_sram_model #(
   logic last_access;
   int   quiet_edges = 0;
 
+  // Scan shift drives every pin at random, so the guard starts over after it.
   always @(posedge A_CLK or posedge A_BIST_CLK) begin
+    if (bench_state::scan_active) begin
+      guard_armed = 0;
+      quiet_edges = 0;
+    end
     if (guard_armed && A_BIST_EN !== last_bist && (last_access || A_MEN || A_BIST_MEN))
       $display("BENCH FAIL sram %m at %0t ns: access next to an A_BIST_EN change (A_MEN %b, A_BIST_MEN %b, before %b)",
                $realtime, A_MEN, A_BIST_MEN, last_access);

@@ -15,7 +15,7 @@ import sarod_model as model  # noqa: E402
 
 CASES = os.path.join(HERE, "cases")
 FILES = ("adc_stream.hex", "triggers.hex", "accept.hex", "templates.hex", "fit.hex",
-         "params.hex", "expect.hex", "ring.hex")
+         "params.hex", "expect.hex", "ring.hex", "fit_stress.hex", "expect_stress.hex")
 
 SEED = 4117
 OFFSETS = range(-2, 3)
@@ -42,6 +42,13 @@ KP = 0xB4
 KI = 0xFF
 TARGET = 5
 PHASE_INIT = 0xE0
+
+# STRESS CONSTANTS
+STRESS_SEED = 5309
+STRESS_SCALES = (1, 2, 3)   # nominal constants times this, before the carry search
+CONSTANT_LIMIT = (1 << (model.CONSTANT_BITS - 1)) - 1
+CARRY_BIT = 7               # the low product bit whose carry the search puts across bit 16
+CARRY_SEARCH = 8192         # steps of the search for one term
 
 # SCHEDULE
 RANDOM_SECTION = 16
@@ -286,6 +293,99 @@ def servo_track(bunches, results, s, d):
     return codes
 
 
+# STRESS CONSTANTS
+# A second fit image drives the fit into sat14 at both limits and puts the
+# low bits of its products just under a multiple of 65536, where a wrong
+# product bit below bit 16 moves the result. The templates and the stream are
+# those of the nominal cases.
+
+def electrode_sums(x, h):
+    return sum(h[t] * x[t] for t in range(model.TAPS)) >> model.UNIT_SHIFT, sum(x)
+
+
+def carries(first, second):
+    # Setting product bit CARRY_BIT of the first term moves the result by one.
+    difference = first - second
+    low = difference & 0xFFFF
+    result = difference >> model.FIT_SHIFT
+    return (low >= 0x10000 - (1 << CARRY_BIT) and not (first >> CARRY_BIT) & 1
+            and -(1 << (model.RESULT_BITS - 1)) <= result < (1 << (model.RESULT_BITS - 1)) - 1)
+
+
+def fit_carries(g, total, c1, c2, c3):
+    return carries(c1 * g, c2 * total) or carries(c3 * total, c2 * g)
+
+
+def clamp_constant(value):
+    return min(max(value, -CONSTANT_LIMIT - 1), CONSTANT_LIMIT)
+
+
+def search_constant(start, factor, second):
+    # The constant nearest start whose product with factor carries against second.
+    for step in range(CARRY_SEARCH):
+        for value in (start + step, start - step):
+            value = clamp_constant(value)
+            if carries(value * factor, second):
+                return value
+    return start
+
+
+def stress_entries(stream, bunches, sustained, h_sets, s):
+    entries = {}
+    for k in range(sustained):
+        for d in (-1, 0, 1):
+            x = model.window(stream, model.window_start(bunches[k]["trigger"], PRETRIGGER, d))
+            p = model.process(x, h_sets[s], [[(0, 0, 0)] * model.ELECTRODES] * model.PHASES, 0).peak_index
+            entries.setdefault(p, []).append(x)
+    return entries
+
+
+def make_stress_constants(stream, bunches, sustained, h_sets, nominal):
+    rng = random.Random(STRESS_SEED)
+    constants = [[[None] * model.ELECTRODES for _ in range(model.PHASES)] for _ in range(model.SETS)]
+    for s in range(model.SETS):
+        entries = stress_entries(stream, bunches, sustained, h_sets, s)
+        for p in range(model.PHASES):
+            h = h_sets[s][p]
+            for e in range(model.ELECTRODES):
+                c1, c2, c3 = nominal[s][p][e]
+                if (p + e) % 4 == 3:
+                    # Saturating entry, with its sign alternating over the phases
+                    sign = 1 if (p // 4) % 2 == 0 else -1
+                    constants[s][p][e] = (sign * CONSTANT_LIMIT, -sign * (1 << 19), c3)
+                    continue
+                scale = rng.choice(STRESS_SCALES)
+                c1, c2, c3 = (clamp_constant(scale * c) for c in (c1, c2, c3))
+                windows = entries.get(p, [])
+                if windows:
+                    # Electrode e aims its amplitude at window 2e and its baseline at 2e + 1.
+                    g, total = electrode_sums(windows[(2 * e) % len(windows)][e], h)
+                    c1 = search_constant(c1, g, c2 * total)
+                    g, total = electrode_sums(windows[(2 * e + 1) % len(windows)][e], h)
+                    c3 = search_constant(c3, total, c2 * g)
+                constants[s][p][e] = (c1, c2, c3)
+    return constants
+
+
+def stress_summary(stream, bunches, sustained, h_sets, constants, threshold):
+    # Per offset: sustained bunches with a carry term, and fields at either limit.
+    counts = {}
+    for d in (-1, 0, 1):
+        carried = 0
+        limits = set()
+        for k in range(sustained):
+            x = model.window(stream, model.window_start(bunches[k]["trigger"], PRETRIGGER, d))
+            result = model.process(x, h_sets[0], constants[0], threshold)
+            p = result.peak_index
+            carried += any(fit_carries(*electrode_sums(x[e], h_sets[0][p]), *constants[0][p][e])
+                           for e in range(model.ELECTRODES))
+            for value in result.amplitude + result.baseline:
+                if value in (-(1 << (model.RESULT_BITS - 1)), (1 << (model.RESULT_BITS - 1)) - 1):
+                    limits.add(value)
+        counts[d] = (carried, limits)
+    return counts
+
+
 # FILES
 
 def write_lines(folder, name, lines):
@@ -295,6 +395,18 @@ def write_lines(folder, name, lines):
 
 def nibble(value):
     return model.field(value, 4)
+
+
+def expect_lines(results):
+    lines = []
+    for k, row in enumerate(results):
+        for s in range(model.SETS):
+            for d in OFFSETS:
+                result = row[s, d]
+                word0, word1 = model.record_words(result, 0)
+                peak = model.field(result.peak_value, model.PEAK_BITS)
+                lines.append(f"{k:04x} {s:x} {nibble(d):x} {word0:016x} {word1:016x} {peak:09x}")
+    return lines
 
 
 def write_cases(folder):
@@ -326,15 +438,7 @@ def write_cases(folder):
     params = (PRETRIGGER, threshold, KP, KI, TARGET, PHASE_INIT, samples, len(bunches), sustained)
     write_lines(folder, "params.hex", [f"{value:08x}" for value in params])
 
-    expect = []
-    for k, row in enumerate(results):
-        for s in range(model.SETS):
-            for d in OFFSETS:
-                result = row[s, d]
-                word0, word1 = model.record_words(result, 0)
-                peak = model.field(result.peak_value, model.PEAK_BITS)
-                expect.append(f"{k:04x} {s:x} {nibble(d):x} {word0:016x} {word1:016x} {peak:09x}")
-    write_lines(folder, "expect.hex", expect)
+    write_lines(folder, "expect.hex", expect_lines(results))
 
     ring = []
     for k, bunch in enumerate(bunches):
@@ -344,12 +448,22 @@ def write_cases(folder):
                 ring.append(f"{k:04x} {nibble(d):x} {t:x} {model.ring_word(x, t, PRETRIGGER):016x}")
     write_lines(folder, "ring.hex", ring)
 
-    return bunches, results, sustained, samples, threshold
+    nominal = make_constants(h_loaded)
+    stress_words = fit_image(make_stress_constants(stream, bunches, sustained, h_loaded, nominal))
+    stress = model.constants_from_words(stress_words)
+    stress_counts = stress_summary(stream, bunches, sustained, h_loaded, stress, threshold)
+    for d, (carried, limits) in stress_counts.items():
+        require(carried >= sustained // 4, "stress constants: only", carried, "carry bunches at offset", d)
+        require(len(limits) == 2, "stress constants: sat14 limits reached at offset", d, sorted(limits))
+    write_lines(folder, "fit_stress.hex", [f"{word:016x}" for word in stress_words])
+    write_lines(folder, "expect_stress.hex", expect_lines(evaluate(stream, bunches, h_loaded, stress, threshold)))
+
+    return bunches, results, sustained, samples, threshold, stress_counts
 
 
 # SUMMARY
 
-def summary(bunches, results, sustained, samples, threshold):
+def summary(bunches, results, sustained, samples, threshold, stress_counts):
     accepted = sum(bunch["accept"] for bunch in bunches)
     print(f"samples {samples}, triggers {len(bunches)} ({accepted} accepted, "
           f"{len(bunches) - accepted} overruns), sustained {sustained}, threshold {threshold:#x}")
@@ -367,6 +481,9 @@ def summary(bunches, results, sustained, samples, threshold):
             print(f"set {s} offset {d:+d}: valid {valid}, invalid {len(rows) - valid}, "
                   f"full scale {full}, servo at 0 {codes.count(0)}, at 65535 {codes.count(65535)}, "
                   f"largest |A| {amplitude}")
+    for d, (carried, limits) in stress_counts.items():
+        print(f"stress constants, set 0 offset {d:+d}: {carried} of {sustained} sustained bunches with a carry "
+              f"term, sat14 limits {' and '.join(str(limit) for limit in sorted(limits))}")
 
 
 def check(folder):
