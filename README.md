@@ -8,11 +8,12 @@ baseline, and drives an 8-bit code for the board's sampling-clock delay
 line. It is one IHP SG13G2 chip with 68 pads in an 80-lead QFP, a 100 MHz
 core clock, about 35,000 cells and eight single-port SRAMs.
 
-![placed chip](doc/sarod_placed.png)
+![routed chip](doc/sarod_routed.png)
 
-The placed chip (run 01): the template, fit and result macros in column A,
+The routed chip (run 08): the template, fit and result macros in column A,
 the four post-mortem ring macros in column B, the keep-out at the core's
-northeast corner and the pad ring with its bond pads.
+northeast corner and the pad ring with its bond pads. The placed picture
+is doc/sarod_placed.png.
 
 ## Targets and results
 
@@ -28,12 +29,18 @@ corner (1.08 V, 125 C) with 5% derates and 0.3 ns setup uncertainty.
 | SRAMs | 8 | 8 | runs/01 | ff7cea4 |
 | core at 52% starting utilization | square | 2,037.6 um, die 2,764 um | runs/01 | ff7cea4 |
 | global-route overflow after placement | none | 0 | runs/01 | ff7cea4 |
-| timing in both modes (after routing) | met | not run yet | | |
-| core clock insertion | 3.5 ns | not run yet | | |
-| skew per domain with SRAM pins | 0.6 ns | not run yet | | |
-| hold buffers | under 8% of cell area | not run yet | | |
-| static IR drop | 3% per rail | not run yet | | |
-| GDS with seal ring and fill, DRC and LVS | clean | not run yet | | |
+| timing, all three modes, slow and fast (sign-off) | met | setup +1.136 ns, hold +0.042 ns | runs/08 run 4 | 1c685af |
+| core clock insertion | 3.5 ns | 1.84 to 2.28 ns (slow) | runs/08 | 1c685af |
+| skew per domain with SRAM pins | 0.6 ns | 0.44 ns worst (core_clk, slow) | runs/08 | 1c685af |
+| hold buffers | under 8% of cell area | 1.30% | runs/08 | 1c685af |
+| static IR drop | 3% per rail | 0.18% (1.9 mV) at 19.2 mW | runs/08 run 2 | 1c685af |
+| DRC, LVS, antennas (sign-off) | clean | clean | runs/08 run 4 | 1c685af |
+| scan flush, 8 chains, routed netlist | pass | pass | runs/08 | 1c685af |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | CI sign-off run | 2a2e85d |
+| gate-level simulation | pass | fails (first SPI frame reads 0) | runs/08 | 1c685af |
+| output slew at the bond pads | 2.5 ns | 2.81 ns, 23 pins | runs/08 run 4 | 1c685af |
+
+The bench figures are from the sign-off bench check at commit 2a2e85d.
 
 ## What is closed and what is open
 
@@ -47,9 +54,14 @@ Closed:
 - the flow through placement on the designed floorplan, with scan
   stitched in eight chains, proved equal to the RTL
 
+Also done once, outside CI: clock tree, routing, GDS with seal ring and
+fill, and a whole sign-off run (runs/08).
+
 Open (each stands in `signoff/pending` with its figure):
 
-- clock tree, routing, GDS and a full sign-off run
+- gate-level simulation of the netlists, cause not yet found
+- output slew at the bond pads, with a configuration change not yet rerun
+- the locked cell figure (64,000) differs from the specification's 32,000
 - the units are not held to their planned channels yet; the placer spreads
   the fitter into the correlator channel (see the plan's Floorplan section)
 
