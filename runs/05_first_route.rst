@@ -144,8 +144,9 @@ arrival:
      - 0.58 to 0.65
      - 0.07
 
-The SRAM clock pins lie at 1.85 to 1.93 ns at the slow corner and 0.81 to
-0.86 ns at the fast corner (``runs/clock_report.rst``).
+The SRAM clock pins lay at 1.85 to 1.93 ns at the slow corner and 0.81 to
+0.86 ns at the fast corner. ``runs/clock_report.rst`` holds the figures of
+the latest layout (run 08, run 4).
 
 Not done in this run
 --------------------
