@@ -37,7 +37,7 @@ corner (1.08 V, 125 C) with 5% derates and 0.3 ns setup uncertainty.
 | DRC, LVS, antennas (sign-off) | clean | clean | runs/08 run 4 | 1c685af |
 | scan flush, 8 chains, routed netlist | pass | pass | runs/08 | 1c685af |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | CI sign-off run | 2a2e85d |
-| gate-level simulation | pass | fails (first SPI frame reads 0) | runs/08 | 1c685af |
+| gate-level simulation | pass | fails in the sign-off check, traced to a lost edge in its Verilator (pending, tool) | runs/08 | 1c685af |
 | output slew at the bond pads | 2.5 ns | 2.81 ns, 23 pins | runs/08 run 4 | 1c685af |
 
 The bench figures are from the sign-off bench check at commit 2a2e85d.
@@ -59,7 +59,7 @@ fill, and a whole sign-off run (runs/08).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- gate-level simulation of the netlists, cause not yet found
+- gate-level simulation: the failure is a lost clear edge in the Verilator that the sign-off command runs, shown by a minimal case; the project simulator passes all runs on both netlists, not yet scripted as an own check
 - output slew at the bond pads, with a configuration change not yet rerun
 - the locked cell figure (64,000) differs from the specification's 32,000
 - the units are not held to their planned channels yet; the placer spreads
