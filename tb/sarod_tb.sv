@@ -400,10 +400,19 @@ module sarod_tb;
     end
   end
 
-  always @(spi_miso or spi_cs_n) begin
-    #0.001;
-    if (spi_cs_n === 1'b1 && spi_miso !== 1'b0 && core_running && $realtime > 3.0 * period)
-      fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
+  // MISO stays low between frames. The check is armed only after the first
+  // three core periods: a process that waits on spi_cs_n across chip
+  // select's first rise, 1 ps after time 0, made the bench's Verilator drop
+  // that edge at the slave's asynchronous clear in netlist runs.
+  initial begin
+    wait (core_running);
+    #(3.0 * period);
+    forever begin
+      @(spi_miso or spi_cs_n);
+      #0.001;
+      if (spi_cs_n === 1'b1 && spi_miso !== 1'b0 && core_running)
+        fail($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
+    end
   end
 
   // RECORD CHECK
