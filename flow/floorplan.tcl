@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # CORE SIZE
 # Square core at the starting utilization, counted as cell and macro area over
-# the core less the keep-out.
+# the core less the keep-out, until RTL freeze fixes its number of rows.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
@@ -18,6 +18,12 @@ foreach inst [$block getInsts] {
 }
 set core_wanted [expr {sqrt(($cell_area + $macro_area) / $core_utilization + $keepout_size * $keepout_size)}]
 set core_height [expr {ceil($core_wanted / $row_height) * $row_height}]
+if {$core_rows_frozen ne ""} {
+  # The outline stays as frozen. A netlist that grew would need more than
+  # 52% of it, so the rule's own height is printed for comparison.
+  puts [format "FLOORPLAN frozen at %d rows; the 52%% rule asks for %.2f um" $core_rows_frozen $core_height]
+  set core_height [expr {$core_rows_frozen * $row_height}]
+}
 set core_width [expr {round($core_height / $site_width) * $site_width}]
 set io_offset [expr {$bondpad_size + $sealring_offset}]
 set margin_wanted [expr {$io_offset + $io_length + $ring_channel}]

@@ -34,6 +34,10 @@ set corners {slow fast}
 
 # FLOORPLAN
 set core_utilization 0.52
+# Fixed at RTL freeze (see the plan's RTL freeze section): 539 rows of
+# 3.78 um, the height that the 52% rule gave for the frozen RTL. Empty to
+# size the core from the netlist again.
+set core_rows_frozen 539
 set keepout_size 300.0
 set ring_channel 40.0
 set io_length 180.0
@@ -110,11 +114,14 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Hold is repaired with 0.1 ns in hand. On this kit a margin of 0.03 ns has
 # left nothing at sign-off, and hold into the SRAMs needed 0.1. Sign-off
 # times the slow corner with 1.12 times the extracted capacitance, so load
-# and slew keep 15% in hand.
+# keeps 15% in hand. Slew keeps 25%: with 15%, detailed routing and
+# sign-off's extraction took a 500 um net on an a22oi_1 from under the
+# margin at global route to 2.58 ns against the cell limit of 2.51 ns
+# (run 09).
 set setup_margin 0.05
 set hold_margin 0.1
 set cap_margin 15
-set slew_margin 15
+set slew_margin 25
 
 # GLOBAL AND DETAILED ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

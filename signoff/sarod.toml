@@ -72,8 +72,8 @@ name = "*"
 driver = "sg13g2_buf_4"
 
 [[timing.macro_pin]]
-name = ["pad_res_*/pad", "pad_phase_*/pad", "pad_spi_miso/pad", "IO_BOND_pad_res_*/pad", "IO_BOND_pad_phase_*/pad", "IO_BOND_pad_spi_miso/pad"]
-reason = "output pads and their bond pads drive the 10 pF board load, which lies beyond the pads' Liberty limit but within their delay tables"
+name = ["pad_res_*/pad", "pad_phase_*/pad", "pad_spi_miso/pad"]
+reason = "output pads drive the 10 pF board load, which lies beyond their Liberty limit but within their delay tables"
 
 # STRUCTURE
 [[allow]]
