@@ -108,19 +108,21 @@ $(PLACED) $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt
 # DEF beside it. A stage runs again when its input, its scripts or the
 # constraints change.
 TIMING_REPORTS := flow/report_timing.tcl flow/report_scan_enable.tcl
-BACKEND_STAGES := 4_1_cts 4_2_repair 5_1_grt 5_2_antenna 5_3_route 6_1_fill 6_final
+BACKEND_STAGES := 4_1_cts 4_2_repair 5_1_grt 5_2_antenna 5_3_route 5_4_eco 6_1_fill 6_final
 stage_input_4_1_cts := 3_place
 stage_input_4_2_repair := 4_1_cts
 stage_input_5_1_grt := 4_2_repair
 stage_input_5_2_antenna := 5_1_grt
 stage_input_5_3_route := 5_2_antenna
-stage_input_6_1_fill := 5_3_route
+stage_input_5_4_eco := 5_3_route
+stage_input_6_1_fill := 5_4_eco
 stage_input_6_final := 6_1_fill
 stage_script_4_1_cts := flow/cts.tcl
 stage_script_4_2_repair := flow/cts_repair.tcl
 stage_script_5_1_grt := flow/global_route.tcl
 stage_script_5_2_antenna := flow/antenna.tcl
 stage_script_5_3_route := flow/route.tcl
+stage_script_5_4_eco := flow/eco.tcl
 stage_script_6_1_fill := flow/fill.tcl
 stage_script_6_final := flow/final.tcl
 stage_outputs_6_final := $(PNR_DIR)/6_final.v
@@ -133,10 +135,19 @@ $(STAMPS)/$(1): $(PNR_DIR)/$(stage_input_$(1)).odb $(stage_script_$(1)) $(FLOW_C
 
 $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def $(stage_outputs_$(1)) &: $(STAMPS)/$(1)
 	$(PLACE_ROUTE) $(stage_script_$(1)) > $(PNR_DIR)/$(1).log 2>&1 || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
-	@grep -h '^SCAN\|^ROUTE' $(PNR_DIR)/$(1).log || true
+	@grep -h '^SCAN\|^ROUTE\|^ECO' $(PNR_DIR)/$(1).log || true
 	$(if $(stage_summary_$(1)),@cat $(PNR_DIR)/reports/$(1)_summary.rpt)
 endef
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage))))
+
+# The ECO stage repairs slew and load on the routed wires, as OpenROAD
+# extracts them.
+$(STAMPS)/5_4_eco: $(PNR_DIR)/5_3_route.spef
+
+$(PNR_DIR)/5_3_route.spef: $(PNR_DIR)/5_3_route.def flow/extract.tcl
+	EXTRACT_DEF=$< EXTRACT_SPEF=$@ EXTRACT_ODB=$(PNR_DIR)/5_3_route_openroad.odb \
+	  LAYOUT_LEFS="$(LAYOUT_LEFS)" openroad -no_init -exit flow/extract.tcl \
+	  > $(PNR_DIR)/5_3_route_extract.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/5_3_route_extract.log; exit 1; }
 
 # Extraction and the routed timing of every scene.
 $(PNR_DIR)/6_final.spef $(PNR_DIR)/6_final_openroad.odb &: $(PNR_DIR)/6_final.def flow/extract.tcl
@@ -151,7 +162,7 @@ $(PNR_DIR)/reports/6_final_summary.rpt: $(PNR_DIR)/6_final.spef $(PNR_DIR)/6_fin
 	@cat $@
 
 cts: $(PNR_DIR)/4_2_repair.odb
-route: $(PNR_DIR)/5_3_route.odb
+route: $(PNR_DIR)/5_4_eco.odb
 final: $(PNR_DIR)/reports/6_final_summary.rpt
 
 # GDS

@@ -1,5 +1,5 @@
 set stage 6_1_fill
-set stage_input $::env(PNR_DIR)/5_3_route.odb
+set stage_input $::env(PNR_DIR)/5_4_eco.odb
 source [file join [file dirname [info script]] setup.tcl]
 
 # FILLER CELLS

@@ -1,0 +1,36 @@
+set stage 5_4_eco
+set stage_input $::env(PNR_DIR)/5_3_route.odb
+set timing_scenes 1
+source [file join [file dirname [info script]] setup.tcl]
+
+# REPAIR ON THE ROUTED WIRES
+# Global-route estimates missed nets that detailed routing took round the
+# SRAMs: a 500 um net on an a22oi_1 was routed 1.35 mm long and read
+# 2.58 ns of slew at sign-off. Slew and load are repaired again on the
+# routed parasitics, which OpenROAD extracts with the kit's rules. The
+# router's own extraction is not used, for the reason given at the final
+# extraction.
+read_spef $pnr_dir/5_3_route.spef
+set report_dir $pnr_dir/reports
+file mkdir $report_dir
+tee -file $report_dir/${stage}_limits_before.rpt {report_check_types -max_slew -max_capacitance -violators}
+global_route -start_incremental
+tee -file $report_dir/${stage}_repair.rpt [list repair_design -cap_margin $cap_margin -slew_margin $slew_margin]
+detailed_placement
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_time_limit $route_time_limit
+check_placement
+
+# CHECKS
+tee -variable check_text {detailed_route -check_only}
+if {![regexp {Number of violations = (\d+)} $check_text -> violations]} {
+  error "the router's check gave no count of violations"
+}
+set antennas [check_antennas -report_file $report_dir/${stage}_antenna.rpt]
+set opens [check_wiring]
+
+# SAVE
+write_db $pnr_dir/$stage.odb
+write_def $pnr_dir/$stage.def
+puts "ECO $violations router violations, $antennas antenna violations, $opens wiring faults"
