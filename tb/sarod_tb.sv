@@ -854,7 +854,9 @@ module sarod_tb;
   endtask
 
   // Windows written since the last call are read at the trigger's sample,
-  // which fixes their offset where the records were not compared.
+  // which fixes their offset where the records were not compared. A quiet
+  // window (case trigger 14 is all zeros) matches at every offset, so it is
+  // judged at the matching offset nearest the trigger's, as a record is.
   task automatic name_new_windows();
     int t;
     while (ring_checked < ring_count) begin
@@ -862,7 +864,7 @@ module sarod_tb;
       check_ring_half(ring_checked, t, 0);
       check_ring_half(ring_checked, t, 1);
       if (!ring_named[ring_checked % 256] && ring_offsets[ring_checked % 256] != 0) begin
-        note_offset(lowest_offset(ring_offsets[ring_checked % 256]), ring_case[ring_checked % 256]);
+        note_offset(nearest_offset(ring_offsets[ring_checked % 256]), ring_case[ring_checked % 256]);
         ring_named[ring_checked % 256] = 1;
       end
       ring_checked++;
