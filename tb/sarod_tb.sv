@@ -1073,7 +1073,10 @@ module sarod_tb;
       wait_drain();
       name_new_windows();
 
-      if (step == 1) resync_in_flight(1);
+      if (step == 1) begin
+        resync_in_flight(1);
+        abort_sweep();
+      end
       if (step == 3) resync_in_flight(0);
     end
     check_counters("after the phase sweep");
@@ -1099,6 +1102,76 @@ module sarod_tb;
     fire_run(2, 60);
     wait_drain();
     name_new_windows();
+  endtask
+
+  // RESYNC MEETING A TRIGGER
+  // Each step holds a resync frame before bit 47, fires a trigger that is
+  // taken and releases the frame 24 cycles later. With PRETRIGGER at 0 the
+  // window still fills then, so the resync aborts it. A second trigger rises
+  // one cycle later in each step: an overrun before the resync's cycle, a
+  // drop from it on, and in that very cycle a drop besides the abort's, so
+  // every step adds exactly two to OVERRUN_COUNT and DROP_COUNT together.
+  localparam int ABORT_RELEASE = 24;
+
+  task automatic abort_sweep();
+    logic [31:0] overruns;
+    logic [31:0] drops;
+    int          overrun_steps [$];
+    int          added;
+    int          first_drop;
+
+    reg_write(REG_PRETRIGGER, 0);
+    for (int second = ABORT_RELEASE - 8; second <= ABORT_RELEASE + 4; second++) begin
+      held_write(REG_COMMAND, ADC_RESYNC);
+      @(posedge core_clk);
+      #(0.3 * period);
+      fork
+        begin
+          #(real'(ABORT_RELEASE) * period);
+          u_spi.go_on = 1;
+        end
+        begin
+          trigger = 1'b1;
+          #(3.0 * period);
+          trigger = 1'b0;
+          #(real'(second - 3) * period);
+          trigger = 1'b1;
+          #(3.0 * period);
+          trigger = 1'b0;
+        end
+      join
+      wait (!u_spi.holding);
+      wait (!u_spi.busy);
+
+      reg_read(REG_OVERRUN_COUNT, overruns);
+      reg_read(REG_DROP_COUNT, drops);
+      added = int'(overruns) - int'(overrun_count) + int'(drops) - int'(drop_count);
+      checks++;
+      if (overruns != 32'(overrun_count) && overruns != 32'(overrun_count + 1))
+        fail($sformatf("second trigger %0d cycles after the first, resync at %0d: OVERRUN_COUNT rose by %0d",
+                       second, ABORT_RELEASE, int'(overruns) - int'(overrun_count)));
+      if (added != 2)
+        fail($sformatf("second trigger %0d cycles after the first, resync at %0d: OVERRUN_COUNT rose by %0d and DROP_COUNT by %0d, together not 2",
+                       second, ABORT_RELEASE, int'(overruns) - int'(overrun_count), int'(drops) - int'(drop_count)));
+      overrun_steps.push_back(int'(overruns) - int'(overrun_count));
+      overrun_count = overruns;
+      drop_count = drops;
+    end
+
+    // Overruns first, then drops, and both seen
+    first_drop = -1;
+    foreach (overrun_steps[i]) begin
+      if (overrun_steps[i] == 0 && first_drop < 0) first_drop = i;
+      if (overrun_steps[i] == 1 && first_drop >= 0)
+        fail($sformatf("second trigger %0d cycles after the first was an overrun, after one at %0d was dropped",
+                       ABORT_RELEASE - 8 + i, ABORT_RELEASE - 8 + first_drop));
+    end
+    expect_true("the second trigger never met the window in use before the resync", first_drop != 0);
+    expect_true("the second trigger never met the resync", first_drop >= 0);
+    $display("resync meeting a trigger: the second trigger is dropped from %0d cycles after the first, with the resync released at %0d",
+             ABORT_RELEASE - 8 + first_drop, ABORT_RELEASE);
+    reg_write(REG_PRETRIGGER, params[0]);
+    wait_status(RESYNC_BUSY, 0, 400, "resync after the abort sweep");
   endtask
 
   // BIST on every macro, first clean and then with the fault that
