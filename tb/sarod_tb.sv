@@ -1710,6 +1710,71 @@ module sarod_tb;
     end
   endtask
 
+  // FRESH HISTORY AFTER A RESYNC
+  // Each step releases a resync frame at the same phase of the ADC and core
+  // clocks and fires one trigger a cycle later than the step before. Until
+  // PRETRIGGER samples are paired after the resync the trigger is dropped,
+  // and from then on it is taken, so no taken step may be followed by a
+  // dropped one. The sweep ends after four taken steps in a row. The ring is
+  // frozen meanwhile, since these windows match no case trigger.
+  localparam int FRESH_STEPS = 60;
+  localparam int FRESH_FIRST = 8;   // cycles that the resync holds the ports
+  localparam int FRESH_WAIT = 400;  // cycles from the trigger to its record
+
+  task automatic fresh_sweep();
+    int  taken_run;
+    int  first_taken;
+    bit  taken;
+    real deadline;
+
+    u_adc_a.delay = 0;
+    u_adc_b.delay = 0;
+    u_adc_b.offset = 1.0 - (u_adc_b.start - u_adc_a.start);
+    reg_write(REG_ALIGN, 32'h0);
+    reg_write(REG_PRETRIGGER, 32'd4);
+    freeze = 1'b1;
+    ring_open = 0;
+    cycles(4);
+    freeze = 1'b0;
+
+    taken_run = 0;
+    first_taken = -1;
+    for (int delay = FRESH_FIRST; delay < FRESH_FIRST + FRESH_STEPS && taken_run < 4; delay++) begin
+      held_write(REG_COMMAND, ADC_RESYNC);
+      @(posedge u_adc_a.clk);
+      @(posedge core_clk);
+      #(0.3 * period);
+      u_spi.go_on = 1;
+      #(real'(delay) * period);
+      pending.push_back('{k: 0, set: active_set, origin: 0, pretrigger: 4, ring: 0, fired: $realtime});
+      pulse_trigger(TAKEN);
+      deadline = $realtime + FRESH_WAIT * period;
+      while ((pending.size() != 0 || record_fill != 0) && $realtime < deadline) @(posedge core_clk);
+      wait (!u_spi.busy);
+
+      taken = pending.size() == 0;
+      if (!taken) begin
+        pending.delete();
+        drop_count++;
+      end
+      checks++;
+      if (taken && first_taken < 0) first_taken = delay;
+      if (!taken && first_taken >= 0)
+        fail($sformatf("trigger %0d cycles after a resync dropped, though one %0d cycles after was taken",
+                       delay, first_taken));
+      taken_run = taken ? taken_run + 1 : 0;
+    end
+    expect_true($sformatf("a trigger %0d cycles after the resync release was taken, before any sample can be paired", FRESH_FIRST),
+                first_taken != FRESH_FIRST);
+    expect_true($sformatf("no trigger within %0d cycles of a resync was taken", FRESH_FIRST + FRESH_STEPS), first_taken > FRESH_FIRST);
+    $display("fresh history after a resync: triggers taken from %0d cycles after the resync release", first_taken);
+
+    check_reg(REG_STATUS, 32'(1 << RING_FROZEN), "RING_FROZEN after the freshness sweep", 32'(1 << RING_FROZEN));
+    reg_write(REG_COMMAND, RING_REARM);
+    ring_open = 1;
+    reg_write(REG_PRETRIGGER, params[0]);
+  endtask
+
   task automatic run_ports();
     records_checked = 0;
     chip_reset(8);
@@ -1722,6 +1787,7 @@ module sarod_tb;
     late_start(0, 4);
     late_start(1, 7);
     late_start(0, 7);
+    fresh_sweep();
     check_counters("after the port starts");
     check_last_bunch("after the port starts");
   endtask
