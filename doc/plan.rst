@@ -871,3 +871,32 @@ margin, and the limits of 186 and 116 cycles would then apply.
    * - synthesized cell area
      - 568,809 um2
      - 740,513 um2
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9c975c0: ``rtl/`` and ``design.json`` as they
+stand there, whose RTL last changed in a5078a1. The whole flow from an
+empty build folder to GDS and the whole sign-off ran on it (run 09). A
+later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.
+
+The outline that the 52% rule gives at freeze is fixed from here on. The
+floorplan keeps 539 rows (``core_rows_frozen``) and prints the height that
+the rule would ask of a new netlist beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard-cell area of the synthesized netlist, as the floorplan counts it (run 09)
+     - 568,517 um2
+   * - macro area
+     - 1,542,350 um2
+   * - core side
+     - 2,037.6 um (rows to 2,037.42 um)
+   * - die side
+     - 2,764 um
+   * - die area
+     - 7,639,696 um2

@@ -104,6 +104,42 @@ from run 07 on the kit's deck as sign-off runs it.
      - 0
      - 729,989
      - uncommitted
+   * - `09 <09_frozen_signoff.rst>`_ sign-off at freeze, run 1
+     - whole sign-off from an empty build
+     - +1.136 (sign-off)
+     - 0.00
+     - +0.042 (sign-off)
+     - not read
+     - 0
+     - 729,989
+     - c1e88fd
+   * - `09 <09_frozen_signoff.rst>`_ run 2, frozen outline
+     - whole sign-off
+     - +0.776 (sign-off)
+     - 0.00
+     - +0.050 (sign-off)
+     - 0 (794 over the derated capacity)
+     - 0
+     - 732,843
+     - b9e5056
+   * - `09 <09_frozen_signoff.rst>`_ run 3, routed ECO
+     - whole sign-off
+     - +0.774 (sign-off)
+     - 0.00
+     - +0.050 (sign-off)
+     - 0 (794 over the derated capacity)
+     - 0
+     - 732,892
+     - 3493810
+   * - `09 <09_frozen_signoff.rst>`_ run 4, final bench
+     - whole sign-off
+     - as run 3
+     - as run 3
+     - as run 3
+     - as run 3
+     - as run 3
+     - as run 3
+     - 6f3681f
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the
@@ -112,6 +148,11 @@ of which equivalence took about 25 s and early sign-off about 30 s.
 
 ``make signoff`` (outside CI) builds from the synthesized netlist through
 clock tree, routing, fill and GDS, runs the sign-off command and then the
-project's checks of the routed design. On 8 threads it took 29 minutes, of
-which the command took 23. ``runs/clock_report.rst`` is the committed copy
+project's checks of the routed design. On 8 threads it took 29 minutes in
+run 08, of which the command took 23, and about 45 minutes from an empty
+build folder in run 09, of which the flow to GDS took 10 and the command
+31. ``runs/clock_report.rst`` is the committed copy
 of the clock report that it writes to ``build/clocks/``.
+``runs/signoff.csv`` is written by the sign-off command (``--record``) at
+the end of every ``make signoff``, and the committed copy is that of run 09
+run 4.

@@ -21,36 +21,36 @@ SRAM clock pins
      - fast (ns)
    * - ``u_core.u_mem.u_fit.u_sram/A_CLK``
      - ``core_clk``
-     - 1.865
-     - 0.824
+     - 1.856
+     - 0.842
    * - ``u_core.u_mem.u_res.u_sram/A_CLK``
      - ``core_clk``
-     - 1.884
-     - 0.846
+     - 1.820
+     - 0.853
    * - ``u_core.u_mem.u_ring0.u_sram/A_CLK``
      - ``core_clk``
-     - 1.888
-     - 0.828
+     - 1.873
+     - 0.830
    * - ``u_core.u_mem.u_ring1.u_sram/A_CLK``
      - ``core_clk``
-     - 1.888
-     - 0.828
+     - 1.872
+     - 0.830
    * - ``u_core.u_mem.u_ring2.u_sram/A_CLK``
      - ``core_clk``
-     - 1.836
-     - 0.804
+     - 1.866
+     - 0.814
    * - ``u_core.u_mem.u_ring3.u_sram/A_CLK``
      - ``core_clk``
-     - 1.835
-     - 0.804
+     - 1.866
+     - 0.814
    * - ``u_core.u_mem.u_tpl0.u_sram/A_CLK``
      - ``core_clk``
-     - 1.899
-     - 0.829
+     - 1.764
+     - 0.768
    * - ``u_core.u_mem.u_tpl1.u_sram/A_CLK``
      - ``core_clk``
-     - 1.910
-     - 0.834
+     - 1.843
+     - 0.820
 
 Domains
 -------
@@ -69,97 +69,97 @@ Domains
      - rise
      - slow
      - 5489
-     - 1.835
-     - 2.275
-     - 0.439
+     - 1.764
+     - 2.211
+     - 0.447
    * - ``core_clk``
      - fall
      - slow
      - 4
-     - 2.611
-     - 2.611
+     - 2.610
+     - 2.610
      - 0.000
    * - ``adc_a_clk``
      - rise
      - slow
      - 228
-     - 1.440
-     - 1.598
-     - 0.157
+     - 1.513
+     - 1.662
+     - 0.149
    * - ``adc_a_clk``
      - fall
      - slow
      - 12
-     - 2.038
-     - 2.063
-     - 0.025
+     - 2.086
+     - 2.090
+     - 0.003
    * - ``adc_b_clk``
      - rise
      - slow
      - 228
-     - 1.054
-     - 1.213
-     - 0.159
+     - 1.231
+     - 1.334
+     - 0.103
    * - ``adc_b_clk``
      - fall
      - slow
      - 12
-     - 1.694
-     - 1.702
-     - 0.008
+     - 1.785
+     - 1.810
+     - 0.024
    * - ``spi_sck``
      - rise
      - slow
      - 109
-     - 1.284
-     - 1.456
-     - 0.172
+     - 1.294
+     - 1.414
+     - 0.120
    * - ``core_clk``
      - rise
      - fast
      - 5489
-     - 0.804
-     - 0.983
-     - 0.179
+     - 0.768
+     - 1.024
+     - 0.256
    * - ``core_clk``
      - fall
      - fast
      - 4
-     - 1.142
-     - 1.142
+     - 1.162
+     - 1.163
      - 0.000
    * - ``adc_a_clk``
      - rise
      - fast
      - 228
-     - 0.613
-     - 0.675
-     - 0.062
+     - 0.642
+     - 0.702
+     - 0.060
    * - ``adc_a_clk``
      - fall
      - fast
      - 12
-     - 0.860
-     - 0.872
-     - 0.012
+     - 0.878
+     - 0.880
+     - 0.002
    * - ``adc_b_clk``
      - rise
      - fast
      - 228
-     - 0.449
-     - 0.511
-     - 0.062
+     - 0.517
+     - 0.563
+     - 0.046
    * - ``adc_b_clk``
      - fall
      - fast
      - 12
-     - 0.710
-     - 0.714
-     - 0.004
+     - 0.744
+     - 0.754
+     - 0.010
    * - ``spi_sck``
      - rise
      - fast
      - 109
-     - 0.574
-     - 0.644
-     - 0.070
+     - 0.579
+     - 0.633
+     - 0.053

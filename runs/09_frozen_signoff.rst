@@ -1,0 +1,216 @@
+Sign-off at RTL freeze
+======================
+
+Each run below is ``make -j 8 signoff`` from an empty build folder or from
+the stage that changed, with the whole sign-off command and the project's
+checks of the routed design. The RTL is the same in all of them (last
+changed in a5078a1).
+
+Run 1: a clean build at c1e88fd
+-------------------------------
+
+Synthesis gave 34,581 logic cells and 568,349 um2, and the floorplan the
+same 2,037.6 um core and 2,764 um die as run 01. The flow reached GDS in
+about 10 minutes, the command took 31.
+
+::
+
+   OPEN  gatesim      10 of 20 items passed, 1422 s
+           fail final/test=workload: fails from seed1, seed3, ones: BENCH FAIL
+           workload at 2956.8 ns: ID in the first frame after reset (0x0)
+   OPEN  electrical   0 of 1 items passed, 1192 s
+           error run: [[timing.macro_pin]] IO_BOND_pad_res_*/pad matches no
+           macro or pad pin (INSTANCE/PIN)
+
+Every other check passed: slack (setup +1.136 ns, hold +0.042 ns), DRC,
+LVS, antennas, IR drop, crossings, equivalence, bench, coverage and
+mutants.
+
+- Gate simulation. The bench's check that MISO stays low between frames
+  waited on ``spi_cs_n`` from time 0, and the simulator then dropped chip
+  select's first rise at 1 ps on the netlists, so the SPI slave's started
+  flag kept its power-on 1. The check is now armed after three core
+  periods. The bench was changed while this run was going, so the
+  synthesized netlist's runs were built with the new bench and passed,
+  and the routed netlist's with the old one and failed. A separate
+  ``--only gatesim`` run at 9c975c0 passed 20 of 20.
+- Output slew. The bond pads have no Liberty, so they cannot be listed as
+  macro pins. The limit of 2.5 ns was the project's own transition limit
+  for the whole design, and the 16 mA output pad into the 10 pF board
+  load gives 3.75 ns at the slow corner, so the limit could not be met by
+  any output pad of the kit. The SDC now sets 4.0 ns for the design, and
+  every core cell pin keeps its Liberty limit of 2.507 ns, which the timer
+  applies beside it. With that, ``--only electrical,sdc`` on the same
+  layout left 2 core pins over:
+
+::
+
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core.u_mem._1404_/C
+   2.576 ns (at most 2.507), u_core.u_mem._1402_/Y 2.57 ns (at most 2.507)
+
+Run 2: frozen outline and 25% slew margin, at b9e5056
+-----------------------------------------------------
+
+The core is now fixed at 539 rows, the outline that the 52% rule gave for
+this RTL. Repair kept 25% of the slew limit in hand instead of 15%.
+
+::
+
+   OPEN  electrical   25 of 28 items passed, 710 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst
+           u_core.u_mem._1688_/B 2.578 ns (at most 2.507),
+           u_core.u_mem._1685_/Y 2.575 ns (at most 2.507)
+   SIGNOFF OPEN sarod (not signed off): 28 passed; open: electrical
+
+The same fault on the same kind of net. The driver is an ``a22oi_1`` north
+of the template and fit SRAMs of column A and the load 480 um south, below
+the fit SRAM. The wire crosses both SRAMs above Metal4 and was 1.35 mm
+long after detailed routing, 450 um of it on TopMetal1 and 890 um on
+Metal5, with a detour of 400 um to the west. Its slew read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Slew at the load (ns)
+   * - placement estimate
+     - 1.21
+   * - OpenROAD's extraction of the routed wires
+     - 2.30
+   * - sign-off, slow corner (1.12 times the capacitance)
+     - 2.58
+
+No repair before detailed routing saw the routed length, so a larger
+margin could not help. The 25% margin stays, and cost the worst setup
+slack 0.36 ns (from +1.136 to +0.776 ns). An ECO stage now runs after
+detailed routing (``flow/eco.tcl``). OpenROAD extracts the routed
+wires, the router reads that SPEF and runs ``repair_design`` with the same
+margins, and then routes the changed nets again. The router's own
+extraction was tried for this first and is not used: it reads the pad
+nets as 1.5 pF (see run 06), which gave false setup and hold misses of up
+to 3.7 ns, and its hold repair put in 1,608 buffers.
+
+Run 3: with the ECO stage, at 3493810
+-------------------------------------
+
+The ECO found 6 slew and 513 capacitance faults within the margins, and
+resized 5 cells and put in 5 buffers on 5 nets. The 512 capacitance
+faults at the SRAMs' ``A_DOUT`` pins are within the pins' limit but not
+within 15% of it, and no repair can move them. The router ended with 0
+violations, 0 antenna faults and 0 wiring faults. The stages from the ECO
+on took under 2 minutes.
+
+::
+
+   FAIL  electrical   28 of 29 items passed, 760 s
+           fail pending/*: nothing fails under the pending row
+           sarod:electrical: remove the row
+   SIGNOFF FAIL sarod (not signed off): 28 passed; failed: electrical
+
+Every check passed, and the only fault left was the stale pending row.
+
+Run 4: the release candidate, at 6f3681f
+----------------------------------------
+
+The pending row is removed, and the bench has two new sweeps that catch
+two more mutants (see the testbench notes). The layout is that of run 3.
+
+``make -j 8 signoff`` reran only the command and the project's checks. The
+command took 28 minutes.
+
+::
+
+   PASS  electrical   28 of 28 items passed, 1181 s
+   PASS  slack        57 of 57 items passed, 1181 s
+   PASS  gatesim      20 of 20 items passed, 1647 s
+   PASS  mutants      2 of 2 items passed, 1699 s
+   PASS  drc          3 of 3 items passed, 1395 s
+   PASS  lvs          26 of 26 items passed, 1376 s
+   SIGNOFF PASS sarod: 29 passed; not applicable: frozen, rebuilt, levels,
+   faults, record
+
+The mutant check caught 27 of 30 in all modules and 19 of 20 in control
+logic (16 of 20 before the new sweeps). Coverage was 99.6% of lines and
+99.4% of branches. The project's checks of the routed design all passed,
+and each failed on its bad input:
+
+::
+
+   PASS utilization (core 2037.60 x 2037.42 um, starting utilization 52.0%)
+   PASS scan_chains (flops per chain 760 760 759 759 759 759 759 759, 0 inverting links)
+   PASS gds_keepout: no cell, fill or wire of its own in the keep-out
+   PASS clocks: insertion of core_clk at most 3.5 ns, skew at most 0.6 ns in 4 domains at 2 corners
+   PASS hold_buffers: 926 cells, 10968 um2 of 732892 um2 (1.50%, limit 8.0%)
+   RESET X PASS: 7 outputs known for 400 core cycles from 20 cycles after reset release, 8 lanes
+   SCAN FLUSH PASS: 8 chains, 1840 cycles at 40 ns
+
+The clock report of this run is ``runs/clock_report.rst``.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 08, run 4
+     - Run 2
+     - Run 4
+   * - setup slack, worst scene (sign-off)
+     - +1.136 ns
+     - +0.776 ns
+     - +0.774 ns
+   * - hold slack, worst scene (sign-off)
+     - +0.042 ns
+     - +0.050 ns
+     - +0.050 ns
+   * - core pins over a slew limit
+     - 0 (2.5 ns design limit)
+     - 2
+     - 0
+   * - sign-off verdict
+     - FAIL
+     - OPEN
+     - PASS
+   * - standard-cell area
+     - 729,989 um2
+     - 732,843 um2
+     - 732,892 um2
+   * - hold buffers
+     - 775 (1.30%)
+     - 926 (1.50%)
+     - +0.050 nsBUF
+   * - power, IR drop
+     - 19.2 mW, 0.18%
+     - 19.5 mW, 0.20% (2.1 mV)
+     - 19.5 mW, 0.20% (2.1 mV)
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - clean
+
+Antenna check of the whole GDS
+------------------------------
+
+Sign-off does not judge the antennas at the inputs of the output pads,
+whose LEF has no gate area, and the kit's antenna deck counts a driver
+that only a higher metal joins. A stricter copy of the kit's deck, made at
+run time, judges every net that has no diode of over 0.16 um2 against the
+ratio of 200, whatever drives it. It was run once on the GDS of run 3 (the
+layout of run 4):
+
+::
+
+   klayout -b -r strict.drc -rd input=sarod_chip.gds -rd topcell=sarod_chip
+   31 rules from Ant.a to Ant.i, 15 minutes on one core, 0 markers
+
+This is a single run, not a check of the project, and it is not part of
+``make``. The copy of the deck is made by three substitutions in the
+kit's ``antenna.drc``, which stay outside the repository.
+
+Not checked
+-----------
+
+- Hold at the fast corner is 0.05 ns at sign-off, against the 0.1 ns that
+  repair aims for. The ECO stage repairs no hold.
+- The 512 SRAM output pins within 15% of their capacitance limit.

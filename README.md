@@ -10,62 +10,67 @@ core clock, about 35,000 cells and eight single-port SRAMs.
 
 ![routed chip](doc/sarod_routed.png)
 
-The routed chip (run 08): the template, fit and result macros in column A,
+The routed chip (run 09): the template, fit and result macros in column A,
 the four post-mortem ring macros in column B, the keep-out at the core's
 northeast corner and the pad ring with its bond pads. The placed picture
 is doc/sarod_placed.png.
 
 ## Targets and results
 
-Figures are from the runs named, at the commit given. Timing is at the slow
-corner (1.08 V, 125 C) with 5% derates and 0.3 ns setup uncertainty.
+Figures are from the runs named, at the commit given. Timing is sign-off's,
+with extracted parasitics, 5% derates and 0.3 ns setup uncertainty, in all
+three modes at the slow, typical and fast corners. Run 09 run 4 is the
+layout of run 3 with the final bench, and it measured every layout figure
+again with the same result.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| core clock | 10 ns | placed WNS +0.04 ns, TNS 0 (ideal clocks) | runs/01 | ff7cea4 |
-| bunch spacing (`bench_bunch_cycles`) | 250 cycles | 250.0 | bench workload | see below |
-| loop latency (`bench_loop_cycles`) | 180 cycles | 150.7 | bench workload | see below |
-| synthesized cells | about 32,000 planned | 34,621 (8 lanes) | runs/01 | ff7cea4 |
-| SRAMs | 8 | 8 | runs/01 | ff7cea4 |
-| core at 52% starting utilization | square | 2,037.6 um, die 2,764 um | runs/01 | ff7cea4 |
-| global-route overflow after placement | none | 0 | runs/01 | ff7cea4 |
-| timing, all three modes, slow and fast (sign-off) | met | setup +1.136 ns, hold +0.042 ns | runs/08 run 4 | 1c685af |
-| core clock insertion | 3.5 ns | 1.84 to 2.28 ns (slow) | runs/08 | 1c685af |
-| skew per domain with SRAM pins | 0.6 ns | 0.44 ns worst (core_clk, slow) | runs/08 | 1c685af |
-| hold buffers | under 8% of cell area | 1.30% | runs/08 | 1c685af |
-| static IR drop | 3% per rail | 0.18% (1.9 mV) at 19.2 mW | runs/08 run 2 | 1c685af |
-| DRC, LVS, antennas (sign-off) | clean | clean | runs/08 run 4 | 1c685af |
-| scan flush, 8 chains, routed netlist | pass | pass | runs/08 | 1c685af |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | CI sign-off run | 2a2e85d |
-| gate-level simulation | pass | fails in the sign-off check, traced to a lost edge in its Verilator (pending, tool) | runs/08 | 1c685af |
-| output slew at the bond pads | 2.5 ns | 2.81 ns, 23 pins | runs/08 run 4 | 1c685af |
-
-The bench figures are from the sign-off bench check at commit 2a2e85d.
+| core clock, all modes and corners | 10 ns | setup +0.774 ns, hold +0.050 ns | runs/09 run 4 | 6f3681f |
+| bunch spacing (`bench_bunch_cycles`) | 250 cycles | 250.0 | runs/09 run 4 | 6f3681f |
+| loop latency (`bench_loop_cycles`) | 180 cycles | 154.7 | runs/09 run 4 | 6f3681f |
+| synthesized cells | about 32,000 planned | 34,637 (8 lanes) | runs/09 | c1e88fd |
+| SRAMs | 8 | 8 | runs/09 | c1e88fd |
+| core at 52% starting utilization, frozen | square | 2,037.6 x 2,037.42 um, die 2,764 um (7,639,696 um2) | runs/09 | b9e5056 |
+| core clock insertion | 3.5 ns | 1.76 to 2.21 ns (slow), 0.77 to 1.02 ns (fast) | runs/09 run 4 | 6f3681f |
+| skew per domain with SRAM pins | 0.6 ns | 0.447 ns worst (core_clk, slow) | runs/09 run 4 | 6f3681f |
+| hold buffers | under 8% of cell area | 926 cells, 1.50% | runs/09 run 4 | 6f3681f |
+| static IR drop | 3% per rail | 0.20% (2.1 mV) at 19.5 mW | runs/09 run 4 | 6f3681f |
+| DRC, LVS, antennas (sign-off) | clean | clean | runs/09 run 4 | 6f3681f |
+| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | met | runs/09 run 4 | 6f3681f |
+| gate-level simulation, both netlists | pass | 20 of 20 | runs/09 run 4 | 6f3681f |
+| scan flush, 8 chains, routed netlist | pass | pass, 759 to 760 flops a chain | runs/09 run 4 | 6f3681f |
+| four-state reset check | no unknown control output | pass | runs/09 run 4 | 6f3681f |
+| coverage | 90% of lines and branches | 99.6% lines, 99.4% branches | runs/09 run 4 | 6f3681f |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | runs/09 run 4 | 6f3681f |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/09 run 4 | 6f3681f |
 
 ## What is closed and what is open
+
+The RTL is frozen at commit 9c975c0 (see the plan's RTL freeze section).
+A later RTL change needs a reason from a report, a review finding or a
+failing test.
 
 Closed:
 
 - the interface specification, the plan with its derived sizes and the
   review table (`doc/`)
-- the RTL of every unit at full size, with 8 macros from the first
-  synthesis
+- the RTL of every unit at full size, with 8 macros
 - the reference model and its generated cases, the testbench
-- the flow through placement on the designed floorplan, with scan
-  stitched in eight chains, proved equal to the RTL
+- the whole flow from synthesis to GDS with pad ring, seal ring and fill,
+  with scan stitched in eight chains and a routed ECO stage
+- the whole sign-off: `make signoff` ended with SIGNOFF PASS and every
+  project check passing (runs/09 run 4)
 
-Also done once, outside CI: clock tree, routing, GDS with seal ring and
-fill, and a whole sign-off run (runs/08).
+Open (each stands in `signoff/pending`):
 
-Open (each stands in `signoff/pending` with its figure):
-
-- gate-level simulation: the failure is a lost clear edge in the Verilator that the sign-off command runs, shown by a minimal case; the project simulator passes all runs on both netlists, not yet scripted as an own check
-- output slew at the bond pads, with a configuration change not yet rerun
 - the locked cell figure (64,000) differs from the specification's 32,000
-- the units are not held to their planned channels yet; the placer spreads
+- the units are not held to their planned channels; the placer spreads
   the fitter into the correlator channel (see the plan's Floorplan section)
 
-The design is not signed off.
+The design is signed off by the sign-off command at commit 6f3681f. The
+two open rows are the project's own and are not checks of the command.
+Hold at the fast corner is +0.050 ns at sign-off, with no hold repair
+after routing.
 
 ## Running it
 
@@ -73,11 +78,16 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, then
-the flow through global placement with its own checks, the equivalence
-proof of the placed netlist against the RTL, the early sign-off of the
-placed DEF, and the floorplan check. Other targets: `make place`,
-`make tb-verilator`, `make sim-checks`, `make signoff`.
+It runs the reference model's tests and the check of the generated cases,
+the sign-off command's lock, design, bench, coverage and mutant checks, the
+four-state reset check (and its bad input), then the flow through global
+placement with its own checks, the equivalence proof of the placed netlist
+against the RTL, the early sign-off of the placed DEF, and the floorplan
+check. `make signoff` (outside CI, about 45 minutes on 8 threads from an
+empty build folder) builds the chip to GDS, runs the whole sign-off
+command and then the project's checks of the routed design. Other
+targets: `make place`, `make route`, `make gds`, `make tb-verilator`,
+`make sim-checks`.
 
 The project needs the installed sign-off command `signoff`, Verilator,
 OpenROAD, Yosys and KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, and the
