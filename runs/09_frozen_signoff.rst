@@ -146,6 +146,18 @@ and each failed on its bad input:
 
 The clock report of this run is ``runs/clock_report.rst``.
 
+Release bars
+------------
+
+``signoff run signoff/sarod.toml --release -j 8`` at b893bb6, on the
+layout of run 4, took 29 minutes:
+
+::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sarod: 30 passed; not applicable: frozen, rebuilt, levels,
+   faults
+
 Figures
 -------
 

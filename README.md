@@ -43,6 +43,7 @@ again with the same result.
 | coverage | 90% of lines and branches | 99.6% lines, 99.4% branches | runs/09 run 4 | 6f3681f |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | runs/09 run 4 | 6f3681f |
 | whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/09 run 4 | 6f3681f |
+| release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record matched | runs/09 | b893bb6 |
 
 ## What is closed and what is open
 
