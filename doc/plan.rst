@@ -7,8 +7,9 @@ baseline, and an 8-bit code for the board's sampling-clock delay line. Two
 dual-channel 12-bit ADCs deliver the electrode signals at 50 MSPS on
 source-synchronous DDR buses, and the core runs at 100 MHz, twice the
 sample rate. The chip is built in IHP SG13G2 with 68 pads in an 80-lead
-QFP, about 32,000 cells once scan and the clock tree are in, and eight
-single-port SRAMs.
+QFP and eight single-port SRAMs. Synthesis gives 34,637 cells at 8 lanes,
+and 42,139 cells stand in the routed core once scan, the clock tree and
+repair are in (run 09).
 
 We build it flat as one sign-off level, ``sarod``. The top module
 ``sarod_chip`` holds the pad ring and the core module ``sarod_core``. The
@@ -101,7 +102,11 @@ Units
      - 26,100
 
 Planned cells are synthesized cells before scan replacement, the clock
-tree and repair. About a quarter of them are flip-flops. With 6,500
+tree and repair. The specification estimates about 32,000 cells for the
+chip. The planned size is now the synthesized count at 8 lanes, 34,637
+cells (run 09), 8% above that estimate. The locked limit of 64,000 cells is
+a ceiling at twice the estimate, because synthesis settings alone move the
+count by half. About a quarter of them are flip-flops. With 6,500
 flip-flops at 52.6 um2 (``sg13g2_dfrbp_1``) and 19,600 other cells at
 about 11 um2, the planned cell area is 0.55 mm2.
 

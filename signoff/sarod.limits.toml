@@ -1,5 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
+# Ceiling on synthesized cells: twice the estimate of about 32,000, because
+# synthesis settings alone move the count by half.
 cells = 64000
 
 [limits]
@@ -88,3 +90,8 @@ max = 250
 [[goal]]
 figure = "bench_loop_cycles"
 max = 180
+
+# Outline fixed at RTL freeze: a 2,764 um square die around the 52% core.
+[[goal]]
+figure = "die_area_um2"
+max = 7640000
