@@ -191,7 +191,7 @@ Figures
    * - hold buffers
      - 775 (1.30%)
      - 926 (1.50%)
-     - +0.050 nsBUF
+     - 926 (1.50%)
    * - power, IR drop
      - 19.2 mW, 0.18%
      - 19.5 mW, 0.20% (2.1 mV)
@@ -200,25 +200,6 @@ Figures
      - clean
      - clean
      - clean
-
-Antenna check of the whole GDS
-------------------------------
-
-Sign-off does not judge the antennas at the inputs of the output pads,
-whose LEF has no gate area, and the kit's antenna deck counts a driver
-that only a higher metal joins. A stricter copy of the kit's deck, made at
-run time, judges every net that has no diode of over 0.16 um2 against the
-ratio of 200, whatever drives it. It was run once on the GDS of run 3 (the
-layout of run 4):
-
-::
-
-   klayout -b -r strict.drc -rd input=sarod_chip.gds -rd topcell=sarod_chip
-   31 rules from Ant.a to Ant.i, 15 minutes on one core, 0 markers
-
-This is a single run, not a check of the project, and it is not part of
-``make``. The copy of the deck is made by three substitutions in the
-kit's ``antenna.drc``, which stay outside the repository.
 
 Not checked
 -----------
