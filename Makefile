@@ -413,3 +413,25 @@ check-faults: $(PNR_DIR)/3_place.def $(PLACED)
 	SDC_FILES=$(FAULT_DIR)/unmatched.sdc PNR_DIR=$(FAULT_DIR) STAGE_INPUT=$(PLACED) \
 	  $(PLACE_ROUTE) flow/checks.tcl > $(FAULT_DIR)/unmatched.log 2>&1 && { echo "unmatched: the check passed"; exit 1; }; \
 	  grep "^FAIL constraints_match" $(FAULT_DIR)/reports/3_place_checks.rpt
+
+# RUN RECORDS
+# The worst setup and hold paths of each mode at sign-off, as a table for the
+# run record. The table fails on a report that is missing, empty or cut off.
+WORST_PATHS := $(BUILD)/signoff/worst_paths.rst
+RECORD_FAULT_DIR := $(FAULT_DIR)/records
+
+.PHONY: worst-paths check-record-faults
+
+worst-paths:
+	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/timing --out $(WORST_PATHS)
+	@echo "worst paths: $(WORST_PATHS)"
+
+# The reports are copied, and one of them is cut off inside its first path.
+check-record-faults:
+	rm -rf $(RECORD_FAULT_DIR)
+	mkdir -p $(RECORD_FAULT_DIR)/timing
+	cd $(SIGNOFF_DIR)/timing && cp --parents */*/setup.rpt */*/hold.rpt $(abspath $(RECORD_FAULT_DIR))/timing
+	head -n 40 $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/setup.rpt > $(RECORD_FAULT_DIR)/timing/func/slow_1p08V_125C/setup.rpt
+	python3 scripts/worst_paths.py $(RECORD_FAULT_DIR)/timing > $(RECORD_FAULT_DIR)/truncated.txt 2>&1 && \
+	  { echo "truncated: the table was written"; exit 1; }; \
+	  grep 'func/slow_1p08V_125C/setup.rpt:40: the report ends inside a path' $(RECORD_FAULT_DIR)/truncated.txt
