@@ -259,23 +259,17 @@ check-hold-buffers: $(PNR_DIR)/6_final.def
 check-backend-faults: $(CLOCK_DIR)/arrivals_slow.tsv $(CLOCK_DIR)/arrivals_fast.tsv $(PNR_DIR)/6_final.def $(GDS)
 	rm -rf $(FAULT_DIR)/backend
 	mkdir -p $(FAULT_DIR)/backend
-	awk -F'\t' 'BEGIN { OFS = "\t" } $$5 == "sram" && !done { $$6 += 1; $$7 += 1; done = 1 } { print }' \
-	  $(CLOCK_DIR)/arrivals_slow.tsv > $(FAULT_DIR)/backend/late_sram.tsv
+	python3 tests/faults/late_sram.py $(CLOCK_DIR)/arrivals_slow.tsv $(FAULT_DIR)/backend/late_sram.tsv
 	$(CLOCK_CHECK) $(FAULT_DIR)/backend/late_sram.tsv $(CLOCK_DIR)/arrivals_fast.tsv \
 	  --report $(FAULT_DIR)/backend/late_sram.rst > $(FAULT_DIR)/backend/late_sram.txt && \
 	  { echo "late_sram: the check passed"; exit 1; }; grep '^FAIL clock_skew: core_clk rise at slow' $(FAULT_DIR)/backend/late_sram.txt
 	$(CLOCK_CHECK) $(CLOCK_DIR)/arrivals_slow.tsv --report $(FAULT_DIR)/backend/one_corner.rst \
 	  > $(FAULT_DIR)/backend/one_corner.txt && { echo "one_corner: the check passed"; exit 1; }; \
 	  grep "^FAIL clock_arrivals: no arrivals for the corners \['fast'\]" $(FAULT_DIR)/backend/one_corner.txt
-	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
-	  inside && /^ *- / && count < 8000 && $$3 !~ /fill|Filler|IOPad|Corner|bondpad|RM_IHPSG13/ { $$2 = "hold_fault" count; count++ } { print }' \
-	  $(PNR_DIR)/6_final.def | sed 's/hold_fault\([0-9]*\)/hold9\1/' > $(FAULT_DIR)/backend/many_holds.def
+	python3 tests/faults/many_holds.py $(PNR_DIR)/6_final.def $(FAULT_DIR)/backend/many_holds.def
 	$(HOLD_CHECK) --def $(FAULT_DIR)/backend/many_holds.def > $(FAULT_DIR)/backend/many_holds.txt && \
 	  { echo "many_holds: the check passed"; exit 1; }; grep '^FAIL hold_buffers' $(FAULT_DIR)/backend/many_holds.txt
-	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  top = layout.top_cells()[0]; box = top.shapes(layout.layer(160, 0)).each().__next__().bbox(); \
-	  top.shapes(layout.layer(30, 22)).insert(db.Box(box.center(), box.center() + db.Vector(1000, 1000))); \
-	  layout.write(sys.argv[2])' $(GDS) $(FAULT_DIR)/backend/fill_in_keepout.gds
+	python3 tests/faults/fill_in_keepout.py $(GDS) $(FAULT_DIR)/backend/fill_in_keepout.gds
 	$(GDS_KEEPOUT_CHECK) -rd gds_file=$(FAULT_DIR)/backend/fill_in_keepout.gds > $(FAULT_DIR)/backend/fill_in_keepout.txt && \
 	  { echo "fill_in_keepout: the check passed"; exit 1; }; grep -A1 '^FAIL gds_keepout' $(FAULT_DIR)/backend/fill_in_keepout.txt
 
@@ -399,17 +393,15 @@ FAULT_DIR := $(BUILD)/faults
 check-faults: $(PNR_DIR)/3_place.def $(PLACED)
 	rm -rf $(FAULT_DIR)
 	mkdir -p $(FAULT_DIR)
-	sed -E '/u_tpl0.u_sram RM_IHPSG13/s/\) N ;/) FS ;/' $(PNR_DIR)/3_place.def > $(FAULT_DIR)/macro_flipped.def
-	sed -E '0,/ sg13g2_nand2_1 \+ PLACED/s/(sg13g2_nand2_1 \+ PLACED) \( [0-9]+ [0-9]+ \)/\1 ( 2300000 2300000 )/' \
-	  $(PNR_DIR)/3_place.def > $(FAULT_DIR)/cell_in_keepout.def
+	python3 tests/faults/macro_flipped.py $(PNR_DIR)/3_place.def $(FAULT_DIR)/macro_flipped.def
+	python3 tests/faults/cell_in_keepout.py $(PNR_DIR)/3_place.def $(FAULT_DIR)/cell_in_keepout.def
 	for fault in macro_flipped:macro_orientation cell_in_keepout:keepout; do \
 	  python3 scripts/check_floorplan.py --def $(FAULT_DIR)/$${fault%%:*}.def --chains $(PNR_DIR)/scan_chains.txt \
 	    --settings flow/settings.tcl --synth-summary $(SYNTH_DIR)/summary.rpt --lef-dir $(PLATFORM_DIR)/lef \
 	    > $(FAULT_DIR)/$${fault%%:*}.txt && { echo "$${fault%%:*}: the check passed"; exit 1; }; \
 	  grep "^FAIL $${fault##*:}" $(FAULT_DIR)/$${fault%%:*}.txt || { echo "$${fault%%:*}: wrong failure"; exit 1; }; \
 	done
-	{ echo "source $(abspath $(FUNC_SDC))"; echo 'set_false_path -from [get_ports no_such_port]'; } \
-	  > $(FAULT_DIR)/unmatched.sdc
+	python3 tests/faults/unmatched_sdc.py $(FUNC_SDC) $(FAULT_DIR)/unmatched.sdc
 	SDC_FILES=$(FAULT_DIR)/unmatched.sdc PNR_DIR=$(FAULT_DIR) STAGE_INPUT=$(PLACED) \
 	  $(PLACE_ROUTE) flow/checks.tcl > $(FAULT_DIR)/unmatched.log 2>&1 && { echo "unmatched: the check passed"; exit 1; }; \
 	  grep "^FAIL constraints_match" $(FAULT_DIR)/reports/3_place_checks.rpt
