@@ -413,3 +413,36 @@ check-faults: $(PNR_DIR)/3_place.def $(PLACED)
 	SDC_FILES=$(FAULT_DIR)/unmatched.sdc PNR_DIR=$(FAULT_DIR) STAGE_INPUT=$(PLACED) \
 	  $(PLACE_ROUTE) flow/checks.tcl > $(FAULT_DIR)/unmatched.log 2>&1 && { echo "unmatched: the check passed"; exit 1; }; \
 	  grep "^FAIL constraints_match" $(FAULT_DIR)/reports/3_place_checks.rpt
+
+# PAD AND BOND LIST
+# doc/pads.rst is generated from the routed DEF and committed. check-pads
+# makes it again in the build folder and fails when the two differ.
+PADS_DIR := $(BUILD)/pads
+PAD_LIST = python3 scripts/pad_list.py --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+PAD_SWAP := pad_trigger pad_adc_b_data_3 IO_BOND_pad_trigger IO_BOND_pad_adc_b_data_3
+
+.PHONY: pads check-pads check-pads-faults
+
+pads: $(PNR_DIR)/6_final.def scripts/pad_list.py
+	$(PAD_LIST) --def $< --out doc/pads.rst
+
+check-pads: $(PNR_DIR)/6_final.def scripts/pad_list.py
+	@mkdir -p $(PADS_DIR)
+	$(PAD_LIST) --def $< --out $(PADS_DIR)/pads.rst
+	diff -u doc/pads.rst $(PADS_DIR)/pads.rst || { echo "FAIL pads: doc/pads.rst differs from $<, run make pads"; exit 1; }
+	@echo "PASS pads"
+
+# The trigger pad of the east side and adc_b_data[3] of the north side trade
+# places, bond pads included, which the list must refuse.
+check-pads-faults: $(PNR_DIR)/6_final.def scripts/pad_list.py
+	rm -rf $(PADS_DIR)/faults
+	mkdir -p $(PADS_DIR)/faults
+	awk -v names="$(PAD_SWAP)" 'BEGIN { count = split(names, name, " "); \
+	    for (i = 1; i < count; i += 2) { other[name[i]] = name[i + 1]; other[name[i + 1]] = name[i] } } \
+	  NR == FNR { if ($$1 == "-" && ($$2 in other) && / \+ FIXED /) place[$$2] = substr($$0, index($$0, " + FIXED ")); next } \
+	  $$1 == "-" && ($$2 in other) && / \+ FIXED / { $$0 = "    - " $$2 " " $$3 place[other[$$2]] } { print }' \
+	  $< $< > $(PADS_DIR)/faults/swapped.def
+	$(PAD_LIST) --def $(PADS_DIR)/faults/swapped.def --out $(PADS_DIR)/faults/swapped.rst \
+	  > $(PADS_DIR)/faults/swapped.txt && { echo "swapped: the check passed"; exit 1; }; \
+	  grep -A2 '^FAIL pad_order' $(PADS_DIR)/faults/swapped.txt
+	test ! -e $(PADS_DIR)/faults/swapped.rst
