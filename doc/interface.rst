@@ -137,10 +137,13 @@ the rising SCK edge of bit n - 1 until the rising edge of bit n, so the
 first read data bit appears at the rising edge of bit 23. MISO is 0
 outside the read data field and while ``spi_cs_n`` is high.
 
-The eight turnaround bits give the core 40 cycles at 20 MHz to fetch a
-word. Register reads need 6 and memory reads at most 24 (the longest is a
-ring read behind a 16-cycle window write), so every read completes within
-the turnaround at any SCK rate up to 20 MHz.
+A read request leaves the SPI domain at the rising edge of bit 15, and the
+read word is loaded into the shift register at the rising edge of bit 23.
+The acknowledge takes two of these eight SCK periods to cross back, so at
+20 MHz the core has 30 cycles to fetch the word. Register reads need 6 and
+memory reads at most 24 (the longest is a ring read behind a 16-cycle
+window write), so every read completes within the turnaround at any SCK
+rate up to 20 MHz. A read that has not completed by bit 23 shifts out 0.
 
 Frames may follow each other with the minimum gap. A write is held in the
 SPI domain until the core has taken it, which is within 6 core cycles.
@@ -153,29 +156,43 @@ Address map
 
 Addresses are 15-bit word addresses of 32-bit words. A 64-bit memory word
 takes two addresses: the even one holds bits 31 to 0 and the odd one bits
-63 to 32. Unmapped addresses read 0 and ignore writes.
+63 to 32. Unmapped addresses read 0 and ignore writes. The registers lie
+at the bottom of the register block 0x0000 to 0x0FFF, and the rest of that
+block is unmapped. Reset leaves the memories as they were.
 
 .. list-table::
    :header-rows: 1
 
    * - Address
      - Window
+     - Width
      - Access
-   * - 0x0000 to 0x00FF
+     - Reset
+   * - 0x0000 to 0x0013
      - registers
+     - 32
+     - see Registers
      - see Registers
    * - 0x1000 to 0x13FF
      - templates: {macro, set, group, tap, half}
+     - 32
      - read and write
+     - none
    * - 0x2000 to 0x23FF
      - fit constants: {set, phase, electrode, half}
+     - 32
      - read and write
+     - none
    * - 0x4000 to 0x5FFF
      - post-mortem ring: {window, sample, half}
+     - 32
      - read only
+     - none
    * - 0x6000 to 0x63FF
      - results: {slot, word, half}
+     - 32
      - read only
+     - none
 
 Templates. Template macro 0 holds lanes 0 to 3 and macro 1 lanes 4 to 7.
 The word at {set, g, t} of macro m holds, in bits 16k+15 to 16k, tap t of
@@ -200,15 +217,26 @@ switched to S while the word waits.
 Memory reads. Template and fit-constant words are read only while
 ``STATUS.IDLE`` is 1, and read 0 otherwise. Ring and result words are
 read at any time. A ring or result read waits for a cycle that the ring or
-result writer leaves free, and returns the word as it is at that cycle.
+result writer leaves free, and returns the word as it is at that cycle. A
+template or fit-constant read waits while a committed word for its macro
+is still in the buffer, so it returns the newest word.
 During BIST every memory window reads 0 and ignores writes.
 
 Registers
 ~~~~~~~~~
 
-Fields not listed read 0. Counters are 32 bits, stop at their maximum, and
-clear on ``COMMAND.CLEAR_COUNTS``. A clear in the same cycle as a counted
-event wins.
+Width counts the implemented bits from bit 0. Higher bits and fields not
+listed read 0, and writes to them are ignored. A register keeps its reset
+value until it is written or its source changes. ``STATUS.ALIGN_VALID``
+and ``ALIGN_STATUS`` change without any access, soon after the reset
+release, once both ADC ports have started. Counters are 32 bits, stop at
+their maximum, and clear on ``COMMAND.CLEAR_COUNTS``. A clear in the same
+cycle as a counted event wins.
+
+The core takes each register access in one core cycle. A read returns the
+value of that cycle, so an event or status change in the same cycle shows
+at the next read. A write takes effect at the end of its cycle, so a
+trigger or bunch step in that cycle still sees the old value.
 
 .. list-table::
    :header-rows: 1
@@ -216,27 +244,33 @@ event wins.
    * - Addr
      - Name
      - Access
+     - Width
      - Reset
      - Fields
    * - 0x00
      - ``ID``
      - R
+     - 32
      - 0x5342504D
      - constant
    * - 0x01
      - ``CONTROL``
      - RW
+     - 3
      - 0
      - 0 ``ENABLE``, 1 ``SERVO_ENABLE``, 2 ``ACTIVE_SET``
    * - 0x02
      - ``COMMAND``
      - W
+     - 5
      - 0
      - 0 ``ADC_RESYNC``, 1 ``BIST_START``, 2 ``RING_REARM``,
-       3 ``CLEAR_COUNTS``, 4 ``SERVO_LOAD``; each bit written 1 acts once
+       3 ``CLEAR_COUNTS``, 4 ``SERVO_LOAD``; each bit written 1 acts once,
+       and the register reads 0
    * - 0x03
      - ``STATUS``
      - R
+     - 8
      - 0x1
      - 0 ``IDLE``, 1 ``BIST_BUSY``, 2 ``BIST_DONE``, 3 ``BIST_FAIL``,
        4 ``RING_FROZEN``, 5 ``ALIGN_VALID``, 6 ``SET_IN_USE``,
@@ -245,84 +279,101 @@ event wins.
      - ``PRETRIGGER``
      - RW
      - 4
-     - 3:0 samples before the trigger, values over 8 act as 8
+     - 4
+     - 3:0 samples before the trigger, values over 8 act as 8 and read
+       back as written
    * - 0x05
      - ``THRESHOLD``
      - RW
+     - 32
      - 0
      - 31:0 unsigned peak threshold
    * - 0x06
      - ``SERVO``
      - RW
+     - 20
      - 0
      - 7:0 ``KP``, 15:8 ``KI``, 19:16 ``TARGET``
    * - 0x07
      - ``PHASE_INIT``
      - RW
+     - 8
      - 0x80
      - 7:0 code loaded by ``SERVO_LOAD``
    * - 0x08
      - ``ALIGN``
      - RW
+     - 7
      - 0
      - 1:0 ``DELAY_A``, 3:2 ``DELAY_B``, 6:4 ``AB_PHASE`` (signed, 5 ns
        units)
    * - 0x09
      - ``ALIGN_STATUS``
      - R
+     - 6
      - 0
      - 3:0 measured offset (signed samples), 4 valid, 5 out of range
    * - 0x0A
      - ``BUNCH_COUNT``
      - R
+     - 32
      - 0
      - processed bunches
    * - 0x0B
      - ``OVERRUN_COUNT``
      - R
+     - 32
      - 0
      - triggers dropped because a window was still in use
    * - 0x0C
      - ``DROP_COUNT``
      - R
+     - 32
      - 0
      - triggers dropped while disabled, in BIST, in resync or before the
        history was fresh, and windows aborted by a resync
    * - 0x0D
      - ``REJECT_COUNT``
      - R
+     - 32
      - 0
      - template and fit-constant writes dropped by the set rule (writes
        ignored during BIST are not counted)
    * - 0x0E
      - ``PHASE``
      - R
+     - 15
      - 0x80
      - 7:0 phase code, 13:8 last peak index, 14 last bunch valid
    * - 0x0F
      - ``PEAK_LOW``
      - R
+     - 32
      - 0
      - bits 31:0 of the last peak value
    * - 0x10
      - ``PEAK_HIGH``
      - R
+     - 2
      - 0
      - 1:0 bits 33:32 of the last peak value
    * - 0x11
      - ``POINTERS``
      - R
+     - 16
      - 0
      - 7:0 next result slot, 15:8 next ring window
    * - 0x12
      - ``BIST_RESULT``
      - R
+     - 8
      - 0
      - 7:0 fail per macro (template 0, template 1, fit, results, ring 0
        to 3)
    * - 0x13
      - ``SCRATCH``
      - RW
+     - 32
      - 0
      - 31:0 free
 
@@ -519,3 +570,20 @@ chains shift at up to 25 MHz from ``adc_a_data[i]`` to ``res_data[i]``.
 ``res_clk`` and ``phase_clk`` pass through the same test multiplexer as
 the data. During shift ``rst_n`` must be high and ``spi_cs_n`` low,
 because both clear SPI-domain flops asynchronously.
+
+Register map in the testbench
+-----------------------------
+
+``make check-register-map`` holds the address map and register tables
+above to the RTL's decode, widths, access and reset values, and lists the
+registers that the testbench runs read and write. No register is left
+that no run reads or writes. Every readable register is read and every
+writable one written by at least one run. Writes to a read-only register
+are shown to be ignored only for ``ID``, ``BUNCH_COUNT``, ``PHASE`` and
+``BIST_RESULT``, and no run writes these read-only registers:
+
+- ``STATUS``, ``ALIGN_STATUS``
+- ``OVERRUN_COUNT``, ``DROP_COUNT``, ``REJECT_COUNT``
+- ``PEAK_LOW``, ``PEAK_HIGH``, ``POINTERS``
+
+No run writes to the post-mortem ring or results windows either.
