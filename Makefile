@@ -446,3 +446,29 @@ check-pads-faults: $(PNR_DIR)/6_final.def scripts/pad_list.py
 	  > $(PADS_DIR)/faults/swapped.txt && { echo "swapped: the check passed"; exit 1; }; \
 	  grep -A2 '^FAIL pad_order' $(PADS_DIR)/faults/swapped.txt
 	test ! -e $(PADS_DIR)/faults/swapped.rst
+
+# REGISTER MAP
+# The address map and register tables of the interface specification are
+# held to the RTL, with reset values from the core elaborated in reset. The
+# report also lists the registers that the testbench runs read and write.
+REGISTER_MAP_DIR := $(BUILD)/register_map
+REGISTER_MAP_INPUTS := doc/interface.rst $(RTL) tb/sarod_tb.sv design.json scripts/check_register_map.py
+REGISTER_MAP_CHECK = python3 scripts/check_register_map.py --rtl rtl --bench tb/sarod_tb.sv --design design.json \
+  --cells $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --macros $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+.PHONY: check-register-map check-register-map-faults
+
+check-register-map: $(REGISTER_MAP_INPUTS)
+	$(REGISTER_MAP_CHECK) --spec doc/interface.rst
+
+# A copy of the specification with the reset value of PHASE_INIT changed
+# from 0x80 to 0x81 must fail on that row.
+check-register-map-faults: $(REGISTER_MAP_INPUTS)
+	rm -rf $(REGISTER_MAP_DIR)
+	mkdir -p $(REGISTER_MAP_DIR)
+	awk '/^     - ``PHASE_INIT``$$/ { row = NR } row && NR == row + 3 { if (!sub(/0x80$$/, "0x81")) exit 1 } { print }' \
+	  doc/interface.rst > $(REGISTER_MAP_DIR)/reset_changed.rst
+	$(REGISTER_MAP_CHECK) --spec $(REGISTER_MAP_DIR)/reset_changed.rst > $(REGISTER_MAP_DIR)/reset_changed.txt && \
+	  { echo "reset_changed: the check passed"; exit 1; }; \
+	  grep '^  0x07 PHASE_INIT: reset 0x81 in the specification, 0x80 in the RTL' $(REGISTER_MAP_DIR)/reset_changed.txt

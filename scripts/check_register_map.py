@@ -1,0 +1,692 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+# WINDOW NAMES
+# The first word of a window in the specification, and the decode signal of
+# mem_access that selects it.
+WINDOWS = {"templates": "in_templates", "fit": "in_fit", "post-mortem": "in_ring", "results": "in_results"}
+ACCESS_WORDS = {"read and write": "RW", "read only": "R", "write only": "W"}
+
+
+class Fault(Exception):
+    pass
+
+
+# NUMBERS
+def literal(text):
+    text = text.replace("_", "").strip()
+    match = re.fullmatch(r"(\d+)?'s?([bdhBDH])([0-9a-fA-F]+)", text)
+    if match:
+        base = {"b": 2, "d": 10, "h": 16}[match.group(2).lower()]
+        return int(match.group(3), base), int(match.group(1)) if match.group(1) else None
+    if re.fullmatch(r"0x[0-9a-fA-F]+|\d+", text):
+        return int(text, 0), None
+    raise Fault(f"not a number: {text}")
+
+
+def bit_range(text):
+    parts = text.split(":")
+    high = int(parts[0])
+    low = int(parts[1]) if len(parts) > 1 else high
+    return (high, low)
+
+
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    lines = []
+    for line in text.split("\n"):
+        quoted = False
+        for index, char in enumerate(line):
+            if char == '"':
+                quoted = not quoted
+            elif not quoted and line.startswith("//", index):
+                line = line[:index]
+                break
+        lines.append(line)
+    return "\n".join(lines)
+
+
+def split_top(text, separator=","):
+    parts = []
+    depth = 0
+    start = 0
+    for index, char in enumerate(text):
+        if char in "([{":
+            depth += 1
+        elif char in ")]}":
+            depth -= 1
+        elif char == separator and depth == 0:
+            parts.append(text[start:index].strip())
+            start = index + 1
+    parts.append(text[start:].strip())
+    return parts
+
+
+def block_after(text, start):
+    # Text from start to the end that closes the begin found there.
+    depth = 0
+    for match in re.finditer(r"\b(begin|end)\b", text[start:]):
+        depth += 1 if match.group(1) == "begin" else -1
+        if depth == 0:
+            return text[start:start + match.end()]
+    raise Fault("a begin without its end")
+
+
+# SPECIFICATION
+def list_tables(text):
+    tables = []
+    lines = text.split("\n")
+    index = 0
+    while index < len(lines):
+        if lines[index].strip() != ".. list-table::":
+            index += 1
+            continue
+        index += 1
+        rows = []
+        while index < len(lines) and (not lines[index].strip() or lines[index].startswith("   ")):
+            line = lines[index].rstrip()
+            if line.startswith("   * -"):
+                rows.append([line[6:].strip()])
+            elif line.startswith("     -") and rows:
+                rows[-1].append(line[6:].strip())
+            elif line.startswith("       ") and rows:
+                rows[-1][-1] = (rows[-1][-1] + " " + line.strip()).strip()
+            elif line.strip() and not line.strip().startswith(":"):
+                raise Fault(f"unparsed list-table line: {line.strip()}")
+            index += 1
+        if rows:
+            tables.append(rows)
+    return tables
+
+
+def find_table(tables, columns):
+    found = [table for table in tables if all(column in table[0] for column in columns)]
+    if len(found) != 1:
+        raise Fault(f"{len(found)} tables with the columns {', '.join(columns)} in the specification")
+    header = found[0][0]
+    rows = []
+    for row in found[0][1:]:
+        if len(row) != len(header):
+            raise Fault(f"a row of {len(row)} cells under {len(header)} columns: {' | '.join(row)}")
+        rows.append(dict(zip(header, row)))
+    return rows
+
+
+def doc_fields(text):
+    plain = re.sub(r"\([^)]*\)", "", text)
+    fields = set()
+    for piece in re.split(r"[,;]", plain):
+        match = re.match(r"\s*(\d+(?::\d+)?)\s", piece + " ")
+        if match:
+            fields.add(bit_range(match.group(1)))
+    return fields or None
+
+
+def read_spec(path):
+    with open(path) as handle:
+        tables = list_tables(handle.read())
+    registers = {}
+    for row in find_table(tables, ("Addr", "Name", "Access", "Width", "Reset", "Fields")):
+        address = literal(row["Addr"])[0]
+        name = row["Name"].strip("`")
+        if row["Access"] not in ("R", "W", "RW"):
+            raise Fault(f"{name}: access {row['Access']} is none of R, W and RW")
+        width = int(row["Width"])
+        registers[address] = {"name": name, "access": row["Access"], "width": width,
+                              "reset": literal(row["Reset"])[0], "fields": doc_fields(row["Fields"])}
+    windows = {}
+    for row in find_table(tables, ("Address", "Window", "Width", "Access", "Reset")):
+        match = re.fullmatch(r"(0x[0-9A-Fa-f]+) to (0x[0-9A-Fa-f]+)", row["Address"])
+        if not match:
+            raise Fault(f"unparsed address range: {row['Address']}")
+        first = row["Window"].split(":")[0].split()[0]
+        windows[first] = {"range": (int(match.group(1), 16), int(match.group(2), 16)), "width": int(row["Width"]),
+                          "access": ACCESS_WORDS.get(row["Access"], row["Access"]), "reset": row["Reset"]}
+    return registers, windows
+
+
+# RTL
+def read_decode(rtl_dir):
+    with open(os.path.join(rtl_dir, "reg_file.sv")) as handle:
+        text = strip_comments(handle.read())
+
+    addresses = {name: literal(value)[0] for name, value in
+                 re.findall(r"localparam\s+logic\s*\[[^\]]+\]\s*(ADDR_\w+)\s*=\s*([^;]+);", text)}
+    constants = {name: literal(value) for name, value in
+                 re.findall(r"localparam\s+logic\s*\[[^\]]+\]\s*(\w+_VALUE)\s*=\s*([^;]+);", text)}
+    if not addresses:
+        raise Fault("reg_file has no ADDR_ parameters")
+    declarations = {}
+    for dims, names in re.findall(r"(?:input|output)?\s*logic\s*((?:\[[^\]]+\]\s*)+)(\w+(?:\s*,\s*\w+)*)\s*[;,)]",
+                                  text):
+        for name in re.split(r"\s*,\s*", names):
+            declarations[name] = re.findall(r"\[([^\]]+)\]", dims)
+
+    # Read decode
+    case = re.search(r"case\s*\(index\)(.*?)endcase", text, re.S)
+    if not case:
+        raise Fault("reg_file has no read case on index")
+    reads = {}
+    for item in case.group(1).split(";"):
+        item = item.strip()
+        if not item:
+            continue
+        match = re.fullmatch(r"(ADDR_\w+|default)\s*:\s*read_value\s*=\s*(.+)", item, re.S)
+        if not match:
+            raise Fault(f"unparsed read case item: {item}")
+        if match.group(1) != "default":
+            reads[match.group(1)] = match.group(2).strip()
+        elif not re.fullmatch(r"32'd0", match.group(2).strip()):
+            raise Fault(f"unmapped registers read {match.group(2).strip()}, not 0")
+
+    # Write decode
+    writes = {}
+    width = 32
+    for alias, name in re.findall(r"assign\s+(\w+)\s*=\s*write\s*&\s*\(index\s*==\s*(ADDR_\w+)\)\s*;", text):
+        for statement in text.split(";"):
+            if re.search(rf"\b{alias}\b", statement) and not re.search(rf"assign\s+{alias}\b", statement):
+                writes.setdefault(name, set()).update(wdata_bits(statement, width))
+    for match in re.finditer(r"if\s*\(write\s*&\s*\(index\s*==\s*(ADDR_\w+)\)\)\s*begin", text):
+        body = block_after(text, match.end() - len("begin"))
+        writes.setdefault(match.group(1), set()).update(wdata_bits(body, width))
+    unknown = (set(reads) | set(writes)) - set(addresses)
+    if unknown:
+        raise Fault(f"decoded but not declared: {' '.join(sorted(unknown))}")
+
+    in_range = re.search(r"assign\s+in_range\s*=\s*cmd_addr\[(\d+):(\d+)\]\s*==\s*([^;]+);", text)
+    if not in_range or literal(in_range.group(3))[0] != 0:
+        raise Fault("reg_file's in_range is not a compare of cmd_addr with 0")
+    decoded = 1 << int(in_range.group(2))
+    return {"addresses": addresses, "constants": constants, "declarations": declarations, "reads": reads,
+            "writes": writes, "decoded": decoded}
+
+
+def wdata_bits(text, width):
+    bits = set()
+    for match in re.finditer(r"\bcmd_wdata\b(\[(\d+)(?::(\d+))?\])?", text):
+        if match.group(1):
+            bits.add((int(match.group(2)), int(match.group(3) or match.group(2))))
+        else:
+            bits.add((width - 1, 0))
+    return bits
+
+
+def read_windows(rtl_dir):
+    with open(os.path.join(rtl_dir, "mem_access.sv")) as handle:
+        text = strip_comments(handle.read())
+    with open(os.path.join(rtl_dir, "spi_bridge.sv")) as handle:
+        bridge = strip_comments(handle.read())
+
+    windows = {}
+    for name, low, value in re.findall(r"assign\s+(in_\w+)\s*=\s*host_addr\[\d+:(\d+)\]\s*==\s*([^;]+);", text):
+        base = literal(value)[0] << int(low)
+        windows[name] = (base, base + (1 << int(low)) - 1)
+    access = {}
+    for name in ("writable", "readable"):
+        match = re.search(rf"assign\s+{name}\s*=\s*([^;]+);", text)
+        if not match:
+            raise Fault(f"mem_access has no {name} decode")
+        access[name] = set(re.findall(r"\b(in_\w+|writable)\b", match.group(1)))
+    writable = access["writable"]
+    readable = {name for name in access["readable"] if name != "writable"} | (
+        writable if "writable" in access["readable"] else set())
+    modes = {}
+    for name in windows:
+        modes[name] = "RW" if name in writable and name in readable else "W" if name in writable else \
+            "R" if name in readable else "none"
+
+    to_registers = re.search(r"assign\s+to_registers\s*=\s*hold_addr\[(\d+):(\d+)\]\s*==\s*([^;]+);", bridge)
+    data = re.search(r"input\s+logic\s*\[(\d+):0\]\s*hold_wdata", bridge)
+    if not to_registers or not data:
+        raise Fault("spi_bridge has no register decode or data width")
+    register_block = (literal(to_registers.group(3))[0] << int(to_registers.group(2)),
+                      ((literal(to_registers.group(3))[0] + 1) << int(to_registers.group(2))) - 1)
+    return windows, modes, register_block, int(data.group(1)) + 1
+
+
+# RESET VALUES
+# The core is elaborated with rst_n, test_mode and scan_en held low, every
+# asynchronous reset made a plain select and the result folded to constants.
+# Every input of the register file is then a constant unless its reset value
+# is unknown.
+PROBE = """module register_reset_probe (output logic unused);
+  sarod_core u_core (.rst_n(1'b0), .test_mode(1'b0), .scan_en(1'b0));
+  assign unused = 1'b0;
+endmodule
+"""
+
+
+def reset_state(rtl_dir, cells, macros, work):
+    probe = os.path.join(work, "probe.sv")
+    result = os.path.join(work, "probe.json")
+    with open(probe, "w") as handle:
+        handle.write(PROBE)
+    sources = sorted(os.path.join(rtl_dir, name) for name in os.listdir(rtl_dir) if name.endswith(".sv"))
+    script = "; ".join([
+        "read_liberty -lib " + " ".join(cells + macros),
+        "read_liberty -overwrite -ignore_miss_func " + " ".join(cells),
+        "read_slang --ignore-assertions --top register_reset_probe " + " ".join(sources + [probe]),
+        "hierarchy -top register_reset_probe",
+        "proc",
+        "flatten",
+        "setattr -set keep 1 w:u_core.u_regs.*",
+        "async2sync",
+        "opt -full -fast",
+        f"write_json {result}",
+    ])
+    try:
+        run = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
+                             env=dict(os.environ, TMPDIR="/tmp"), timeout=600)
+    except FileNotFoundError:
+        raise Fault("yosys is not installed")
+    except subprocess.TimeoutExpired:
+        raise Fault("elaboration for reset values took over ten minutes")
+    if run.returncode != 0 or not os.path.exists(result):
+        raise Fault("elaboration for reset values failed: " + (run.stderr or run.stdout).strip()[-400:])
+    with open(result) as handle:
+        nets = json.load(handle)["modules"]["register_reset_probe"]["netnames"]
+    values = {}
+    for name, net in nets.items():
+        if name.startswith("u_core.u_regs."):
+            values[name[len("u_core.u_regs."):]] = net["bits"]
+    if not values:
+        raise Fault("the elaborated core has no register file")
+    return values
+
+
+def element_bits(element, decode, values):
+    # Bits of one concatenation element, least significant first.
+    element = element.strip()
+    if element in decode["constants"]:
+        value, width = decode["constants"][element]
+        return [str((value >> bit) & 1) for bit in range(width)]
+    if re.match(r"\d+'", element):
+        value, width = literal(element)
+        return [str((value >> bit) & 1) for bit in range(width)]
+    match = re.fullmatch(r"(\w+)(?:\[(\d+)(?::(\d+))?\])?", element)
+    if not match or match.group(1) not in values:
+        raise Fault(f"unparsed read value element: {element}")
+    bits = values[match.group(1)]
+    if match.group(2) is None:
+        return bits
+    high = int(match.group(2))
+    low = int(match.group(3)) if match.group(3) else None
+    dims = decode["declarations"].get(match.group(1), [])
+    if low is None and len(dims) == 2:
+        inner = bit_range(dims[1])
+        size = inner[0] - inner[1] + 1
+        return bits[high * size:(high + 1) * size]
+    low = high if low is None else low
+    return bits[low:high + 1]
+
+
+def read_layout(expression, decode, values):
+    # Bits and fields of a read value, least significant bit first.
+    expression = expression.strip()
+    elements = split_top(expression[1:-1]) if expression.startswith("{") else [expression]
+    bits = []
+    fields = set()
+    for element in reversed(elements):
+        part = element_bits(element, decode, values)
+        if not re.match(r"\d+'d0$", element.strip()):
+            fields.add((len(bits) + len(part) - 1, len(bits)))
+        bits += part
+    return bits, fields
+
+
+# TESTBENCH
+def read_bench(bench_path, design_path):
+    with open(bench_path) as handle:
+        text = strip_comments(handle.read())
+    with open(design_path) as handle:
+        runs = [re.search(r"\+test=(\w+)", entry).group(1) for entry in json.load(handle)["bench"]["plusargs"]]
+
+    constants = {}
+    for name, value in re.findall(r"localparam\s+(?:logic\s*\[[^\]]+\]|int)\s+(\w+)\s*=\s*([^;]+);", text):
+        value = value.strip()
+        if re.fullmatch(r"(\d+)?'[hdb][0-9a-fA-F_]+|\d+", value):
+            constants[name] = literal(value)[0]
+        elif re.fullmatch(r"[\d\s<>|&+*()-]+", value):
+            constants[name] = int(eval(value, {"__builtins__": {}}))
+    arrays = {}
+    for name, body in re.findall(r"localparam\s+logic\s*\[[^\]]+\]\s*(\w+)\s*\[[^\]]+\]\s*=\s*'\{([^}]*)\}\s*;", text):
+        arrays[name] = [literal(value)[0] for value in split_top(body)]
+
+    routines = {}
+    for match in re.finditer(r"\b(task|function)\s+automatic\s+(?:[\w\[\]:\s]*?\s)?(\w+)\s*\((.*?)\)\s*;", text, re.S):
+        end = text.find("end" + match.group(1), match.end())
+        if end < 0:
+            raise Fault(f"{match.group(2)} has no end{match.group(1)}")
+        address = re.search(r"logic\s*\[14:0\]\s*(\w+)", match.group(3))
+        routines[match.group(2)] = {"body": text[match.end():end], "start": match.start(), "end": end,
+                                    "address": address.group(1) if address else None}
+
+    # Code outside every routine runs in every run, except the dispatch,
+    # which runs one routine per run.
+    outside = text
+    for routine in sorted(routines.values(), key=lambda item: -item["start"]):
+        outside = outside[:routine["start"]] + outside[routine["end"]:]
+    dispatch = re.search(r"case\s*\(test\)(.*?)endcase", outside, re.S)
+    if not dispatch:
+        raise Fault("the testbench has no case on test")
+    run_routine = dict(re.findall(r'"(\w+)"\s*:\s*(\w+)\s*\(', dispatch.group(1)))
+    missing = [run for run in runs if run not in run_routine]
+    if missing:
+        raise Fault(f"runs without a routine in the testbench: {' '.join(missing)}")
+    common = outside[:dispatch.start()] + outside[dispatch.end():]
+
+    def calls(body):
+        return {name for name in re.findall(r"\b(\w+)\s*\(", body) if name in routines}
+
+    def reach(names):
+        seen = set()
+        todo = list(names)
+        while todo:
+            name = todo.pop()
+            if name not in seen:
+                seen.add(name)
+                todo += calls(routines[name]["body"])
+        return seen
+
+    common_reach = reach(calls(common))
+    reached = {run: common_reach | reach({run_routine[run]}) for run in runs}
+
+    # Access routines: the frame tasks of the SPI host and every routine that
+    # passes its own address on to one of them.
+    access = {"u_spi.write": [("write", 0)], "u_spi.read": [("read", 0)]}
+    others = set(re.findall(r"\bu_spi\.(\w+)\s*\(", text)) - {"write", "read"}
+    if others:
+        raise Fault(f"SPI host tasks of unknown kind: {' '.join(sorted(others))}")
+    changed = True
+    while changed:
+        changed = False
+        for name, routine in routines.items():
+            formal = routine["address"]
+            if not formal or name in access:
+                continue
+            kinds = []
+            for callee, argument, _ in call_sites(routine["body"], access):
+                match = re.fullmatch(rf"{formal}(?:\s*\|\s*(\S+))?", argument)
+                if match:
+                    offset = literal(match.group(1))[0] if match.group(1) else 0
+                    kinds += [(kind, offset | extra) for kind, extra in access[callee]]
+            if kinds:
+                access[name] = kinds
+                changed = True
+
+    filters = {}
+    for name, routine in routines.items():
+        cases = re.findall(r"(\w+)\s*:\s*return\s+([^;]+);", routine["body"])
+        if cases and re.search(r"default\s*:\s*return\s+32'h0\s*;", routine["body"]):
+            filters[name] = {constants[label]: literal(value)[0] for label, value in cases if label in constants}
+
+    accesses = []
+    bodies = [(name, routine["body"], routine["address"]) for name, routine in routines.items()]
+    bodies.append(("", common, None))
+    for owner, body, formal in bodies:
+        for callee, argument, position in call_sites(body, access):
+            if formal and re.match(rf"{formal}\b", argument):
+                continue
+            targets = evaluate_address(argument, body, position, constants, arrays, filters)
+            runs_here = [run for run in runs if owner in reached[run]] if owner else list(runs)
+            for kind, offset in access[callee]:
+                accesses.append({"kind": kind, "targets": targets, "offset": offset, "runs": runs_here})
+    return runs, accesses
+
+
+def call_sites(body, access):
+    names = "|".join(re.escape(name) for name in sorted(access, key=len, reverse=True))
+    for match in re.finditer(rf"(?<![\w.])({names})\s*\(", body):
+        depth = 1
+        index = match.end()
+        while depth and index < len(body):
+            depth += {"(": 1, ")": -1}.get(body[index], 0)
+            index += 1
+        arguments = split_top(body[match.end():index - 1])
+        yield match.group(1), arguments[0], match.start()
+
+
+def evaluate_address(argument, body, position, constants, arrays, filters):
+    # Addresses of one access, or a window base where the offset varies.
+    before = body[:position]
+    line = before[before.rfind("\n") + 1:]
+    python = re.sub(r"\d+'\(", "(", argument)
+    python = re.sub(r"\d+'h([0-9a-fA-F_]+)", lambda m: str(int(m.group(1).replace("_", ""), 16)), python)
+    python = re.sub(r"\d+'d(\d+)", r"\1", python)
+    names = set(re.findall(r"\b[A-Za-z_]\w*\b", python))
+
+    loops = {}
+    for name in names - set(constants) - set(arrays):
+        header = None
+        for match in re.finditer(rf"for\s*\(\s*int\s+{name}\s*=\s*(\w+)\s*;\s*{name}\s*(<=|<)\s*(\w+)\s*;", before):
+            header = match
+        element = None
+        for match in re.finditer(rf"foreach\s*\(\s*(\w+)\s*\[\s*{name}\s*\]\s*\)", before):
+            element = match
+        if header:
+            first = constants.get(header.group(1), None)
+            last = constants.get(header.group(3), None)
+            first = int(header.group(1)) if first is None and header.group(1).isdigit() else first
+            last = int(header.group(3)) if last is None and header.group(3).isdigit() else last
+            if first is None or last is None:
+                raise Fault(f"unparsed loop bounds for {argument}")
+            loops[name] = list(range(first, last + (1 if header.group(2) == "<=" else 0)))
+        elif element and element.group(1) in arrays:
+            loops[name] = list(range(len(arrays[element.group(1)])))
+    unknown = names - set(constants) - set(arrays) - set(loops)
+    if unknown:
+        base = re.match(r"(\w+)\s*\|", argument)
+        if base and base.group(1) in constants:
+            return [("window", constants[base.group(1)])]
+        raise Fault(f"unparsed register access: {argument}")
+
+    guard = re.search(r"if\s*\(\s*(\w+)\s*\(\s*\d+'\(\s*(\w+)\s*\)\s*\)\s*!=\s*0\s*\)", line)
+    condition = re.search(r"\bif\s*\((.*)", line)
+    if condition and set(re.findall(r"\b\w+\b", condition.group(1))) & set(loops):
+        if not guard or guard.group(1) not in filters:
+            raise Fault(f"unparsed condition on a register access: {line.strip()}")
+    targets = []
+    variables = sorted(loops)
+    combinations = [{}]
+    for name in variables:
+        combinations = [dict(item, **{name: value}) for item in combinations for value in loops[name]]
+    for combination in combinations:
+        if guard and guard.group(1) in filters and guard.group(2) in combination:
+            if filters[guard.group(1)].get(combination[guard.group(2)], 0) == 0:
+                continue
+        scope = dict(constants)
+        scope.update(arrays)
+        scope.update(combination)
+        try:
+            targets.append(("address", int(eval(python, {"__builtins__": {}}, scope))))
+        except Exception:
+            raise Fault(f"unparsed register access: {argument}")
+    return targets
+
+
+# CHECKS
+def check_registers(spec, decode, values):
+    faults = []
+    rtl = {}
+    for name, address in decode["addresses"].items():
+        readable = name in decode["reads"]
+        write_fields = decode["writes"].get(name, set())
+        if readable:
+            bits, fields = read_layout(decode["reads"][name], decode, values)
+            if len(bits) != 32:
+                faults.append(f"{name}: the read value is {len(bits)} bits wide, not 32")
+        else:
+            bits, fields = ["0"] * 32, write_fields
+        if readable and write_fields and write_fields != fields:
+            faults.append(f"{name}: written as {format_fields(write_fields)} but read as {format_fields(fields)}")
+        unknown = [index for index, bit in enumerate(bits) if bit not in ("0", "1")]
+        reset = None if unknown else sum(1 << index for index, bit in enumerate(bits) if bit == "1")
+        access = ("R" if readable else "") + ("W" if write_fields else "")
+        width = max(high for high, _ in fields) + 1 if fields else 0
+        rtl[address] = {"name": name[len("ADDR_"):], "access": access, "width": width, "reset": reset,
+                        "fields": fields, "unknown": unknown}
+
+    for address in sorted(set(rtl) | set(spec)):
+        if address not in spec:
+            faults.append(f"0x{address:02X} {rtl[address]['name']} is decoded but not in the specification")
+            continue
+        if address not in rtl:
+            faults.append(f"0x{address:02X} {spec[address]['name']} is in the specification but not decoded")
+            continue
+        want = spec[address]
+        have = rtl[address]
+        label = f"0x{address:02X} {want['name']}"
+        if want["name"] != have["name"] and not want["name"].startswith(have["name"] + "_"):
+            faults.append(f"{label}: the RTL names it {have['name']}")
+        if address >= decode["decoded"]:
+            faults.append(f"{label}: outside the register file's decode")
+        if want["access"] != have["access"]:
+            faults.append(f"{label}: access {want['access']} in the specification, {have['access']} in the RTL")
+        if want["width"] != have["width"]:
+            faults.append(f"{label}: width {want['width']} in the specification, {have['width']} in the RTL")
+        if have["reset"] is None:
+            faults.append(f"{label}: bits {' '.join(map(str, have['unknown']))} have no reset value in the RTL")
+        elif want["reset"] != have["reset"]:
+            faults.append(f"{label}: reset 0x{want['reset']:X} in the specification, 0x{have['reset']:X} in the RTL")
+        if want["fields"] is None:
+            covered = sorted(bit for high, low in have["fields"] for bit in range(low, high + 1))
+            if covered != list(range(have["width"])):
+                faults.append(f"{label}: one field in the specification, bits {format_fields(have['fields'])} "
+                              "in the RTL")
+        elif want["fields"] != have["fields"]:
+            faults.append(f"{label}: fields {format_fields(want['fields'])} in the specification, "
+                          f"{format_fields(have['fields'])} in the RTL")
+    return faults, rtl
+
+
+def format_fields(fields):
+    return " ".join(f"{high}:{low}" if high != low else str(high) for high, low in sorted(fields, reverse=True))
+
+
+def check_windows(spec_windows, windows, modes, register_block, data_width, rtl):
+    faults = []
+    registers = spec_windows.get("registers")
+    if registers is None:
+        faults.append("the address map has no registers row")
+    else:
+        span = (min(rtl), max(rtl))
+        if registers["range"] != span:
+            faults.append(f"registers at 0x{registers['range'][0]:04X} to 0x{registers['range'][1]:04X} in the "
+                          f"specification, 0x{span[0]:04X} to 0x{span[1]:04X} in the RTL")
+        if not register_block[0] <= span[0] <= span[1] <= register_block[1]:
+            faults.append("the registers lie outside the bridge's register block")
+        if registers["width"] != data_width:
+            faults.append(f"registers are {registers['width']} bits wide in the map, {data_width} on the port")
+    for first, signal in WINDOWS.items():
+        want = spec_windows.get(first)
+        if want is None:
+            faults.append(f"the address map has no row for {first}")
+            continue
+        if signal not in windows:
+            faults.append(f"mem_access has no decode {signal}")
+            continue
+        have = windows[signal]
+        if want["range"] != have:
+            faults.append(f"{first}: 0x{want['range'][0]:04X} to 0x{want['range'][1]:04X} in the specification, "
+                          f"0x{have[0]:04X} to 0x{have[1]:04X} in the RTL")
+        if want["access"] != modes[signal]:
+            faults.append(f"{first}: access {want['access']} in the specification, {modes[signal]} in the RTL")
+        if want["width"] != data_width:
+            faults.append(f"{first}: {want['width']} bits wide in the map, {data_width} on the port")
+        if want["reset"] != "none":
+            faults.append(f"{first}: reset {want['reset']} in the map, but the macros have no reset")
+    extra = set(spec_windows) - set(WINDOWS) - {"registers"}
+    if extra:
+        faults.append(f"address map rows without a decode: {' '.join(sorted(extra))}")
+    return faults
+
+
+def bench_report(accesses, rtl, windows):
+    registers = {address: {"read": set(), "write": set()} for address in rtl}
+    window_use = {signal: {"read": set(), "write": set()} for signal in windows}
+    for access in accesses:
+        for kind, value in access["targets"]:
+            if kind == "window":
+                hits = [signal for signal, (low, high) in windows.items() if low <= value <= high]
+                for signal in hits:
+                    window_use[signal][access["kind"]].update(access["runs"])
+                continue
+            address = value | access["offset"]
+            if address in registers:
+                registers[address][access["kind"]].update(access["runs"])
+            for signal, (low, high) in windows.items():
+                if low <= address <= high:
+                    window_use[signal][access["kind"]].update(access["runs"])
+    return registers, window_use
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Register map of the specification against the RTL and testbench.")
+    parser.add_argument("--spec", default="doc/interface.rst")
+    parser.add_argument("--rtl", default="rtl")
+    parser.add_argument("--bench", default="tb/sarod_tb.sv")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--cells", nargs="+", required=True, help="Liberty read for the cells' function")
+    parser.add_argument("--macros", nargs="*", default=[], help="Liberty read as black boxes")
+    args = parser.parse_args()
+
+    try:
+        spec, spec_windows = read_spec(args.spec)
+        decode = read_decode(args.rtl)
+        windows, modes, register_block, data_width = read_windows(args.rtl)
+        with tempfile.TemporaryDirectory() as work:
+            values = reset_state(args.rtl, args.cells, args.macros, work)
+        register_faults, rtl = check_registers(spec, decode, values)
+        window_faults = check_windows(spec_windows, windows, modes, register_block, data_width, rtl)
+        runs, accesses = read_bench(args.bench, args.design)
+    except (Fault, OSError, KeyError, ValueError) as error:
+        print(f"FAIL register_map: {error}")
+        return 1
+
+    failed = False
+    notes = {"registers": f"{len(rtl)} registers, reset values from the core elaborated in reset",
+             "address_map": f"{len(windows)} memory windows"}
+    for name, faults in (("registers", register_faults), ("address_map", window_faults)):
+        print(f"{'FAIL' if faults else 'PASS'} {name} ({notes[name]})")
+        for fault in faults:
+            print(f"  {fault}")
+        failed |= bool(faults)
+
+    registers, window_use = bench_report(accesses, rtl, windows)
+    def named(chosen):
+        if len(chosen) == len(runs):
+            return "every run"
+        return ", ".join(run for run in runs if run in chosen) or "no run"
+
+    print(f"\nTestbench accesses in {len(runs)} runs ({len(accesses)} call sites):")
+    for address in sorted(registers):
+        use = registers[address]
+        print(f"  0x{address:02X} {spec[address]['name']} ({rtl[address]['access']}): read by {named(use['read'])}; "
+              f"written by {named(use['write'])}")
+    for first, signal in WINDOWS.items():
+        use = window_use[signal]
+        print(f"  window {first} ({modes[signal]}): read by {named(use['read'])}; written by {named(use['write'])}")
+
+    untouched = [spec[address]["name"] for address in sorted(registers)
+                 if not registers[address]["read"] and not registers[address]["write"]]
+    unread = [spec[address]["name"] for address in sorted(registers)
+              if "R" in rtl[address]["access"] and not registers[address]["read"]]
+    unwritten = [spec[address]["name"] for address in sorted(registers)
+                 if "W" in rtl[address]["access"] and not registers[address]["write"]]
+    read_only = [spec[address]["name"] for address in sorted(registers)
+                 if "W" not in rtl[address]["access"] and not registers[address]["write"]]
+    print(f"\nRegisters that no run reads or writes: {' '.join(untouched) or 'none'}")
+    print(f"Readable registers that no run reads: {' '.join(unread) or 'none'}")
+    print(f"Writable registers that no run writes: {' '.join(unwritten) or 'none'}")
+    print(f"Read-only registers that no run writes: {' '.join(read_only) or 'none'}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
