@@ -427,3 +427,62 @@ check-record-faults:
 	python3 scripts/worst_paths.py $(RECORD_FAULT_DIR)/timing > $(RECORD_FAULT_DIR)/truncated.txt 2>&1 && \
 	  { echo "truncated: the table was written"; exit 1; }; \
 	  grep 'func/slow_1p08V_125C/setup.rpt:40: the report ends inside a path' $(RECORD_FAULT_DIR)/truncated.txt
+
+# PAD AND BOND LIST
+# doc/pads.rst is generated from the routed DEF and committed. check-pads
+# makes it again in the build folder and fails when the two differ.
+PADS_DIR := $(BUILD)/pads
+PAD_LIST = python3 scripts/pad_list.py --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+PAD_SWAP := pad_trigger pad_adc_b_data_3 IO_BOND_pad_trigger IO_BOND_pad_adc_b_data_3
+
+.PHONY: pads check-pads check-pads-faults
+
+pads: $(PNR_DIR)/6_final.def scripts/pad_list.py
+	$(PAD_LIST) --def $< --out doc/pads.rst
+
+check-pads: $(PNR_DIR)/6_final.def scripts/pad_list.py
+	@mkdir -p $(PADS_DIR)
+	$(PAD_LIST) --def $< --out $(PADS_DIR)/pads.rst
+	diff -u doc/pads.rst $(PADS_DIR)/pads.rst || { echo "FAIL pads: doc/pads.rst differs from $<, run make pads"; exit 1; }
+	@echo "PASS pads"
+
+# The trigger pad of the east side and adc_b_data[3] of the north side trade
+# places, bond pads included, which the list must refuse.
+check-pads-faults: $(PNR_DIR)/6_final.def scripts/pad_list.py
+	rm -rf $(PADS_DIR)/faults
+	mkdir -p $(PADS_DIR)/faults
+	awk -v names="$(PAD_SWAP)" 'BEGIN { count = split(names, name, " "); \
+	    for (i = 1; i < count; i += 2) { other[name[i]] = name[i + 1]; other[name[i + 1]] = name[i] } } \
+	  NR == FNR { if ($$1 == "-" && ($$2 in other) && / \+ FIXED /) place[$$2] = substr($$0, index($$0, " + FIXED ")); next } \
+	  $$1 == "-" && ($$2 in other) && / \+ FIXED / { $$0 = "    - " $$2 " " $$3 place[other[$$2]] } { print }' \
+	  $< $< > $(PADS_DIR)/faults/swapped.def
+	$(PAD_LIST) --def $(PADS_DIR)/faults/swapped.def --out $(PADS_DIR)/faults/swapped.rst \
+	  > $(PADS_DIR)/faults/swapped.txt && { echo "swapped: the check passed"; exit 1; }; \
+	  grep -A2 '^FAIL pad_order' $(PADS_DIR)/faults/swapped.txt
+	test ! -e $(PADS_DIR)/faults/swapped.rst
+
+# REGISTER MAP
+# The address map and register tables of the interface specification are
+# held to the RTL, with reset values from the core elaborated in reset. The
+# report also lists the registers that the testbench runs read and write.
+REGISTER_MAP_DIR := $(BUILD)/register_map
+REGISTER_MAP_INPUTS := doc/interface.rst $(RTL) tb/sarod_tb.sv design.json scripts/check_register_map.py
+REGISTER_MAP_CHECK = python3 scripts/check_register_map.py --rtl rtl --bench tb/sarod_tb.sv --design design.json \
+  --cells $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --macros $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+.PHONY: check-register-map check-register-map-faults
+
+check-register-map: $(REGISTER_MAP_INPUTS)
+	$(REGISTER_MAP_CHECK) --spec doc/interface.rst
+
+# A copy of the specification with the reset value of PHASE_INIT changed
+# from 0x80 to 0x81 must fail on that row.
+check-register-map-faults: $(REGISTER_MAP_INPUTS)
+	rm -rf $(REGISTER_MAP_DIR)
+	mkdir -p $(REGISTER_MAP_DIR)
+	awk '/^     - ``PHASE_INIT``$$/ { row = NR } row && NR == row + 3 { if (!sub(/0x80$$/, "0x81")) exit 1 } { print }' \
+	  doc/interface.rst > $(REGISTER_MAP_DIR)/reset_changed.rst
+	$(REGISTER_MAP_CHECK) --spec $(REGISTER_MAP_DIR)/reset_changed.rst > $(REGISTER_MAP_DIR)/reset_changed.txt && \
+	  { echo "reset_changed: the check passed"; exit 1; }; \
+	  grep '^  0x07 PHASE_INIT: reset 0x81 in the specification, 0x80 in the RTL' $(REGISTER_MAP_DIR)/reset_changed.txt
