@@ -220,6 +220,7 @@ $(GDS): $(GDS_DIR)/metal.gds
 # a hand-off file, and runs/clock_report.rst is its committed copy.
 CLOCK_DIR := $(BUILD)/clocks
 CLOCK_NAMES := core_clk adc_a_clk adc_b_clk spi_sck
+FORWARDED_PORTS := res_clk=res_data*,res_valid phase_clk=phase_code*,phase_strobe
 CLOCK_INSERTION_MAX := 3.5
 CLOCK_SKEW_MAX := 0.6
 HOLD_BUFFER_MAX_PERCENT := 8
@@ -232,14 +233,15 @@ CORNER_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 CLOCK_CHECK = python3 scripts/check_clocks.py --corners slow fast --clocks $(CLOCK_NAMES) \
               --insertion-clock core_clk --max-insertion $(CLOCK_INSERTION_MAX) --max-skew $(CLOCK_SKEW_MAX) \
-              --srams $(SRAM_INSTANCES) --note "$(CLOCK_REPORT_NOTE)"
+              --srams $(SRAM_INSTANCES) --forwarded res_clk phase_clk --note "$(CLOCK_REPORT_NOTE)"
 HOLD_CHECK = python3 scripts/check_hold_buffers.py --lef-dir $(PLATFORM_DIR)/lef --pattern '$(HOLD_BUFFER_NAMES)' \
              --max-percent $(HOLD_BUFFER_MAX_PERCENT)
 
 $(CLOCK_DIR)/arrivals_%.tsv: $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef scripts/clock_arrivals.tcl $(CONSTRAINTS)
 	@mkdir -p $(CLOCK_DIR)
 	CLOCK_CORNER=$* CLOCK_LIBS="$(CORNER_LIBS_$*)" CLOCK_MACROS="$(MACROS)" CLOCK_NETLIST=$(PNR_DIR)/6_final.v \
-	  CLOCK_TOP=$(TOP) CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF=$(PNR_DIR)/6_final.spef CLOCK_NAMES="$(CLOCK_NAMES)" CLOCK_OUT=$@.new \
+	  CLOCK_TOP=$(TOP) CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF=$(PNR_DIR)/6_final.spef CLOCK_NAMES="$(CLOCK_NAMES)" \
+	  CLOCK_PORTS="$(FORWARDED_PORTS)" CLOCK_OUT=$@.new \
 	  sta -no_init -exit scripts/clock_arrivals.tcl > $(CLOCK_DIR)/arrivals_$*.log 2>&1 || \
 	  { rm -f $@.new; grep -v '^Warning' $(CLOCK_DIR)/arrivals_$*.log | tail -10; exit 1; }
 	grep -q '^CLOCK' $(CLOCK_DIR)/arrivals_$*.log && ! grep -q '^Error' $(CLOCK_DIR)/arrivals_$*.log || \
@@ -278,7 +280,7 @@ check-backend-faults: $(CLOCK_DIR)/arrivals_slow.tsv $(CLOCK_DIR)/arrivals_fast.
 # rest on the routed design. Every check runs, even after one has failed.
 SIGNOFF_DIR := $(BUILD)/signoff/sarod
 ROUTED_CHECKS := check-floorplan-routed check-gds-keepout check-clocks check-hold-buffers check-backend-faults \
-                 sim-checks-routed
+                 sim-checks-routed check-pads check-pads-faults worst-paths check-record-faults
 
 signoff: $(GDS) $(PNR_DIR)/6_final_openroad.odb $(PNR_DIR)/reports/6_final_summary.rpt doc/sarod_routed.png
 	@mkdir -p $(BUILD)/signoff
@@ -380,6 +382,7 @@ ci:
 	python3 tests/gen_cases.py --check
 	signoff run signoff/sarod.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
 	$(MAKE) check-reset-x check-reset-x-bad
+	$(MAKE) check-register-map check-register-map-faults
 	$(MAKE) ci-flow
 
 clean-flow:

@@ -16,6 +16,31 @@ file mkdir $report_dir
 tee -file $report_dir/${stage}_limits_before.rpt {report_check_types -max_slew -max_capacitance -violators}
 global_route -start_incremental
 tee -file $report_dir/${stage}_repair.rpt [list repair_design -cap_margin $cap_margin -slew_margin $slew_margin]
+
+# HOLD ON THE ROUTED WIRES
+# Hold is repaired again where routing left a scene under the margin, with
+# the slack of every scene written before and after.
+proc hold_by_scene {} {
+  global modes corners
+  set slacks {}
+  foreach mode $modes {
+    foreach corner $corners {
+      lappend slacks ${mode}_$corner [format %.3f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ${mode}_$corner] min]]]
+    }
+  }
+  return $slacks
+}
+set hold_before [hold_by_scene]
+set hold_file [open $report_dir/${stage}_hold_repair.rpt w]
+puts $hold_file "before: $hold_before"
+if {[tcl::mathfunc::min {*}[dict values $hold_before]] < $eco_hold_floor} {
+  tee -file $report_dir/${stage}_hold_repair.log [list repair_timing -hold -hold_margin $hold_margin]
+}
+set hold_after [hold_by_scene]
+puts $hold_file "after: $hold_after"
+close $hold_file
+puts "ECO hold before $hold_before"
+puts "ECO hold after $hold_after"
 detailed_placement
 global_connect
 global_route -end_incremental

@@ -1,6 +1,8 @@
 set stage_input $::env(PNR_DIR)/2_floorplan.odb
 source [file join [file dirname [info script]] setup.tcl]
 
+source $flow_dir/regions.tcl
+
 # FIRST PLACEMENT
 # Only to give the scan chains an order by place.
 global_placement -density $place_density
@@ -34,6 +36,8 @@ report_design_area >> $report_dir/3_place_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_limits.rpt
 check_setup -verbose > $report_dir/3_place_check_setup.rpt
 source $flow_dir/report_density.tcl
+set stage 3_place
+source $flow_dir/report_dataflow.tcl
 
 # CONGESTION
 # A global route of the placed design, kept only for its report.

@@ -104,7 +104,37 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 # PLACEMENT
 set place_density 0.60
 
+# PORT REGIONS
+# The registers that launch res_ and phase_ stand beside their pads, within
+# port_region_depth of the core edge.
+set port_region_depth 40.0
+set port_regions {
+  {^pad_res_} east
+  {^pad_phase_} south
+}
+
 # CLOCK TREE
+# The trunk starts above the core clock pad and rises to the tap at
+# clock_tap_y. Trunk and branch buffers stand at most clock_pitch apart.
+# SRAM clock pins lead the core registers by a time per macro: the larger
+# macros have the longer read access (5.24, 6.50 and 7.36 ns at the slow
+# corner), and every macro needs about 1.1 ns of hold on its data inputs.
+set core_clock_pad pad_core_clk
+set clock_trunk_start 15.0
+set clock_tap_y 1000.0
+set clock_pitch 500.0
+set clock_branch_cell sg13g2_buf_16
+set clock_feed_cell sg13g2_buf_8
+set clock_delay_cell sg13g2_buf_2
+set clock_trunk_layers Metal4-Metal5
+set clock_target_tolerance 0.05
+set clock_delay_limit 24
+set sram_clock_lead {
+  RM_IHPSG13_1P_256x64_c2_bm_bist 0.20
+  RM_IHPSG13_1P_512x64_c2_bm_bist 0.25
+  RM_IHPSG13_1P_1024x64_c2_bm_bist 0.30
+}
+
 # Liberty's fanout limit of 8 binds the tree's leaves too.
 set cts_cluster_size 8
 set cts_max_skew 0.3
@@ -122,6 +152,9 @@ set setup_margin 0.05
 set hold_margin 0.1
 set cap_margin 15
 set slew_margin 25
+
+# The routed ECO repairs hold again when a scene falls under this slack.
+set eco_hold_floor 0.05
 
 # GLOBAL AND DETAILED ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

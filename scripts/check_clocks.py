@@ -6,8 +6,12 @@ import sys
 COLUMNS = ["corner", "clock", "edge", "pin", "kind", "early_ns", "late_ns", "pad_early_ns", "pad_late_ns"]
 
 
+KINDS = ("register", "sram", "port_clock", "port_data")
+
+
 def read_arrivals(paths, corners):
     sinks = {}
+    ports = {}
     for path in paths:
         with open(path, newline="") as table:
             reader = csv.DictReader(table, delimiter="\t")
@@ -19,15 +23,19 @@ def read_arrivals(paths, corners):
                 except (TypeError, ValueError):
                     raise ValueError(f"{path}: unread line {row}")
                 early, late, pad_early, pad_late = times
-                if row["kind"] not in ("register", "sram") or row["edge"] not in ("rise", "fall") or late < early:
+                if row["kind"] not in KINDS or row["edge"] not in ("rise", "fall") or late < early:
                     raise ValueError(f"{path}: unread line {row}")
+                if row["kind"].startswith("port_"):
+                    ports.setdefault(row["corner"], {}).setdefault(row["clock"], []).append(
+                        (row["pin"], row["kind"], early - (pad_early + pad_late) / 2, late - (pad_early + pad_late) / 2))
+                    continue
                 insertion = (early + late) / 2 - (pad_early + pad_late) / 2
                 sinks.setdefault(row["corner"], {}).setdefault((row["clock"], row["edge"]), []).append(
                     (row["pin"], row["kind"], insertion))
     missing = [corner for corner in corners if corner not in sinks]
     if missing:
         raise ValueError(f"no arrivals for the corners {missing}")
-    return sinks
+    return sinks, ports
 
 
 def main():
@@ -39,12 +47,13 @@ def main():
     parser.add_argument("--max-insertion", type=float, required=True)
     parser.add_argument("--max-skew", type=float, required=True)
     parser.add_argument("--srams", type=int, required=True, help="SRAM clock pins expected")
+    parser.add_argument("--forwarded", nargs="+", required=True, help="forwarded clocks whose ports are reported")
     parser.add_argument("--report", required=True, help="clock report to write (reStructuredText)")
     parser.add_argument("--note", default="", help="a sentence on the corners and parasitics, for the report")
     args = parser.parse_args()
 
     try:
-        sinks = read_arrivals(args.arrivals, args.corners)
+        sinks, ports = read_arrivals(args.arrivals, args.corners)
     except (OSError, ValueError) as error:
         print(f"FAIL clock_arrivals: {error}")
         return 1
@@ -73,6 +82,23 @@ def main():
                 for pin, kind, insertion in rows:
                     if kind == "sram":
                         srams.setdefault(pin, {})[corner] = (clock, insertion)
+    # FORWARDED PORTS
+    # Clock to data at the pads: each data port's arrival less the forwarded
+    # clock's, from the same core clock edge.
+    forwarded = []
+    for corner in args.corners:
+        for clock in args.forwarded:
+            rows = ports.get(corner, {}).get(clock, [])
+            clock_rows = [row for row in rows if row[1] == "port_clock"]
+            data_rows = [row for row in rows if row[1] == "port_data"]
+            if len(clock_rows) != 1 or not data_rows:
+                failures.append(f"forwarded_ports: {clock} at {corner} has {len(clock_rows)} clock and "
+                                f"{len(data_rows)} data ports")
+                continue
+            clock_middle = (clock_rows[0][2] + clock_rows[0][3]) / 2
+            offsets = [(row[2] - clock_middle, row[3] - clock_middle) for row in data_rows]
+            forwarded.append((clock, corner, len(data_rows), clock_rows[0][2], clock_rows[0][3],
+                              min(offset[0] for offset in offsets), max(offset[1] for offset in offsets)))
     for pin, corners in srams.items():
         if sorted(corners) != sorted(args.corners):
             failures.append(f"sram_pins: {pin} lacks a corner")
@@ -128,12 +154,37 @@ def main():
     for clock, edge, corner, count, earliest, latest, skew in summary:
         lines += [f"   * - ``{clock}``", f"     - {edge}", f"     - {corner}", f"     - {count}",
                   f"     - {earliest:.3f}", f"     - {latest:.3f}", f"     - {skew:.3f}"]
+    lines += [
+        "",
+        "Forwarded ports",
+        "---------------",
+        "",
+        "Arrival at the port of the core clock edge that launches the forwarded",
+        "clock and its data, from the core clock pad, and each data port less the",
+        "clock port (the data changes on the edge at which the forwarded clock",
+        "falls).",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Clock",
+        "     - Corner",
+        "     - Data ports",
+        "     - Clock port, early to late (ns)",
+        "     - Data less clock, earliest to latest (ns)",
+    ]
+    for clock, corner, count, clock_early, clock_late, offset_low, offset_high in forwarded:
+        lines += [f"   * - ``{clock}``", f"     - {corner}", f"     - {count}",
+                  f"     - {clock_early:.3f} to {clock_late:.3f}", f"     - {offset_low:+.3f} to {offset_high:+.3f}"]
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
 
     for clock, edge, corner, count, earliest, latest, skew in summary:
         print(f"{clock:10s} {edge:4s} {corner:5s} sinks {count:5d} insertion {earliest:.3f} to {latest:.3f} ns, "
               f"skew {skew:.3f} ns")
+    for clock, corner, count, clock_early, clock_late, offset_low, offset_high in forwarded:
+        print(f"{clock:10s} {corner:5s} ports {count:2d} clock {clock_early:.3f} to {clock_late:.3f} ns, "
+              f"data less clock {offset_low:+.3f} to {offset_high:+.3f} ns")
     if failures:
         for failure in failures:
             print(f"FAIL {failure}")

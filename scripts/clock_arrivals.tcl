@@ -98,6 +98,52 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   puts $table [join [list $corner $name $edge_name [get_full_name $pin] $kind $early $late $pad_early $pad_late] \t]
   dict incr sinks $name
 }
+
+# FORWARDED PORTS
+# Each forwarded clock and its data ports, as the arrival at the pad of the
+# core clock edge that launches them, from the core clock's pad. The pad's
+# own pin is read, since the forwarded clock's port is a clock source.
+proc port_arrival {port} {
+  set pad_pins [get_pins -of_objects [get_nets [get_full_name $port]]]
+  if {[llength $pad_pins] != 1} {
+    error "port [get_full_name $port] reaches [llength $pad_pins] pins, not its pad alone"
+  }
+  sta::with_output_to_variable report [list report_arrival -digits 4 [lindex $pad_pins 0]]
+  set early ""
+  set late ""
+  foreach line [split $report \n] {
+    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> name edge \
+          rise_early rise_late fall_early fall_late] || $name != "core_clk" || $edge != "^"} {
+      continue
+    }
+    foreach {one_early one_late} [list $rise_early $rise_late $fall_early $fall_late] {
+      if {$one_early == "---"} {
+        continue
+      }
+      set early [expr {$early == "" ? $one_early : min($early, $one_early)}]
+      set late [expr {$late == "" ? $one_late : max($late, $one_late)}]
+    }
+  }
+  if {$early == ""} {
+    error "no core_clk arrival at port [get_full_name $port]"
+  }
+  return [list $early $late]
+}
+
+lassign [dict get $pad_arrival core_clk ^] core_pad_early core_pad_late
+foreach group $::env(CLOCK_PORTS) {
+  lassign [split $group =] forwarded data_patterns
+  set clock_ports [get_ports $forwarded]
+  set data_ports [get_ports [split $data_patterns ,]]
+  if {[llength $clock_ports] != 1 || [llength $data_ports] == 0} {
+    error "forwarded port $forwarded or its data ports are missing"
+  }
+  foreach port [concat $clock_ports $data_ports] {
+    lassign [port_arrival $port] early late
+    set kind [expr {[get_full_name $port] == $forwarded ? "port_clock" : "port_data"}]
+    puts $table [join [list $corner $forwarded rise [get_full_name $port] $kind $early $late $core_pad_early $core_pad_late] \t]
+  }
+}
 close $table
 foreach name $::env(CLOCK_NAMES) {
   if {![dict exists $sinks $name]} {
