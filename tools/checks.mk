@@ -106,4 +106,11 @@ check-scan-bad: $(TIMED_CELLS)
 	  { echo "check-scan-bad: FAIL, chain 3 was not seen one cycle short"; exit 1; }
 	@echo "check-scan-bad: PASS, the scan flush saw chain 3 one cycle short"
 
+# NETLIST ELABORATION
+# $(1) is a gate netlist of $(TOP). The simulator elaborates it with the
+# cell, pad and SRAM models above and runs nothing. It fails on a cell or a
+# pin that no model has.
+elaborate_netlist = timeout $(CHECK_TIMEOUT) poppy elab --top $(TOP) -nospecify -DFUNCTIONAL --timescale 1ns/1ps \
+                    $(1) $(CELL_MODELS) $(SRAM_MODELS)
+
 .DEFAULT_GOAL := $(CHECKS_OUTER_GOAL)
