@@ -49,6 +49,7 @@ PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report_
 .PHONY: all synth floorplan place flow-checks picture equivalence early check-floorplan check-faults
 .PHONY: cts route final gds signoff check-floorplan-routed check-gds-keepout sim-checks-routed routed-picture check-clocks check-hold-buffers check-backend-faults
 .PHONY: ci-flow ci clean-flow FORCE
+.PHONY: handoff check-handoff-faults
 
 all: place picture
 
@@ -413,3 +414,212 @@ check-faults: $(PNR_DIR)/3_place.def $(PLACED)
 	SDC_FILES=$(FAULT_DIR)/unmatched.sdc PNR_DIR=$(FAULT_DIR) STAGE_INPUT=$(PLACED) \
 	  $(PLACE_ROUTE) flow/checks.tcl > $(FAULT_DIR)/unmatched.log 2>&1 && { echo "unmatched: the check passed"; exit 1; }; \
 	  grep "^FAIL constraints_match" $(FAULT_DIR)/reports/3_place_checks.rpt
+
+# HAND-OFF VIEWS
+# The views are made from the signed-off layout as it stands: the routed
+# database, its GDS and the parasitics that sign-off timed. Make never runs
+# the flow for them. A checksum of those files stands in for them, so that
+# the views are made again when the layout changes, and a missing file stops
+# the target.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff-work
+HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.txt
+HANDOFF_STAMP := $(HANDOFF_WORK)/layout.sha256
+HANDOFF_MODES := func shift capture
+HANDOFF_MODEL_MODE := func
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_PROBE := core_clk res_valid
+HANDOFF_SPEF_SOURCES := $(sort $(wildcard $(SIGNOFF_DIR)/parasitics/*.spef) \
+                        $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_DIR)/parasitics/$(corner).spef))
+HANDOFF_LAYOUT := $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(GDS) $(HANDOFF_SPEF_SOURCES) \
+                  $(SIGNOFF_DIR)/report.json
+
+# The kit's typical I/O view is named for its 1.2 V core and 3.3 V pads.
+# Every SRAM has a typical view of its own.
+HANDOFF_LIBS_slow_1p08V_125C := $(CORNER_LIBS_slow)
+HANDOFF_LIBS_typ_1p20V_25C := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                              $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+HANDOFF_LIBS_fast_1p32V_m40C := $(CORNER_LIBS_fast)
+
+HANDOFF_GDS := $(HANDOFF_DIR)/gds/$(TOP).gds
+HANDOFF_LEF := $(HANDOFF_DIR)/lef/$(TOP).lef
+HANDOFF_NETLIST := $(HANDOFF_DIR)/verilog/$(TOP).v
+HANDOFF_NETLIST_PG := $(HANDOFF_DIR)/verilog/$(TOP)_pg.v
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/$(TOP)_$(mode).sdc)
+HANDOFF_LIBERTY := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(TOP)_$(corner).lib)
+HANDOFF_SPEF := $(patsubst $(SIGNOFF_DIR)/parasitics/%,$(HANDOFF_DIR)/spef/$(TOP)_%,$(HANDOFF_SPEF_SOURCES))
+HANDOFF_CLOCK_REPORT := $(HANDOFF_DIR)/clock_report.rst
+HANDOFF_PADS := $(HANDOFF_DIR)/pads.rst
+HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) $(HANDOFF_SDC) $(HANDOFF_LIBERTY) \
+                 $(HANDOFF_SPEF) $(HANDOFF_CLOCK_REPORT)
+
+# A view that is made again takes the manifest with it until the whole set
+# has been read back.
+define handoff_begin
+@mkdir -p $(HANDOFF_WORK) $(dir $@)
+@rm -f $(HANDOFF_MANIFEST)
+endef
+
+# READ-BACK
+# Each view is read by the tool that consumes it. $(1) is the view and $(2)
+# the log, and each exits 0 only on the reader's PASS line.
+handoff_read_gds = klayout -zz -r scripts/handoff/read_gds.py -rd gds_file=$(1) -rd def_file=$(PNR_DIR)/6_final.def \
+  -rd top=$(TOP) > $(2) 2>&1 && grep -q '^PASS gds' $(2)
+handoff_read_lef = HANDOFF_LEF_FILE=$(1) HANDOFF_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef HANDOFF_TOP=$(TOP) \
+  HANDOFF_DEF=$(PNR_DIR)/6_final.def HANDOFF_NETLIST=$(PNR_DIR)/6_final.v \
+  openroad -no_init -exit scripts/handoff/read_lef.tcl > $(2) 2>&1 && grep -q '^PASS lef' $(2)
+handoff_read_netlist = $(call elaborate_netlist,$(1)) > $(2) 2>&1
+handoff_read_netlist_pg = HANDOFF_NETLIST_FILE=$(1) HANDOFF_LEFS="$(LAYOUT_LEFS)" HANDOFF_TOP=$(TOP) \
+  HANDOFF_DEF=$(PNR_DIR)/6_final.def openroad -no_init -exit scripts/handoff/read_netlist.tcl > $(2) 2>&1 && \
+  grep -q '^PASS netlist' $(2)
+handoff_read_sdc = HANDOFF_SDC_FILE=$(1) HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_TOP=$(TOP) \
+  sta -no_init -exit scripts/handoff/read_sdc.tcl > $(2) 2>&1 && grep -q '^PASS sdc' $(2)
+# $(3) is the corner.
+handoff_read_liberty = HANDOFF_LIBERTY_FILE=$(1) HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+  HANDOFF_SDC_FILE=$(HANDOFF_DIR)/sdc/$(TOP)_$(HANDOFF_MODEL_MODE).sdc HANDOFF_TOP=$(TOP) HANDOFF_PROBE="$(HANDOFF_PROBE)" \
+  HANDOFF_PROBE_NETLIST=$(basename $(2))_probe.v sta -no_init -exit scripts/handoff/read_liberty.tcl > $(2) 2>&1 && \
+  grep -q '^PASS liberty' $(2)
+# $(1) holds the Liberty read-backs from the slow corner to the fast one. The
+# probed output must come earlier at each faster corner, early and late.
+handoff_corner_order = awk '/^CLOCK TO OUTPUT/ { if (count && ($$6 >= early || $$7 >= late)) reversed = 1; \
+  early = $$6; late = $$7; count++; print FILENAME ": " $$0 } \
+  END { exit !(count == $(words $(HANDOFF_CORNERS)) && !reversed) }' $(1)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/corner_order.txt $(HANDOFF_PADS)
+	python3 scripts/handoff/manifest.py --views $(HANDOFF_DIR) --layout $(HANDOFF_STAMP) \
+	  --signoff-report $(SIGNOFF_DIR)/report.json --gds $(GDS) --out $(HANDOFF_MANIFEST)
+
+$(HANDOFF_STAMP): FORCE
+	@mkdir -p $(@D)
+	@for file in $(HANDOFF_LAYOUT); do \
+	  test -s $$file || { echo "handoff: no $$file. The views are made from the signed-off layout (make signoff)."; exit 1; }; \
+	done
+	@sha256sum $(HANDOFF_LAYOUT) > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+# GDS
+$(HANDOFF_GDS): $(HANDOFF_STAMP) scripts/handoff/read_gds.py
+	$(handoff_begin)
+	cp $(GDS) $@
+	$(call handoff_read_gds,$@,$(HANDOFF_WORK)/read_gds.log) || { rm -f $@; tail -5 $(HANDOFF_WORK)/read_gds.log; exit 1; }
+	@grep '^PASS' $(HANDOFF_WORK)/read_gds.log
+
+# ABSTRACT AND NETLISTS
+# The netlist without supplies leaves out fill, I/O filler, corner and bond
+# pad cells, as the flow's own netlist does.
+$(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) &: $(HANDOFF_STAMP) flow/handoff_views.tcl flow/settings.tcl \
+    scripts/handoff/read_lef.tcl scripts/handoff/read_netlist.tcl $(TIMED_CELLS)
+	$(handoff_begin)
+	rm -f $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG)
+	HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 && \
+	  test -s $(HANDOFF_LEF) && test -s $(HANDOFF_NETLIST) && test -s $(HANDOFF_NETLIST_PG) || \
+	  { rm -f $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG); tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
+	$(call handoff_read_lef,$(HANDOFF_LEF),$(HANDOFF_WORK)/read_lef.log) || \
+	  { rm -f $(HANDOFF_LEF); grep -v '^\[INFO' $(HANDOFF_WORK)/read_lef.log | tail -20; exit 1; }
+	$(call handoff_read_netlist,$(HANDOFF_NETLIST),$(HANDOFF_WORK)/read_netlist.log) || \
+	  { rm -f $(HANDOFF_NETLIST); tail -20 $(HANDOFF_WORK)/read_netlist.log; exit 1; }
+	$(call handoff_read_netlist_pg,$(HANDOFF_NETLIST_PG),$(HANDOFF_WORK)/read_netlist_pg.log) || \
+	  { rm -f $(HANDOFF_NETLIST_PG); grep -v '^\[INFO\|ORD-2011' $(HANDOFF_WORK)/read_netlist_pg.log | tail -20; exit 1; }
+	@grep -h '^PASS' $(HANDOFF_WORK)/read_lef.log $(HANDOFF_WORK)/read_netlist_pg.log
+	@echo "PASS netlist: $(notdir $(HANDOFF_NETLIST)) elaborates in the simulator with the kit's models"
+
+# CONSTRAINTS
+$(HANDOFF_DIR)/sdc/$(TOP)_%.sdc: $(HANDOFF_STAMP) flow/handoff_sdc.tcl flow/settings.tcl $(CONSTRAINTS) \
+    scripts/handoff/read_sdc.tcl $(HANDOFF_NETLIST)
+	$(handoff_begin)
+	rm -f $@
+	HANDOFF_MODE=$* HANDOFF_SDC=$@ $(PLACE_ROUTE) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 && test -s $@ || \
+	  { rm -f $@; tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	$(call handoff_read_sdc,$@,$(HANDOFF_WORK)/read_sdc_$*.log) || { rm -f $@; tail -20 $(HANDOFF_WORK)/read_sdc_$*.log; exit 1; }
+	@grep '^PASS' $(HANDOFF_WORK)/read_sdc_$*.log
+
+# PARASITICS
+$(HANDOFF_DIR)/spef/$(TOP)_%.spef: $(HANDOFF_STAMP)
+	$(handoff_begin)
+	cp $(SIGNOFF_DIR)/parasitics/$*.spef $@
+
+# TIMING MODELS
+# The model is written from the function mode's SDC without its driving
+# cells, because OpenROAD's writer counts the board's driver into every arc
+# (150 ps on the clock tree path of adc_a_clk at the typical corner). The
+# writer gives the I/O supply the core's voltage, so IOVDD is set to that of
+# the corner's I/O library (3.0, 3.3 and 3.6 V).
+$(HANDOFF_WORK)/model.sdc: $(HANDOFF_DIR)/sdc/$(TOP)_$(HANDOFF_MODEL_MODE).sdc
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/lib/$(TOP)_%.lib: $(HANDOFF_WORK)/model.sdc $(HANDOFF_DIR)/spef/$(TOP)_%.spef flow/handoff_model.tcl \
+    flow/settings.tcl scripts/handoff/read_liberty.tcl $(HANDOFF_NETLIST)
+	$(handoff_begin)
+	@test -n "$(HANDOFF_LIBS_$*)" || { echo "handoff: no libraries are named for the corner $*"; exit 1; }
+	rm -f $@
+	HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=$< HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(TOP)_$*.spef \
+	  HANDOFF_LIBERTY=$@ $(PLACE_ROUTE) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 && test -s $@ || \
+	  { rm -f $@; tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+	io_volts=$$(sed -n 's/^ *voltage_map *( *iovdd *, *\([0-9.]*\) *) *;.*/\1/p' $(foreach lib,$(HANDOFF_LIBS_$*),$(if $(findstring sg13g2_io_,$(lib)),$(lib)))) && \
+	  test -n "$$io_volts" && sed -i "s/voltage_map(\"IOVDD\", [0-9.]*)/voltage_map(\"IOVDD\", $$io_volts)/" $@ && \
+	  grep -q "voltage_map(\"IOVDD\", $$io_volts)" $@ || { rm -f $@; echo "handoff: no I/O supply voltage for $@"; exit 1; }
+	$(call handoff_read_liberty,$@,$(HANDOFF_WORK)/read_liberty_$*.log,$*) || \
+	  { rm -f $@; tail -20 $(HANDOFF_WORK)/read_liberty_$*.log; exit 1; }
+	@grep '^PASS' $(HANDOFF_WORK)/read_liberty_$*.log
+
+$(HANDOFF_WORK)/corner_order.txt: $(HANDOFF_LIBERTY)
+	$(call handoff_corner_order,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/read_liberty_$(corner).log)) > $@ || \
+	  { cat $@; echo "handoff: the timing models are not ordered from slow to fast"; rm -f $@; exit 1; }
+	@cat $@
+
+# CLOCK REPORT AND PAD LIST
+# Both are made elsewhere and copied as they stand: the clock report by
+# make check-clocks, the pad and bond list from its own script.
+$(HANDOFF_CLOCK_REPORT): $(HANDOFF_STAMP) FORCE
+	@test -s $(CLOCK_DIR)/clock_report.rst || \
+	  { rm -f $@ $(HANDOFF_MANIFEST); echo "handoff: no $(CLOCK_DIR)/clock_report.rst (make check-clocks)"; exit 1; }
+	@test $(CLOCK_DIR)/clock_report.rst -nt $(PNR_DIR)/6_final.v || { rm -f $@ $(HANDOFF_MANIFEST); \
+	  echo "handoff: $(CLOCK_DIR)/clock_report.rst is older than the routed netlist (make check-clocks)"; exit 1; }
+	@cmp -s $(CLOCK_DIR)/clock_report.rst $@ || { rm -f $(HANDOFF_MANIFEST); mkdir -p $(@D); cp $(CLOCK_DIR)/clock_report.rst $@; }
+
+$(HANDOFF_PADS): FORCE
+	@test -s doc/pads.rst || { rm -f $@ $(HANDOFF_MANIFEST); \
+	  echo "handoff: no doc/pads.rst, the pad and bond list, which its own script writes"; exit 1; }
+	@cmp -s doc/pads.rst $@ || { rm -f $(HANDOFF_MANIFEST); mkdir -p $(@D); cp doc/pads.rst $@; }
+
+# CHECKS SEEN TO FAIL
+# Each read-back runs once on a bad copy of its view and must fail on the
+# fault: a GDS of the wrong size, an abstract without the adc_a_clk pin, a
+# netlist with a cell that the kit lacks, a netlist with supplies whose
+# fill cells have an open VSS pin, an SDC that names a port the chip lacks,
+# a timing model cut off in the middle, and the models' read-backs taken from
+# the fast corner to the slow one.
+HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
+HANDOFF_CORNERS_REVERSED := $(foreach index,3 2 1,$(word $(index),$(HANDOFF_CORNERS)))
+
+check-handoff-faults: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) $(HANDOFF_SDC) $(HANDOFF_LIBERTY) \
+    $(HANDOFF_WORK)/corner_order.txt
+	rm -rf $(HANDOFF_FAULTS)
+	mkdir -p $(HANDOFF_FAULTS)
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); top = layout.create_cell(sys.argv[1]); \
+	  top.shapes(layout.layer(8, 0)).insert(db.Box(0, 0, 100000, 100000)); layout.write(sys.argv[2])' \
+	  $(TOP) $(HANDOFF_FAULTS)/small.gds
+	$(call handoff_read_gds,$(HANDOFF_FAULTS)/small.gds,$(HANDOFF_FAULTS)/small.log) && \
+	  { echo "small.gds: the read-back passed"; exit 1; }; grep '^FAIL gds: $(TOP) spans' $(HANDOFF_FAULTS)/small.log
+	awk '/^  PIN adc_a_clk$$/ { skip = 1 } !skip { print } /^  END adc_a_clk$$/ { skip = 0 }' $(HANDOFF_LEF) \
+	  > $(HANDOFF_FAULTS)/no_clock_pin.lef
+	$(call handoff_read_lef,$(HANDOFF_FAULTS)/no_clock_pin.lef,$(HANDOFF_FAULTS)/no_clock_pin.log) && \
+	  { echo "no_clock_pin.lef: the read-back passed"; exit 1; }; grep '^  port adc_a_clk is no pin' $(HANDOFF_FAULTS)/no_clock_pin.log
+	sed '0,/ sg13g2_inv_1 /s// sg13g2_inv_9 /' $(HANDOFF_NETLIST) > $(HANDOFF_FAULTS)/unknown_cell.v
+	$(call handoff_read_netlist,$(HANDOFF_FAULTS)/unknown_cell.v,$(HANDOFF_FAULTS)/unknown_cell.log) && \
+	  { echo "unknown_cell.v: the read-back passed"; exit 1; }; grep 'sg13g2_inv_9' $(HANDOFF_FAULTS)/unknown_cell.log
+	awk '/^ sg13g2_fill_1 / { fill = 1 } fill && /\.VSS\(VSS\)/ { sub(/\.VSS\(VSS\)/, ".VSS()"); fill = 0 } { print }' \
+	  $(HANDOFF_NETLIST_PG) > $(HANDOFF_FAULTS)/open_supply.v
+	$(call handoff_read_netlist_pg,$(HANDOFF_FAULTS)/open_supply.v,$(HANDOFF_FAULTS)/open_supply.log) && \
+	  { echo "open_supply.v: the read-back passed"; exit 1; }; grep -m 3 '^  supply pin .*/VSS is open' $(HANDOFF_FAULTS)/open_supply.log
+	{ cat $(HANDOFF_DIR)/sdc/$(TOP)_func.sdc; echo 'set_false_path -from [get_ports no_such_port]'; } > $(HANDOFF_FAULTS)/unmatched.sdc
+	$(call handoff_read_sdc,$(HANDOFF_FAULTS)/unmatched.sdc,$(HANDOFF_FAULTS)/unmatched.log) && \
+	  { echo "unmatched.sdc: the read-back passed"; exit 1; }; grep "port 'no_such_port' not found" $(HANDOFF_FAULTS)/unmatched.log
+	head -c 100000 $(HANDOFF_DIR)/lib/$(TOP)_$(lastword $(HANDOFF_CORNERS)).lib > $(HANDOFF_FAULTS)/truncated.lib
+	$(call handoff_read_liberty,$(HANDOFF_FAULTS)/truncated.lib,$(HANDOFF_FAULTS)/truncated.log,$(lastword $(HANDOFF_CORNERS))) && \
+	  { echo "truncated.lib: the read-back passed"; exit 1; }; grep '^FAIL liberty: .*truncated.lib' $(HANDOFF_FAULTS)/truncated.log
+	$(call handoff_corner_order,$(foreach corner,$(HANDOFF_CORNERS_REVERSED),$(HANDOFF_WORK)/read_liberty_$(corner).log)) \
+	  > $(HANDOFF_FAULTS)/reversed.txt && \
+	  { echo "reversed corners: the check passed"; exit 1; }; cat $(HANDOFF_FAULTS)/reversed.txt
+	@echo "check-handoff-faults: every read-back failed on its bad view"
