@@ -16,7 +16,7 @@ def sha256(path):
 
 
 def git(*words):
-    return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout.strip()
+    return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout
 
 
 def main():
@@ -29,7 +29,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        commit = git("rev-parse", "HEAD")
+        commit = git("rev-parse", "HEAD").strip()
         changed = git("status", "--porcelain").splitlines()
         report = json.loads(pathlib.Path(args.signoff_report).read_text())
         layout = pathlib.Path(args.layout).read_text().splitlines()
@@ -50,7 +50,8 @@ def main():
         gds_line = f"sign-off judged this {args.gds}"
     else:
         gds_line = f"sign-off judged another {args.gds} ({signed_gds})"
-    tree = "clean" if not changed else f"modified ({len(changed)} paths differ from the commit)"
+    paths = [line[3:] for line in changed]
+    tree = "clean" if not paths else "modified (" + ", ".join(paths[:5]) + (", ..." if len(paths) > 5 else "") + ")"
 
     lines = [
         "# Written by scripts/handoff/manifest.py (make handoff)",
