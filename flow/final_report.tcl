@@ -13,3 +13,4 @@ file mkdir $report_dir
 source $flow_dir/report_timing.tcl
 report_clock_latency -digits 3 > $report_dir/${stage}_latency.rpt
 source $flow_dir/report_scan_enable.tcl
+source $flow_dir/report_clock_tree.tcl
