@@ -18,8 +18,8 @@ global_route -start_incremental
 tee -file $report_dir/${stage}_repair.rpt [list repair_design -cap_margin $cap_margin -slew_margin $slew_margin]
 
 # HOLD ON THE ROUTED WIRES
-# Hold is repaired again where routing left a scene under the margin, with
-# the slack of every scene written before and after.
+# Hold is repaired again, up to the floor alone, where routing left a scene
+# under it, with the slack of every scene written before and after.
 proc hold_by_scene {} {
   global modes corners
   set slacks {}
@@ -34,7 +34,7 @@ set hold_before [hold_by_scene]
 set hold_file [open $report_dir/${stage}_hold_repair.rpt w]
 puts $hold_file "before: $hold_before"
 if {[tcl::mathfunc::min {*}[dict values $hold_before]] < $eco_hold_floor} {
-  tee -file $report_dir/${stage}_hold_repair.log [list repair_timing -hold -hold_margin $hold_margin]
+  tee -file $report_dir/${stage}_hold_repair.log [list repair_timing -hold -hold_margin $eco_hold_floor]
 }
 set hold_after [hold_by_scene]
 puts $hold_file "after: $hold_after"

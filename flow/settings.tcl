@@ -153,7 +153,7 @@ set hold_margin 0.1
 set cap_margin 15
 set slew_margin 25
 
-# The routed ECO repairs hold again when a scene falls under this slack.
+# The routed ECO repairs hold up to this slack when a scene falls under it.
 set eco_hold_floor 0.05
 
 # GLOBAL AND DETAILED ROUTING
