@@ -7,15 +7,19 @@ the die's lower-left corner on both axes. It runs from a 100 MHz
 ``core_clk``, takes two DDR ADC buses, drives two output ports with
 forwarded 50 MHz clocks and has an SPI slave for the host. What is seen
 at each pin and register is specified in *Sarod-BPM interface*, and the
-pad order of each side in *Sarod-BPM plan*, section Core and die. These
-notes give what the board and the package need beyond that.
+pad order of each side in *Sarod-BPM plan*, section Core and die. Every
+pad with its cell, bond pad and lead is listed in *Sarod-BPM pads and
+bonding*. These notes give what the board and the package need beyond that.
 
-Every figure here names the run it comes from, so that a later run can
-replace it. "Run 09" is run 4 of run 09 in ``runs/``, at commit 6f3681f,
-whose whole sign-off ended with SIGNOFF PASS. Its figures come from the
-sign-off report (``build/signoff/sarod/report.json``), the timing reports
-beside it and the project's own checks of that layout. A line that says a
-figure is not yet measured means that no run has produced it.
+The figures come from run 10, the layout with the designed clock tree and
+the port registers held beside their pads, built at commit 448e4d4. Its
+whole sign-off ended with SIGNOFF PASS, and every project check passed.
+They are read from the sign-off report (``build/signoff/sarod/report.json``),
+the timing reports beside it, the clock report of ``make check-clocks``, the
+routed DEF and the project's own checks of that layout. Every figure names
+its run, so that a later run can replace it, and a figure that did not
+change from run 09 is still given as run 10. A line that says a figure is
+not measured means that run 10 did not produce it.
 
 Supplies
 --------
@@ -50,7 +54,7 @@ side has only an I/O pair, so the core is fed from the west, east and south.
 The I/O supplies reach every pad cell through the pad ring. The corners
 pair the supplies as the kit's Liberty does: 1.08 V with 3.0 V at 125 C,
 1.2 V with 3.3 V at 25 C and 1.32 V with 3.6 V at -40 C. The bond pad
-position of every pad is in the pad list that ``make handoff`` writes.
+position of every pad is given in *Sarod-BPM pads and bonding*.
 
 Every signal input is an ``sg13g2_IOPadIn``, which has no pull resistor,
 so the board must drive every input, ``scan_en`` and ``test_mode``
@@ -67,32 +71,32 @@ testbench's sustained workload run:
      - Value
      - Run
    * - power, whole chip
-     - 19.5 mW
-     - 09
+     - 19.4 mW
+     - 10
    * - of which in the pad cells
      - 10.3 mW
-     - 09
+     - 10
    * - of which in the clock network
-     - 3.4 mW
-     - 09
+     - 3.3 mW
+     - 10
    * - of which in the SRAMs
      - 0.64 mW
-     - 09
+     - 10
    * - static drop on ``VDD``
-     - 2.12 mV (0.197%), worst at die (814.32, 1,212.87) um
-     - 09
+     - 2.69 mV (0.249%), worst at die (1,381.03, 1,341.62) um
+     - 10
    * - static drop on ``VSS``
-     - 1.84 mV (0.171%), worst at die (1,401.36, 1,436.01) um
-     - 09
+     - 2.52 mV (0.233%), worst at die (1,397.72, 1,360.59) um
+     - 10
    * - limit per core rail, 3% of 1.08 V
      - 32.4 mV
      -
    * - drop on ``IOVDD`` and ``IOVSS``
-     - not yet measured
-     -
+     - not measured
+     - 10
    * - current per rail
-     - not yet measured
-     -
+     - not measured
+     - 10
 
 The drop is static, with each rail held ideal at its three pad pins on
 TopMetal2, so bond wires, package and board come on top of it. The pads'
@@ -192,7 +196,7 @@ uncertainty. Every input is driven by a model of ``sg13g2_buf_4`` and
 every output drives 10 pF. The clocks are taken with a 50% duty cycle.
 
 The table gives the worst slack of each port over the three corners in
-``func``, read from the sign-off timing reports of run 09. A slack is the
+``func``, read from the sign-off timing reports of run 10. A slack is the
 margin left for skew between a port's clock and data on the board, and for
 duty-cycle error of the clock.
 
@@ -208,45 +212,45 @@ duty-cycle error of the clock.
    * - ``adc_a_data`` to ``adc_a_clk``
      - data changes 1.0 to 4.0 ns after each clock edge, and each word is
        taken on the opposite edge
-     - +2.496 (slow, bit 2, falling edge)
-     - +0.949 (fast, bit 3, falling edge)
-     - 09
+     - +1.671 (slow, bit 9, rising edge)
+     - +0.982 (typical, bit 3, falling edge)
+     - 10
    * - ``adc_b_data`` to ``adc_b_clk``
      - as ADC A
-     - +2.158 (slow, bit 9, rising edge)
-     - +0.996 (typical, bit 9, falling edge)
-     - 09
+     - +1.542 (slow, bit 7, rising edge)
+     - +0.895 (slow, bit 11, falling edge)
+     - 10
    * - ``res_data``, ``res_valid`` to ``res_clk``
      - receiver needs 4.5 ns setup and 0.5 ns hold before and after the
        rising edge, 10 pF
-     - +5.137 (slow, ``res_data[1]``)
-     - +6.885 (slow, ``res_data[6]``)
-     - 09
+     - +4.854 (slow, ``res_data[3]``)
+     - +8.542 (slow, ``res_data[2]``)
+     - 10
    * - ``phase_code``, ``phase_strobe`` to ``phase_clk``
      - as the result port
-     - +4.884 (slow, ``phase_code[7]``)
-     - +8.020 (slow, ``phase_code[3]``)
-     - 09
+     - +4.939 (slow, ``phase_code[7]``)
+     - +8.280 (slow, ``phase_code[1]``)
+     - 10
    * - ``spi_mosi``, ``spi_cs_n`` to ``spi_sck``
      - change 0 to 20 ns after a rising edge, 20 MHz
-     - +26.505 (slow, ``spi_mosi``)
-     - +0.529 (fast, ``spi_mosi``)
-     - 09
+     - +25.405 (slow, ``spi_mosi``)
+     - not measured (see SPI below)
+     - 10
    * - ``spi_cs_n`` release to ``spi_sck``
      - as above
-     - +25.793 (slow, recovery)
-     - +0.877 (fast, removal)
-     - 09
+     - +24.846 (slow, recovery)
+     - +1.000 (fast, removal)
+     - 10
    * - ``spi_miso`` to ``spi_sck``
      - valid 20 ns before the rising edge, 0 ns hold
-     - +21.421 (slow)
-     - +2.608 (fast)
-     - 09
+     - +21.429 (slow)
+     - +2.666 (fast)
+     - 10
    * - ``rst_n``, ``trigger``, ``freeze``
      - at most 10 ns from the pin to the first register
-     - +7.440, +8.315, +8.346 (slow)
+     - +6.591, +8.080, +8.006 (slow)
      - not checked
-     - 09
+     - 10
 
 ADC ports. The ADC launches each word 1.0 to 4.0 ns after an edge of its
 clock, and the capture register beside the pad takes it on the opposite
@@ -257,15 +261,59 @@ falling edge (run 06), and that comes out of these slacks.
 
 Forwarded ports. ``res_clk`` and ``phase_clk`` are ``core_clk`` divided by
 two in the core. Each passes the same test multiplexer cell and the same
-output pad as its data. Data changes on the core edge at which the
-forwarded clock falls, so at the pads it changes about half a forwarded
-period (10 ns) from each rising edge, on which the board samples. Into
-10 pF the output pads take 3.75 ns for a transition at the slow corner
-(run 09).
+output pad as its data, and the ten registers of each port are placed
+beside their pads on clock leaves of their own. Data changes on the core
+edge at which the forwarded clock falls, so at the pads it changes about
+half a forwarded period (10 ns) from each rising edge, on which the board
+samples. Into 10 pF the output pads take 3.75 ns for a transition at the
+slow corner (run 10).
+
+The clock report gives the offset between clock and data at the pads. Both
+are launched by the same ``core_clk`` edge, and the table gives when that
+edge reaches the clock pin, counted from the core clock pad, and each of
+the nine data pins' arrival less the clock pin's. A negative offset means
+that the data pin changes before the forwarded clock falls. The clock
+report covers the slow and fast corners only, so the typical corner is not
+measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 28 30 14
+
+   * - Clock
+     - Corner
+     - Clock pin, early to late (ns)
+     - Data less clock, earliest to latest (ns)
+     - Run
+   * - ``res_clk``
+     - slow
+     - 6.585 to 7.716
+     - -0.611 to +0.356
+     - 10
+   * - ``phase_clk``
+     - slow
+     - 6.792 to 7.972
+     - -0.831 to +0.279
+     - 10
+   * - ``res_clk``
+     - fast
+     - 2.605 to 3.298
+     - -0.380 to +0.258
+     - 10
+   * - ``phase_clk``
+     - fast
+     - 2.690 to 3.405
+     - -0.464 to +0.224
+     - 10
 
 SPI. The port uses mode 0 at up to 20 MHz. The frame rules (chip select
 before the first edge, after the last one and between frames) are in
-*Sarod-BPM interface*, section SPI frames.
+*Sarod-BPM interface*, section SPI frames. The sign-off reports keep only
+the worst path into each register. In run 10 the worst hold path into each
+of the four registers that ``spi_mosi`` reaches starts at an SPI register
+(+0.631 ns at the fast corner). The hold slack of ``spi_mosi`` itself is
+therefore not in the reports, and is known only to be no smaller than
+that.
 
 Asynchronous inputs. ``trigger`` and ``freeze`` each enter a two-flop
 synchronizer on ``core_clk``, and ``rst_n`` one in the core and in each ADC
@@ -291,7 +339,7 @@ Scan shift (``test_mode`` and ``scan_en`` high):
 - ``core_clk`` at up to 25 MHz (40 ns)
 - ``rst_n`` high and ``spi_cs_n`` low, because both clear SPI-domain
   registers in the chains asynchronously
-- 760, 760 and six of 759 flops (run 09), with lockup latches where a chain
+- 760, 760 and six of 759 flops (run 10), with lockup latches where a chain
   changes clock domain. ``build/pnr/scan_chains.txt`` lists every element.
 - the tester gets 10 ns for inputs and 10 ns for outputs in the 40 ns
   period
@@ -309,20 +357,20 @@ chains.
      - Hold slack (ns)
      - Run
    * - scan inputs, ``shift``
-     - +27.188 (slow)
-     - +0.168 (fast)
-     - 09
+     - +26.765 (slow)
+     - +0.308 (fast)
+     - 10
    * - scan outputs, ``shift``
-     - +19.705 (slow)
-     - +2.830 (fast)
-     - 09
+     - +19.528 (slow)
+     - +2.949 (fast)
+     - 10
    * - whole design, ``capture``
-     - +4.466 (slow)
-     - +0.050 (fast)
-     - 09
+     - +3.457 (slow)
+     - +0.025 (fast)
+     - 10
 
 A shift simulation of the routed netlist flushed all eight chains in 1,840
-cycles at 40 ns (run 09). The project writes no test patterns, and capture
+cycles at 40 ns (run 10). The project writes no test patterns, and capture
 is checked by static timing only.
 
 Memory BIST runs in function, through SPI. With ``CONTROL.ENABLE`` at 0
@@ -337,7 +385,7 @@ Keep-out for the process monitor
 
 The fab's process monitor goes in a 300 x 300 um square at the northeast
 corner of the core. In die coordinates it spans x 2,100.48 to 2,400.48 um
-and y 2,100.30 to 2,400.30 um (run 09). The floorplan derives it from the
+and y 2,100.30 to 2,400.30 um (run 10). The floorplan derives it from the
 core's upper-right corner and the side ``keepout_size`` of its settings.
 
 - The placer has a placement blockage there, and the router obstructions
@@ -351,7 +399,7 @@ core's upper-right corner and the side ``keepout_size`` of its settings.
   own shapes were not in that check.
 
 The floorplan check of the DEF and the GDS keep-out check both passed on
-run 09.
+run 10.
 
 What sign-off covered
 ---------------------
@@ -361,14 +409,17 @@ What sign-off covered
    :widths: 16 38 46
 
    * - Area
-     - Run 09 showed
+     - Run 10 showed
      - Not covered
    * - timing
-     - setup +0.774 ns and hold +0.050 ns, the worst over three modes and
+     - setup +0.552 ns and hold +0.025 ns, the worst over three modes and
        three corners
-     - Hold at the fast corner has only 0.050 ns, and no hold repair runs
-       after routing. The SRAMs' fast view is at -55 C while the cells'
-       fast corner is -40 C. The kit's extraction rules are nominal, and
+     - Hold at the fast corner has only +0.025 ns, at a data input of
+       the ``u_ring1`` SRAM. The routed ECO repairs hold up to +0.05 ns on
+       OpenROAD's extraction, which read +0.073 ns at the fast corner on
+       the final layout, so the flow did not see this margin as sign-off
+       does. The SRAMs' fast view is at -55 C while the cells' fast
+       corner is -40 C. The kit's extraction rules are nominal, and
        the slow and fast corners take 1.12 and 0.88 times their
        capacitance. The 56 nets where a bond pad abuts its pad cell have
        no wire, so only their pins' capacitance is counted (the router's
@@ -387,9 +438,7 @@ What sign-off covered
    * - antennas
      - no fault on the routed wires
      - The inputs of the output pads and bond pads are not checked, since
-       their LEF has no gate area. A stricter copy of the kit's deck found
-       0 markers on the GDS of the same layout once (run 09), outside
-       ``make``.
+       their LEF has no gate area.
    * - DRC, LVS
      - clean, with density
      - The kit's extra rules did not run. The SRAMs, pad cells, bond
@@ -421,6 +470,81 @@ What sign-off covered
 Nothing that stays open in ``signoff/pending`` concerns the pins or the
 package.
 
+Hand-off views
+--------------
+
+The chip goes to integration as a set of views of the signed-off layout.
+They are written from the routed database, its GDS and the parasitics
+that sign-off timed, and never from a layout that make builds for them.
+Each view counts only after the tool that consumes it has read it back,
+and the target fails when a read fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - View
+     - File under ``build/handoff/``
+     - Read back by
+   * - GDS with seal ring and fill
+     - ``gds/sarod_chip.gds``
+     - KLayout, which must find one top cell ``sarod_chip`` spanning the
+       2,764 um die
+   * - abstract
+     - ``lef/sarod_chip.lef``
+     - OpenROAD, which must find the macro at the die's size with 60 pins
+       (56 signal pins on the bond pads, and ``VDD``, ``VSS``, ``IOVDD``
+       and ``IOVSS``) and its obstructions
+   * - timing models
+     - ``lib/sarod_chip_<corner>.lib``
+     - OpenSTA, which must find a pin for every port, a check or delay
+       arc on every port that the mode does not hold, and clock to
+       ``res_valid`` slower at each slower corner
+   * - netlist
+     - ``verilog/sarod_chip.v``
+     - the simulator, with the kit's cell, pad and SRAM models
+   * - netlist with supplies and physical cells
+     - ``verilog/sarod_chip_pg.v``
+     - OpenROAD against the cells' LEF views, which must find every
+       instance and pin of the DEF and no open supply pin
+   * - parasitics
+     - ``spef/sarod_chip_<corner>.spef``
+     - the timing models, which are made from them
+   * - constraints
+     - ``sdc/sarod_chip_<mode>.sdc``
+     - OpenSTA, on the routed netlist, with no warning
+   * - clock report
+     - ``clock_report.rst``
+     - copied from ``make check-clocks``
+   * - pad and bond list
+     - ``pads.rst``
+     - copied from *Sarod-BPM pads and bonding* (``doc/pads.rst``)
+
+The corners are those of sign-off (``slow_1p08V_125C``, ``typ_1p20V_25C``
+and ``fast_1p32V_m40C``), and the modes are ``func``, ``shift`` and
+``capture``. ``MANIFEST.txt`` lists every view with its SHA-256, the
+commit that built it and whether the tree was clean, the sign-off verdict
+and the layout files that the views were made from. Running
+``sha256sum -c MANIFEST.txt`` in ``build/handoff/`` checks a copy.
+
+Note the following about the views:
+
+- Each timing model is written in a session of its own with only its
+  corner's libraries, from the ``func`` constraints without the board's
+  driving cell. ``scan_en`` and ``test_mode`` are held low in that mode,
+  so they have no arcs. Every SRAM has a typical view, and the typical
+  I/O library is ``sg13g2_io_typ_1p2V_3p3V_25C``.
+- In the models ``IOVDD`` carries the corner's I/O voltage (3.0, 3.3 and
+  3.6 V). Their area attribute (4,859,054 um2, run 10) is not the die
+  area (7,639,696 um2).
+- The SDC files are the committed constraints as the timer holds them
+  behind the built tree, with every clock propagated.
+- The netlist without supplies leaves out fill, I/O filler, corner and
+  bond pad cells, and is the same file as the flow's ``6_final.v``.
+- The abstract's obstructions on TopMetal1 and TopMetal2 come from the
+  bond pads' own metal and cover the pins there. They serve a package or
+  a bond diagram, not a router that must reach the pins.
+
 Rebuilding the views
 --------------------
 
@@ -431,21 +555,27 @@ Versions (in ``tools/``):
 ::
 
    make signoff
+   make check-clocks
    make handoff
 
 ``make signoff`` builds the chip from synthesis to GDS, runs the sign-off
-command ``signoff`` and then the project's checks of the routed design. It
-took about 45 minutes on 8 threads from an empty build folder (run 09).
-``make handoff`` then collects the views in ``build/handoff/``:
+command ``signoff`` and then the project's checks of the routed design.
+Those checks include ``make check-clocks``, which writes the clock report,
+so the second command is needed alone only for a build folder that holds
+a signed-off layout without its clock report. The time of a build from an
+empty folder was not measured in run 10.
 
-- the GDS with seal ring and fill
-- the LEF abstract
-- Liberty at the slow, typical and fast corners
-- the synthesized and routed netlists
-- the routed SPEF
-- the SDC of each mode
-- the clock report, with the insertion delay at every SRAM clock pin
-- the pad list, which also goes to ``doc/``
+``make handoff`` then writes the views of the table above to
+``build/handoff/``. It takes under a minute and never runs the flow. A
+checksum of the layout files stands in for them, so the views are made
+again only when the layout changes. A missing layout file, a clock report
+that is missing or older than the routed netlist, or a missing
+``doc/pads.rst`` stops the target with its name. ``make pads`` writes
+that list from the routed DEF, and ``make signoff`` fails when it differs
+from the layout. ``make check-handoff-faults``, which ``make signoff`` also
+runs, reads every view back once from a bad copy and passes only when
+each read-back fails.
 
 The figures above are updated from the new run's ``report.json``, its
-timing reports in ``build/signoff/sarod/`` and the project's checks.
+timing reports in ``build/signoff/sarod/``, the clock report and the
+project's checks.
