@@ -291,7 +291,7 @@ signoff: $(GDS) $(PNR_DIR)/6_final_openroad.odb $(PNR_DIR)/reports/6_final_summa
 	@failed=""; \
 	for check in $(ROUTED_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
-	  grep -h 'PASS\|FAIL' $(BUILD)/signoff/$$check.log | tail -20; \
+	  grep -h -E '^(PASS|FAIL) |PASS: |: PASS$$' $(BUILD)/signoff/$$check.log | tail -20; \
 	done; \
 	test -z "$$failed" || { echo "project checks failed:$$failed (logs in $(BUILD)/signoff)"; exit 1; }
 	test "$$(cat $(BUILD)/signoff/sarod.status)" = 0

@@ -4,7 +4,8 @@ Sarod-BPM design review
 The plan was reviewed against the requirements before design work began,
 by working concrete cases through it and recomputing its budgets. Rows R1
 to R8 are the faults found in that review. Rows S1 to S4 were found
-afterwards by working further cases through the plan. Every fix is part
+afterwards by working further cases through the plan, and rows C1 to C3
+by reading the signed-off chip of run 09 against the plan as a hand-off. Every fix is part
 of *Sarod-BPM plan* and *Sarod-BPM interface*. Bench runs are named as in
 the testbench, and layout runs are recorded in ``runs/``.
 
@@ -136,6 +137,37 @@ the testbench, and layout runs are recorded in ``runs/``.
        record or ring entry, and counted in ``DROP_COUNT``. A complete
        window finishes.
      - bench ``align`` (resync while a window fills)
+   * - C1
+     - The core tree was one call to the tree builder with a buffer
+       list, so the trunk, the branches round the keep-out and the SRAM
+       clock pins' lead were whatever the tool chose.
+     - medium
+     - ``flow/cts.tcl`` places the trunk up the column gap to the tap and
+       the west, east and north branches, with a wide, spaced rule on
+       Metal4 and Metal5, and the builder adds balanced leaves below
+       them. The SRAM clock pins lead the registers by 0.20 to 0.30 ns by
+       macro, the clock multiplexers' core inputs are set to the capture
+       depth, and the ports' registers sit on leaves of their own.
+     - run 10 (trials T0 to T6 and the sign-off), clock report
+   * - C2
+     - The placement put the fitter in the correlator channel and the
+       correlator in the west strip, left the east and south strips
+       empty, and the ``res_clk`` toggle register 2.1 mm from its pad.
+     - medium
+     - Held to the planned areas, the units lengthened every main flow
+       and lost 4.7 ns, so the plan now gives the measured places. The
+       registers that launch ``res_`` and ``phase_`` are held beside
+       their pads.
+     - run 10 (placement trials P0 to P4)
+   * - C3
+     - Run 09's records had a broken figure, a one-off check on a
+       modified copy of a kit deck, no worst paths, and fault inputs
+       built inline in the Makefile.
+     - low
+     - The figure is corrected, the one-off check is gone, each routed
+       run gives its worst paths by mode (``make worst-paths``), and the
+       fault inputs are scripts in ``tests/faults``.
+     - runs 09 and 10, ``make check-record-faults``
 
 Some figures of the plan were corrected in the review without a fault
 behind them. The SRAM input hold at the slow corner is 1.04 to 1.07 ns on

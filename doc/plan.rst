@@ -361,7 +361,8 @@ below the keep-out:
      - 560.46
 
 The keep-out covers x and y from 1,728 to 2,028, so column B ends 20 um
-below it. The rest of the core is used as follows:
+below it. The rest of the core was planned as follows (run 10 replaced
+this with the places measured, in Unit placement below):
 
 - West strip (x 0 to 200): ADC A capture, ``sample_align`` and
   ``window_buffer``, beside the mouths of both column A channels.
@@ -440,6 +441,74 @@ global-route overflow map are in run 01 of ``runs/``.
 Scan flops take the correlator channel to about 57% before the tree. If
 the first placement shows that channel congested, template 0 moves up by
 up to 50 um into the north strip to widen it.
+
+Unit placement
+~~~~~~~~~~~~~~
+
+Run 10 held the units to the areas above with placement regions, each
+channel widened into the strip beside it, and compared the lengths of the
+main data flows with the free placement. The template bus grew by half,
+the fitter's wires to its macros fourfold and the register file's outputs
+fourfold, and setup fell by 4.7 ns. The correlator (185,463 um2 placed)
+and the fitter (136,009 um2) need more than their channels hold at 55%,
+and a register file in the east strip stretches its configuration
+outputs across the core. The units are therefore placed freely, and only
+the twenty registers that launch ``res_`` and ``phase_`` are held, each
+within 40 um of the core edge that faces its own pad. Free, the
+``res_clk`` toggle register stood 2.1 mm from its pad, drawn away by its
+other loads in ``result_tx``.
+
+The units' places as measured on the placed design of run 10
+(``reports/3_place_density.rpt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Unit
+     - Area (um2)
+     - Where it stands
+   * - ``correlator``
+     - 185,463
+     - west strip beside the correlator channel (49%) and the channel
+       (46%), under template 0 and over template 1
+   * - ``fitter``
+     - 136,009
+     - south strip under column A (56%) and the west strip (27%), near
+       the results macro and the south end of the west strip
+   * - ``window_buffer``
+     - 115,898
+     - north strip (56%), the correlator channel's east end (26%) and the
+       top of the column gap (17%)
+   * - ``mem_access``
+     - 61,055
+     - beside each macro's pins: fitter channel, both ring channels
+   * - ``reg_file``, ``spi_bridge``, ``spi_slave``
+     - 43,926
+     - fitter channel, by the centre of the core
+   * - ``adc_capture`` A and B
+     - 45,026
+     - north strip, between the ADC A pads on the west side and the
+       ADC B pads on the north side
+   * - ``phase_servo``
+     - 14,192
+     - fitter channel
+   * - ``result_tx``, ``phase_tx``
+     - 12,149
+     - south strip under column A; their launching registers at their
+       pads on the east and south sides
+   * - ``mbist``
+     - 10,687
+     - column gap and the channels of column A
+   * - ``sample_align``
+     - 7,640
+     - north strip and the correlator channel
+   * - ``ring_writer``
+     - 6,490
+     - column gap (66%) and the ring channels
+
+The east strip and the south strip under column B stay almost empty
+(0.6% and 0.0% of their rows).
 
 Keep-out. The 300 x 300 um square at the northeast corner gets a placement
 blockage and routing blockages on Metal1 to TopMetal1. Power stripes and
@@ -566,9 +635,29 @@ two-flop ``sync_cell`` synchronizers for ``trigger``, ``freeze`` and
 control levels.
 
 Core tree. ``core_clk`` enters at the south pad opposite the column gap. A
-placed trunk runs up the gap to a central tap near y = 1,000 um. Branches
-go west to column A and the west strip, east to column B and the east
-strip, and north around the west and south edges of the keep-out.
+trunk of placed ``sg13g2_buf_16`` cells, at most 500 um apart, runs up the
+middle of the gap from the core's lower edge to a tap at y = 1,000 um.
+Three branches start at the tap, each with a driver of its own there:
+
+- west, to the middle of the sinks of column A, the west strip and the
+  south strip under column A
+- east, to the middle of the sinks of column B, the east strip and the
+  south strip under column B
+- north, which climbs the gap to the top of column B (y 1,708 um) and then
+  turns to the middle of the north strip's sinks, so that it passes west
+  of the keep-out and along its south edge
+
+A sink belongs to the north branch above the top of column B, and
+otherwise to the west or east branch by its side of the gap. The trunk and
+branch nets are routed on Metal4 (up the gap) and Metal5 (across the
+columns) at twice the width and twice the spacing. A clock wire of 1 mm
+then has half the resistance, and no signal couples into it. Metal5 is
+the lowest layer that crosses the macros, so the branches may run over
+column A. The tree builder adds the leaves under each branch and behind
+every clock gate and clock multiplexer, within Liberty's fanout limit of
+8, and balances them from the pad with the trunk and branches held as
+laid. ``flow/cts.tcl`` finds the pad, the gap, the macros and the sinks by
+query.
 
 .. list-table::
    :header-rows: 1
@@ -591,6 +680,52 @@ Skew must stay within 0.6 ns in every domain with the SRAM clock pins
 included. We aim for 0.3 ns among registers and place the SRAM clock pins
 0.2 to 0.3 ns early, which helps both the SRAM hold and the read path. A
 report gives the insertion delay at every SRAM clock pin at each corner.
+
+The SRAM clock pins are connected only once the leaves are built, so that
+the tree builder does not balance them with the registers. Each SRAM's
+``A_CLK`` and ``A_BIST_CLK`` take a buffer of their own beside the macro,
+fed from the nearest net of the trunk or of a branch ahead of its leaves.
+Delay buffers (``sg13g2_buf_2``) are then added ahead of it until the pin
+leads the reference, the latest mean arrival of the three branches'
+registers at the slow corner, by the lead of its macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Read access, slow (ns)
+     - Slack with the clock on time (ns)
+     - Clock lead (ns)
+   * - 256x64
+     - 5.24
+     - 3.96
+     - 0.20
+   * - 512x64
+     - 6.50
+     - 2.64
+     - 0.25
+   * - 1024x64
+     - 7.36
+     - 1.73
+     - 0.30
+
+Every macro needs about 1.1 ns of hold on its data inputs (see SRAM hold),
+and any lead helps there. The largest lead goes to the macro whose read
+path has the least slack. The leads stay within the skew limit with the
+registers' own spread of about 0.3 ns.
+
+The clock multiplexers' ``core_clk`` inputs are fed from the tap and
+delayed until, in ``capture``, the ADC and SPI registers behind them are
+clocked with the core's registers. The target at a multiplexer's input is
+the reference less the depth of the tree behind it, as measured in
+function mode.
+
+The registers that launch ``res_`` and ``phase_`` stand beside their pads
+(see Unit placement). Each port's ten registers, the forwarded clock's
+toggle register among them, take their clock from a feed of their own with
+a leaf buffer for every five, delayed to the reference. Clock and data
+then leave the core on one branch of the tree, and the clock report gives
+the clock-to-data offset at the pads at each corner.
 
 The ADC and SPI trees are local to their pads, behind their
 ``clock_mux``. The capture registers sit beside the pads. ADC data is

@@ -154,9 +154,10 @@ set cap_margin 15
 set slew_margin 25
 
 # The routed ECO repairs hold up to this slack when a scene falls under it.
-# OpenROAD's extraction reads hold into the SRAM data inputs about 0.05 ns
-# better than sign-off does (run 10), so the floor is 0.1 ns.
-set eco_hold_floor 0.1
+# A floor of 0.1 ns put in 1,078 buffers and left sign-off's worst hold
+# lower, since OpenROAD's extraction reads that path 0.1 ns better than
+# sign-off at the fast corner (run 10).
+set eco_hold_floor 0.05
 
 # GLOBAL AND DETAILED ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
