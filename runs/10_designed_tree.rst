@@ -258,3 +258,275 @@ The routed ECO stage now repairs hold on OpenROAD's extraction of the
 routed DEF whenever a scene is under +0.05 ns, up to that slack, and
 writes every scene's worst hold before and after
 (``reports/5_4_eco_hold_repair.rpt``).
+
+Sign-off
+--------
+
+Run 1 is ``make -j 8 signoff`` on the kept tree and placement, from the
+floorplan on (the floorplan's settings had changed), at 448e4d4. It ended
+with SIGNOFF PASS, 29 checks, and every project check passed:
+
+::
+
+   SIGNOFF PASS sarod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS clocks: insertion of core_clk at most 3.5 ns, skew at most 0.6 ns in 4 domains at 2 corners
+   PASS hold_buffers: 1101 cells, 12688 um2 of 736267 um2 (1.72%, limit 8.0%)
+   PASS scan_chains (flops per chain 760 760 759 759 759 759 759 759, 0 inverting links)
+   SCAN FLUSH PASS: 8 chains, 1840 cycles at 40 ns
+   PASS leads (80 leads, not connected: 14 17 19 34 37 39 51 61 63 64 66 67)
+
+The routed ECO found hold under its floor at the fast corner (+0.030 ns in
+OpenROAD's extraction), put in 184 buffers and left +0.099 ns. Sign-off
+read +0.025 ns on a ring SRAM's data input, which OpenROAD's extraction
+read at +0.073 ns or better: sign-off extracts the fast corner with less
+wire capacitance than the nominal extraction that the flow uses for both
+corners, and the data wire to the far ring macros is long.
+
+Run 2 raised the ECO's floor to 0.1 ns. The ECO put in 1,078 buffers and
+left +0.128 ns in its own view, but sign-off read +0.014 ns on the same
+path, which the ECO had not touched, and the extra buffers moved wires
+near it. The floor went back to 0.05 ns, and the release (run 11) is run
+1's layout. The next step is to time the ECO's fast corner on parasitics
+scaled as sign-off scales them.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - run 09 run 4 (stock tree)
+     - run 10 run 1 (kept)
+     - run 10 run 2 (floor 0.1 ns)
+   * - setup, worst scene (ns)
+     - +0.774
+     - +0.552
+     - +0.552
+   * - hold, worst scene (ns)
+     - +0.050
+     - +0.025
+     - +0.014
+   * - core insertion, slow (ns)
+     - 1.76 to 2.21
+     - 2.02 to 2.51
+     - not read
+   * - core skew, slow and fast (ns)
+     - 0.447, 0.256
+     - 0.494, 0.249
+     - not read
+   * - ``res_clk`` data less clock, slow (ns)
+     - -1.892 to -0.037
+     - -0.611 to +0.356
+     - not read
+   * - ``phase_clk`` data less clock, slow (ns)
+     - -0.966 to +0.188
+     - -0.831 to +0.279
+     - not read
+   * - hold buffers
+     - 926 (1.50%)
+     - 1,101 (1.72%)
+     - 1,995
+   * - clock buffers, area (um2)
+     - 1,246, 25,013
+     - 1,304, 24,442
+     - not read
+   * - routed clock wire (um)
+     - 223,645
+     - 220,267
+     - not read
+   * - static IR drop
+     - 0.20% (2.1 mV)
+     - 0.25% (2.7 mV)
+     - 0.25% (2.7 mV)
+   * - sign-off
+     - PASS, 29 checks
+     - PASS, 29 checks
+     - PASS, 29 checks
+
+The ports now leave the core together: the data of ``res_`` change between
+0.61 ns before and 0.36 ns after the forwarded clock at the pads (slow
+corner), against 1.89 ns before in run 09, where the ``res_clk`` register
+stood 2.1 mm from its pad.
+
+Worst paths at sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make worst-paths`` on run 1 (``scripts/worst_paths.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Slack (ns)
+     - Corner
+     - Path group
+     - Start point
+     - End point
+     - Limited by
+   * - func
+     - setup
+     - +0.552
+     - slow_1p08V_125C
+     - path delay
+     - ``adc_a_data[1]``
+     - ``u_core.u_fit_unit.first_value[2]$_DFF_PN0_``
+     - register SCD (setup time 0.33 ns), input delay 4.00 ns, max delay 10.00 ns, 10 stages in 5.11 ns, largest hold11136 (sg13g2_dlygate4sd3_1) 0.94 ns
+   * - func
+     - setup
+     - +0.633
+     - slow_1p08V_125C
+     - path delay
+     - ``adc_a_data[2]``
+     - ``u_core.u_regs.count_high[18]$_DFFE_PN0P_``
+     - register SCD (setup time 0.33 ns), input delay 4.00 ns, max delay 10.00 ns, 11 stages in 5.03 ns, largest pad_adc_a_data_2 (sg13g2_IOPadIn) 0.93 ns
+   * - func
+     - setup
+     - +0.637
+     - slow_1p08V_125C
+     - path delay
+     - ``adc_a_data[7]``
+     - ``u_core.u_win.history[1][45]$_DFF_PN0_``
+     - register SCD (setup time 0.44 ns), input delay 4.00 ns, max delay 10.00 ns, 10 stages in 4.92 ns, largest pad_adc_a_data_7 (sg13g2_IOPadIn) 0.88 ns
+   * - func
+     - hold
+     - +0.025
+     - fast_1p32V_m40C
+     - core_clk
+     - ``u_core.u_ring_wr.ring_wdata[3]$_DFF_PN0_``
+     - ``u_core.u_mem.u_ring1.u_sram``
+     - SRAM pin A_DIN[3] (hold time 0.37 ns), 4 stages in 0.42 ns, largest hold11578 (sg13g2_dlygate4sd2_1) 0.12 ns, clock skew +0.02 ns
+   * - func
+     - hold
+     - +0.070
+     - fast_1p32V_m40C
+     - core_clk
+     - ``u_core.u_ring_wr.ring_wdata[11]$_DFF_PN0_``
+     - ``u_core.u_mem.u_ring3.u_sram``
+     - SRAM pin A_DIN[11] (hold time 0.39 ns), 6 stages in 0.43 ns, largest u_core.u_ring_wr.ring_wdata[11]$_DFF_PN0_ (sg13g2_sdfrbpq_1) 0.13 ns, clock skew -0.00 ns
+   * - func
+     - hold
+     - +0.076
+     - fast_1p32V_m40C
+     - core_clk
+     - ``u_core.u_ring_wr.ring_wdata[3]$_DFF_PN0_``
+     - ``u_core.u_mem.u_ring0.u_sram``
+     - SRAM pin A_DIN[3] (hold time 0.37 ns), 4 stages in 0.42 ns, largest hold11578 (sg13g2_dlygate4sd2_1) 0.12 ns, clock skew -0.03 ns
+   * - shift
+     - setup
+     - +6.832
+     - slow_1p08V_125C
+     - core_clk
+     - ``adc_a_data[6]``
+     - ``u_core.u_adc_a.even_word[6]$_DFF_NN0_``
+     - register D (setup time 0.35 ns), input delay 10.00 ns, 11 stages in 5.45 ns, largest hold11112 (sg13g2_dlygate4sd3_1) 0.87 ns, capture clock latency 2.94 ns
+   * - shift
+     - setup
+     - +7.173
+     - slow_1p08V_125C
+     - core_clk
+     - ``adc_a_data[0]``
+     - ``u_core.u_adc_a.even_word[0]$_DFF_NN0_``
+     - register D (setup time 0.35 ns), input delay 10.00 ns, 13 stages in 5.11 ns, largest hold11181 (sg13g2_dlygate4sd3_1) 1.11 ns, capture clock latency 2.94 ns
+   * - shift
+     - setup
+     - +7.228
+     - slow_1p08V_125C
+     - core_clk
+     - ``adc_a_data[5]``
+     - ``u_core.u_adc_a.even_word[5]$_DFF_NN0_``
+     - register D (setup time 0.35 ns), input delay 10.00 ns, 9 stages in 5.06 ns, largest hold11111 (sg13g2_dlygate4sd3_1) 0.87 ns, capture clock latency 2.94 ns
+   * - shift
+     - hold
+     - +0.025
+     - fast_1p32V_m40C
+     - core_clk
+     - ``u_core.u_ring_wr.ring_wdata[3]$_DFF_PN0_``
+     - ``u_core.u_mem.u_ring1.u_sram``
+     - SRAM pin A_DIN[3] (hold time 0.37 ns), 4 stages in 0.42 ns, largest hold11578 (sg13g2_dlygate4sd2_1) 0.12 ns, clock skew +0.02 ns
+   * - shift
+     - hold
+     - +0.070
+     - fast_1p32V_m40C
+     - core_clk
+     - ``u_core.u_ring_wr.ring_wdata[11]$_DFF_PN0_``
+     - ``u_core.u_mem.u_ring3.u_sram``
+     - SRAM pin A_DIN[11] (hold time 0.39 ns), 6 stages in 0.43 ns, largest u_core.u_ring_wr.ring_wdata[11]$_DFF_PN0_ (sg13g2_sdfrbpq_1) 0.13 ns, clock skew -0.00 ns
+   * - shift
+     - hold
+     - +0.076
+     - fast_1p32V_m40C
+     - core_clk
+     - ``u_core.u_ring_wr.ring_wdata[3]$_DFF_PN0_``
+     - ``u_core.u_mem.u_ring0.u_sram``
+     - SRAM pin A_DIN[3] (hold time 0.37 ns), 4 stages in 0.42 ns, largest hold11578 (sg13g2_dlygate4sd2_1) 0.12 ns, clock skew -0.03 ns
+   * - capture
+     - setup
+     - +3.457
+     - slow_1p08V_125C
+     - path delay
+     - ``rst_n``
+     - ``u_core.u_fit_unit.second_product[23]$_DFF_PN0_``
+     - recovery check at RESET_B (recovery time 0.31 ns), max delay 10.00 ns, 34 stages in 6.24 ns, largest rebuffer6042 (sg13g2_buf_1) 0.37 ns
+   * - capture
+     - setup
+     - +3.457
+     - slow_1p08V_125C
+     - path delay
+     - ``rst_n``
+     - ``u_core.u_fit_unit.second_product[24]$_DFF_PN0_``
+     - recovery check at RESET_B (recovery time 0.31 ns), max delay 10.00 ns, 34 stages in 6.24 ns, largest rebuffer6042 (sg13g2_buf_1) 0.37 ns
+   * - capture
+     - setup
+     - +3.457
+     - slow_1p08V_125C
+     - path delay
+     - ``rst_n``
+     - ``u_core.u_fit_unit.first_product[30]$_DFF_PN0_``
+     - recovery check at RESET_B (recovery time 0.31 ns), max delay 10.00 ns, 34 stages in 6.24 ns, largest rebuffer6042 (sg13g2_buf_1) 0.37 ns
+   * - capture
+     - hold
+     - +0.025
+     - fast_1p32V_m40C
+     - core_clk
+     - ``u_core.u_ring_wr.ring_wdata[3]$_DFF_PN0_``
+     - ``u_core.u_mem.u_ring1.u_sram``
+     - SRAM pin A_DIN[3] (hold time 0.37 ns), 4 stages in 0.42 ns, largest hold11578 (sg13g2_dlygate4sd2_1) 0.12 ns, clock skew +0.02 ns
+   * - capture
+     - hold
+     - +0.070
+     - fast_1p32V_m40C
+     - core_clk
+     - ``u_core.u_ring_wr.ring_wdata[11]$_DFF_PN0_``
+     - ``u_core.u_mem.u_ring3.u_sram``
+     - SRAM pin A_DIN[11] (hold time 0.39 ns), 6 stages in 0.43 ns, largest u_core.u_ring_wr.ring_wdata[11]$_DFF_PN0_ (sg13g2_sdfrbpq_1) 0.13 ns, clock skew -0.00 ns
+   * - capture
+     - hold
+     - +0.076
+     - fast_1p32V_m40C
+     - core_clk
+     - ``u_core.u_ring_wr.ring_wdata[3]$_DFF_PN0_``
+     - ``u_core.u_mem.u_ring0.u_sram``
+     - SRAM pin A_DIN[3] (hold time 0.37 ns), 4 stages in 0.42 ns, largest hold11578 (sg13g2_dlygate4sd2_1) 0.12 ns, clock skew -0.03 ns
+
+In ``func`` setup is held by the ADC pads' scan inputs to the first
+register of a chain, timed under the 10 ns bound of the ADC crossing: the
+path carries about 3 ns of hold buffers that shift mode needs at the fast
+corner, where the input delay is 0. The memory block's host read path
+(from ``spi_bridge``'s address register to ``host_rdata``), which set run
+09's setup at +0.774 ns, now has +0.969 ns. Hold
+in every mode is set by ``ring_writer``'s data register into the ring
+SRAMs' ``A_DIN`` at the fast corner: 0.42 ns of data path against the
+SRAM's 0.37 ns hold time, with the SRAM clock early by 0.3 ns at the slow
+corner and about 0.13 ns at the fast one. ``shift`` setup is held by the
+ADC inputs into the falling-edge capture registers, behind the same hold
+buffers, and ``capture`` setup by ``rst_n`` through the reset tree to the
+fitter's registers under its 10 ns bound.
+
+Not checked
+-----------
+
+- The trials of the unit regions ran with a version of
+  ``flow/regions.tcl`` that also held units. It is not kept, and the
+  regions are described above.
+- Run 2's clock figures were not read, since its layout was not kept.
+- Timing across the fast corner's scaled parasitics in the flow itself was
+  not tried.

@@ -8,42 +8,75 @@ baseline, and drives an 8-bit code for the board's sampling-clock delay
 line. It is one IHP SG13G2 chip with 68 pads in an 80-lead QFP, a 100 MHz
 core clock, about 35,000 cells and eight single-port SRAMs.
 
+Release 1.0 is commit RELEASE_COMMIT: from a clean checkout and an empty
+build folder, `make signoff` ended with SIGNOFF PASS and every project
+check passing, the sign-off command's release bars passed on the same
+layout, and `make handoff` built and read back every hand-off view
+(run 11).
+
 ![routed chip](doc/sarod_routed.png)
 
-The routed chip (run 09): the template, fit and result macros in column A,
-the four post-mortem ring macros in column B, the keep-out at the core's
-northeast corner and the pad ring with its bond pads. The placed picture
-is doc/sarod_placed.png.
+The routed chip (run 11): the template, fit and result macros in column
+A, the four post-mortem ring macros in column B, the clock trunk up the
+gap between them, the keep-out at the core's northeast corner and the pad
+ring with its bond pads. The placed picture is doc/sarod_placed.png.
 
 ## Targets and results
 
-Figures are from the runs named, at the commit given. Timing is sign-off's,
-with extracted parasitics, 5% derates and 0.3 ns setup uncertainty, in all
-three modes at the slow, typical and fast corners. Run 09 run 4 is the
-layout of run 3 with the final bench, and it measured every layout figure
-again with the same result.
+Figures are from run 11, the release run at RELEASE_COMMIT, which gave
+the same layout and figures as run 10 run 1. Timing is sign-off's, with
+extracted parasitics, 5% derates and 0.3 ns setup uncertainty, in all
+three modes at the slow, typical and fast corners. Clock figures are the
+project's clock check on the routed design with OpenROAD's extraction.
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| core clock, all modes and corners | 10 ns | setup +0.774 ns, hold +0.050 ns | runs/09 run 4 | 6f3681f |
-| bunch spacing (`bench_bunch_cycles`) | 250 cycles | 250.0 | runs/09 run 4 | 6f3681f |
-| loop latency (`bench_loop_cycles`) | 180 cycles | 154.7 | runs/09 run 4 | 6f3681f |
-| synthesized cells | at most 64,000 (specification's estimate about 32,000) | 34,637 (8 lanes), the planned size | runs/09 | c1e88fd |
-| SRAMs | 8 | 8 | runs/09 | c1e88fd |
-| core at 52% starting utilization, frozen | square | 2,037.6 x 2,037.42 um, die 2,764 um (7,639,696 um2) | runs/09 | b9e5056 |
-| core clock insertion | 3.5 ns | 1.76 to 2.21 ns (slow), 0.77 to 1.02 ns (fast) | runs/09 run 4 | 6f3681f |
-| skew per domain with SRAM pins | 0.6 ns | 0.447 ns worst (core_clk, slow) | runs/09 run 4 | 6f3681f |
-| hold buffers | under 8% of cell area | 926 cells, 1.50% | runs/09 run 4 | 6f3681f |
-| static IR drop | 3% per rail | 0.20% (2.1 mV) at 19.5 mW | runs/09 run 4 | 6f3681f |
-| DRC, LVS, antennas (sign-off) | clean | clean | runs/09 run 4 | 6f3681f |
-| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | met | runs/09 run 4 | 6f3681f |
-| gate-level simulation, both netlists | pass | 20 of 20 | runs/09 run 4 | 6f3681f |
-| scan flush, 8 chains, routed netlist | pass | pass, 759 to 760 flops a chain | runs/09 run 4 | 6f3681f |
-| four-state reset check | no unknown control output | pass | runs/09 run 4 | 6f3681f |
-| coverage | 90% of lines and branches | 99.6% lines, 99.4% branches | runs/09 run 4 | 6f3681f |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | runs/09 run 4 | 6f3681f |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | runs/09 run 4 | 6f3681f |
-| release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record matched | runs/09 | b893bb6 |
+| Target | Limit | Measured |
+|---|---|---|
+| core clock, all modes and corners | 10 ns | setup +0.552 ns, hold +0.025 ns |
+| bunch spacing (`bench_bunch_cycles`) | 250 cycles | 250.0 |
+| loop latency (`bench_loop_cycles`) | 180 cycles | 154.7 |
+| synthesized cells | at most 64,000 (specification's estimate about 32,000) | 34,637 (8 lanes), the planned size |
+| SRAMs | 8 | 8 |
+| die area, frozen outline | at most 7,640,000 um2 | 2,764 um square, 7,639,696 um2; core 2,037.6 x 2,037.42 um |
+| core clock insertion | 3.5 ns | 2.02 to 2.51 ns (slow), 0.87 to 1.12 ns (fast) |
+| skew per domain with SRAM pins | 0.6 ns | 0.494 ns worst (core_clk, slow), SRAM pins 0.20 to 0.35 ns early |
+| insertion at every SRAM clock pin, per corner | reported | `runs/clock_report.rst` |
+| hold buffers | under 8% of cell area | 1,101 cells, 1.72% |
+| static IR drop | 3% per rail | 0.25% (2.7 mV) at 19.4 mW |
+| DRC, LVS, antennas (sign-off) | clean | clean |
+| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | met |
+| gate-level simulation, both netlists | pass | 20 of 20 |
+| scan flush, 8 chains, routed netlist | pass | pass, 759 to 760 flops a chain |
+| four-state reset check | no unknown control output | pass |
+| coverage | 90% of lines and branches | 99.6% lines, 99.4% branches |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
+| release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS |
+
+The earlier sign-off of run 09 (commit 6f3681f) had the stock tree: setup
++0.774 ns, hold +0.050 ns, insertion 1.76 to 2.21 ns and skew 0.447 ns at
+the slow corner, 926 hold buffers.
+
+## Hand-off views
+
+`make handoff` writes them under `build/handoff/` from the signed-off
+layout, reads each back with the tool that will consume it, and lists
+them with their checksums and the commit in `MANIFEST.txt`. They are
+not committed. *Sarod-BPM integration notes* (`doc/integration.rst`) say
+how they are made and what sign-off covered.
+
+| View | File |
+|---|---|
+| GDS with seal ring and fill | `gds/sarod_chip.gds` |
+| LEF abstract, bond pad pins by signal | `lef/sarod_chip.lef` |
+| Liberty at the slow, typical and fast corners | `lib/sarod_chip_<corner>.lib` |
+| routed netlist, without and with supplies and physical cells | `verilog/sarod_chip.v`, `verilog/sarod_chip_pg.v` |
+| SPEF that sign-off timed, per corner | `spef/sarod_chip_<corner>.spef` |
+| SDC of `func`, `shift` and `capture` with propagated clocks | `sdc/sarod_chip_<mode>.sdc` |
+| clock report, with insertion at every SRAM clock pin per corner | `clock_report.rst` |
+| pad and bond list | `pads.rst`, generated into `doc/pads.rst` |
+
+The SPI register map is *Sarod-BPM interface* (`doc/interface.rst`),
+held to the RTL by `make check-register-map`.
 
 ## What is closed and what is open
 
@@ -53,24 +86,28 @@ failing test.
 
 Closed:
 
-- the interface specification, the plan with its derived sizes and the
-  review table (`doc/`)
+- the interface specification with the register map, the plan with its
+  derived sizes, the review table, the integration notes and the pad list
+  (`doc/`)
 - the RTL of every unit at full size, with 8 macros
 - the reference model and its generated cases, the testbench
 - the whole flow from synthesis to GDS with pad ring, seal ring and fill,
-  with scan stitched in eight chains and a routed ECO stage
-- the whole sign-off: `make signoff` ended with SIGNOFF PASS and every
-  project check passing (runs/09 run 4)
+  scan stitched in eight chains, the core clock tree built as planned,
+  the forwarded ports' registers beside their pads, and a routed ECO stage
+  for slew, load and hold
+- the whole sign-off and the release bars (run 11), and the hand-off views
 
-Open (each stands in `signoff/pending`):
+Open: nothing stands in `signoff/pending`. Not done, and said so in the
+records:
 
-- the units are not held to their planned channels; the placer spreads
-  the fitter into the correlator channel (see the plan's Floorplan section)
-
-The design is signed off by the sign-off command at commit 6f3681f. The
-open row is the project's own and is not a check of the command.
-Hold at the fast corner is +0.050 ns at sign-off, with no hold repair
-after routing.
+- Hold at the fast corner is +0.025 ns at sign-off, on a ring SRAM's data
+  input. The routed ECO repairs hold on OpenROAD's extraction, which reads
+  that path 0.05 to 0.1 ns better than sign-off does at the fast corner,
+  so it never comes under the ECO's floor (run 10). Timing the ECO's fast corner on parasitics
+  scaled as sign-off scales them is the next step.
+- The units other than the ports' registers are placed freely, not in the
+  channels first planned, because held there they lengthened every main
+  flow (run 10 and the plan's Unit placement section).
 
 ## Running it
 
@@ -80,14 +117,17 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's tests and the check of the generated cases,
 the sign-off command's lock, design, bench, coverage and mutant checks, the
-four-state reset check (and its bad input), then the flow through global
-placement with its own checks, the equivalence proof of the placed netlist
-against the RTL, the early sign-off of the placed DEF, and the floorplan
-check. `make signoff` (outside CI, about 45 minutes on 8 threads from an
-empty build folder) builds the chip to GDS, runs the whole sign-off
-command and then the project's checks of the routed design. Other
-targets: `make place`, `make route`, `make gds`, `make tb-verilator`,
-`make sim-checks`.
+four-state reset check (and its bad input), the register map check (and
+its bad input), then the flow through global placement with its own
+checks, the equivalence proof of the placed netlist against the RTL, the
+early sign-off of the placed DEF, and the floorplan check. `make signoff`
+(outside CI, about 50 minutes on 8 threads from an empty build folder)
+builds the chip to GDS, runs the whole sign-off command and then the
+project's checks of the routed design: floorplan, keep-out, clocks, hold
+buffers, scan flush, reset, pad list, worst paths and the hand-off views'
+read-backs, each with its bad input. `make handoff` then collects the
+views. Other targets: `make place`, `make route`, `make gds`, `make pads`,
+`make worst-paths`, `make tb-verilator`, `make sim-checks`.
 
 The project needs the installed sign-off command `signoff`, Verilator,
 OpenROAD, Yosys and KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, and the
@@ -104,6 +144,6 @@ synthesis, place-and-route, simulation and equivalence tools named in
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
 | `flow/` | the Tcl flow library, a file per stage |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, plan, review table, pictures |
+| `doc/` | interface specification, plan, review table, integration notes, pad list, pictures |
 | `runs/` | run table and records |
 | `tools/` | everything specific to the tools, with their versions |
