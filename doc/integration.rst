@@ -14,6 +14,8 @@ bonding*. These notes give what the board and the package need beyond that.
 The figures come from run 10, the layout with the designed clock tree and
 the port registers held beside their pads, built at commit 448e4d4. Its
 whole sign-off ended with SIGNOFF PASS, and every project check passed.
+Release 1.0 (run 11, commit 0e91e3f), built from a clean checkout, gave
+the same routed layout and the same figures.
 They are read from the sign-off report (``build/signoff/sarod/report.json``),
 the timing reports beside it, the clock report of ``make check-clocks``, the
 routed DEF and the project's own checks of that layout. Every figure names
@@ -562,8 +564,8 @@ Versions (in ``tools/``):
 command ``signoff`` and then the project's checks of the routed design.
 Those checks include ``make check-clocks``, which writes the clock report,
 so the second command is needed alone only for a build folder that holds
-a signed-off layout without its clock report. The time of a build from an
-empty folder was not measured in run 10.
+a signed-off layout without its clock report. From an empty build folder
+it took 32 minutes on 8 threads (run 11).
 
 ``make handoff`` then writes the views of the table above to
 ``build/handoff/``. It takes under a minute and never runs the flow. A

@@ -140,6 +140,33 @@ from run 07 on the kit's deck as sign-off runs it.
      - as run 3
      - as run 3
      - 6f3681f
+   * - `10 <10_designed_tree.rst>`_ designed tree, ports at their pads, run 1
+     - whole sign-off
+     - +0.552 (sign-off)
+     - 0.00
+     - +0.025 (sign-off)
+     - 0 (1,348 over the derated capacity)
+     - 0
+     - 736,267
+     - 448e4d4
+   * - `10 <10_designed_tree.rst>`_ run 2, ECO hold floor 0.1 ns
+     - whole sign-off
+     - +0.552 (sign-off)
+     - 0.00
+     - +0.014 (sign-off)
+     - 0 (1,348 over the derated capacity)
+     - 0
+     - 743,140
+     - 0201649
+   * - `11 <11_release.rst>`_ release 1.0
+     - clean checkout: sign-off, release bars, hand-off views
+     - +0.552 (sign-off)
+     - 0.00
+     - +0.025 (sign-off)
+     - 0 (1,348 over the derated capacity)
+     - 0
+     - 736,267
+     - 0e91e3f
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the
@@ -151,8 +178,9 @@ clock tree, routing, fill and GDS, runs the sign-off command and then the
 project's checks of the routed design. On 8 threads it took 29 minutes in
 run 08, of which the command took 23, and about 45 minutes from an empty
 build folder in run 09, of which the flow to GDS took 10 and the command
-31. ``runs/clock_report.rst`` is the committed copy
+31. In run 11 it took 32 minutes from an empty build folder: 4 for the
+flow to GDS, 26 for the command and 2 for the project's checks. ``runs/clock_report.rst`` is the committed copy
 of the clock report that it writes to ``build/clocks/``.
 ``runs/signoff.csv`` is written by the sign-off command (``--record``) at
-the end of every ``make signoff``, and the committed copy is that of run 09
-run 4.
+the end of every ``make signoff``, and the committed copy is that of run
+11.

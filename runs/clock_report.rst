@@ -21,36 +21,36 @@ SRAM clock pins
      - fast (ns)
    * - ``u_core.u_mem.u_fit.u_sram/A_CLK``
      - ``core_clk``
-     - 1.856
-     - 0.842
+     - 2.076
+     - 0.912
    * - ``u_core.u_mem.u_res.u_sram/A_CLK``
      - ``core_clk``
-     - 1.820
-     - 0.853
+     - 2.074
+     - 0.914
    * - ``u_core.u_mem.u_ring0.u_sram/A_CLK``
      - ``core_clk``
-     - 1.873
-     - 0.830
+     - 2.018
+     - 0.873
    * - ``u_core.u_mem.u_ring1.u_sram/A_CLK``
      - ``core_clk``
-     - 1.872
-     - 0.830
+     - 2.134
+     - 0.922
    * - ``u_core.u_mem.u_ring2.u_sram/A_CLK``
      - ``core_clk``
-     - 1.866
-     - 0.814
+     - 2.061
+     - 0.911
    * - ``u_core.u_mem.u_ring3.u_sram/A_CLK``
      - ``core_clk``
-     - 1.866
-     - 0.814
+     - 2.065
+     - 0.912
    * - ``u_core.u_mem.u_tpl0.u_sram/A_CLK``
      - ``core_clk``
-     - 1.764
-     - 0.768
+     - 2.091
+     - 0.923
    * - ``u_core.u_mem.u_tpl1.u_sram/A_CLK``
      - ``core_clk``
-     - 1.843
-     - 0.820
+     - 2.233
+     - 1.010
 
 Domains
 -------
@@ -69,97 +69,134 @@ Domains
      - rise
      - slow
      - 5489
-     - 1.764
-     - 2.211
-     - 0.447
+     - 2.018
+     - 2.511
+     - 0.494
    * - ``core_clk``
      - fall
      - slow
      - 4
-     - 2.610
-     - 2.610
-     - 0.000
+     - 2.904
+     - 2.904
+     - 0.001
    * - ``adc_a_clk``
      - rise
      - slow
      - 228
-     - 1.513
-     - 1.662
-     - 0.149
+     - 1.425
+     - 1.564
+     - 0.139
    * - ``adc_a_clk``
      - fall
      - slow
      - 12
-     - 2.086
-     - 2.090
+     - 2.087
+     - 2.089
+     - 0.002
+   * - ``adc_b_clk``
+     - rise
+     - slow
+     - 228
+     - 1.269
+     - 1.436
+     - 0.168
+   * - ``adc_b_clk``
+     - fall
+     - slow
+     - 12
+     - 1.905
+     - 1.908
      - 0.003
-   * - ``adc_b_clk``
-     - rise
-     - slow
-     - 228
-     - 1.231
-     - 1.334
-     - 0.103
-   * - ``adc_b_clk``
-     - fall
-     - slow
-     - 12
-     - 1.785
-     - 1.810
-     - 0.024
    * - ``spi_sck``
      - rise
      - slow
      - 109
-     - 1.294
-     - 1.414
-     - 0.120
+     - 1.403
+     - 1.567
+     - 0.164
    * - ``core_clk``
      - rise
      - fast
      - 5489
-     - 0.768
-     - 1.024
-     - 0.256
+     - 0.873
+     - 1.121
+     - 0.249
    * - ``core_clk``
      - fall
      - fast
      - 4
-     - 1.162
-     - 1.163
-     - 0.000
+     - 1.301
+     - 1.302
+     - 0.001
    * - ``adc_a_clk``
      - rise
      - fast
      - 228
-     - 0.642
-     - 0.702
-     - 0.060
+     - 0.604
+     - 0.665
+     - 0.061
    * - ``adc_a_clk``
      - fall
      - fast
      - 12
-     - 0.878
-     - 0.880
+     - 0.879
+     - 0.881
+     - 0.001
+   * - ``adc_b_clk``
+     - rise
+     - fast
+     - 228
+     - 0.530
+     - 0.603
+     - 0.073
+   * - ``adc_b_clk``
+     - fall
+     - fast
+     - 12
+     - 0.801
+     - 0.803
      - 0.002
-   * - ``adc_b_clk``
-     - rise
-     - fast
-     - 228
-     - 0.517
-     - 0.563
-     - 0.046
-   * - ``adc_b_clk``
-     - fall
-     - fast
-     - 12
-     - 0.744
-     - 0.754
-     - 0.010
    * - ``spi_sck``
      - rise
      - fast
      - 109
-     - 0.579
-     - 0.633
-     - 0.053
+     - 0.662
+     - 0.728
+     - 0.066
+
+Forwarded ports
+---------------
+
+Arrival at the port of the core clock edge that launches the forwarded
+clock and its data, from the core clock pad, and each data port less the
+clock port (the data changes on the edge at which the forwarded clock
+falls).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Data ports
+     - Clock port, early to late (ns)
+     - Data less clock, earliest to latest (ns)
+   * - ``res_clk``
+     - slow
+     - 9
+     - 6.585 to 7.716
+     - -0.611 to +0.356
+   * - ``phase_clk``
+     - slow
+     - 9
+     - 6.792 to 7.972
+     - -0.831 to +0.279
+   * - ``res_clk``
+     - fast
+     - 9
+     - 2.605 to 3.298
+     - -0.380 to +0.258
+   * - ``phase_clk``
+     - fast
+     - 9
+     - 2.690 to 3.405
+     - -0.464 to +0.224

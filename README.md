@@ -8,7 +8,7 @@ baseline, and drives an 8-bit code for the board's sampling-clock delay
 line. It is one IHP SG13G2 chip with 68 pads in an 80-lead QFP, a 100 MHz
 core clock, about 35,000 cells and eight single-port SRAMs.
 
-Release 1.0 is commit RELEASE_COMMIT: from a clean checkout and an empty
+Release 1.0 is commit 0e91e3f: from a clean checkout and an empty
 build folder, `make signoff` ended with SIGNOFF PASS and every project
 check passing, the sign-off command's release bars passed on the same
 layout, and `make handoff` built and read back every hand-off view
@@ -17,13 +17,14 @@ layout, and `make handoff` built and read back every hand-off view
 ![routed chip](doc/sarod_routed.png)
 
 The routed chip (run 11): the template, fit and result macros in column
-A, the four post-mortem ring macros in column B, the clock trunk up the
-gap between them, the keep-out at the core's northeast corner and the pad
+A, the four post-mortem ring macros in column B, the gap between them
+that carries the clock trunk, the port registers beside their pads, the
+keep-out at the core's northeast corner and the pad
 ring with its bond pads. The placed picture is doc/sarod_placed.png.
 
 ## Targets and results
 
-Figures are from run 11, the release run at RELEASE_COMMIT, which gave
+Figures are from run 11, the release run at 0e91e3f, which gave
 the same layout and figures as run 10 run 1. Timing is sign-off's, with
 extracted parasitics, 5% derates and 0.3 ns setup uncertainty, in all
 three modes at the slow, typical and fast corners. Clock figures are the
@@ -121,7 +122,7 @@ four-state reset check (and its bad input), the register map check (and
 its bad input), then the flow through global placement with its own
 checks, the equivalence proof of the placed netlist against the RTL, the
 early sign-off of the placed DEF, and the floorplan check. `make signoff`
-(outside CI, about 50 minutes on 8 threads from an empty build folder)
+(outside CI, 32 minutes on 8 threads from an empty build folder in run 11)
 builds the chip to GDS, runs the whole sign-off command and then the
 project's checks of the routed design: floorplan, keep-out, clocks, hold
 buffers, scan flush, reset, pad list, worst paths and the hand-off views'
