@@ -24,6 +24,8 @@ threads.
 
 The layout is the same as run 10 run 1: the routed DEF is byte for byte
 that of run 10, and so are the clock report and every sign-off figure.
+The three worst setup and hold paths of each mode are therefore those of
+run 10 run 1, in its record (``make worst-paths`` wrote the same table).
 
 ::
 
