@@ -341,6 +341,11 @@ scaled as sign-off scales them.
      - PASS, 29 checks
      - PASS, 29 checks
 
+Routed, the SRAM clock pins lead the core registers' mean insertion by
+0.12 to 0.33 ns at the slow corner and 0.05 to 0.18 ns at the fast one
+(``u_tpl1`` least, ``u_ring0`` most), against the 0.20 to 0.30 ns set at
+the tree on the placement's estimates.
+
 The ports now leave the core together: the data of ``res_`` change between
 0.61 ns before and 0.36 ns after the forwarded clock at the pads (slow
 corner), against 1.89 ns before in run 09, where the ``res_clk`` register

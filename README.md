@@ -39,7 +39,7 @@ project's clock check on the routed design with OpenROAD's extraction.
 | SRAMs | 8 | 8 |
 | die area, frozen outline | at most 7,640,000 um2 | 2,764 um square, 7,639,696 um2; core 2,037.6 x 2,037.42 um |
 | core clock insertion | 3.5 ns | 2.02 to 2.51 ns (slow), 0.87 to 1.12 ns (fast) |
-| skew per domain with SRAM pins | 0.6 ns | 0.494 ns worst (core_clk, slow), SRAM pins 0.20 to 0.35 ns early |
+| skew per domain with SRAM pins | 0.6 ns | 0.494 ns worst (core_clk, slow); routed, the SRAM pins lead the registers' mean by 0.12 to 0.33 ns (slow) |
 | insertion at every SRAM clock pin, per corner | reported | `runs/clock_report.rst` |
 | hold buffers | under 8% of cell area | 1,101 cells, 1.72% |
 | static IR drop | 3% per rail | 0.25% (2.7 mV) at 19.4 mW |
