@@ -141,22 +141,24 @@ $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def $(stage_outputs_$(1)) &: $(STAMPS)/$(1)
 endef
 $(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage))))
 
-# The ECO stage repairs slew and load on the routed wires, as OpenROAD
-# extracts them.
-$(STAMPS)/5_4_eco: $(PNR_DIR)/5_3_route.spef
+# The ECO stage repairs slew, load and hold on the routed wires, as OpenROAD
+# extracts them, with a copy for each corner.
+$(STAMPS)/5_4_eco: $(PNR_DIR)/5_3_route.spef $(PNR_DIR)/5_3_route_slow.spef $(PNR_DIR)/5_3_route_fast.spef
 
-$(PNR_DIR)/5_3_route.spef: $(PNR_DIR)/5_3_route.def flow/extract.tcl
+$(PNR_DIR)/5_3_route.spef $(PNR_DIR)/5_3_route_slow.spef $(PNR_DIR)/5_3_route_fast.spef &: $(PNR_DIR)/5_3_route.def \
+    flow/extract.tcl flow/settings.tcl
 	EXTRACT_DEF=$< EXTRACT_SPEF=$@ EXTRACT_ODB=$(PNR_DIR)/5_3_route_openroad.odb \
 	  LAYOUT_LEFS="$(LAYOUT_LEFS)" openroad -no_init -exit flow/extract.tcl \
 	  > $(PNR_DIR)/5_3_route_extract.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/5_3_route_extract.log; exit 1; }
 
 # Extraction and the routed timing of every scene.
-$(PNR_DIR)/6_final.spef $(PNR_DIR)/6_final_openroad.odb &: $(PNR_DIR)/6_final.def flow/extract.tcl
+$(PNR_DIR)/6_final.spef $(PNR_DIR)/6_final_slow.spef $(PNR_DIR)/6_final_fast.spef $(PNR_DIR)/6_final_openroad.odb &: \
+    $(PNR_DIR)/6_final.def flow/extract.tcl flow/settings.tcl
 	EXTRACT_DEF=$< EXTRACT_SPEF=$(PNR_DIR)/6_final.spef EXTRACT_ODB=$(PNR_DIR)/6_final_openroad.odb \
 	  LAYOUT_LEFS="$(LAYOUT_LEFS)" openroad -no_init -exit flow/extract.tcl \
 	  > $(PNR_DIR)/6_final_extract.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/6_final_extract.log; exit 1; }
 
-$(PNR_DIR)/reports/6_final_summary.rpt: $(PNR_DIR)/6_final.spef $(PNR_DIR)/6_final.odb flow/final_report.tcl $(TIMING_REPORTS)
+$(PNR_DIR)/reports/6_final_summary.rpt: $(PNR_DIR)/6_final_slow.spef $(PNR_DIR)/6_final_fast.spef $(PNR_DIR)/6_final.odb flow/final_report.tcl $(TIMING_REPORTS)
 	$(PLACE_ROUTE) flow/final_report.tcl > $(PNR_DIR)/6_final_report.log 2>&1 || \
 	  { rm -f $@; tail -30 $(PNR_DIR)/6_final_report.log; exit 1; }
 	@grep -h '^SCAN' $(PNR_DIR)/6_final_report.log
@@ -227,7 +229,8 @@ CLOCK_SKEW_MAX := 0.6
 HOLD_BUFFER_MAX_PERCENT := 8
 SRAM_INSTANCES := 8
 CLOCK_REPORT_NOTE := The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C (the SRAMs' fast \
-  view is at -55 C). Both take the same nominal parasitics, extracted with the kit's rules.
+  view is at -55 C). The routed wires are extracted with the kit's rules, and the capacitance is scaled by \
+  1.12 at the slow corner and 0.88 at the fast one, as sign-off scales it.
 CORNER_LIBS_slow := $(SLOW_LIBS)
 CORNER_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
@@ -238,10 +241,10 @@ CLOCK_CHECK = python3 scripts/check_clocks.py --corners slow fast --clocks $(CLO
 HOLD_CHECK = python3 scripts/check_hold_buffers.py --lef-dir $(PLATFORM_DIR)/lef --pattern '$(HOLD_BUFFER_NAMES)' \
              --max-percent $(HOLD_BUFFER_MAX_PERCENT)
 
-$(CLOCK_DIR)/arrivals_%.tsv: $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef scripts/clock_arrivals.tcl $(CONSTRAINTS)
+$(CLOCK_DIR)/arrivals_%.tsv: $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final_%.spef scripts/clock_arrivals.tcl $(CONSTRAINTS)
 	@mkdir -p $(CLOCK_DIR)
 	CLOCK_CORNER=$* CLOCK_LIBS="$(CORNER_LIBS_$*)" CLOCK_MACROS="$(MACROS)" CLOCK_NETLIST=$(PNR_DIR)/6_final.v \
-	  CLOCK_TOP=$(TOP) CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF=$(PNR_DIR)/6_final.spef CLOCK_NAMES="$(CLOCK_NAMES)" \
+	  CLOCK_TOP=$(TOP) CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF=$(PNR_DIR)/6_final_$*.spef CLOCK_NAMES="$(CLOCK_NAMES)" \
 	  CLOCK_PORTS="$(FORWARDED_PORTS)" CLOCK_OUT=$@.new \
 	  sta -no_init -exit scripts/clock_arrivals.tcl > $(CLOCK_DIR)/arrivals_$*.log 2>&1 || \
 	  { rm -f $@.new; grep -v '^Warning' $(CLOCK_DIR)/arrivals_$*.log | tail -10; exit 1; }

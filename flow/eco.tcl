@@ -1,5 +1,6 @@
 set stage 5_4_eco
 set stage_input $::env(PNR_DIR)/5_3_route.odb
+set stage_spef $::env(PNR_DIR)/5_3_route.spef
 set timing_scenes 1
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -7,10 +8,9 @@ source [file join [file dirname [info script]] setup.tcl]
 # Global-route estimates missed nets that detailed routing took round the
 # SRAMs: a 500 um net on an a22oi_1 was routed 1.35 mm long and read
 # 2.58 ns of slew at sign-off. Slew and load are repaired again on the
-# routed parasitics, which OpenROAD extracts with the kit's rules. The
-# router's own extraction is not used, for the reason given at the final
-# extraction.
-read_spef $pnr_dir/5_3_route.spef
+# routed parasitics, which OpenROAD extracts with the kit's rules and each
+# corner scales. The router's own extraction is not used, for the reason
+# given at the final extraction.
 set report_dir $pnr_dir/reports
 file mkdir $report_dir
 tee -file $report_dir/${stage}_limits_before.rpt {report_check_types -max_slew -max_capacitance -violators}

@@ -19,3 +19,18 @@ write_db $::env(EXTRACT_ODB)
 set_thread_count $::env(THREADS)
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)
+
+# PARASITICS BY CORNER
+# Each corner's copy scales the capacitance unit, as sign-off does.
+source [file join [file dirname [info script]] settings.tcl]
+set spef_file [open $::env(EXTRACT_SPEF)]
+set spef [read $spef_file]
+close $spef_file
+foreach {corner scale} $corner_capacitance_scale {
+  if {[regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $scale PF" scaled] != 1} {
+    error "no capacitance unit of 1 PF in $::env(EXTRACT_SPEF)"
+  }
+  set corner_file [open [file rootname $::env(EXTRACT_SPEF)]_$corner.spef w]
+  puts -nonewline $corner_file $scaled
+  close $corner_file
+}

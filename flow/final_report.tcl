@@ -1,11 +1,8 @@
 set stage 6_final
 set stage_input $::env(PNR_DIR)/6_final.odb
+set stage_spef $::env(PNR_DIR)/6_final.spef
 set timing_scenes 1
 source [file join [file dirname [info script]] setup.tcl]
-
-# ROUTED TIMING
-# The kit's rules are nominal, so both corners take the same parasitics.
-read_spef $pnr_dir/$stage.spef
 
 # REPORTS
 set report_dir $pnr_dir/reports

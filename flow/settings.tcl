@@ -32,6 +32,15 @@ set sdc_dir $::env(SDC_DIR)
 set modes {func shift capture}
 set corners {slow fast}
 
+# PARASITICS BY CORNER
+# Sign-off extracts the routed wires once with the kit's OpenRCX rules and
+# times the slow corner on 1.12 and the fast corner on 0.88 times that
+# capacitance, with resistance unscaled (the C_UNIT line of its parasitics,
+# and its timing notes: maximum and minimum RC about 11% from nominal). From
+# the clock tree on, the flow scales the platform's wire estimates and its
+# own extraction by the same factors, each scene by its corner.
+set corner_capacitance_scale {slow 1.12 fast 0.88}
+
 # FLOORPLAN
 set core_utilization 0.52
 # Fixed at RTL freeze (see the plan's RTL freeze section): 539 rows of
@@ -154,9 +163,6 @@ set cap_margin 15
 set slew_margin 25
 
 # The routed ECO repairs hold up to this slack when a scene falls under it.
-# A floor of 0.1 ns put in 1,078 buffers and left sign-off's worst hold
-# lower, since OpenROAD's extraction reads that path 0.1 ns better than
-# sign-off at the fast corner (run 10).
 set eco_hold_floor 0.05
 
 # GLOBAL AND DETAILED ROUTING

@@ -39,9 +39,19 @@ if {[info exists timing_scenes]} {
     set_mode $mode
     set_propagated_clock [all_clocks]
   }
+
+  # A routed stage reads its extraction once a corner, as the extraction
+  # script scaled it.
+  set scene_options [dict create slow {} fast {}]
+  if {[info exists stage_spef]} {
+    foreach corner $corners {
+      read_spef -name $corner [file rootname $stage_spef]_$corner.spef
+      dict set scene_options $corner [list -spef $corner]
+    }
+  }
   foreach mode $modes {
-    define_scene ${mode}_slow -mode $mode -liberty $lib_files
-    define_scene ${mode}_fast -mode $mode -liberty $fast_lib_files
+    define_scene ${mode}_slow -mode $mode -liberty $lib_files {*}[dict get $scene_options slow]
+    define_scene ${mode}_fast -mode $mode -liberty $fast_lib_files {*}[dict get $scene_options fast]
   }
   set_scene func_slow
 } else {
@@ -51,6 +61,30 @@ if {[info exists timing_scenes]} {
   }
 }
 source $platform/setRC.tcl
+
+# ESTIMATES BY CORNER
+# Each scene takes the platform's wire estimates with its corner's
+# capacitance scale.
+if {[info exists timing_scenes]} {
+  set rc_file [open $platform/setRC.tcl]
+  set rc_commands [split [read $rc_file] \n]
+  close $rc_file
+  foreach mode $modes {
+    foreach corner $corners {
+      set scale [dict get $corner_capacitance_scale $corner]
+      foreach command $rc_commands {
+        if {![regexp {^\s*set_(layer|wire)_rc\s} $command]} {
+          continue
+        }
+        set index [lsearch -exact $command -capacitance]
+        if {$index >= 0} {
+          lset command [incr index] [expr {[lindex $command $index] * $scale}]
+        }
+        {*}$command -corner ${mode}_$corner
+      }
+    }
+  }
+}
 set_dont_use $dont_use_cells
 if {[info exists stage_input]} {
   set_routing_layers -signal $signal_layers
