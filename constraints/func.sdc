@@ -14,6 +14,14 @@ create_generated_clock -name phase_clk -source [get_ports core_clk] -divide_by 2
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# SCAN INPUTS
+# With scan_en held at 0, every scan flop's SCE is 0 and its next state is D
+# alone, so nothing reaches a register through SCD in this mode. The kit's
+# Liberty gives the setup and hold checks on SCD no condition on SCE, so the
+# case analysis above cannot remove them: cut exactly those check arcs of the
+# scan flops, which leaves every functional D path timed.
+set_disable_timing -from CLK -to SCD [get_lib_cells {*/sg13g2_sdfrbp_1 */sg13g2_sdfrbp_2 */sg13g2_sdfrbpq_1 */sg13g2_sdfrbpq_2}]
+
 source [file join [file dirname [info script]] common.tcl]
 
 # ADC PORTS
