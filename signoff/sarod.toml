@@ -60,12 +60,15 @@ modes = ["capture"]
 period_ns = 40.0
 
 # PORTS
-# The tester gets a quarter of the 40 ns period on each side of the chip.
+# The test program's timing set at the 40 ns test period: inputs driven
+# 10 ns after the test clock's rising edge, outputs strobed 10 ns before the
+# next one, each edge within 2 ns. Inputs change 8 to 12 ns after the edge,
+# and outputs are valid from 12 ns before the next edge until 8 ns before it.
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
-input_pct = [0.0, 25.0]
-output_pct = [0.0, 25.0]
+input_pct = [20.0, 30.0]
+output_pct = [20.0, 30.0]
 
 [[timing.port]]
 name = "*"
