@@ -49,7 +49,7 @@ PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report_
 .PHONY: all synth floorplan place flow-checks picture equivalence early check-floorplan check-faults
 .PHONY: cts route final gds signoff check-floorplan-routed check-gds-keepout sim-checks-routed routed-picture check-clocks check-hold-buffers check-backend-faults
 .PHONY: ci-flow ci clean-flow FORCE
-.PHONY: handoff check-handoff-faults
+.PHONY: handoff check-handoff-faults decap-capacitance
 
 all: place picture
 
@@ -167,6 +167,19 @@ $(PNR_DIR)/reports/6_final_summary.rpt: $(PNR_DIR)/6_final_slow.spef $(PNR_DIR)/
 cts: $(PNR_DIR)/4_2_repair.odb
 route: $(PNR_DIR)/5_4_eco.odb
 final: $(PNR_DIR)/reports/6_final_summary.rpt
+
+# DECAP CAPACITANCE
+# Simulates the capacitance of each decap cell that the settings give.
+DECAP_DIR := $(BUILD)/decap
+
+decap-capacitance: scripts/decap_capacitance.sp
+	@mkdir -p $(DECAP_DIR)
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit $(DECAP_DIR)/
+	cp $< $(DECAP_DIR)/
+	cd $(DECAP_DIR) && PDK=ihp-sg13g2 ngspice -b decap_capacitance.sp > decap_capacitance.log 2>&1
+	grep -E '^cap_(4|8) = [0-9.e+-]+$$' $(DECAP_DIR)/decap_capacitance.log | grep -c . | grep -qx 2 || \
+	  { tail -20 $(DECAP_DIR)/decap_capacitance.log; exit 1; }
+	@grep -E '^cap_(4|8) = ' $(DECAP_DIR)/decap_capacitance.log
 
 # GDS
 # The DEF is streamed with the cells' own layouts and the seal ring, then
