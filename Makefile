@@ -539,12 +539,13 @@ endef
 
 # READ-BACK
 # Each view is read by the tool that consumes it. $(1) is the view and $(2)
-# the log, and each exits 0 only on the reader's PASS line.
+# the log, and each exits 0 only on the reader's PASS lines.
 handoff_read_gds = klayout -zz -r scripts/handoff/read_gds.py -rd gds_file=$(1) -rd def_file=$(PNR_DIR)/6_final.def \
   -rd top=$(TOP) > $(2) 2>&1 && grep -q '^PASS gds' $(2)
 handoff_read_lef = HANDOFF_LEF_FILE=$(1) HANDOFF_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef HANDOFF_TOP=$(TOP) \
   HANDOFF_DEF=$(PNR_DIR)/6_final.def HANDOFF_NETLIST=$(PNR_DIR)/6_final.v \
-  openroad -no_init -exit scripts/handoff/read_lef.tcl > $(2) 2>&1 && grep -q '^PASS lef' $(2)
+  openroad -no_init -exit scripts/handoff/read_lef.tcl > $(2) 2>&1 && grep -q '^PASS lef: macro' $(2) && \
+  grep -q '^PASS lef: .* reachable from above' $(2)
 handoff_read_netlist = $(call elaborate_netlist,$(1)) > $(2) 2>&1
 handoff_read_netlist_pg = HANDOFF_NETLIST_FILE=$(1) HANDOFF_LEFS="$(LAYOUT_LEFS)" HANDOFF_TOP=$(TOP) \
   HANDOFF_DEF=$(PNR_DIR)/6_final.def openroad -no_init -exit scripts/handoff/read_netlist.tcl > $(2) 2>&1 && \
@@ -554,8 +555,9 @@ handoff_read_sdc = HANDOFF_SDC_FILE=$(1) HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_NET
 # $(3) is the corner.
 handoff_read_liberty = HANDOFF_LIBERTY_FILE=$(1) HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
   HANDOFF_SDC_FILE=$(HANDOFF_DIR)/sdc/$(TOP)_$(HANDOFF_MODEL_MODE).sdc HANDOFF_TOP=$(TOP) HANDOFF_PROBE="$(HANDOFF_PROBE)" \
-  HANDOFF_PROBE_NETLIST=$(basename $(2))_probe.v sta -no_init -exit scripts/handoff/read_liberty.tcl > $(2) 2>&1 && \
-  grep -q '^PASS liberty' $(2)
+  HANDOFF_PROBE_NETLIST=$(basename $(2))_probe.v HANDOFF_DEF=$(PNR_DIR)/6_final.def \
+  sta -no_init -exit scripts/handoff/read_liberty.tcl > $(2) 2>&1 && grep -q '^PASS liberty: .* an area of' $(2) && \
+  grep -q '^PASS liberty: .* arcs' $(2)
 # $(1) holds the Liberty read-backs from the slow corner to the fast one. The
 # probed output must come earlier at each faster corner, early and late.
 handoff_corner_order = awk '/^CLOCK TO OUTPUT/ { if (count && ($$6 >= early || $$7 >= late)) reversed = 1; \

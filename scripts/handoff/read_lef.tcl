@@ -123,3 +123,43 @@ if {[llength $faults] > 0} {
 }
 puts "PASS lef: macro $::env(HANDOFF_TOP) of $width x $height um, [dict size $pins] pins\
   ([dict size $ports] signal, [dict size $supplies] supply), $obstructions obstructions"
+
+# PINS REACHABLE FROM ABOVE
+# A pin is reachable only when no obstruction on its own layer or on any
+# layer above it overlaps one of its shapes. Touching edges do not overlap.
+set blockages {}
+foreach box [$master getObstructions] {
+  lappend blockages [list [[$box getTechLayer] getNumber] [[$box getTechLayer] getName] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set covered {}
+set shapes 0
+foreach term [$master getMTerms] {
+  set name [$term getName]
+  foreach pin [$term getMPins] {
+    foreach shape [$pin getGeometry] {
+      incr shapes
+      set layer [$shape getTechLayer]
+      if {$layer == "NULL"} {
+        dict lappend covered $name "pin $name has a shape with no layer"
+        continue
+      }
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+      foreach blockage $blockages {
+        lassign $blockage number blockage_layer bx0 by0 bx1 by1
+        if {$number < [$layer getNumber] || $bx0 >= $x1 || $bx1 <= $x0 || $by0 >= $y1 || $by1 <= $y0} {
+          continue
+        }
+        dict lappend covered $name [format "pin %s on %s (%.3f %.3f %.3f %.3f) is covered by an obstruction on %s\
+          (%.3f %.3f %.3f %.3f)" $name [$layer getName] {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $units}}] \
+          $blockage_layer {*}[lmap value [list $bx0 $by0 $bx1 $by1] {expr {double($value) / $units}}]]
+      }
+    }
+  }
+}
+if {[dict size $covered] > 0} {
+  fail "[dict size $covered] of [dict size $pins] bond pad pins are covered from above in $::env(HANDOFF_LEF_FILE)" \
+    [concat {*}[dict values $covered]]
+}
+puts "PASS lef: [dict size $pins] of [dict size $pins] bond pad pins reachable from above, no obstruction over their\
+  $shapes shapes on their own layer or above"

@@ -15,6 +15,38 @@ set cell [get_lib_cells -quiet */$::env(HANDOFF_TOP)]
 if {[llength $cell] != 1} {
   fail "$liberty holds [llength $cell] cells named $::env(HANDOFF_TOP)"
 }
+
+# DIE AREA
+set def [open $::env(HANDOFF_DEF)]
+set def_units 0
+set die {}
+while {[gets $def line] >= 0} {
+  regexp {^UNITS DISTANCE MICRONS (\d+) ;} $line -> def_units
+  if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $line -> x0 y0 x1 y1]} {
+    set die [list $x0 $y0 $x1 $y1]
+    break
+  }
+}
+close $def
+if {$def_units == 0 || [llength $die] != 4} {
+  fail "$::env(HANDOFF_DEF) gives no units or die area"
+}
+set die_width [expr {double([lindex $die 2] - [lindex $die 0]) / $def_units}]
+set die_height [expr {double([lindex $die 3] - [lindex $die 1]) / $def_units}]
+set die_area [expr {$die_width * $die_height}]
+set area [get_property $cell area]
+if {![string is double -strict $area]} {
+  fail "$liberty gives $::env(HANDOFF_TOP) no area"
+}
+
+# The reader holds the area in single precision, 0.5 um2 apart at this size.
+if {abs($area - $die_area) > 1.0} {
+  fail "[file tail $liberty] gives $::env(HANDOFF_TOP) an area of [format %.0f $area] um2, the die is\
+    $die_width x $die_height um ([format %.0f $die_area] um2)"
+}
+puts "PASS liberty: [file tail $liberty] gives $::env(HANDOFF_TOP) an area of [format %.0f $area] um2, the die's\
+  $die_width x $die_height um"
+
 set pins {}
 foreach pin [get_lib_pins -of_objects $cell] {
   if {![$pin is_bus]} {
