@@ -663,11 +663,12 @@ $(HANDOFF_PADS): FORCE
 
 # CHECKS SEEN TO FAIL
 # Each read-back runs once on a bad copy of its view and must fail on the
-# fault: a GDS of the wrong size, an abstract without the adc_a_clk pin, a
-# netlist with a cell that the kit lacks, a netlist with supplies whose
-# fill cells have an open VSS pin, an SDC that names a port the chip lacks,
-# a timing model cut off in the middle, and the models' read-backs taken from
-# the fast corner to the slow one.
+# fault: a GDS of the wrong size, an abstract without the adc_a_clk pin, an
+# abstract with an obstruction over the trigger pin, a netlist with a cell
+# that the kit lacks, a netlist with supplies whose fill cells have an open
+# VSS pin, an SDC that names a port the chip lacks, a timing model cut off in
+# the middle, a timing model whose area is not the die's, and the models'
+# read-backs taken from the fast corner to the slow one.
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 HANDOFF_CORNERS_REVERSED := $(foreach index,3 2 1,$(word $(index),$(HANDOFF_CORNERS)))
 
@@ -684,6 +685,12 @@ check-handoff-faults: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) $(
 	  > $(HANDOFF_FAULTS)/no_clock_pin.lef
 	$(call handoff_read_lef,$(HANDOFF_FAULTS)/no_clock_pin.lef,$(HANDOFF_FAULTS)/no_clock_pin.log) && \
 	  { echo "no_clock_pin.lef: the read-back passed"; exit 1; }; grep '^  port adc_a_clk is no pin' $(HANDOFF_FAULTS)/no_clock_pin.log
+	awk '/^  PIN trigger$$/ { pin = 1 } pin && /^ *RECT / { rect = $$0; pin = 0 } { print } /^  OBS$$/ { obstructions = 1 } \
+	  obstructions && rect && /^ *LAYER TopMetal2 ;/ { print rect; obstructions = 0 }' $(HANDOFF_LEF) \
+	  > $(HANDOFF_FAULTS)/covered_pin.lef
+	$(call handoff_read_lef,$(HANDOFF_FAULTS)/covered_pin.lef,$(HANDOFF_FAULTS)/covered_pin.log) && \
+	  { echo "covered_pin.lef: the read-back passed"; exit 1; }; \
+	  grep '^  pin trigger on TopMetal1 .* is covered by an obstruction on TopMetal2' $(HANDOFF_FAULTS)/covered_pin.log
 	sed '0,/ sg13g2_inv_1 /s// sg13g2_inv_9 /' $(HANDOFF_NETLIST) > $(HANDOFF_FAULTS)/unknown_cell.v
 	$(call handoff_read_netlist,$(HANDOFF_FAULTS)/unknown_cell.v,$(HANDOFF_FAULTS)/unknown_cell.log) && \
 	  { echo "unknown_cell.v: the read-back passed"; exit 1; }; grep 'sg13g2_inv_9' $(HANDOFF_FAULTS)/unknown_cell.log
@@ -697,6 +704,10 @@ check-handoff-faults: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) $(
 	head -c 100000 $(HANDOFF_DIR)/lib/$(TOP)_$(lastword $(HANDOFF_CORNERS)).lib > $(HANDOFF_FAULTS)/truncated.lib
 	$(call handoff_read_liberty,$(HANDOFF_FAULTS)/truncated.lib,$(HANDOFF_FAULTS)/truncated.log,$(lastword $(HANDOFF_CORNERS))) && \
 	  { echo "truncated.lib: the read-back passed"; exit 1; }; grep '^FAIL liberty: .*truncated.lib' $(HANDOFF_FAULTS)/truncated.log
+	sed 's/^\( *area : \)[0-9.]*;/\14859053.931;/' $(HANDOFF_DIR)/lib/$(TOP)_$(firstword $(HANDOFF_CORNERS)).lib \
+	  > $(HANDOFF_FAULTS)/wrong_area.lib
+	$(call handoff_read_liberty,$(HANDOFF_FAULTS)/wrong_area.lib,$(HANDOFF_FAULTS)/wrong_area.log,$(firstword $(HANDOFF_CORNERS))) && \
+	  { echo "wrong_area.lib: the read-back passed"; exit 1; }; grep '^FAIL liberty: wrong_area.lib .* area of' $(HANDOFF_FAULTS)/wrong_area.log
 	$(call handoff_corner_order,$(foreach corner,$(HANDOFF_CORNERS_REVERSED),$(HANDOFF_WORK)/read_liberty_$(corner).log)) \
 	  > $(HANDOFF_FAULTS)/reversed.txt && \
 	  { echo "reversed corners: the check passed"; exit 1; }; cat $(HANDOFF_FAULTS)/reversed.txt
