@@ -496,12 +496,13 @@ and the target fails when a read fails.
      - ``lef/sarod_chip.lef``
      - OpenROAD, which must find the macro at the die's size with 60 pins
        (56 signal pins on the bond pads, and ``VDD``, ``VSS``, ``IOVDD``
-       and ``IOVSS``) and its obstructions
+       and ``IOVSS``) and its obstructions, and no obstruction over a pin
+       shape on the pin's layer or a layer above it
    * - timing models
      - ``lib/sarod_chip_<corner>.lib``
-     - OpenSTA, which must find a pin for every port, a check or delay
-       arc on every port that the mode does not hold, and clock to
-       ``res_valid`` slower at each slower corner
+     - OpenSTA, which must find the die's area, a pin for every port, a
+       check or delay arc on every port that the mode does not hold, and
+       clock to ``res_valid`` slower at each slower corner
    * - netlist
      - ``verilog/sarod_chip.v``
      - the simulator, with the kit's cell, pad and SRAM models
@@ -537,15 +538,20 @@ Note the following about the views:
   so they have no arcs. Every SRAM has a typical view, and the typical
   I/O library is ``sg13g2_io_typ_1p2V_3p3V_25C``.
 - In the models ``IOVDD`` carries the corner's I/O voltage (3.0, 3.3 and
-  3.6 V). Their area attribute (4,859,054 um2, run 10) is not the die
-  area (7,639,696 um2).
+  3.6 V). Their area is the die area of the routed database
+  (7,639,696 um2), which replaces the smaller figure that the writer gives.
 - The SDC files are the committed constraints as the timer holds them
   behind the built tree, with every clock propagated.
 - The netlist without supplies leaves out fill, I/O filler, corner and
   bond pad cells, and is the same file as the flow's ``6_final.v``.
-- The abstract's obstructions on TopMetal1 and TopMetal2 come from the
-  bond pads' own metal and cover the pins there. They serve a package or
-  a bond diagram, not a router that must reach the pins.
+- The abstract obstructs the layout's metal on every routing layer, and
+  on TopMetal1 and TopMetal2 that includes the bond pads. Each pin shape
+  is cut out of the obstructions on its own layer and on every layer above
+  it, with a clearance of that layer's minimum spacing in the technology
+  LEF (1.64 um on TopMetal1, 2.0 um on TopMetal2). The signal pins on
+  TopMetal1 are therefore open on TopMetal1 and TopMetal2, and the supply
+  pins on TopMetal2. The rest of the die stays obstructed, and a router can
+  reach every pin from above.
 
 Rebuilding the views
 --------------------
