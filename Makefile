@@ -555,12 +555,13 @@ endef
 
 # READ-BACK
 # Each view is read by the tool that consumes it. $(1) is the view and $(2)
-# the log, and each exits 0 only on the reader's PASS line.
+# the log, and each exits 0 only on the reader's PASS lines.
 handoff_read_gds = klayout -zz -r scripts/handoff/read_gds.py -rd gds_file=$(1) -rd def_file=$(PNR_DIR)/6_final.def \
   -rd top=$(TOP) > $(2) 2>&1 && grep -q '^PASS gds' $(2)
 handoff_read_lef = HANDOFF_LEF_FILE=$(1) HANDOFF_TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef HANDOFF_TOP=$(TOP) \
   HANDOFF_DEF=$(PNR_DIR)/6_final.def HANDOFF_NETLIST=$(PNR_DIR)/6_final.v \
-  openroad -no_init -exit scripts/handoff/read_lef.tcl > $(2) 2>&1 && grep -q '^PASS lef' $(2)
+  openroad -no_init -exit scripts/handoff/read_lef.tcl > $(2) 2>&1 && grep -q '^PASS lef: macro' $(2) && \
+  grep -q '^PASS lef: .* reachable from above' $(2)
 handoff_read_netlist = $(call elaborate_netlist,$(1)) > $(2) 2>&1
 handoff_read_netlist_pg = HANDOFF_NETLIST_FILE=$(1) HANDOFF_LEFS="$(LAYOUT_LEFS)" HANDOFF_TOP=$(TOP) \
   HANDOFF_DEF=$(PNR_DIR)/6_final.def openroad -no_init -exit scripts/handoff/read_netlist.tcl > $(2) 2>&1 && \
@@ -570,8 +571,9 @@ handoff_read_sdc = HANDOFF_SDC_FILE=$(1) HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_NET
 # $(3) is the corner.
 handoff_read_liberty = HANDOFF_LIBERTY_FILE=$(1) HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
   HANDOFF_SDC_FILE=$(HANDOFF_DIR)/sdc/$(TOP)_$(HANDOFF_MODEL_MODE).sdc HANDOFF_TOP=$(TOP) HANDOFF_PROBE="$(HANDOFF_PROBE)" \
-  HANDOFF_PROBE_NETLIST=$(basename $(2))_probe.v sta -no_init -exit scripts/handoff/read_liberty.tcl > $(2) 2>&1 && \
-  grep -q '^PASS liberty' $(2)
+  HANDOFF_PROBE_NETLIST=$(basename $(2))_probe.v HANDOFF_DEF=$(PNR_DIR)/6_final.def \
+  sta -no_init -exit scripts/handoff/read_liberty.tcl > $(2) 2>&1 && grep -q '^PASS liberty: .* an area of' $(2) && \
+  grep -q '^PASS liberty: .* arcs' $(2)
 # $(1) holds the Liberty read-backs from the slow corner to the fast one. The
 # probed output must come earlier at each faster corner, early and late.
 handoff_corner_order = awk '/^CLOCK TO OUTPUT/ { if (count && ($$6 >= early || $$7 >= late)) reversed = 1; \
@@ -677,11 +679,12 @@ $(HANDOFF_PADS): FORCE
 
 # CHECKS SEEN TO FAIL
 # Each read-back runs once on a bad copy of its view and must fail on the
-# fault: a GDS of the wrong size, an abstract without the adc_a_clk pin, a
-# netlist with a cell that the kit lacks, a netlist with supplies whose
-# fill cells have an open VSS pin, an SDC that names a port the chip lacks,
-# a timing model cut off in the middle, and the models' read-backs taken from
-# the fast corner to the slow one.
+# fault: a GDS of the wrong size, an abstract without the adc_a_clk pin, an
+# abstract with an obstruction over the trigger pin, a netlist with a cell
+# that the kit lacks, a netlist with supplies whose fill cells have an open
+# VSS pin, an SDC that names a port the chip lacks, a timing model cut off in
+# the middle, a timing model whose area is not the die's, and the models'
+# read-backs taken from the fast corner to the slow one.
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 HANDOFF_CORNERS_REVERSED := $(foreach index,3 2 1,$(word $(index),$(HANDOFF_CORNERS)))
 
@@ -698,6 +701,12 @@ check-handoff-faults: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) $(
 	  > $(HANDOFF_FAULTS)/no_clock_pin.lef
 	$(call handoff_read_lef,$(HANDOFF_FAULTS)/no_clock_pin.lef,$(HANDOFF_FAULTS)/no_clock_pin.log) && \
 	  { echo "no_clock_pin.lef: the read-back passed"; exit 1; }; grep '^  port adc_a_clk is no pin' $(HANDOFF_FAULTS)/no_clock_pin.log
+	awk '/^  PIN trigger$$/ { pin = 1 } pin && /^ *RECT / { rect = $$0; pin = 0 } { print } /^  OBS$$/ { obstructions = 1 } \
+	  obstructions && rect && /^ *LAYER TopMetal2 ;/ { print rect; obstructions = 0 }' $(HANDOFF_LEF) \
+	  > $(HANDOFF_FAULTS)/covered_pin.lef
+	$(call handoff_read_lef,$(HANDOFF_FAULTS)/covered_pin.lef,$(HANDOFF_FAULTS)/covered_pin.log) && \
+	  { echo "covered_pin.lef: the read-back passed"; exit 1; }; \
+	  grep '^  pin trigger on TopMetal1 .* is covered by an obstruction on TopMetal2' $(HANDOFF_FAULTS)/covered_pin.log
 	sed '0,/ sg13g2_inv_1 /s// sg13g2_inv_9 /' $(HANDOFF_NETLIST) > $(HANDOFF_FAULTS)/unknown_cell.v
 	$(call handoff_read_netlist,$(HANDOFF_FAULTS)/unknown_cell.v,$(HANDOFF_FAULTS)/unknown_cell.log) && \
 	  { echo "unknown_cell.v: the read-back passed"; exit 1; }; grep 'sg13g2_inv_9' $(HANDOFF_FAULTS)/unknown_cell.log
@@ -711,6 +720,10 @@ check-handoff-faults: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) $(
 	head -c 100000 $(HANDOFF_DIR)/lib/$(TOP)_$(lastword $(HANDOFF_CORNERS)).lib > $(HANDOFF_FAULTS)/truncated.lib
 	$(call handoff_read_liberty,$(HANDOFF_FAULTS)/truncated.lib,$(HANDOFF_FAULTS)/truncated.log,$(lastword $(HANDOFF_CORNERS))) && \
 	  { echo "truncated.lib: the read-back passed"; exit 1; }; grep '^FAIL liberty: .*truncated.lib' $(HANDOFF_FAULTS)/truncated.log
+	sed 's/^\( *area : \)[0-9.]*;/\14859053.931;/' $(HANDOFF_DIR)/lib/$(TOP)_$(firstword $(HANDOFF_CORNERS)).lib \
+	  > $(HANDOFF_FAULTS)/wrong_area.lib
+	$(call handoff_read_liberty,$(HANDOFF_FAULTS)/wrong_area.lib,$(HANDOFF_FAULTS)/wrong_area.log,$(firstword $(HANDOFF_CORNERS))) && \
+	  { echo "wrong_area.lib: the read-back passed"; exit 1; }; grep '^FAIL liberty: wrong_area.lib .* area of' $(HANDOFF_FAULTS)/wrong_area.log
 	$(call handoff_corner_order,$(foreach corner,$(HANDOFF_CORNERS_REVERSED),$(HANDOFF_WORK)/read_liberty_$(corner).log)) \
 	  > $(HANDOFF_FAULTS)/reversed.txt && \
 	  { echo "reversed corners: the check passed"; exit 1; }; cat $(HANDOFF_FAULTS)/reversed.txt
