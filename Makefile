@@ -49,7 +49,7 @@ PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report_
 .PHONY: all synth floorplan place flow-checks picture equivalence early check-floorplan check-faults
 .PHONY: cts route final gds signoff check-floorplan-routed check-gds-keepout sim-checks-routed routed-picture check-clocks check-hold-buffers check-backend-faults
 .PHONY: ci-flow ci clean-flow FORCE
-.PHONY: handoff check-handoff-faults decap-capacitance
+.PHONY: handoff check-handoff-faults decap-capacitance correlation
 
 all: place picture
 
@@ -297,7 +297,8 @@ check-backend-faults: $(CLOCK_DIR)/arrivals_slow.tsv $(CLOCK_DIR)/arrivals_fast.
 # rest on the routed design. Every check runs, even after one has failed.
 SIGNOFF_DIR := $(BUILD)/signoff/sarod
 ROUTED_CHECKS := check-floorplan-routed check-gds-keepout check-clocks check-hold-buffers check-backend-faults \
-                 sim-checks-routed check-pads check-pads-faults worst-paths check-record-faults check-handoff-faults
+                 sim-checks-routed check-pads check-pads-faults worst-paths check-record-faults check-handoff-faults \
+                 correlation
 
 signoff: $(GDS) $(PNR_DIR)/6_final_openroad.odb $(PNR_DIR)/reports/6_final_summary.rpt doc/sarod_routed.png
 	@mkdir -p $(BUILD)/signoff
@@ -311,6 +312,16 @@ signoff: $(GDS) $(PNR_DIR)/6_final_openroad.odb $(PNR_DIR)/reports/6_final_summa
 	done; \
 	test -z "$$failed" || { echo "project checks failed:$$failed (logs in $(BUILD)/signoff)"; exit 1; }
 	test "$$(cat $(BUILD)/signoff/sarod.status)" = 0
+
+# CORRELATION
+# The flow's routed timing beside sign-off's: worst slack by mode and corner,
+# and the worst hold endpoints at the fast corner.
+CORRELATION = python3 scripts/correlation.py --modes func shift capture \
+  --corners slow=slow_1p08V_125C fast=fast_1p32V_m40C --fast fast_1p32V_m40C
+
+correlation: $(PNR_DIR)/reports/6_final_summary.rpt
+	$(CORRELATION) --flow-summary $< --flow-hold $(PNR_DIR)/reports/6_final_hold_MODE_fast.tsv \
+	  --signoff-dir $(SIGNOFF_DIR) --title "Flow against sign-off" --out $(BUILD)/signoff/correlation.rst
 
 check-floorplan-routed: $(PNR_DIR)/6_final.def $(PNR_DIR)/scan_chains.txt $(NETLIST)
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/6_final.def --chains $(PNR_DIR)/scan_chains.txt \
