@@ -276,6 +276,45 @@ check-backend-faults: $(CLOCK_DIR)/arrivals_slow.tsv $(CLOCK_DIR)/arrivals_fast.
 	$(GDS_KEEPOUT_CHECK) -rd gds_file=$(FAULT_DIR)/backend/fill_in_keepout.gds > $(FAULT_DIR)/backend/fill_in_keepout.txt && \
 	  { echo "fill_in_keepout: the check passed"; exit 1; }; grep -A1 '^FAIL gds_keepout' $(FAULT_DIR)/backend/fill_in_keepout.txt
 
+# ADC CAPTURE WINDOW
+# The setup and hold time that each ADC data pin needs at the capturing edge
+# of its clock in the function mode, and the repeaters between each ADC data
+# pad and the registers it reaches, one corner a session with that corner's
+# sign-off parasitics. Make never runs the flow or sign-off for it. The
+# routed netlist and the parasitics are read as they stand, and a missing
+# one stops the target.
+ADC_WINDOW_DIR := $(BUILD)/checks/adc_window
+ADC_WINDOW_SPEF_slow ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+ADC_WINDOW_SPEF_fast ?= $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
+ADC_BUSES := adc_a_data*=adc_a_clk adc_b_data*=adc_b_clk
+SCAN_IN_PADS := $(strip $(shell tr '\n' ' ' < flow/settings.tcl | sed -n 's/.*set scan_in_pads {\([^}]*\)}.*/\1/p'))
+
+# $(1) is the corner, $(2) the SDC, $(3) the parasitics and $(4) the folder
+# for the tables and the log. Exits 0 only on the script's summary line, and
+# leaves no table behind when it fails.
+adc_window_run = rm -f $(4)/window_$(1).tsv $(4)/pad_paths_$(1).tsv; \
+  WINDOW_CORNER=$(1) WINDOW_LIBS="$(CORNER_LIBS_$(1))" WINDOW_NETLIST=$(PNR_DIR)/6_final.v WINDOW_TOP=$(TOP) \
+  WINDOW_SDC=$(2) WINDOW_SPEF=$(3) WINDOW_BUSES="$(ADC_BUSES)" WINDOW_SCAN_IN_PADS="$(SCAN_IN_PADS)" \
+  WINDOW_TABLE=$(4)/window_$(1).tsv WINDOW_PAD_PATHS=$(4)/pad_paths_$(1).tsv \
+  sta -no_init -exit scripts/adc_window.tcl > $(4)/adc_window_$(1).log 2>&1 && \
+  grep -q '^ADC WINDOW $(1):' $(4)/adc_window_$(1).log && ! grep -q '^Error' $(4)/adc_window_$(1).log || \
+  { rm -f $(4)/window_$(1).tsv $(4)/pad_paths_$(1).tsv; false; }
+
+.PHONY: adc-window
+
+adc-window: $(ADC_WINDOW_DIR)/window_slow.tsv $(ADC_WINDOW_DIR)/window_fast.tsv scripts/adc_window.py
+	python3 scripts/adc_window.py --corners slow fast \
+	  --windows $(ADC_WINDOW_DIR)/window_slow.tsv $(ADC_WINDOW_DIR)/window_fast.tsv \
+	  --pad-paths $(ADC_WINDOW_DIR)/pad_paths_slow.tsv $(ADC_WINDOW_DIR)/pad_paths_fast.tsv \
+	  --report $(ADC_WINDOW_DIR)/adc_window.rst
+	@echo "ADC window: $(ADC_WINDOW_DIR)/adc_window.rst"
+
+$(ADC_WINDOW_DIR)/window_%.tsv $(ADC_WINDOW_DIR)/pad_paths_%.tsv: scripts/adc_window.tcl $(CONSTRAINTS) FORCE
+	@mkdir -p $(ADC_WINDOW_DIR)
+	$(call adc_window_run,$*,$(FUNC_SDC),$(ADC_WINDOW_SPEF_$*),$(ADC_WINDOW_DIR)) || \
+	  { grep -v '^Warning' $(ADC_WINDOW_DIR)/adc_window_$*.log | tail -5; exit 1; }
+	@grep '^ADC WINDOW' $(ADC_WINDOW_DIR)/adc_window_$*.log
+
 # SIGN-OFF
 # The command judges the whole chip, and the project's own checks cover the
 # rest on the routed design. Every check runs, even after one has failed.
