@@ -300,7 +300,7 @@ adc_window_run = rm -f $(4)/window_$(1).tsv $(4)/pad_paths_$(1).tsv; \
   grep -q '^ADC WINDOW $(1):' $(4)/adc_window_$(1).log && ! grep -q '^Error' $(4)/adc_window_$(1).log || \
   { rm -f $(4)/window_$(1).tsv $(4)/pad_paths_$(1).tsv; false; }
 
-.PHONY: adc-window
+.PHONY: adc-window check-adc-window-faults
 
 adc-window: $(ADC_WINDOW_DIR)/window_slow.tsv $(ADC_WINDOW_DIR)/window_fast.tsv scripts/adc_window.py
 	python3 scripts/adc_window.py --corners slow fast \
@@ -314,6 +314,37 @@ $(ADC_WINDOW_DIR)/window_%.tsv $(ADC_WINDOW_DIR)/pad_paths_%.tsv: scripts/adc_wi
 	$(call adc_window_run,$*,$(FUNC_SDC),$(ADC_WINDOW_SPEF_$*),$(ADC_WINDOW_DIR)) || \
 	  { grep -v '^Warning' $(ADC_WINDOW_DIR)/adc_window_$*.log | tail -5; exit 1; }
 	@grep '^ADC WINDOW' $(ADC_WINDOW_DIR)/adc_window_$*.log
+
+# The measurement fails once on each of two bad inputs: parasitics that are
+# not there, and a copy of the function mode's SDC without the ADC input
+# delays, which leaves the ADC data pins with no timed path. The report
+# fails on a fast corner table that has lost its last row.
+ADC_WINDOW_FAULTS := $(ADC_WINDOW_DIR)/faults
+
+check-adc-window-faults: $(ADC_WINDOW_DIR)/window_slow.tsv $(ADC_WINDOW_DIR)/window_fast.tsv
+	rm -rf $(ADC_WINDOW_FAULTS)
+	mkdir -p $(ADC_WINDOW_FAULTS)/missing_spef $(ADC_WINDOW_FAULTS)/no_input_delays
+	$(call adc_window_run,slow,$(FUNC_SDC),$(ADC_WINDOW_FAULTS)/missing_spef/none.spef,$(ADC_WINDOW_FAULTS)/missing_spef) && \
+	  { echo "missing_spef: the measurement passed"; exit 1; }; \
+	  grep '^Error: .*no parasitics file at $(ADC_WINDOW_FAULTS)/missing_spef/none.spef' \
+	  $(ADC_WINDOW_FAULTS)/missing_spef/adc_window_slow.log
+	cp constraints/common.tcl $(ADC_WINDOW_FAULTS)/no_input_delays/
+	sed '/set_input_delay -clock $${adc}_clk/d' $(FUNC_SDC) > $(ADC_WINDOW_FAULTS)/no_input_delays/func.sdc
+	! grep -q 'set_input_delay -clock $${adc}_clk' $(ADC_WINDOW_FAULTS)/no_input_delays/func.sdc
+	$(call adc_window_run,slow,$(ADC_WINDOW_FAULTS)/no_input_delays/func.sdc,$(ADC_WINDOW_SPEF_slow),$(ADC_WINDOW_FAULTS)/no_input_delays) && \
+	  { echo "no_input_delays: the measurement passed"; exit 1; }; \
+	  grep '^Error: .*no timed setup path from adc_a_data\[0\] to the rise edge of adc_a_clk' \
+	  $(ADC_WINDOW_FAULTS)/no_input_delays/adc_window_slow.log
+	test ! -e $(ADC_WINDOW_FAULTS)/no_input_delays/window_slow.tsv
+	sed '$$d' $(ADC_WINDOW_DIR)/window_fast.tsv > $(ADC_WINDOW_FAULTS)/window_fast_cut.tsv
+	python3 scripts/adc_window.py --corners slow fast \
+	  --windows $(ADC_WINDOW_DIR)/window_slow.tsv $(ADC_WINDOW_FAULTS)/window_fast_cut.tsv \
+	  --pad-paths $(ADC_WINDOW_DIR)/pad_paths_slow.tsv $(ADC_WINDOW_DIR)/pad_paths_fast.tsv \
+	  --report $(ADC_WINDOW_FAULTS)/window_fast_cut.rst > $(ADC_WINDOW_FAULTS)/window_fast_cut.txt && \
+	  { echo "window_fast_cut: the report was written"; exit 1; }; \
+	  grep "^FAIL adc_window: fast: adc_b_data\[11\] has the edges \['rise'\]" $(ADC_WINDOW_FAULTS)/window_fast_cut.txt
+	test ! -e $(ADC_WINDOW_FAULTS)/window_fast_cut.rst
+	@echo "check-adc-window-faults: the measurement and the report failed on their bad inputs"
 
 # SIGN-OFF
 # The command judges the whole chip, and the project's own checks cover the
