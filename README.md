@@ -130,6 +130,14 @@ read-backs, each with its bad input. `make handoff` then collects the
 views. Other targets: `make place`, `make route`, `make gds`, `make pads`,
 `make worst-paths`, `make tb-verilator`, `make sim-checks`.
 
+`make adc-window` gives the setup and hold time that each ADC data pin
+needs at its capturing clock edge, at the slow and fast corners, and the
+buffers and delay cells between each ADC data pad and the registers it
+reaches. It reads the routed netlist and sign-off's parasitics as they
+stand (`ADC_WINDOW_SPEF_slow` and `ADC_WINDOW_SPEF_fast` name other ones)
+and writes `build/checks/adc_window/adc_window.rst`.
+`make check-adc-window-faults` shows it failing on bad inputs.
+
 The project needs the installed sign-off command `signoff`, Verilator,
 OpenROAD, Yosys and KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, and the
 synthesis, place-and-route, simulation and equivalence tools named in
