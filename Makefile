@@ -520,6 +520,7 @@ worst-paths:
 	@echo "worst paths: $(WORST_PATHS)"
 
 # The reports are copied, and one of them is cut off inside its first path.
+# The correlation then gets a sign-off report without its figures.
 check-record-faults:
 	rm -rf $(RECORD_FAULT_DIR)
 	mkdir -p $(RECORD_FAULT_DIR)/timing
@@ -528,6 +529,14 @@ check-record-faults:
 	python3 scripts/worst_paths.py $(RECORD_FAULT_DIR)/timing > $(RECORD_FAULT_DIR)/truncated.txt 2>&1 && \
 	  { echo "truncated: the table was written"; exit 1; }; \
 	  grep 'func/slow_1p08V_125C/setup.rpt:40: the report ends inside a path' $(RECORD_FAULT_DIR)/truncated.txt
+	mkdir -p $(RECORD_FAULT_DIR)/signoff
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"] = {}; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(SIGNOFF_DIR)/report.json $(RECORD_FAULT_DIR)/signoff/report.json
+	$(CORRELATION) --flow-summary $(PNR_DIR)/reports/6_final_summary.rpt \
+	  --flow-hold $(PNR_DIR)/reports/6_final_hold_MODE_fast.tsv --signoff-dir $(RECORD_FAULT_DIR)/signoff \
+	  --title "No figures" --out $(RECORD_FAULT_DIR)/correlation.rst > $(RECORD_FAULT_DIR)/no_figures.txt 2>&1 && \
+	  { echo "no figures: the correlation was written"; exit 1; }; \
+	  grep 'no figure setup_slack_func_slow_1p08V_125C_ns' $(RECORD_FAULT_DIR)/no_figures.txt
 
 # PAD AND BOND LIST
 # doc/pads.rst is generated from the routed DEF and committed. check-pads
