@@ -174,10 +174,11 @@ set route_time_limit 3600
 # DECOUPLING
 # Decap cells are placed before detailed routing, up to the charge that
 # holds the core supply within 5% over one 10 ns cycle: the sign-off
-# workload's 19.4 mW at 1.2 V and 100 MHz switches 135 pF a cycle, and
-# 135 pF x 1.2 V / 0.06 V is 2.7 nF. Each cell's capacitance is its
-# simulated value at 1.2 V and the typical corner (doc/plan.rst).
-set decap_target 2700.0                    ;# pF
+# workload's 9.1 mW of core power (19.4 mW less 10.3 mW in the pads) at
+# 1.2 V and 100 MHz switches 63 pF a cycle, and 63 pF x 1.2 V / 0.06 V is
+# 1.26 nF. Each cell's capacitance is its simulated value at 1.2 V and the
+# typical corner (make decap-capacitance).
+set decap_target 1300.0                    ;# pF
 set decap_cells {sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179}
 
 # FILLER CELLS
