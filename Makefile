@@ -368,7 +368,7 @@ check-adc-window-faults: $(ADC_WINDOW_DIR)/window_slow.tsv $(ADC_WINDOW_DIR)/win
 SIGNOFF_DIR := $(BUILD)/signoff/sarod
 ROUTED_CHECKS := check-floorplan-routed check-gds-keepout check-clocks check-hold-buffers check-backend-faults \
                  sim-checks-routed check-pads check-pads-faults worst-paths check-record-faults check-handoff-faults \
-                 correlation
+                 correlation adc-window check-adc-window-faults
 
 signoff: $(GDS) $(PNR_DIR)/6_final_openroad.odb $(PNR_DIR)/reports/6_final_summary.rpt doc/sarod_routed.png
 	@mkdir -p $(BUILD)/signoff

@@ -534,6 +534,20 @@ read energy (42 pJ per 256x64 read at the slow corner), the two macros
 average about 4.3 mW over a bunch. The rest of the power is taken from the
 workload run.
 
+Decoupling. The grid and the macros hold little charge, so we add the
+kit's decap cells in the free rows. The workload draws 19.4 mW, of which
+10.3 mW is in the pads, so the core takes 9.1 mW and at 1.2 V and 100 MHz
+switches about 63 pF a cycle. To hold the core supply within 5% (60 mV)
+over one 10 ns cycle from local charge alone takes
+63 pF x 1.2 V / 0.06 V, about 1.3 nF. A simulation of the kit's cells at
+1.2 V and the typical corner gives 35.5 fF for ``sg13g2_decap_8``
+(12.7 um2) and 17.9 fF for ``sg13g2_decap_4`` (7.3 um2), so 1.3 nF takes
+about 37,000 cells and 0.47 mm2, a quarter of the free rows. The rest
+stays for the routed ECO's buffers and plain fill. The cells go in before
+detailed routing, so that the router sees them, placed where the static
+drop is largest first, and are locked. Sign-off judges static drop only,
+so the decap's effect on dynamic drop is an estimate.
+
 Latency and throughput
 ----------------------
 
@@ -633,6 +647,13 @@ There is no other generated clock. Uncertainty is 0.3 ns for setup and
 from the ADC ports, a toggle handshake between SPI and the core, and
 two-flop ``sync_cell`` synchronizers for ``trigger``, ``freeze`` and
 control levels.
+
+Corners. Every mode is timed at the slow corner (1.08 V, 125 C) with
+maximum wire capacitance and at the fast corner (1.32 V, -40 C) with
+minimum, as sign-off times them. The kit's extraction rules are nominal,
+and sign-off scales their capacitance by 1.12 and 0.88. The flow scales
+its wire estimates from the clock tree on and its own routed extraction by
+the same factors, so that hold repair sees the fast corner's lighter wires.
 
 Core tree. ``core_clk`` enters at the south pad opposite the column gap. A
 trunk of placed ``sg13g2_buf_16`` cells, at most 500 um apart, runs up the
@@ -909,6 +930,41 @@ is taken from the core tree at a depth that keeps the capture-mode
 insertion of the ADC and SPI domains close to the core's. Sign-off times
 ``capture`` as a third mode with its own constraints, at the slow and fast
 corners.
+
+Tester timing
+~~~~~~~~~~~~~
+
+A test program applies ``shift`` and ``capture`` at 25 MHz on
+``core_clk``. We time it with one timing set, counted from the rising edge
+of ``core_clk`` at its pad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Programmed
+     - Window with edge placement
+   * - inputs driven
+     - 10 ns after the edge
+     - 8 to 12 ns
+   * - outputs strobed
+     - 30 ns after the edge
+     - 28 to 32 ns
+
+The tester places each edge within 2 ns of its programmed time. An input
+may therefore change from 8 ns after one edge and is stable from 12 ns
+until 8 ns after the next, so the constraints give the inputs an input
+delay of 8 ns (min) and 12 ns (max). An output must be valid at the
+earliest strobe, 12 ns before the next edge, and hold past the latest,
+8 ns before it, which is an output delay of 12 ns (max) and 8 ns (min).
+These are 20% and 30% of the period, the port budgets of the shift and
+capture modes.
+
+The scan inputs are ADC data pads, and their functional capture is timed
+against the ADC clock. With inputs that changed at the clock edge (an input
+delay of 0), the shift mode's hold at the chain heads needed up to 3 ns of
+delay cells on those pads, which then sat on the functional ADC path too.
+With 8 ns of hold in hand from the timing set, the chain heads need none.
 
 Design decisions
 ----------------
