@@ -3,8 +3,8 @@ import argparse
 import re
 import sys
 
-# Fill, pads, bond pads and SRAMs keep their names.
-KEPT = re.compile(r"fill|Filler|IOPad|Corner|bondpad|RM_IHPSG13")
+# Fill, decap, pads, bond pads and SRAMs keep their names.
+KEPT = re.compile(r"fill|decap|Filler|IOPad|Corner|bondpad|RM_IHPSG13")
 
 
 def main():
