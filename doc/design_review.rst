@@ -4,10 +4,12 @@ Sarod-BPM design review
 The plan was reviewed against the requirements before design work began,
 by working concrete cases through it and recomputing its budgets. Rows R1
 to R8 are the faults found in that review. Rows S1 to S4 were found
-afterwards by working further cases through the plan, and rows C1 to C3
-by reading the signed-off chip of run 09 against the plan as a hand-off. Every fix is part
-of *Sarod-BPM plan* and *Sarod-BPM interface*. Bench runs are named as in
-the testbench, and layout runs are recorded in ``runs/``.
+afterwards by working further cases through the plan, rows C1 to C3
+by reading the signed-off chip of run 09 against the plan as a hand-off,
+and rows D1 to D5 by reading release 1.0 as a hand-off. Every fix is part
+of *Sarod-BPM plan*, *Sarod-BPM interface* or *Sarod-BPM integration
+notes*. Bench runs are named as in the testbench, and layout runs are
+recorded in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +170,52 @@ the testbench, and layout runs are recorded in ``runs/``.
        run gives its worst paths by mode (``make worst-paths``), and the
        fault inputs are scripts in ``tests/faults``.
      - runs 09 and 10, ``make check-record-faults``
+   * - D1
+     - The flow timed the slow and fast corners on the same nominal
+       extraction, while sign-off times them with 1.12 and 0.88 times
+       its capacitance. The routed ECO read ``u_ring_wr.ring_wdata[3]``
+       to ``u_ring1`` ``A_DIN[3]`` at +0.073 ns where sign-off read
+       +0.025 ns, so it never repaired that path.
+     - medium
+     - Every scene scales the wire estimates from the clock tree on, and
+       the routed ECO, the final report and the clock report read the
+       extraction scaled by corner as sign-off scales it.
+     - run 12 (trial A, correlation tables), ``make correlation``
+   * - D2
+     - The function mode's worst setup was ``adc_a_data[1]`` to the scan
+       input of a chain head (+0.552 ns), which that mode cannot
+       exercise with ``scan_en`` held at 0.
+     - medium
+     - The Liberty gives the scan flops' SCD checks no condition on SCE,
+       so ``func`` cuts exactly those check arcs, with the reason beside
+       the constraint. The function mode's worst path is now functional.
+     - run 12 (trial B, worst paths by mode)
+   * - D3
+     - The tester inputs had a minimum input delay of 0 at the clock pad,
+       so the scan-in pads, which are ADC data pads, took up to 3.7 ns
+       of delay cells, and those sat on the functional ADC capture path
+       with a different delay on each bit.
+     - medium
+     - A tester timing set at 25 MHz (plan, Tester timing) gives the
+       inputs 8 to 12 ns and the outputs 8 to 12 ns, and the shift and
+       capture budgets follow it.
+     - run 12 (trial B, ``make adc-window`` before and after)
+   * - D4
+     - The core had no decap cells, because they broke rule M1.b when put
+       in after routing.
+     - low
+     - Decap cells for 1.3 nF go in before detailed routing, placed by
+       static drop and locked, and route clean.
+     - run 12 (trials C and D, DRC at sign-off)
+   * - D5
+     - The abstract's TopMetal1 and TopMetal2 obstructions covered the
+       bond pad pins, and the timing models gave 4,859,054 um2 for the
+       7,639,696 um2 die.
+     - medium
+     - Each pin shape is cut out of the obstructions on its layer and
+       above, with the layer's spacing, and the models carry the die
+       area. The read-backs fail on a covered pin and a wrong area.
+     - ``make handoff``, ``make check-handoff-faults``
 
 Some figures of the plan were corrected in the review without a fault
 behind them. The SRAM input hold at the slow corner is 1.04 to 1.07 ns on

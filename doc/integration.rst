@@ -105,6 +105,13 @@ TopMetal2, so bond wires, package and board come on top of it. The pads'
 own current is left out of the drop. The power figure does not say which
 rail carries the pad cells' share.
 
+The core holds decap cells for about 1.3 nF between ``VDD`` and ``VSS``,
+sized to hold the core supply within 5% over one cycle at the workload's
+core power (*Sarod-BPM plan*, section Floorplan). Sign-off judges static
+drop only. Dynamic drop has not been analysed, so the decap's effect on
+it is an estimate, and the board should still decouple each core pad
+pair.
+
 Power-up and reset
 ------------------
 
@@ -343,8 +350,9 @@ Scan shift (``test_mode`` and ``scan_en`` high):
   registers in the chains asynchronously
 - 760, 760 and six of 759 flops (run 10), with lockup latches where a chain
   changes clock domain. ``build/pnr/scan_chains.txt`` lists every element.
-- the tester gets 10 ns for inputs and 10 ns for outputs in the 40 ns
-  period
+- the tester drives the inputs 10 ns after each rising edge of
+  ``core_clk`` at its pad and strobes the outputs 10 ns before the next
+  one, each edge within 2 ns (*Sarod-BPM plan*, section Tester timing)
 
 Capture (``test_mode`` high, ``scan_en`` low) uses the same 40 ns clock.
 ``rst_n`` must stay high unless a reset is meant. The SRAMs are not in the
