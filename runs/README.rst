@@ -8,8 +8,10 @@ hold figure only shows where hold repair will work. Overflow is the global
 route's, in tracks. Area is the placed standard-cell area, without macros
 and pads, and in brackets the synthesized logic area. From the clock tree
 on, hold is the worst of six scenes (three modes at two corners), and
-routed figures take OpenROAD's extraction. DRC is the router's count, and
-from run 07 on the kit's deck as sign-off runs it.
+routed figures take OpenROAD's extraction, from run 12 on with the
+capacitance scaled by corner as sign-off scales it. Area leaves out the
+decap cells of run 12. DRC is the router's count, and from run 07 on the
+kit's deck as sign-off runs it.
 
 .. list-table::
    :header-rows: 1
@@ -167,6 +169,42 @@ from run 07 on the kit's deck as sign-off runs it.
      - 0
      - 736,267
      - 0e91e3f
+   * - `12 <12_release_1_1.rst>`_ A, parasitics by corner
+     - routed, slack at sign-off
+     - +0.805 (sign-off)
+     - 0.00
+     - +0.103 (sign-off)
+     - 0 (1,248 over the derated capacity)
+     - 0 (router)
+     - 744,457
+     - cc1bb12
+   * - `12 <12_release_1_1.rst>`_ B, with SCD checks cut in ``func`` and tester timing
+     - routed, slack at sign-off
+     - +1.311 (sign-off)
+     - 0.00
+     - +0.103 (sign-off)
+     - 0 (1,137 over the derated capacity)
+     - 0 (router)
+     - 735,990
+     - f3d0237
+   * - `12 <12_release_1_1.rst>`_ C, with 2.7 nF of decap
+     - GDS, sign-off stopped
+     - +1.311
+     - 0.00
+     - +0.085
+     - 0 (1,137 over the derated capacity)
+     - 0 (router)
+     - 735,614
+     - 2279eb9
+   * - `12 <12_release_1_1.rst>`_ D, with 1.3 nF of decap
+     - whole sign-off
+     - +1.311 (sign-off)
+     - 0.00
+     - +0.100 (sign-off)
+     - 0 (1,137 over the derated capacity)
+     - 0
+     - 735,893
+     - 5e61e51
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the
