@@ -11,17 +11,19 @@ pad order of each side in *Sarod-BPM plan*, section Core and die. Every
 pad with its cell, bond pad and lead is listed in *Sarod-BPM pads and
 bonding*. These notes give what the board and the package need beyond that.
 
-The figures come from run 10, the layout with the designed clock tree and
-the port registers held beside their pads, built at commit 448e4d4. Its
-whole sign-off ended with SIGNOFF PASS, and every project check passed.
-Release 1.0 (run 11, commit 0e91e3f), built from a clean checkout, gave
-the same routed layout and the same figures.
-They are read from the sign-off report (``build/signoff/sarod/report.json``),
-the timing reports beside it, the clock report of ``make check-clocks``, the
-routed DEF and the project's own checks of that layout. Every figure names
-its run, so that a later run can replace it, and a figure that did not
-change from run 09 is still given as run 10. A line that says a figure is
-not measured means that run 10 did not produce it.
+The figures come from release 1.1 (run 12). Its layout keeps the designed
+clock tree and the port registers beside their pads, has decap cells
+placed before routing, and was built with the extracted capacitance scaled
+per corner as sign-off scales it. Its whole sign-off ended with SIGNOFF
+PASS, and every project check passed.
+The figures are read from the sign-off report
+(``build/signoff/sarod/report.json``), the timing reports beside it, the
+clock report of ``make check-clocks``, the routed DEF, the decap report of
+the routing stage and the project's own checks of that layout. Every figure
+names its run, so that a later run can replace it. A figure that run 12
+read again is given as run 12 even where it did not change, and a figure
+that run 12 did not produce keeps the run that measured it. A line that
+says a figure is not measured means that run 12 did not produce it.
 
 Supplies
 --------
@@ -73,32 +75,32 @@ testbench's sustained workload run:
      - Value
      - Run
    * - power, whole chip
-     - 19.4 mW
-     - 10
+     - 19.3 mW
+     - 12
    * - of which in the pad cells
      - 10.3 mW
-     - 10
+     - 12
    * - of which in the clock network
-     - 3.3 mW
-     - 10
+     - 3.2 mW
+     - 12
    * - of which in the SRAMs
      - 0.64 mW
-     - 10
+     - 12
    * - static drop on ``VDD``
-     - 2.69 mV (0.249%), worst at die (1,381.03, 1,341.62) um
-     - 10
+     - 2.49 mV (0.230%), worst at die (1,386.00, 1,356.51) um
+     - 12
    * - static drop on ``VSS``
-     - 2.52 mV (0.233%), worst at die (1,397.72, 1,360.59) um
-     - 10
+     - 2.45 mV (0.227%), worst at die (1,398.96, 1,337.73) um
+     - 12
    * - limit per core rail, 3% of 1.08 V
      - 32.4 mV
      -
    * - drop on ``IOVDD`` and ``IOVSS``
      - not measured
-     - 10
+     - 12
    * - current per rail
      - not measured
-     - 10
+     - 12
 
 The drop is static, with each rail held ideal at its three pad pins on
 TopMetal2, so bond wires, package and board come on top of it. The pads'
@@ -107,10 +109,11 @@ rail carries the pad cells' share.
 
 The core holds decap cells for about 1.3 nF between ``VDD`` and ``VSS``,
 sized to hold the core supply within 5% over one cycle at the workload's
-core power (*Sarod-BPM plan*, section Floorplan). Sign-off judges static
-drop only. Dynamic drop has not been analysed, so the decap's effect on
-it is an estimate, and the board should still decouple each core pad
-pair.
+core power (*Sarod-BPM plan*, section Floorplan). Run 12 placed 38,029
+decap cells (467,524 um2, 1,300 pF) in the free rows before routing.
+Sign-off judges static drop only. Dynamic drop has not been analysed, so
+the decap's effect on it is an estimate, and the board should still
+decouple each core pad pair.
 
 Power-up and reset
 ------------------
@@ -205,7 +208,7 @@ uncertainty. Every input is driven by a model of ``sg13g2_buf_4`` and
 every output drives 10 pF. The clocks are taken with a 50% duty cycle.
 
 The table gives the worst slack of each port over the three corners in
-``func``, read from the sign-off timing reports of run 10. A slack is the
+``func``, read from the sign-off timing reports of run 12. A slack is the
 margin left for skew between a port's clock and data on the board, and for
 duty-cycle error of the clock.
 
@@ -221,52 +224,54 @@ duty-cycle error of the clock.
    * - ``adc_a_data`` to ``adc_a_clk``
      - data changes 1.0 to 4.0 ns after each clock edge, and each word is
        taken on the opposite edge
-     - +1.671 (slow, bit 9, rising edge)
-     - +0.982 (typical, bit 3, falling edge)
-     - 10
+     - +3.939 (slow, bit 2, falling edge)
+     - +0.809 (slow, bit 10, rising edge)
+     - 12
    * - ``adc_b_data`` to ``adc_b_clk``
      - as ADC A
-     - +1.542 (slow, bit 7, rising edge)
-     - +0.895 (slow, bit 11, falling edge)
-     - 10
+     - +4.075 (slow, bit 2, falling edge)
+     - +0.632 (slow, bit 1, rising edge)
+     - 12
    * - ``res_data``, ``res_valid`` to ``res_clk``
      - receiver needs 4.5 ns setup and 0.5 ns hold before and after the
        rising edge, 10 pF
-     - +4.854 (slow, ``res_data[3]``)
-     - +8.542 (slow, ``res_data[2]``)
-     - 10
+     - +4.791 (slow, ``res_data[0]``)
+     - +8.561 (slow, ``res_data[2]``)
+     - 12
    * - ``phase_code``, ``phase_strobe`` to ``phase_clk``
      - as the result port
-     - +4.939 (slow, ``phase_code[7]``)
-     - +8.280 (slow, ``phase_code[1]``)
-     - 10
+     - +4.931 (slow, ``phase_code[7]``)
+     - +8.241 (slow, ``phase_code[1]``)
+     - 12
    * - ``spi_mosi``, ``spi_cs_n`` to ``spi_sck``
      - change 0 to 20 ns after a rising edge, 20 MHz
-     - +25.405 (slow, ``spi_mosi``)
+     - +26.126 (slow, ``spi_mosi``)
      - not measured (see SPI below)
-     - 10
+     - 12
    * - ``spi_cs_n`` release to ``spi_sck``
      - as above
-     - +24.846 (slow, recovery)
-     - +1.000 (fast, removal)
-     - 10
+     - +26.081 (slow, recovery)
+     - +0.422 (fast, removal)
+     - 12
    * - ``spi_miso`` to ``spi_sck``
      - valid 20 ns before the rising edge, 0 ns hold
-     - +21.429 (slow)
-     - +2.666 (fast)
-     - 10
+     - +21.254 (slow)
+     - +2.709 (fast)
+     - 12
    * - ``rst_n``, ``trigger``, ``freeze``
      - at most 10 ns from the pin to the first register
-     - +6.591, +8.080, +8.006 (slow)
+     - +6.018, +7.928, +8.037 (slow)
      - not checked
-     - 10
+     - 12
 
 ADC ports. The ADC launches each word 1.0 to 4.0 ns after an edge of its
 clock, and the capture register beside the pad takes it on the opposite
 edge, 10 ns later. The ADC clocks are asynchronous to ``core_clk`` and to
-each other. The slacks assume the fast edges of the ``sg13g2_buf_4`` model
-at the pins. A slower board edge adds delay in the input pad, most on a
-falling edge (run 06), and that comes out of these slacks.
+each other. The ADC rows cover the capture registers only, since ``func``
+does not time the scan flops' SCD inputs (see What sign-off covered). The
+slacks assume the fast edges of the ``sg13g2_buf_4`` model at the pins. A
+slower board edge adds delay in the input pad, most on a falling edge
+(run 06), and that comes out of these slacks.
 
 Forwarded ports. ``res_clk`` and ``phase_clk`` are ``core_clk`` divided by
 two in the core. Each passes the same test multiplexer cell and the same
@@ -275,7 +280,7 @@ beside their pads on clock leaves of their own. Data changes on the core
 edge at which the forwarded clock falls, so at the pads it changes about
 half a forwarded period (10 ns) from each rising edge, on which the board
 samples. Into 10 pF the output pads take 3.75 ns for a transition at the
-slow corner (run 10).
+slow corner (run 12).
 
 The clock report gives the offset between clock and data at the pads. Both
 are launched by the same ``core_clk`` edge, and the table gives when that
@@ -296,31 +301,31 @@ measured.
      - Run
    * - ``res_clk``
      - slow
-     - 6.585 to 7.716
-     - -0.611 to +0.356
-     - 10
+     - 6.674 to 7.819
+     - -0.605 to +0.400
+     - 12
    * - ``phase_clk``
      - slow
-     - 6.792 to 7.972
-     - -0.831 to +0.279
-     - 10
+     - 6.951 to 8.158
+     - -0.891 to +0.281
+     - 12
    * - ``res_clk``
      - fast
-     - 2.605 to 3.298
-     - -0.380 to +0.258
-     - 10
+     - 2.583 to 3.274
+     - -0.367 to +0.277
+     - 12
    * - ``phase_clk``
      - fast
-     - 2.690 to 3.405
-     - -0.464 to +0.224
-     - 10
+     - 2.678 to 3.393
+     - -0.462 to +0.239
+     - 12
 
 SPI. The port uses mode 0 at up to 20 MHz. The frame rules (chip select
 before the first edge, after the last one and between frames) are in
 *Sarod-BPM interface*, section SPI frames. The sign-off reports keep only
-the worst path into each register. In run 10 the worst hold path into each
+the worst path into each register. In run 12 the worst hold path into each
 of the four registers that ``spi_mosi`` reaches starts at an SPI register
-(+0.631 ns at the fast corner). The hold slack of ``spi_mosi`` itself is
+(+0.493 ns at the fast corner). The hold slack of ``spi_mosi`` itself is
 therefore not in the reports, and is known only to be no smaller than
 that.
 
@@ -348,7 +353,7 @@ Scan shift (``test_mode`` and ``scan_en`` high):
 - ``core_clk`` at up to 25 MHz (40 ns)
 - ``rst_n`` high and ``spi_cs_n`` low, because both clear SPI-domain
   registers in the chains asynchronously
-- 760, 760 and six of 759 flops (run 10), with lockup latches where a chain
+- 760, 760 and six of 759 flops (run 12), with lockup latches where a chain
   changes clock domain. ``build/pnr/scan_chains.txt`` lists every element.
 - the tester drives the inputs 10 ns after each rising edge of
   ``core_clk`` at its pad and strobes the outputs 10 ns before the next
@@ -367,20 +372,20 @@ chains.
      - Hold slack (ns)
      - Run
    * - scan inputs, ``shift``
-     - +26.765 (slow)
-     - +0.308 (fast)
-     - 10
+     - +26.952 (slow)
+     - +5.987 (slow)
+     - 12
    * - scan outputs, ``shift``
-     - +19.528 (slow)
-     - +2.949 (fast)
-     - 10
+     - +17.013 (slow)
+     - +11.022 (fast)
+     - 12
    * - whole design, ``capture``
-     - +3.457 (slow)
-     - +0.025 (fast)
-     - 10
+     - +2.564 (slow)
+     - +0.100 (fast)
+     - 12
 
 A shift simulation of the routed netlist flushed all eight chains in 1,840
-cycles at 40 ns (run 10). The project writes no test patterns, and capture
+cycles at 40 ns (run 12). The project writes no test patterns, and capture
 is checked by static timing only.
 
 Memory BIST runs in function, through SPI. With ``CONTROL.ENABLE`` at 0
@@ -395,7 +400,7 @@ Keep-out for the process monitor
 
 The fab's process monitor goes in a 300 x 300 um square at the northeast
 corner of the core. In die coordinates it spans x 2,100.48 to 2,400.48 um
-and y 2,100.30 to 2,400.30 um (run 10). The floorplan derives it from the
+and y 2,100.30 to 2,400.30 um (run 12). The floorplan derives it from the
 core's upper-right corner and the side ``keepout_size`` of its settings.
 
 - The placer has a placement blockage there, and the router obstructions
@@ -409,7 +414,7 @@ core's upper-right corner and the side ``keepout_size`` of its settings.
   own shapes were not in that check.
 
 The floorplan check of the DEF and the GDS keep-out check both passed on
-run 10.
+run 12.
 
 What sign-off covered
 ---------------------
@@ -419,19 +424,22 @@ What sign-off covered
    :widths: 16 38 46
 
    * - Area
-     - Run 10 showed
+     - Run 12 showed
      - Not covered
    * - timing
-     - setup +0.552 ns and hold +0.025 ns, the worst over three modes and
-       three corners
-     - Hold at the fast corner has only +0.025 ns, at a data input of
-       the ``u_ring1`` SRAM. The routed ECO repairs hold up to +0.05 ns on
-       OpenROAD's extraction, which read +0.073 ns at the fast corner on
-       the final layout, so the flow did not see this margin as sign-off
-       does. The SRAMs' fast view is at -55 C while the cells' fast
-       corner is -40 C. The kit's extraction rules are nominal, and
-       the slow and fast corners take 1.12 and 0.88 times their
-       capacitance. The 56 nets where a bond pad abuts its pad cell have
+     - setup +1.311 ns and hold +0.100 ns, the worst over three modes and
+       three corners. The setup is in ``func`` at the slow corner, on the
+       correlator's peak search. The hold is in ``shift`` and ``capture``
+       at the fast corner, at a scan input of the window buffer. The
+       flow's routed slack was within 0.001 ns of sign-off's on the 60
+       endpoints that ``make correlation`` compares.
+     - ``func`` does not time the scan flops' setup and hold on SCD. It
+       holds ``scan_en`` at 0, and the Liberty gives those checks no
+       condition on SCE, so the constraints cut them. They are timed in
+       ``shift`` and ``capture``. The SRAMs' fast view is at -55 C while
+       the cells' fast corner is -40 C. The kit's extraction rules are
+       nominal, and the slow and fast corners take 1.12 and 0.88 times
+       their capacitance. The 56 nets where a bond pad abuts its pad cell have
        no wire, so only their pins' capacitance is counted (the router's
        extraction gave them about 1.5 pF, run 06). The hold multicycle
        of the forwarded ports is not proved by sign-off and rests on the
