@@ -8,15 +8,20 @@ baseline, and drives an 8-bit code for the board's sampling-clock delay
 line. It is one IHP SG13G2 chip with 68 pads in an 80-lead QFP, a 100 MHz
 core clock, about 35,000 cells and eight single-port SRAMs.
 
-Release 1.0 is commit 0e91e3f: from a clean checkout and an empty
-build folder, `make signoff` ended with SIGNOFF PASS and every project
-check passing, the sign-off command's release bars passed on the same
-layout, and `make handoff` built and read back every hand-off view
-(run 11).
+Release 1.1 is being made from commit ee7a209 (run 12): its layout
+(trial D) ended with SIGNOFF PASS in the work tree, and the release run
+from a clean checkout and an empty build folder (`make signoff`, the
+sign-off command's release bars and `make handoff`) has not yet ended. It
+times every corner of the flow on parasitics scaled as sign-off scales
+them, times the function mode on functional paths only, applies a tester
+timing set in shift and capture, adds decap cells and leaves the
+abstract's bond pad pins open. Release 1.0 (commit 0e91e3f, run 11) had
+setup +0.552 ns, hold +0.025 ns, 1,101 hold buffers, no decap and
+0.25% static drop.
 
 ![routed chip](doc/sarod_routed.png)
 
-The routed chip (run 11): the template, fit and result macros in column
+The routed chip (run 12): the template, fit and result macros in column
 A, the four post-mortem ring macros in column B, the gap between them
 that carries the clock trunk, the port registers beside their pads, the
 keep-out at the core's northeast corner and the pad
@@ -24,25 +29,28 @@ ring with its bond pads. The placed picture is doc/sarod_placed.png.
 
 ## Targets and results
 
-Figures are from run 11, the release run at 0e91e3f, which gave
-the same layout and figures as run 10 run 1. Timing is sign-off's, with
-extracted parasitics, 5% derates and 0.3 ns setup uncertainty, in all
-three modes at the slow, typical and fast corners. Clock figures are the
-project's clock check on the routed design with OpenROAD's extraction.
+Figures are from run 12, trial D at ee7a209, the release 1.1 candidate. Timing is
+sign-off's, with extracted parasitics, 5% derates and 0.3 ns setup
+uncertainty, in all three modes at the slow, typical and fast corners.
+Clock figures are the project's clock check on the routed design with
+OpenROAD's extraction, scaled by corner as sign-off scales it.
 
 | Target | Limit | Measured |
 |---|---|---|
-| core clock, all modes and corners | 10 ns | setup +0.552 ns, hold +0.025 ns |
+| core clock, all modes and corners | 10 ns | setup +1.311 ns, hold +0.100 ns |
+| functional worst setup of `func` | reported | slow +1.311 ns (`u_corr.u_peak.low_value[0]` to `best_value[24]`), typical +3.380 ns and fast +3.899 ns (`u_align.u_sync_start_b_fall.u_stage2` to `u_align.fall_b`) |
+| flow against sign-off, 20 worst hold endpoints a mode at the fast corner | reported (`make correlation`) | within 0.001 ns |
 | bunch spacing (`bench_bunch_cycles`) | 250 cycles | 250.0 |
 | loop latency (`bench_loop_cycles`) | 180 cycles | 154.7 |
 | synthesized cells | at most 64,000 (specification's estimate about 32,000) | 34,637 (8 lanes), the planned size |
 | SRAMs | 8 | 8 |
 | die area, frozen outline | at most 7,640,000 um2 | 2,764 um square, 7,639,696 um2; core 2,037.6 x 2,037.42 um |
-| core clock insertion | 3.5 ns | 2.02 to 2.51 ns (slow), 0.87 to 1.12 ns (fast) |
-| skew per domain with SRAM pins | 0.6 ns | 0.494 ns worst (core_clk, slow); routed, the SRAM pins lead the registers' mean by 0.12 to 0.33 ns (slow) |
+| core clock insertion | 3.5 ns | 2.09 to 2.60 ns (slow), 0.89 to 1.06 ns (fast) |
+| skew per domain with SRAM pins | 0.6 ns | 0.508 ns worst (core_clk, slow) |
 | insertion at every SRAM clock pin, per corner | reported | `runs/clock_report.rst` |
-| hold buffers | under 8% of cell area | 1,101 cells, 1.72% |
-| static IR drop | 3% per rail | 0.25% (2.7 mV) at 19.4 mW |
+| hold buffers | under 8% of cell area | 1,025 cells, 1.64% |
+| decap | sized in the plan, 1.3 nF | 38,029 cells, 467,524 um2, 1,300 pF |
+| static IR drop | 3% per rail | 0.23% (2.49 mV) at 19.3 mW |
 | DRC, LVS, antennas (sign-off) | clean | clean |
 | slew, capacitance, fanout (sign-off) | Liberty and SDC limits | met |
 | gate-level simulation, both netlists | pass | 20 of 20 |
@@ -52,10 +60,6 @@ project's clock check on the routed design with OpenROAD's extraction.
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 |
 | whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
 | release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS |
-
-The earlier sign-off of run 09 (commit 6f3681f) had the stock tree: setup
-+0.774 ns, hold +0.050 ns, insertion 1.76 to 2.21 ns and skew 0.447 ns at
-the slow corner, 926 hold buffers.
 
 ## Hand-off views
 
@@ -68,8 +72,8 @@ how they are made and what sign-off covered.
 | View | File |
 |---|---|
 | GDS with seal ring and fill | `gds/sarod_chip.gds` |
-| LEF abstract, bond pad pins by signal | `lef/sarod_chip.lef` |
-| Liberty at the slow, typical and fast corners | `lib/sarod_chip_<corner>.lib` |
+| LEF abstract, bond pad pins by signal, open from above | `lef/sarod_chip.lef` |
+| Liberty at the slow, typical and fast corners, with the die's area | `lib/sarod_chip_<corner>.lib` |
 | routed netlist, without and with supplies and physical cells | `verilog/sarod_chip.v`, `verilog/sarod_chip_pg.v` |
 | SPEF that sign-off timed, per corner | `spef/sarod_chip_<corner>.spef` |
 | SDC of `func`, `shift` and `capture` with propagated clocks | `sdc/sarod_chip_<mode>.sdc` |
@@ -96,19 +100,25 @@ Closed:
   scan stitched in eight chains, the core clock tree built as planned,
   the forwarded ports' registers beside their pads, and a routed ECO stage
   for slew, load and hold
-- the whole sign-off and the release bars (run 11), and the hand-off views
+- the whole sign-off (run 12, trial D), and the release bars and the
+  hand-off views (run 11)
+- the flow's timing correlated with sign-off's at every corner, the
+  function mode timed on functional paths only, a tester timing set for
+  shift and capture, decap in the core, and an abstract whose bond pad
+  pins are open from above (run 12)
 
 Open: nothing stands in `signoff/pending`. Not done, and said so in the
 records:
 
-- Hold at the fast corner is +0.025 ns at sign-off, on a ring SRAM's data
-  input. The routed ECO repairs hold on OpenROAD's extraction, which reads
-  that path 0.05 to 0.1 ns better than sign-off does at the fast corner,
-  so it never comes under the ECO's floor (run 10). Timing the ECO's fast corner on parasitics
-  scaled as sign-off scales them is the next step.
 - The units other than the ports' registers are placed freely, not in the
   channels first planned, because held there they lengthened every main
   flow (run 10 and the plan's Unit placement section).
+- Dynamic drop is not analysed, so the decap's effect on it is an
+  estimate.
+- The timing models cover the `func` mode only, and the package's lead
+  positions in the pad list model an evenly spaced QFP.
+- Eight read-only registers are never written by the testbench, so their
+  "writes ignored" is untested.
 
 ## Running it
 
@@ -122,13 +132,15 @@ four-state reset check (and its bad input), the register map check (and
 its bad input), then the flow through global placement with its own
 checks, the equivalence proof of the placed netlist against the RTL, the
 early sign-off of the placed DEF, and the floorplan check. `make signoff`
-(outside CI, 32 minutes on 8 threads from an empty build folder in run 11)
+(outside CI; 32 minutes on 8 threads from an empty build folder in run 11)
 builds the chip to GDS, runs the whole sign-off command and then the
 project's checks of the routed design: floorplan, keep-out, clocks, hold
-buffers, scan flush, reset, pad list, worst paths and the hand-off views'
-read-backs, each with its bad input. `make handoff` then collects the
+buffers, scan flush, reset, pad list, worst paths, the correlation with
+sign-off, the ADC capture windows and the hand-off views' read-backs, each
+with its bad input. `make handoff` then collects the
 views. Other targets: `make place`, `make route`, `make gds`, `make pads`,
-`make worst-paths`, `make tb-verilator`, `make sim-checks`.
+`make worst-paths`, `make correlation`, `make decap-capacitance`,
+`make tb-verilator`, `make sim-checks`.
 
 `make adc-window` gives the setup and hold time that each ADC data pin
 needs at its capturing clock edge, at the slow and fast corners, and the
