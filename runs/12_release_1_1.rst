@@ -427,3 +427,40 @@ the first 8,000 cells of the DEF as hold buffers, and with decap cells
 first in the DEF it renamed 7,997 decap cells, which the check leaves out
 of the standard-cell area, so the bad copy passed. The fault case now
 renames logic cells only.
+
+Release 1.1
+-----------
+
+The release run was made at b25e65e, whose layout scripts, constraints,
+RTL and bench are those of D (ee7a209 and later commits changed only
+documents), from a fresh clone and an empty build folder on 8 threads:
+``make signoff THREADS=8``, then ``signoff run signoff/sarod.toml
+--release -j 8``, then ``make handoff``. ``make signoff`` took 32 minutes:
+4 for synthesis and the flow to GDS, 25 for the sign-off command and 3 for
+the project's checks of the routed design, every one of which passed with
+its fault case failing as it should. The release bars took 30 minutes and
+``make handoff`` under one, since ``make signoff`` had already built and
+read back the views for its own checks. The layout's figures equal D's in
+every digit given here::
+
+   SIGNOFF PASS sarod: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS sarod: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: setup_slack_ns=1.3112 hold_slack_ns=0.1001 power_mw=19.325 cell_area_um2=7.3589e+05
+   PASS hold_buffers: 1025 cells, 12080 um2 of 735893 um2 (1.64%, limit 8.0%)
+   decap cells 38029, area 467524 um2, capacitance 1300.0 pF
+   correlation: 60 endpoints compared, largest difference 0.001 ns
+   PASS lef: 60 of 60 bond pad pins reachable from above, no obstruction over their 68 shapes on their own layer or above
+   PASS liberty: sarod_chip_fast_1p32V_m40C.lib gives sarod_chip an area of 7639696 um2, the die's 2764.0 x 2764.0 um
+   manifest: 15 views, commit b25e65e8af2b
+
+Sign-off's figures of the release run: static drop 2.49 mV (0.230%),
+leakage 0.077 mW, lines 99.64% and branches 99.38% covered, mutants 90%
+(27 of 30) and control mutants 95% (19 of 20) killed, bunch spacing 250
+cycles, loop latency 154.7 cycles. The ADC window summary lines are those
+of D: widest window 1.864 ns slow and 0.964 ns fast, largest pad path
+delay 2.475 ns through 4 cells. The hand-off manifest lists the views'
+checksums and the routed database, DEF, netlist, GDS, parasitics and
+sign-off report they were made from; it names the tree as modified only
+by ``doc/sarod_routed.png`` and ``runs/signoff.csv``, which ``make
+signoff`` writes. Those two files and ``runs/clock_report.rst`` are
+committed from this run.

@@ -205,6 +205,15 @@ kit's deck as sign-off runs it.
      - 0
      - 735,893
      - 5e61e51
+   * - `12 <12_release_1_1.rst>`_ release 1.1
+     - clean checkout: sign-off, release bars, hand-off views
+     - +1.311 (sign-off)
+     - 0.00
+     - +0.100 (sign-off)
+     - 0 (1,137 over the derated capacity)
+     - 0
+     - 735,893
+     - b25e65e
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the
@@ -217,8 +226,10 @@ project's checks of the routed design. On 8 threads it took 29 minutes in
 run 08, of which the command took 23, and about 45 minutes from an empty
 build folder in run 09, of which the flow to GDS took 10 and the command
 31. In run 11 it took 32 minutes from an empty build folder: 4 for the
-flow to GDS, 26 for the command and 2 for the project's checks. ``runs/clock_report.rst`` is the committed copy
+flow to GDS, 26 for the command and 2 for the project's checks. In run 12 (release 1.1) it took 32 minutes
+from an empty build folder: 4 for the flow to GDS, 25 for the command and
+3 for the project's checks. ``runs/clock_report.rst`` is the committed copy
 of the clock report that it writes to ``build/clocks/``.
 ``runs/signoff.csv`` is written by the sign-off command (``--record``) at
 the end of every ``make signoff``, and the committed copy is that of run
-11.
+12's release run.

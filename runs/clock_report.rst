@@ -7,7 +7,7 @@ function mode. A register that takes the falling edge is measured from the
 falling edge at the pad. Skew is the spread of insertion over the registers
 and SRAM clock pins of a domain that take the same edge.
 
-The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C (the SRAMs' fast view is at -55 C). Both take the same nominal parasitics, extracted with the kit's rules.
+The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C (the SRAMs' fast view is at -55 C). The routed wires are extracted with the kit's rules, and the capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off scales it.
 
 SRAM clock pins
 ---------------
@@ -21,36 +21,36 @@ SRAM clock pins
      - fast (ns)
    * - ``u_core.u_mem.u_fit.u_sram/A_CLK``
      - ``core_clk``
-     - 2.076
-     - 0.912
+     - 2.227
+     - 0.952
    * - ``u_core.u_mem.u_res.u_sram/A_CLK``
      - ``core_clk``
-     - 2.074
-     - 0.914
+     - 2.216
+     - 0.951
    * - ``u_core.u_mem.u_ring0.u_sram/A_CLK``
      - ``core_clk``
-     - 2.018
-     - 0.873
+     - 2.137
+     - 0.904
    * - ``u_core.u_mem.u_ring1.u_sram/A_CLK``
      - ``core_clk``
-     - 2.134
-     - 0.922
+     - 2.169
+     - 0.914
    * - ``u_core.u_mem.u_ring2.u_sram/A_CLK``
      - ``core_clk``
-     - 2.061
-     - 0.911
+     - 2.094
+     - 0.892
    * - ``u_core.u_mem.u_ring3.u_sram/A_CLK``
      - ``core_clk``
-     - 2.065
-     - 0.912
+     - 2.095
+     - 0.892
    * - ``u_core.u_mem.u_tpl0.u_sram/A_CLK``
      - ``core_clk``
-     - 2.091
-     - 0.923
+     - 2.127
+     - 0.908
    * - ``u_core.u_mem.u_tpl1.u_sram/A_CLK``
      - ``core_clk``
-     - 2.233
-     - 1.010
+     - 2.269
+     - 0.990
 
 Domains
 -------
@@ -69,100 +69,100 @@ Domains
      - rise
      - slow
      - 5489
-     - 2.018
-     - 2.511
-     - 0.494
+     - 2.094
+     - 2.601
+     - 0.508
    * - ``core_clk``
      - fall
      - slow
      - 4
-     - 2.904
-     - 2.904
+     - 2.896
+     - 2.897
      - 0.001
    * - ``adc_a_clk``
      - rise
      - slow
      - 228
-     - 1.425
-     - 1.564
-     - 0.139
+     - 1.511
+     - 1.669
+     - 0.159
    * - ``adc_a_clk``
      - fall
      - slow
      - 12
-     - 2.087
-     - 2.089
-     - 0.002
+     - 2.152
+     - 2.155
+     - 0.003
    * - ``adc_b_clk``
      - rise
      - slow
      - 228
-     - 1.269
-     - 1.436
-     - 0.168
+     - 1.283
+     - 1.539
+     - 0.256
    * - ``adc_b_clk``
      - fall
      - slow
      - 12
-     - 1.905
-     - 1.908
-     - 0.003
+     - 1.946
+     - 1.951
+     - 0.004
    * - ``spi_sck``
      - rise
      - slow
      - 109
-     - 1.403
-     - 1.567
-     - 0.164
+     - 1.591
+     - 1.784
+     - 0.193
    * - ``core_clk``
      - rise
      - fast
      - 5489
-     - 0.873
-     - 1.121
-     - 0.249
+     - 0.892
+     - 1.064
+     - 0.172
    * - ``core_clk``
      - fall
      - fast
      - 4
-     - 1.301
-     - 1.302
+     - 1.235
+     - 1.236
      - 0.001
    * - ``adc_a_clk``
      - rise
      - fast
      - 228
-     - 0.604
-     - 0.665
-     - 0.061
+     - 0.609
+     - 0.671
+     - 0.062
    * - ``adc_a_clk``
      - fall
      - fast
      - 12
-     - 0.879
      - 0.881
+     - 0.882
      - 0.001
    * - ``adc_b_clk``
      - rise
      - fast
      - 228
-     - 0.530
-     - 0.603
-     - 0.073
+     - 0.509
+     - 0.611
+     - 0.102
    * - ``adc_b_clk``
      - fall
      - fast
      - 12
-     - 0.801
-     - 0.803
+     - 0.791
+     - 0.793
      - 0.002
    * - ``spi_sck``
      - rise
      - fast
      - 109
-     - 0.662
-     - 0.728
-     - 0.066
+     - 0.703
+     - 0.779
+     - 0.076
 
 Forwarded ports
 ---------------
@@ -183,20 +183,20 @@ falls).
    * - ``res_clk``
      - slow
      - 9
-     - 6.585 to 7.716
-     - -0.611 to +0.356
+     - 6.674 to 7.819
+     - -0.605 to +0.400
    * - ``phase_clk``
      - slow
      - 9
-     - 6.792 to 7.972
-     - -0.831 to +0.279
+     - 6.951 to 8.158
+     - -0.891 to +0.281
    * - ``res_clk``
      - fast
      - 9
-     - 2.605 to 3.298
-     - -0.380 to +0.258
+     - 2.583 to 3.274
+     - -0.367 to +0.277
    * - ``phase_clk``
      - fast
      - 9
-     - 2.690 to 3.405
-     - -0.464 to +0.224
+     - 2.678 to 3.393
+     - -0.462 to +0.239
