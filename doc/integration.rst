@@ -11,7 +11,7 @@ pad order of each side in *Sarod-BPM plan*, section Core and die. Every
 pad with its cell, bond pad and lead is listed in *Sarod-BPM pads and
 bonding*. These notes give what the board and the package need beyond that.
 
-The figures come from release 1.1 (run 12). Its layout keeps the designed
+The figures come from release 1.1 (run 12, commit b25e65e). Its layout keeps the designed
 clock tree and the port registers beside their pads, has decap cells
 placed before routing, and was built with the extracted capacitance scaled
 per corner as sign-off scales it. Its whole sign-off ended with SIGNOFF

@@ -8,10 +8,10 @@ baseline, and drives an 8-bit code for the board's sampling-clock delay
 line. It is one IHP SG13G2 chip with 68 pads in an 80-lead QFP, a 100 MHz
 core clock, about 35,000 cells and eight single-port SRAMs.
 
-Release 1.1 is being made from commit ee7a209 (run 12): its layout
-(trial D) ended with SIGNOFF PASS in the work tree, and the release run
-from a clean checkout and an empty build folder (`make signoff`, the
-sign-off command's release bars and `make handoff`) has not yet ended. It
+Release 1.1 is commit b25e65e: from a clean checkout and an empty build
+folder, `make signoff` ended with SIGNOFF PASS and every project check
+passing, the sign-off command's release bars passed on the same layout,
+and `make handoff` built and read back every hand-off view (run 12). It
 times every corner of the flow on parasitics scaled as sign-off scales
 them, times the function mode on functional paths only, applies a tester
 timing set in shift and capture, adds decap cells and leaves the
@@ -29,7 +29,8 @@ ring with its bond pads. The placed picture is doc/sarod_placed.png.
 
 ## Targets and results
 
-Figures are from run 12, trial D at ee7a209, the release 1.1 candidate. Timing is
+Figures are from run 12, the release 1.1 run at b25e65e, which gave the
+same layout and figures as its trial D. Timing is
 sign-off's, with extracted parasitics, 5% derates and 0.3 ns setup
 uncertainty, in all three modes at the slow, typical and fast corners.
 Clock figures are the project's clock check on the routed design with
@@ -100,8 +101,7 @@ Closed:
   scan stitched in eight chains, the core clock tree built as planned,
   the forwarded ports' registers beside their pads, and a routed ECO stage
   for slew, load and hold
-- the whole sign-off (run 12, trial D), and the release bars and the
-  hand-off views (run 11)
+- the whole sign-off and the release bars (run 12), and the hand-off views
 - the flow's timing correlated with sign-off's at every corner, the
   function mode timed on functional paths only, a tester timing set for
   shift and capture, decap in the core, and an abstract whose bond pad
@@ -132,7 +132,7 @@ four-state reset check (and its bad input), the register map check (and
 its bad input), then the flow through global placement with its own
 checks, the equivalence proof of the placed netlist against the RTL, the
 early sign-off of the placed DEF, and the floorplan check. `make signoff`
-(outside CI; 32 minutes on 8 threads from an empty build folder in run 11)
+(outside CI, 32 minutes on 8 threads from an empty build folder in run 12)
 builds the chip to GDS, runs the whole sign-off command and then the
 project's checks of the routed design: floorplan, keep-out, clocks, hold
 buffers, scan flush, reset, pad list, worst paths, the correlation with
