@@ -1,7 +1,22 @@
 .DEFAULT_GOAL := all
 
-TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-RTL := $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("design.json"))["files"] for f in sorted(glob.glob(p))))')
+# RELEASES
+# Release 1.1 is built from the files at the top. Release 1.2 is release
+# 1.1 with the functional ECO in eco/: make applies its patch to a copy in
+# build/eco1/src, and make ECO=1 works on that copy and on the ECO's layout,
+# in build/eco1.
+ECO ?=
+ECO_DIR := build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/phase_limits.patch
+ifeq ($(ECO),1)
+DESIGN := $(ECO_SRC)/design.json
+else
+DESIGN := design.json
+endif
+
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
+RTL := $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("$(DESIGN)"))["files"] for f in sorted(glob.glob(p))))')
 LANES ?= 8
 THREADS ?= 8
 EQUIVALENCE_BUDGET ?= 900
@@ -14,7 +29,7 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FUNC_SDC := constraints/func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
-BUILD := build
+BUILD := $(if $(filter 1,$(ECO)),$(ECO_DIR),build)
 STAMPS := $(BUILD)/stamps
 ifeq ($(LANES),8)
 SYNTH_DIR := $(BUILD)/synth
@@ -38,6 +53,8 @@ export PNR_DIR
 export SDC_FILES := $(FUNC_SDC)
 export SDC_DIR := constraints
 
+CHECKS_DIR := $(BUILD)/checks
+
 include tools/tools.mk
 
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl
@@ -49,7 +66,7 @@ PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report_
 .PHONY: all synth floorplan place flow-checks picture equivalence early check-floorplan check-faults
 .PHONY: cts route final gds signoff check-floorplan-routed check-gds-keepout sim-checks-routed routed-picture check-clocks check-hold-buffers check-backend-faults
 .PHONY: ci-flow ci clean-flow FORCE
-.PHONY: handoff check-handoff-faults decap-capacitance correlation
+.PHONY: handoff handoff-views check-handoff-faults decap-capacitance correlation signoff-layout eco1-src ci-eco
 
 all: place picture
 
@@ -77,8 +94,28 @@ $(STAMPS)/flow-checks: $(PLACED) $(FLOW_COMMON) flow/checks.tcl $(CONSTRAINTS) F
 $(STAMPS)/picture: $(PNR_DIR)/3_place.def flow/picture.tcl FORCE
 	$(call content_stamp,)
 
-$(STAMPS)/equivalence: $(PNR_DIR)/3_place.v $(NETLIST) $(RTL) tools/tools.mk FORCE
+EQUIVALENCE_NETLIST := $(PNR_DIR)/$(if $(filter 1,$(ECO)),6_final,3_place).v
+
+$(STAMPS)/equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST) $(RTL) tools/tools.mk FORCE
 	$(call content_stamp,$(EQUIVALENCE_BUDGET))
+
+# RELEASE 1.2 SOURCES
+# Release 1.1's RTL, bench, model, cases and design description are copied
+# and patched. The copy is made again whenever the patch or one of them
+# changes.
+ECO_SOURCES := rtl tb model tests design.json
+ECO_SOURCE_FILES := $(shell find $(ECO_SOURCES) -type f -not -path '*/__pycache__/*')
+
+.PHONY: eco1-src
+
+eco1-src: $(ECO_SRC)/patched
+
+$(ECO_SRC)/patched: $(ECO_PATCH) $(ECO_SOURCE_FILES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	tar -cf - --exclude=__pycache__ $(ECO_SOURCES) | tar -xf - -C $(ECO_SRC)
+	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
+	touch $@
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -88,6 +125,9 @@ $(NETLIST): $(STAMPS)/synth-lanes$(LANES)
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/summary.rpt
 
+TIMING_REPORTS := flow/report_timing.tcl flow/report_scan_enable.tcl
+
+ifneq ($(ECO),1)
 # FLOORPLAN, PADS, MACROS, SCAN SWAP AND POWER GRID
 floorplan: $(PNR_DIR)/2_floorplan.odb
 
@@ -108,7 +148,6 @@ $(PLACED) $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt
 # Each stage reads the database of the one before and writes its own, with a
 # DEF beside it. A stage runs again when its input, its scripts or the
 # constraints change.
-TIMING_REPORTS := flow/report_timing.tcl flow/report_scan_enable.tcl
 BACKEND_STAGES := 4_1_cts 4_2_repair 5_1_grt 5_2_antenna 5_3_route 5_4_eco 6_1_fill 6_final
 stage_input_4_1_cts := 3_place
 stage_input_4_2_repair := 4_1_cts
@@ -150,6 +189,10 @@ $(PNR_DIR)/5_3_route.spef $(PNR_DIR)/5_3_route_slow.spef $(PNR_DIR)/5_3_route_fa
 	EXTRACT_DEF=$< EXTRACT_SPEF=$@ EXTRACT_ODB=$(PNR_DIR)/5_3_route_openroad.odb \
 	  LAYOUT_LEFS="$(LAYOUT_LEFS)" openroad -no_init -exit flow/extract.tcl \
 	  > $(PNR_DIR)/5_3_route_extract.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/5_3_route_extract.log; exit 1; }
+
+else
+include flow/eco1.mk
+endif
 
 # Extraction and the routed timing of every scene.
 $(PNR_DIR)/6_final.spef $(PNR_DIR)/6_final_slow.spef $(PNR_DIR)/6_final_fast.spef $(PNR_DIR)/6_final_openroad.odb &: \
@@ -365,23 +408,43 @@ check-adc-window-faults: $(ADC_WINDOW_DIR)/window_slow.tsv $(ADC_WINDOW_DIR)/win
 # SIGN-OFF
 # The command judges the whole chip, and the project's own checks cover the
 # rest on the routed design. Every check runs, even after one has failed.
-SIGNOFF_DIR := $(BUILD)/signoff/sarod
+SIGNOFF_NAME := $(if $(filter 1,$(ECO)),sarod_eco1,sarod)
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_DIR := $(BUILD)/signoff/$(SIGNOFF_NAME)
+ROUTED_PICTURE := doc/$(if $(filter 1,$(ECO)),sarod_eco1_routed,sarod_routed).png
 ROUTED_CHECKS := check-floorplan-routed check-gds-keepout check-clocks check-hold-buffers check-backend-faults \
                  sim-checks-routed check-pads check-pads-faults worst-paths check-record-faults check-handoff-faults \
                  correlation adc-window check-adc-window-faults
+ifeq ($(ECO),1)
+ROUTED_CHECKS += equivalence check-eco-frozen check-eco-frozen-faults eco1-gds-diff eco1-servo-paths
+endif
 
-signoff: $(GDS) $(PNR_DIR)/6_final_openroad.odb $(PNR_DIR)/reports/6_final_summary.rpt doc/sarod_routed.png
+# Release 1.2 is also held to the release bars, in a run of its own, since
+# a run that records its figures cannot apply them.
+ifeq ($(ECO),1)
+signoff: signoff-layout
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff-release \
+	  > $(BUILD)/signoff/$(SIGNOFF_NAME)-release.log 2>&1; echo $$? > $(BUILD)/signoff/$(SIGNOFF_NAME)-release.status
+	@tail -n 40 $(BUILD)/signoff/$(SIGNOFF_NAME)-release.log
+	test "$$(cat $(BUILD)/signoff/$(SIGNOFF_NAME)-release.status)" = 0
+else
+signoff: signoff-layout
+	$(MAKE) eco1-src
+	$(MAKE) ECO=1 signoff
+endif
+
+signoff-layout: $(GDS) $(PNR_DIR)/6_final_openroad.odb $(PNR_DIR)/reports/6_final_summary.rpt $(ROUTED_PICTURE)
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/sarod.toml -j $(THREADS) --record --out $(SIGNOFF_DIR) > $(BUILD)/signoff/sarod.log 2>&1; \
-	  echo $$? > $(BUILD)/signoff/sarod.status
-	@tail -n 40 $(BUILD)/signoff/sarod.log
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_DIR) \
+	  > $(BUILD)/signoff/$(SIGNOFF_NAME).log 2>&1; echo $$? > $(BUILD)/signoff/$(SIGNOFF_NAME).status
+	@tail -n 40 $(BUILD)/signoff/$(SIGNOFF_NAME).log
 	@failed=""; \
 	for check in $(ROUTED_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  grep -h -E '^(PASS|FAIL) |PASS: |: PASS$$' $(BUILD)/signoff/$$check.log | tail -20; \
 	done; \
 	test -z "$$failed" || { echo "project checks failed:$$failed (logs in $(BUILD)/signoff)"; exit 1; }
-	test "$$(cat $(BUILD)/signoff/sarod.status)" = 0
+	test "$$(cat $(BUILD)/signoff/$(SIGNOFF_NAME).status)" = 0
 
 # CORRELATION
 # The flow's routed timing beside sign-off's: worst slack by mode and corner,
@@ -448,7 +511,7 @@ $(EQUIVALENCE_DIR)/passed: $(STAMPS)/equivalence
 	$(REFERENCE) --top $(TOP) -G LANES=$(LANES) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	  -o $(EQUIVALENCE_DIR)/in/reference.v --findings $(EQUIVALENCE_DIR)/in/findings.txt $(RTL) \
 	  > $(EQUIVALENCE_DIR)/reference.log 2>&1 || { tail -20 $(EQUIVALENCE_DIR)/reference.log; exit 1; }
-	cp $(PNR_DIR)/3_place.v $(EQUIVALENCE_DIR)/in/netlist.v
+	cp $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR)/in/hints
 	$(call pad_models,$(EQUIVALENCE_DIR)/in/pads.v)
 	$(call equivalence_job,$(EQUIVALENCE_DIR)/job.yaml)
@@ -482,6 +545,14 @@ ci:
 	$(MAKE) check-reset-x check-reset-x-bad
 	$(MAKE) check-register-map check-register-map-faults
 	$(MAKE) ci-flow
+	$(MAKE) eco1-src
+	$(MAKE) ECO=1 ci-eco
+
+# Release 1.2's sources: its model, cases, design description and bench.
+ci-eco:
+	python3 $(ECO_SRC)/model/test_model.py
+	python3 $(ECO_SRC)/tests/gen_cases.py --check
+	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(THREADS) --out $(BUILD)/signoff-ci
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIVALENCE_DIR) $(STAMPS)
@@ -670,7 +741,17 @@ handoff_corner_order = awk '/^CLOCK TO OUTPUT/ { if (count && ($$6 >= early || $
   early = $$6; late = $$7; count++; print FILENAME ": " $$0 } \
   END { exit !(count == $(words $(HANDOFF_CORNERS)) && !reversed) }' $(1)
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/corner_order.txt $(HANDOFF_PADS)
+# The chip handed over is release 1.2, so make handoff makes the views of
+# the ECO's layout. make handoff-views makes those of the layout at hand.
+ifeq ($(ECO),1)
+handoff: handoff-views
+else
+handoff:
+	$(MAKE) eco1-src
+	$(MAKE) ECO=1 handoff-views
+endif
+
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/corner_order.txt $(HANDOFF_PADS)
 	python3 scripts/handoff/manifest.py --views $(HANDOFF_DIR) --layout $(HANDOFF_STAMP) \
 	  --signoff-report $(SIGNOFF_DIR)/report.json --gds $(GDS) --out $(HANDOFF_MANIFEST)
 

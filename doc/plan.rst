@@ -1096,3 +1096,53 @@ the rule would ask of a new netlist beside it.
      - 2,764 um
    * - die area
      - 7,639,696 um2
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds ``PHASE_LIMITS`` (0x14) and holds the servo's code between
+its limits. It is made as a functional ECO on release 1.1's routed
+database, not as a new layout, so the floorplan, the placement of every
+release 1.1 cell, the clock tree and the pin shapes stay as they are. The
+change adds no pipeline stage: the limits act inside the servo's third
+stage, where the saturation was, so the loop keeps its 3 servo cycles.
+
+The size of the ECO follows from the patched synthesis. The equivalence
+checker compares it with release 1.1's synthesis, with the 16 new registers
+cut out and their outputs made free inputs on both sides. Registers pair by
+name, and exactly 32 points differ: the data inputs of the accumulator
+``acc[15:0]`` and of the read data register ``reg_rdata[15:0]``. Their
+fan-in cones in the patched synthesis are copied back to register outputs.
+The copy stops early at a gate that has a structural twin in release 1.1's
+synthesis, where the routed netlist still holds a cell of that name and
+function, and takes that cell's net instead (59 such gates). 625 gates are
+copied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells
+   * - new registers (``code_min``, ``code_max``)
+     - 16
+   * - gates copied from the patched synthesis
+     - 625
+   * - cone cells added
+     - 641
+   * - allowance for slew and hold repair on the new nets, 5%
+     - 32
+   * - limit on cells added (goal ``cells_added``)
+     - 673
+   * - start cells moved (goal ``cells_moved``)
+     - 0
+
+The new cells go into filler and decap sites within 12 rows of the mean
+position of the cells they connect to, filler first. A decap site counts as
+20 um of extra distance, so decap is taken out only where no filler run is
+wide enough nearby. The gates that drove only the old inputs of the changed
+registers are swept, with the antenna diodes on their nets. Each new
+register takes the clock leaf, reset net and scan enable of the nearest
+release 1.1 register with its clock and reset, and joins the scan chain of
+the nearest such register, among the chains that stay within 6 flops of
+each other (the floorplan check allows 1% of the mean length, about 7).
+Only the nets whose pins changed lose their wires and are routed again.
