@@ -611,7 +611,8 @@ check-record-faults:
 
 # PAD AND BOND LIST
 # doc/pads.rst is generated from the routed DEF and committed. check-pads
-# makes it again in the build folder and fails when the two differ.
+# makes it again in the build folder and fails when the two differ below
+# the first line, which names the DEF, so that it serves both releases.
 PADS_DIR := $(BUILD)/pads
 PAD_LIST = python3 scripts/pad_list.py --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 PAD_SWAP := pad_trigger pad_adc_b_data_3 IO_BOND_pad_trigger IO_BOND_pad_adc_b_data_3
@@ -624,7 +625,9 @@ pads: $(PNR_DIR)/6_final.def scripts/pad_list.py
 check-pads: $(PNR_DIR)/6_final.def scripts/pad_list.py
 	@mkdir -p $(PADS_DIR)
 	$(PAD_LIST) --def $< --out $(PADS_DIR)/pads.rst
-	diff -u doc/pads.rst $(PADS_DIR)/pads.rst || { echo "FAIL pads: doc/pads.rst differs from $<, run make pads"; exit 1; }
+	tail -n +2 doc/pads.rst > $(PADS_DIR)/committed.body
+	tail -n +2 $(PADS_DIR)/pads.rst > $(PADS_DIR)/built.body
+	diff -u $(PADS_DIR)/committed.body $(PADS_DIR)/built.body || { echo "FAIL pads: doc/pads.rst differs from $<, run make pads"; exit 1; }
 	@echo "PASS pads"
 
 # The trigger pad of the east side and adc_b_data[3] of the north side trade

@@ -1129,12 +1129,18 @@ copied.
      - 625
    * - cone cells added
      - 641
-   * - allowance for slew and hold repair on the new nets, 5%
-     - 32
+   * - allowance for slew, load and fanout repair on the touched nets, 10%
+     - 64
    * - limit on cells added (goal ``cells_added``)
-     - 673
+     - 705
    * - start cells moved (goal ``cells_moved``)
      - 0
+
+The allowance is larger than the share of buffers that repair added in
+the release 1.1 flow (788 for 34,637 synthesized cells, 2.3%), because
+the cone's inputs attach to nets that already carry their loads, and a
+leaf net that passes the fanout limit of 8 takes a buffer for one new
+load.
 
 The new cells go into filler and decap sites within 12 rows of the mean
 position of the cells they connect to, filler first. A decap site counts as

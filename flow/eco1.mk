@@ -72,11 +72,11 @@ $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v &: $(STAMPS)/
 	$(PLACE_ROUTE) flow/eco1_final.tcl > $(PNR_DIR)/6_final.log 2>&1 || { tail -30 $(PNR_DIR)/6_final.log; exit 1; }
 
 # PICTURE
-# The ECO's part of the routed layout, drawn from the DEF, with its gates,
-# new registers and filler marked.
-doc/sarod_eco1_routed.png: $(PNR_DIR)/6_final.def $(PNR_DIR)/reports/eco1_cone.rpt scripts/eco_picture.py
-	python3 scripts/eco_picture.py --def $< --lef-dir $(PLATFORM_DIR)/lef --cone-report $(PNR_DIR)/reports/eco1_cone.rpt \
-	  --prefix eco1 --resolution 0.6 --out $(PNR_DIR)/eco1_routed.png
+# The ECO's part of the routed layout, drawn from the DEF, with the cells
+# that the ECO added marked by kind.
+doc/sarod_eco1_routed.png: $(PNR_DIR)/6_final.def $(PNR_DIR)/reports/eco1_1_edit_added.txt scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< --lef-dir $(PLATFORM_DIR)/lef --added $(PNR_DIR)/reports/eco1_1_edit_added.txt \
+	  --resolution 0.6 --out $(PNR_DIR)/eco1_routed.png
 	mv $(PNR_DIR)/eco1_routed.png $@
 
 # FROZEN EXCEPTIONS
@@ -135,19 +135,20 @@ ECO_PATHS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # $(1) is the layout (release or eco), $(2) its netlist, $(3) its sign-off
 # folder and $(4) the corner.
-eco_paths_run = PATHS_CORNER=$(4) PATHS_LIBS="$(HANDOFF_LIBS_$(4))" PATHS_NETLIST=$(2) PATHS_TOP=$(TOP) \
-  PATHS_SDC=$(FUNC_SDC) PATHS_SPEF=$(3)/parasitics/$(4).spef PATHS_TO='$(ECO_PATHS_TO)' \
+eco_paths_run = mkdir -p $(ECO_PATHS_DIR) && PATHS_CORNER=$(4) PATHS_LIBS="$(HANDOFF_LIBS_$(4))" PATHS_NETLIST=$(2) \
+  PATHS_TOP=$(TOP) PATHS_SDC=$(FUNC_SDC) PATHS_SPEF=$(3)/parasitics/$(4).spef PATHS_TO='$(ECO_PATHS_TO)' \
   PATHS_OUT=$(ECO_PATHS_DIR)/$(1)_$(4).tsv sta -no_init -exit scripts/endpoint_paths.tcl \
   > $(ECO_PATHS_DIR)/$(1)_$(4).log 2>&1 && grep -q '^PATHS' $(ECO_PATHS_DIR)/$(1)_$(4).log || \
-  { tail -5 $(ECO_PATHS_DIR)/$(1)_$(4).log; exit 1; }
+  { rm -f $(ECO_PATHS_DIR)/$(1)_$(4).tsv; tail -5 $(ECO_PATHS_DIR)/$(1)_$(4).log; exit 1; }
 
-eco1-servo-paths: scripts/endpoint_paths.tcl
-	rm -rf $(ECO_PATHS_DIR)
-	mkdir -p $(ECO_PATHS_DIR)
-	$(foreach corner,$(ECO_PATHS_CORNERS),$(call eco_paths_run,release,$(ECO_START_DIR)/6_final.v,build/signoff/sarod,$(corner))
-	)
-	$(foreach corner,$(ECO_PATHS_CORNERS),$(call eco_paths_run,eco,$(PNR_DIR)/6_final.v,$(SIGNOFF_DIR),$(corner))
-	)
-	cat $(ECO_PATHS_DIR)/release_*.tsv | sed 's/^/release 1.1\t/' > $(ECO_PATHS_DIR)/servo_paths.tsv
-	cat $(ECO_PATHS_DIR)/eco_*.tsv | sed 's/^/release 1.2\t/' >> $(ECO_PATHS_DIR)/servo_paths.tsv
+$(ECO_PATHS_DIR)/release_%.tsv: scripts/endpoint_paths.tcl FORCE
+	$(call eco_paths_run,release,$(ECO_START_DIR)/6_final.v,build/signoff/sarod,$*)
+
+$(ECO_PATHS_DIR)/eco_%.tsv: scripts/endpoint_paths.tcl FORCE
+	$(call eco_paths_run,eco,$(PNR_DIR)/6_final.v,$(SIGNOFF_DIR),$*)
+
+eco1-servo-paths: $(foreach corner,$(ECO_PATHS_CORNERS),$(ECO_PATHS_DIR)/release_$(corner).tsv $(ECO_PATHS_DIR)/eco_$(corner).tsv)
+	{ for corner in $(ECO_PATHS_CORNERS); do sed 's/^/release 1.1\t/' $(ECO_PATHS_DIR)/release_$$corner.tsv; done; \
+	  for corner in $(ECO_PATHS_CORNERS); do sed 's/^/release 1.2\t/' $(ECO_PATHS_DIR)/eco_$$corner.tsv; done; \
+	} > $(ECO_PATHS_DIR)/servo_paths.tsv
 	cat $(ECO_PATHS_DIR)/servo_paths.tsv

@@ -48,6 +48,16 @@ foreach name $eco_released_nets {
 # Logic that drove only the changed registers' old inputs goes, with the
 # antenna diodes on its nets.
 set removed_cells {}
+set freed_sites {}
+proc take_out {inst} {
+  global removed_cells freed_sites
+  lappend removed_cells [$inst getName]
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    lappend freed_sites [list [$box xMin] [$box xMax] [$box yMin]]
+  }
+  odb::dbInst_destroy $inst
+}
 set work $eco_released_nets
 while {[llength $work]} {
   set net [$block findNet [lindex $work end]]
@@ -72,8 +82,7 @@ while {[llength $work]} {
     continue
   }
   foreach diode $diodes {
-    lappend removed_cells [$diode getName]
-    odb::dbInst_destroy $diode
+    take_out $diode
   }
   foreach iterm [$driver getITerms] {
     set input [$iterm getNet]
@@ -83,16 +92,17 @@ while {[llength $work]} {
       lappend work [$input getName]
     }
   }
-  lappend removed_cells [$driver getName]
-  odb::dbInst_destroy $driver
+  take_out $driver
   dict unset touched_nets [$net getName]
   odb::dbNet_destroy $net
 }
 puts "ECO swept [llength $removed_cells] cells"
 
 # ROWS OF FILL
-# Each row holds its filler, decap and freed intervals, sorted by x, as
-# {x0 x1 kind name}. The rows' orientations come from the floorplan.
+# Each row holds its filler, decap and free intervals, sorted by x, as
+# {x0 x1 kind name}. The sites of the swept cells are free from the start,
+# and what the new cells leave of them is filled again, since a hole in a
+# row breaks the N-well. The rows' orientations come from the floorplan.
 set row_orient {}
 set row_grid {}
 foreach row [$block getRows] {
@@ -110,6 +120,10 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   dict lappend spaces $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $kind [$inst getName]]
+}
+foreach site $freed_sites {
+  lassign $site x0 x1 y
+  dict lappend spaces $y [list $x0 $x1 free ""]
 }
 dict for {y intervals} $spaces {
   dict set spaces $y [lsort -integer -index 0 $intervals]

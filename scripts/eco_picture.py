@@ -2,8 +2,9 @@
 """Draws the part of a routed DEF that an ECO changed, with its cells marked.
 
 Every placed cell is drawn from the DEF and the LEF sizes: logic grey, fill
-and decap dark, macros green, the ECO's gates red, its new registers yellow
-and its filler blue. The frame holds the ECO's cells with a margin.
+and decap dark, macros green, the ECO's gates red, its repair buffers
+orange, its new registers yellow and its filler blue. The ECO's edit stage
+lists the cells it added, by kind. The frame holds them with a margin.
 """
 import argparse
 import glob
@@ -20,6 +21,7 @@ COLOURS = {
     "space": (60, 60, 70),
     "macro": (90, 170, 90),
     "gate": (230, 40, 40),
+    "buffer": (250, 140, 20),
     "register": (250, 220, 30),
     "filler": (60, 140, 240),
 }
@@ -70,26 +72,26 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef-dir", required=True)
-    parser.add_argument("--cone-report", required=True, help="lists the new registers")
-    parser.add_argument("--prefix", required=True, help="of the ECO's own cells")
+    parser.add_argument("--added", required=True, help="the edit stage's list of added cells, a kind and a name a line")
     parser.add_argument("--resolution", type=float, default=0.5, help="microns a pixel")
     parser.add_argument("--margin", type=float, default=40.0, help="microns round the ECO's cells")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef_dir)
-    registers = {line.split(" ", 1)[1].strip() for line in open(args.cone_report) if line.startswith("register ")}
+    added = {}
+    for line in open(args.added):
+        words = line.split()
+        if len(words) != 2 or words[0] not in ("register", "gate", "buffer", "filler"):
+            sys.exit(f"Error: cannot read '{line.rstrip()}' in {args.added}")
+        added[words[1].replace("\\", "")] = words[0]
     components = read_components(args.def_file)
     if not components:
         sys.exit(f"Error: no placed component in {args.def_file}")
 
     def kind(name, master):
-        if name in registers:
-            return "register"
-        if name.startswith(args.prefix + "_fill"):
-            return "filler"
-        if name.startswith(args.prefix + "_"):
-            return "gate"
+        if name in added:
+            return added[name]
         if master.startswith("RM_"):
             return "macro"
         if re.match(r"sg13g2_(fill|decap)_", master):
@@ -97,12 +99,10 @@ def main():
         return "logic"
 
     # FRAME
-    marked = [c for c in components if kind(c[0], c[1]) in ("register", "gate", "filler")]
-    if not marked:
-        sys.exit(f"Error: no cell of the ECO is in {args.def_file}")
-    missing = registers - {c[0] for c in marked}
-    if missing:
-        sys.exit(f"Error: the new register {sorted(missing)[0]} is not in {args.def_file}")
+    marked = [c for c in components if c[0] in added]
+    missing = set(added) - {c[0] for c in marked}
+    if not added or missing:
+        sys.exit(f"Error: {len(missing)} of the {len(added)} added cells are not in {args.def_file}")
     x_min = min(c[2] for c in marked) - args.margin
     y_min = min(c[3] for c in marked) - args.margin
     x_max = max(c[2] + sizes[c[1]][0] for c in marked) + args.margin
@@ -114,7 +114,7 @@ def main():
 
     # CELLS
     # Marked cells are drawn last, so that they lie on top.
-    order = {"space": 0, "logic": 1, "macro": 1, "filler": 2, "gate": 3, "register": 4}
+    order = {"space": 0, "logic": 1, "macro": 1, "filler": 2, "gate": 3, "buffer": 3, "register": 4}
     counts = {}
     for name, master, x, y, orient in sorted(components, key=lambda c: order[kind(c[0], c[1])]):
         if master not in sizes:
@@ -138,7 +138,7 @@ def main():
             image[height - top:height - bottom, left:right] = colour
     write_png(args.out, image)
     print(f"PICTURE {width} x {height} pixels at {args.resolution} um, from ({x_min:.1f}, {y_min:.1f}) to "
-          f"({x_max:.1f}, {y_max:.1f}) um: " + ", ".join(f"{counts.get(k, 0)} {k}" for k in ("gate", "register", "filler")))
+          f"({x_max:.1f}, {y_max:.1f}) um: " + ", ".join(f"{counts.get(k, 0)} {k}" for k in ("gate", "buffer", "register", "filler")))
 
 
 if __name__ == "__main__":

@@ -169,11 +169,11 @@ max = 3.5
 
 # ECO TARGETS
 # No start cell moves, and the ECO adds no more cells than the plan derives
-# from the patched synthesis's cone: 641 cells and 5% for repair buffers.
+# from the patched synthesis's cone: 641 cells and 10% for repair buffers.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 673
+max = 705
