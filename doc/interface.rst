@@ -8,6 +8,10 @@ for the board's sampling-clock delay line. This note gives what is seen at
 the pins and over SPI, fully enough to write a testbench from it. The core
 clock is 100 MHz, so a sample period is two core cycles.
 
+This note describes release 1.2. Release 1.1 differs only in lacking the
+phase code limits: it has no ``PHASE_LIMITS`` register, and its servo
+saturates at 0 and 65535.
+
 Pins
 ----
 
@@ -168,7 +172,7 @@ block is unmapped. Reset leaves the memories as they were.
      - Width
      - Access
      - Reset
-   * - 0x0000 to 0x0013
+   * - 0x0000 to 0x0014
      - registers
      - 32
      - see Registers
@@ -376,6 +380,13 @@ trigger or bunch step in that cycle still sees the old value.
      - 32
      - 0
      - 31:0 free
+   * - 0x14
+     - ``PHASE_LIMITS``
+     - RW
+     - 16
+     - 0xFF00
+     - 7:0 ``CODE_MIN``, 15:8 ``CODE_MAX`` (from release 1.2, which adds
+       this register; release 1.1 reads 0 here and ignores writes)
 
 ``ENABLE`` and ``ACTIVE_SET`` take effect at the next accepted trigger.
 ``STATUS.IDLE`` is 1 when ``ENABLE`` is 0 and no bunch is in flight (no
@@ -414,15 +425,30 @@ Validity. The bunch is valid when ``c_p*`` is greater than ``THRESHOLD``
 Servo. For every processed bunch the error is
 ``e = (p* mod 16) - TARGET`` taken modulo 16 as a signed 4-bit number
 (-8 to 7). The servo keeps a 16-bit unsigned accumulator ``acc`` and the
-last error ``e_prev``. For a valid bunch with ``SERVO_ENABLE`` = 1:
-``acc = clamp(acc + KP * (e - e_prev) + KI * e, 0, 65535)`` and
-``e_prev = e``. Otherwise both hold. ``phase_code`` is ``acc[15:8]``.
+last error ``e_prev``, and holds ``acc`` between ``L = CODE_MIN * 256`` and
+``H = CODE_MAX * 256 + 255``. A ``CODE_MAX`` below ``CODE_MIN`` acts as
+equal to it, so the code is then held at ``CODE_MIN``. Every processed
+bunch writes ``acc``. For a valid bunch with ``SERVO_ENABLE`` = 1:
+``acc = clamp(acc + KP * (e - e_prev) + KI * e, L, H)`` and
+``e_prev = e``. For any other bunch ``acc = clamp(acc, L, H)`` and
+``e_prev`` holds. ``phase_code`` is ``acc[15:8]``. At the reset value of
+``PHASE_LIMITS`` (L = 0, H = 65535) the servo behaves as in release 1.1.
 Reset sets ``acc`` to 0x8000 and ``e_prev`` to 0, and ``SERVO_LOAD`` sets
-``acc`` to ``PHASE_INIT * 256`` and ``e_prev`` to 0. A ``SERVO_LOAD`` that
-meets a bunch's update acts right after it: that bunch's strobe shows the
-updated code, ``PHASE`` shows the loaded code at once, and the pins show it
-at the next strobe. Gains, target and threshold are sampled when the peak
-is known.
+``acc`` to ``clamp(PHASE_INIT * 256, L, H)`` and ``e_prev`` to 0. A
+``SERVO_LOAD`` that meets a bunch's update acts right after it: that
+bunch's strobe shows the updated code, ``PHASE`` shows the loaded code at
+once, and the pins show it at the next strobe.
+
+Gains, target and threshold are sampled when the peak is known. The limits
+are sampled two core cycles later, at the core clock edge that writes
+``acc``, which comes one or two core cycles before the bunch's
+``phase_strobe`` rises at its pin. A load takes the limits at the edge on
+which it acts. A ``PHASE_LIMITS`` write taken in the cycle that ends at
+that edge is therefore not used by that bunch or load, and acts from the
+next one. A write of the limits never moves ``acc`` by itself. When new
+limits exclude the code, ``PHASE`` and ``phase_code`` keep it until the
+next bunch, valid or not, or the next ``SERVO_LOAD`` brings ``acc``
+inside, and that bunch's strobe sends the new code as usual.
 
 Fit. With ``h = h_p*`` of the bunch's set, for each electrode e:
 
@@ -576,11 +602,20 @@ Register map in the testbench
 
 ``make check-register-map`` holds the address map and register tables
 above to the RTL's decode, widths, access and reset values, and lists the
-registers that the testbench runs read and write. No register is left
-that no run reads or writes. Every readable register is read and every
-writable one written by at least one run. Writes to a read-only register
-are shown to be ignored only for ``ID``, ``BUNCH_COUNT``, ``PHASE`` and
-``BIST_RESULT``, and no run writes these read-only registers:
+registers that the testbench runs read and write. The check is told the
+release of the RTL. Against release 1.1 the rows marked as from release 1.2
+must be absent from the decode, and the register window then ends below
+them. No register is left that no run reads or writes. Every readable
+register is read and every writable one written by at least one run.
+
+From release 1.2 the limits run writes the inverse of its value to every
+read-only register, which must read back unchanged. It also writes the
+unmapped addresses 0x15, 0x16, 0x1F, 0x34 and 0x94 beside
+``PHASE_LIMITS``, which must read 0, and ``SCRATCH`` and ``PHASE_LIMITS``
+must keep their values through writes of the other and of those addresses.
+In release 1.1 writes to a read-only register are shown to be ignored only
+for ``ID``, ``BUNCH_COUNT``, ``PHASE`` and ``BIST_RESULT``, and no run
+writes these read-only registers:
 
 - ``STATUS``, ``ALIGN_STATUS``
 - ``OVERRUN_COUNT``, ``DROP_COUNT``, ``REJECT_COUNT``

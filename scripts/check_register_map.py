@@ -13,6 +13,12 @@ import tempfile
 WINDOWS = {"templates": "in_templates", "fit": "in_fit", "post-mortem": "in_ring", "results": "in_results"}
 ACCESS_WORDS = {"read and write": "RW", "read only": "R", "write only": "W"}
 
+# RELEASES
+# A register row whose fields say "(from release X.Y" exists from that
+# release on. Older releases read 0 at its address.
+RELEASES = ("1.1", "1.2")
+FIRST_RELEASE = re.compile(r"\(from release (\d+\.\d+)")
+
 
 class Fault(Exception):
     pass
@@ -138,8 +144,12 @@ def read_spec(path):
         if row["Access"] not in ("R", "W", "RW"):
             raise Fault(f"{name}: access {row['Access']} is none of R, W and RW")
         width = int(row["Width"])
+        since = FIRST_RELEASE.search(row["Fields"])
+        if since and since.group(1) not in RELEASES:
+            raise Fault(f"{name}: from release {since.group(1)}, which is none of {', '.join(RELEASES)}")
         registers[address] = {"name": name, "access": row["Access"], "width": width,
-                              "reset": literal(row["Reset"])[0], "fields": doc_fields(row["Fields"])}
+                              "reset": literal(row["Reset"])[0], "fields": doc_fields(row["Fields"]),
+                              "since": since.group(1) if since else RELEASES[0]}
     windows = {}
     for row in find_table(tables, ("Address", "Window", "Width", "Access", "Reset")):
         match = re.fullmatch(r"(0x[0-9A-Fa-f]+) to (0x[0-9A-Fa-f]+)", row["Address"])
@@ -469,6 +479,9 @@ def evaluate_address(argument, body, position, constants, arrays, filters):
         element = None
         for match in re.finditer(rf"foreach\s*\(\s*(\w+)\s*\[\s*{name}\s*\]\s*\)", before):
             element = match
+        # The nearer of a for and a foreach on the same name is the one in force.
+        if header and element and element.start() > header.start():
+            header = None
         if header:
             first = constants.get(header.group(1), None)
             last = constants.get(header.group(3), None)
@@ -511,7 +524,11 @@ def evaluate_address(argument, body, position, constants, arrays, filters):
 
 
 # CHECKS
-def check_registers(spec, decode, values):
+def in_release(row, release):
+    return RELEASES.index(row["since"]) <= RELEASES.index(release)
+
+
+def check_registers(spec, decode, values, release):
     faults = []
     rtl = {}
     for name, address in decode["addresses"].items():
@@ -533,6 +550,11 @@ def check_registers(spec, decode, values):
                         "fields": fields, "unknown": unknown}
 
     for address in sorted(set(rtl) | set(spec)):
+        if address in spec and not in_release(spec[address], release):
+            if address in rtl:
+                faults.append(f"0x{address:02X} {spec[address]['name']} is from release {spec[address]['since']} "
+                              f"but decoded in the release {release} RTL")
+            continue
         if address not in spec:
             faults.append(f"0x{address:02X} {rtl[address]['name']} is decoded but not in the specification")
             continue
@@ -569,15 +591,22 @@ def format_fields(fields):
     return " ".join(f"{high}:{low}" if high != low else str(high) for high, low in sorted(fields, reverse=True))
 
 
-def check_windows(spec_windows, windows, modes, register_block, data_width, rtl):
+def check_windows(spec_windows, windows, modes, register_block, data_width, rtl, spec, release):
     faults = []
     registers = spec_windows.get("registers")
     if registers is None:
         faults.append("the address map has no registers row")
     else:
+        # The map gives the newest window. An older release ends it at its
+        # own last register.
         span = (min(rtl), max(rtl))
-        if registers["range"] != span:
+        rows = (min(spec), max(spec))
+        current = [address for address in spec if in_release(spec[address], release)]
+        if registers["range"] != rows:
             faults.append(f"registers at 0x{registers['range'][0]:04X} to 0x{registers['range'][1]:04X} in the "
+                          f"address map, 0x{rows[0]:04X} to 0x{rows[1]:04X} in the register table")
+        elif (min(current), max(current)) != span:
+            faults.append(f"registers at 0x{min(current):04X} to 0x{max(current):04X} in the release {release} "
                           f"specification, 0x{span[0]:04X} to 0x{span[1]:04X} in the RTL")
         if not register_block[0] <= span[0] <= span[1] <= register_block[1]:
             faults.append("the registers lie outside the bridge's register block")
@@ -634,6 +663,8 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--cells", nargs="+", required=True, help="Liberty read for the cells' function")
     parser.add_argument("--macros", nargs="*", default=[], help="Liberty read as black boxes")
+    parser.add_argument("--release", choices=RELEASES, default=RELEASES[0],
+                        help="release of the RTL; registers of later releases must be absent")
     args = parser.parse_args()
 
     try:
@@ -642,14 +673,18 @@ def main():
         windows, modes, register_block, data_width = read_windows(args.rtl)
         with tempfile.TemporaryDirectory() as work:
             values = reset_state(args.rtl, args.cells, args.macros, work)
-        register_faults, rtl = check_registers(spec, decode, values)
-        window_faults = check_windows(spec_windows, windows, modes, register_block, data_width, rtl)
+        register_faults, rtl = check_registers(spec, decode, values, args.release)
+        window_faults = check_windows(spec_windows, windows, modes, register_block, data_width, rtl, spec,
+                                      args.release)
         runs, accesses = read_bench(args.bench, args.design)
     except (Fault, OSError, KeyError, ValueError) as error:
         print(f"FAIL register_map: {error}")
         return 1
 
     failed = False
+    later = [f"0x{address:02X} {row['name']}" for address, row in sorted(spec.items())
+             if not in_release(row, args.release)]
+    print(f"Release {args.release}" + (f", without {', '.join(later)} of later releases" if later else ""))
     notes = {"registers": f"{len(rtl)} registers, reset values from the core elaborated in reset",
              "address_map": f"{len(windows)} memory windows"}
     for name, faults in (("registers", register_faults), ("address_map", window_faults)):
