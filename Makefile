@@ -416,7 +416,8 @@ ROUTED_CHECKS := check-floorplan-routed check-gds-keepout check-clocks check-hol
                  sim-checks-routed check-pads check-pads-faults worst-paths check-record-faults check-handoff-faults \
                  correlation adc-window check-adc-window-faults
 ifeq ($(ECO),1)
-ROUTED_CHECKS += equivalence check-eco-frozen check-eco-frozen-faults eco1-gds-diff eco1-servo-paths
+ROUTED_CHECKS += equivalence check-eco-frozen check-eco-frozen-faults eco1-gds-diff eco1-servo-paths \
+                 check-register-map check-register-map-faults
 endif
 
 # Release 1.2 is also held to the release bars, in a run of its own, since
@@ -538,21 +539,27 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) check-faults
 
+# Release 1.2's checks run beside release 1.1's, since building each
+# bench takes most of its run on one core.
 ci:
 	python3 model/test_model.py
 	python3 tests/gen_cases.py --check
-	signoff run signoff/sarod.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
+	$(MAKE) eco1-src
+	@mkdir -p $(ECO_DIR)
+	{ $(MAKE) ECO=1 ci-eco > $(ECO_DIR)/ci-eco.log 2>&1; echo $$? > $(ECO_DIR)/ci-eco.status; } & \
+	signoff run signoff/sarod.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci; \
+	  status=$$?; wait; cat $(ECO_DIR)/ci-eco.log; \
+	  test $$status = 0 && test "$$(cat $(ECO_DIR)/ci-eco.status)" = 0
 	$(MAKE) check-reset-x check-reset-x-bad
 	$(MAKE) check-register-map check-register-map-faults
 	$(MAKE) ci-flow
-	$(MAKE) eco1-src
-	$(MAKE) ECO=1 ci-eco
 
 # Release 1.2's sources: its model, cases, design description and bench.
 ci-eco:
 	python3 $(ECO_SRC)/model/test_model.py
 	python3 $(ECO_SRC)/tests/gen_cases.py --check
 	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(THREADS) --out $(BUILD)/signoff-ci
+	$(MAKE) check-register-map check-register-map-faults
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIVALENCE_DIR) $(STAMPS)
@@ -650,8 +657,13 @@ check-pads-faults: $(PNR_DIR)/6_final.def scripts/pad_list.py
 # held to the RTL, with reset values from the core elaborated in reset. The
 # report also lists the registers that the testbench runs read and write.
 REGISTER_MAP_DIR := $(BUILD)/register_map
-REGISTER_MAP_INPUTS := doc/interface.rst $(RTL) tb/sarod_tb.sv design.json scripts/check_register_map.py
-REGISTER_MAP_CHECK = python3 scripts/check_register_map.py --rtl rtl --bench tb/sarod_tb.sv --design design.json \
+# Release 1.2 is checked on the patched copy, where PHASE_LIMITS must be
+# decoded, and release 1.1 on the sources at the top, where it must not.
+REGISTER_MAP_RELEASE := $(if $(filter 1,$(ECO)),1.2,1.1)
+REGISTER_MAP_SOURCES := $(if $(filter 1,$(ECO)),$(ECO_SRC)/)
+REGISTER_MAP_INPUTS := doc/interface.rst $(RTL) $(REGISTER_MAP_SOURCES)tb/sarod_tb.sv $(DESIGN) scripts/check_register_map.py
+REGISTER_MAP_CHECK = python3 scripts/check_register_map.py --rtl $(REGISTER_MAP_SOURCES)rtl \
+  --bench $(REGISTER_MAP_SOURCES)tb/sarod_tb.sv --design $(DESIGN) --release $(REGISTER_MAP_RELEASE) \
   --cells $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   --macros $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
@@ -661,7 +673,8 @@ check-register-map: $(REGISTER_MAP_INPUTS)
 	$(REGISTER_MAP_CHECK) --spec doc/interface.rst
 
 # A copy of the specification with the reset value of PHASE_INIT changed
-# from 0x80 to 0x81 must fail on that row.
+# from 0x80 to 0x81 must fail on that row, and for release 1.2 one with that
+# of PHASE_LIMITS changed from 0xFF00 to 0x00FF.
 check-register-map-faults: $(REGISTER_MAP_INPUTS)
 	rm -rf $(REGISTER_MAP_DIR)
 	mkdir -p $(REGISTER_MAP_DIR)
@@ -670,6 +683,13 @@ check-register-map-faults: $(REGISTER_MAP_INPUTS)
 	$(REGISTER_MAP_CHECK) --spec $(REGISTER_MAP_DIR)/reset_changed.rst > $(REGISTER_MAP_DIR)/reset_changed.txt && \
 	  { echo "reset_changed: the check passed"; exit 1; }; \
 	  grep '^  0x07 PHASE_INIT: reset 0x81 in the specification, 0x80 in the RTL' $(REGISTER_MAP_DIR)/reset_changed.txt
+ifeq ($(ECO),1)
+	awk '/^     - ``PHASE_LIMITS``$$/ { row = NR } row && NR == row + 3 { if (!sub(/0xFF00$$/, "0x00FF")) exit 1 } { print }' \
+	  doc/interface.rst > $(REGISTER_MAP_DIR)/limits_reset_changed.rst
+	$(REGISTER_MAP_CHECK) --spec $(REGISTER_MAP_DIR)/limits_reset_changed.rst > $(REGISTER_MAP_DIR)/limits_reset_changed.txt && \
+	  { echo "limits_reset_changed: the check passed"; exit 1; }; \
+	  grep '^  0x14 PHASE_LIMITS: reset 0xFF in the specification, 0xFF00 in the RTL' $(REGISTER_MAP_DIR)/limits_reset_changed.txt
+endif
 
 # HAND-OFF VIEWS
 # The views are made from the signed-off layout as it stands: the routed
@@ -902,3 +922,8 @@ check-handoff-faults: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) $(
 	  > $(HANDOFF_FAULTS)/reversed.txt && \
 	  { echo "reversed corners: the check passed"; exit 1; }; cat $(HANDOFF_FAULTS)/reversed.txt
 	@echo "check-handoff-faults: every read-back failed on its bad view"
+
+# RELEASE 1.2 RECORDS AND CHECKS
+ifeq ($(ECO),1)
+include flow/eco1_checks.mk
+endif

@@ -62,8 +62,8 @@ class Differences(db.LayoutDiff):
         self.on_box_in_b_only = lambda shape, prop: self.count("new only")
         self.on_text_in_a_only = lambda shape, prop: self.count("old only")
         self.on_text_in_b_only = lambda shape, prop: self.count("new only")
-        self.on_instance_in_a_only = lambda instance, prop: self.count_instance("old only")
-        self.on_instance_in_b_only = lambda instance, prop: self.count_instance("new only")
+        self.on_instance_in_a_only = lambda instance, prop: self.count_instance("old only", old, instance)
+        self.on_instance_in_b_only = lambda instance, prop: self.count_instance("new only", new, instance)
         self.on_cell_in_a_only = lambda cell: self.cells.append(("old only", cell.name))
         self.on_cell_in_b_only = lambda cell: self.cells.append(("new only", cell.name))
 
@@ -77,8 +77,9 @@ class Differences(db.LayoutDiff):
         key = (self.layer, self.cell)
         self.shapes.setdefault(key, {"old only": 0, "new only": 0})[side] += 1
 
-    def count_instance(self, side):
-        self.instances.setdefault(self.cell, {"old only": 0, "new only": 0})[side] += 1
+    def count_instance(self, side, layout, instance):
+        name = layout.cell(instance.cell_index).name
+        self.instances.setdefault((self.cell, name), {"old only": 0, "new only": 0})[side] += instance.size()
 
 
 diff = Differences()
@@ -94,10 +95,10 @@ else:
         lines += [f"   * - {layer_name(layer)}", f"     - {layer[0]}/{layer[1]}", f"     - {cell}",
                   f"     - {counts['old only']}",
                   f"     - {counts['new only']}"]
-    lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - Cell", "     - Instances in the old layout only",
-              "     - Instances in the new layout only"]
-    for cell, counts in sorted(diff.instances.items()):
-        lines += [f"   * - {cell}", f"     - {counts['old only']}", f"     - {counts['new only']}"]
+    lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - Cell", "     - Instance of",
+              "     - Instances in the old layout only", "     - Instances in the new layout only"]
+    for (cell, name), counts in sorted(diff.instances.items()):
+        lines += [f"   * - {cell}", f"     - {name}", f"     - {counts['old only']}", f"     - {counts['new only']}"]
     for side, name in diff.cells:
         lines.append(f"\nCell {name}: in the {side.split()[0]} layout only.")
 open(out_file, "w").write("\n".join(lines) + "\n")

@@ -160,6 +160,76 @@ reason = "scan chains are swapped in and stitched after the floorplan, and compa
 [power]
 workload = "test=workload"
 
+# MUTANTS
+# The change adds a register to reg_file and the limits to phase_servo, and
+# wires them through sarod_core. Every other unit below sarod_core, and the
+# pad ring's test multiplexers, is release 1.1's exactly and was answered at
+# that release's sign-off, so it is simulated as written. A kept module
+# holds everything below it, so only the top-most of them are named.
+[[mutants.keep]]
+module = "adc_capture"
+reason = "unchanged from release 1.1, whose sign-off drew its mutants"
+
+[[mutants.keep]]
+module = "bunch_control"
+reason = "unchanged from release 1.1, whose sign-off drew its mutants"
+
+[[mutants.keep]]
+module = "clock_reset"
+reason = "unchanged from release 1.1, whose sign-off drew its mutants"
+
+[[mutants.keep]]
+module = "correlator"
+reason = "unchanged from release 1.1, whose sign-off drew its mutants"
+
+[[mutants.keep]]
+module = "fitter"
+reason = "unchanged from release 1.1, whose sign-off drew its mutants"
+
+[[mutants.keep]]
+module = "mbist"
+reason = "unchanged from release 1.1, whose sign-off drew its mutants"
+
+[[mutants.keep]]
+module = "mem_access"
+reason = "unchanged from release 1.1, whose sign-off drew its mutants"
+
+[[mutants.keep]]
+module = "phase_tx"
+reason = "unchanged from release 1.1, whose sign-off drew its mutants"
+
+[[mutants.keep]]
+module = "result_tx"
+reason = "unchanged from release 1.1, whose sign-off drew its mutants"
+
+[[mutants.keep]]
+module = "result_writer"
+reason = "unchanged from release 1.1, whose sign-off drew its mutants"
+
+[[mutants.keep]]
+module = "ring_writer"
+reason = "unchanged from release 1.1, whose sign-off drew its mutants"
+
+[[mutants.keep]]
+module = "sample_align"
+reason = "unchanged from release 1.1, whose sign-off drew its mutants"
+
+[[mutants.keep]]
+module = "spi_bridge"
+reason = "unchanged from release 1.1, whose sign-off drew its mutants"
+
+[[mutants.keep]]
+module = "spi_slave"
+reason = "unchanged from release 1.1, whose sign-off drew its mutants"
+
+[[mutants.keep]]
+module = "window_buffer"
+reason = "unchanged from release 1.1, whose sign-off drew its mutants"
+
+[[mutants.keep]]
+module = "clock_mux"
+reason = "unchanged from release 1.1, whose sign-off drew its mutants"
+
 # GOALS
 # The mean arrival at the core registers. The latest register and the SRAM clock
 # pins are covered by the project's own clock report.
