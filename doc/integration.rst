@@ -11,19 +11,33 @@ pad order of each side in *Sarod-BPM plan*, section Core and die. Every
 pad with its cell, bond pad and lead is listed in *Sarod-BPM pads and
 bonding*. These notes give what the board and the package need beyond that.
 
-The figures come from release 1.1 (run 12, commit b25e65e). Its layout keeps the designed
-clock tree and the port registers beside their pads, has decap cells
-placed before routing, and was built with the extracted capacitance scaled
-per corner as sign-off scales it. Its whole sign-off ended with SIGNOFF
-PASS, and every project check passed.
+The chip handed over is release 1.2 (run 13, commit c8bb6e2). It
+is release 1.1 (run 12, commit b25e65e) with one functional change, the
+register ``PHASE_LIMITS`` at 0x14, which holds the servo's phase code
+between two limits (see Power-up and reset). Release 1.1 does not have the
+register. The change was made as an ECO on release 1.1's routed database,
+so the floorplan, pads, pins, clock tree and every release 1.1 cell stay
+where they were. The ECO added 681 cells (625 gates, 16 registers and 40
+repair buffers), removed 353 and moved none, and only the nets that it
+touched were routed again. Release 1.1's layout keeps the designed clock
+tree and the port registers beside their pads, has decap cells placed
+before routing, and was built with the extracted capacitance scaled per
+corner as sign-off scales it. *Sarod-BPM plan*, section Release 1.2 ECO,
+gives the method and the bound on added cells.
+
+Run 13 signed off the ECO's layout with a configuration of its own,
+which keeps release 1.1's limits and also checks what the ECO must leave
+unchanged. Its whole sign-off ended with SIGNOFF PASS, the release bars
+passed, and every project check passed on the ECO's layout.
+
 The figures are read from the sign-off report
-(``build/signoff/sarod/report.json``), the timing reports beside it, the
-clock report of ``make check-clocks``, the routed DEF, the decap report of
-the routing stage and the project's own checks of that layout. Every figure
-names its run, so that a later run can replace it. A figure that run 12
-read again is given as run 12 even where it did not change, and a figure
-that run 12 did not produce keeps the run that measured it. A line that
-says a figure is not measured means that run 12 did not produce it.
+(``build/eco1/signoff/sarod_eco1/report.json``), the timing reports beside
+it, the clock report of ``make ECO=1 check-clocks``, the routed DEF, the
+ECO's edit report and the project's own checks of that layout. Every
+figure names its run, so that a later run can replace it. A figure that
+run 13 read again is given as run 13 even where it did not change, and a
+figure that run 13 did not produce keeps the run that measured it. A line
+that says a figure is not measured means that run 13 did not produce it.
 
 Supplies
 --------
@@ -75,32 +89,32 @@ testbench's sustained workload run:
      - Value
      - Run
    * - power, whole chip
-     - 19.3 mW
-     - 12
+     - 19.4 mW
+     - 13
    * - of which in the pad cells
      - 10.3 mW
-     - 12
+     - 13
    * - of which in the clock network
-     - 3.2 mW
-     - 12
+     - 3.3 mW
+     - 13
    * - of which in the SRAMs
      - 0.64 mW
-     - 12
+     - 13
    * - static drop on ``VDD``
-     - 2.49 mV (0.230%), worst at die (1,386.00, 1,356.51) um
-     - 12
+     - 2.50 mV (0.232%), worst at die (1,386.00, 1,356.51) um
+     - 13
    * - static drop on ``VSS``
-     - 2.45 mV (0.227%), worst at die (1,398.96, 1,337.73) um
-     - 12
+     - 2.46 mV (0.228%), worst at die (1,398.96, 1,337.73) um
+     - 13
    * - limit per core rail, 3% of 1.08 V
      - 32.4 mV
      -
    * - drop on ``IOVDD`` and ``IOVSS``
      - not measured
-     - 12
+     - 13
    * - current per rail
      - not measured
-     - 12
+     - 13
 
 The drop is static, with each rail held ideal at its three pad pins on
 TopMetal2, so bond wires, package and board come on top of it. The pads'
@@ -110,7 +124,8 @@ rail carries the pad cells' share.
 The core holds decap cells for about 1.3 nF between ``VDD`` and ``VSS``,
 sized to hold the core supply within 5% over one cycle at the workload's
 core power (*Sarod-BPM plan*, section Floorplan). Run 12 placed 38,029
-decap cells (467,524 um2, 1,300 pF) in the free rows before routing.
+decap cells (467,524 um2, 1,300 pF) in the free rows before routing, and
+the ECO of run 13 took none of them out.
 Sign-off judges static drop only. Dynamic drop has not been analysed, so
 the decap's effect on it is an estimate, and the board should still
 decouple each core pad pair.
@@ -176,6 +191,19 @@ and ``STATUS`` reads 0x1, so no trigger is accepted until the host enables
 it. The SRAMs are not cleared by reset. After power-up the templates and fit
 constants must be loaded before ``ENABLE`` is set.
 
+Phase code limits. Only release 1.2 has ``PHASE_LIMITS`` (0x14). Release
+1.1 reads 0 there and ignores a write. At the reset value of 0xFF00 the
+whole code range is open, so the chip behaves as release 1.1. A board
+whose delay line is usable over part of its range should write
+``CODE_MIN`` and ``CODE_MAX`` after reset and before it sets
+``CONTROL.SERVO_ENABLE``. The servo then holds its code within them at
+every processed bunch and every ``SERVO_LOAD`` (*Sarod-BPM interface*,
+sections Registers and Processing). The write itself never moves the
+code. A ``SERVO_LOAD`` after it brings the code inside at once, as
+``PHASE`` shows, and without one the first processed bunch does. Note
+that the pins change only with ``phase_strobe``, so ``phase_code`` shows
+0x80 from reset until the first processed bunch, whatever the limits are.
+
 .. list-table::
    :header-rows: 1
 
@@ -193,7 +221,7 @@ constants must be loaded before ``ENABLE`` is set.
      - 0 until the first processed bunch
    * - ``phase_code``
      - 0x80
-     - 0x80 until the first servo update
+     - 0x80 until the first processed bunch
    * - ``spi_miso``
      - 0
      - 0 outside the read data field
@@ -208,7 +236,7 @@ uncertainty. Every input is driven by a model of ``sg13g2_buf_4`` and
 every output drives 10 pF. The clocks are taken with a 50% duty cycle.
 
 The table gives the worst slack of each port over the three corners in
-``func``, read from the sign-off timing reports of run 12. A slack is the
+``func``, read from the sign-off timing reports of run 13. A slack is the
 margin left for skew between a port's clock and data on the board, and for
 duty-cycle error of the clock.
 
@@ -224,45 +252,45 @@ duty-cycle error of the clock.
    * - ``adc_a_data`` to ``adc_a_clk``
      - data changes 1.0 to 4.0 ns after each clock edge, and each word is
        taken on the opposite edge
-     - +3.939 (slow, bit 2, falling edge)
+     - +3.947 (slow, bit 2, falling edge)
      - +0.809 (slow, bit 10, rising edge)
-     - 12
+     - 13
    * - ``adc_b_data`` to ``adc_b_clk``
      - as ADC A
      - +4.075 (slow, bit 2, falling edge)
      - +0.632 (slow, bit 1, rising edge)
-     - 12
+     - 13
    * - ``res_data``, ``res_valid`` to ``res_clk``
      - receiver needs 4.5 ns setup and 0.5 ns hold before and after the
        rising edge, 10 pF
      - +4.791 (slow, ``res_data[0]``)
      - +8.561 (slow, ``res_data[2]``)
-     - 12
+     - 13
    * - ``phase_code``, ``phase_strobe`` to ``phase_clk``
      - as the result port
      - +4.931 (slow, ``phase_code[7]``)
      - +8.241 (slow, ``phase_code[1]``)
-     - 12
+     - 13
    * - ``spi_mosi``, ``spi_cs_n`` to ``spi_sck``
      - change 0 to 20 ns after a rising edge, 20 MHz
-     - +26.126 (slow, ``spi_mosi``)
+     - +26.127 (slow, ``spi_mosi``)
      - not measured (see SPI below)
-     - 12
+     - 13
    * - ``spi_cs_n`` release to ``spi_sck``
      - as above
-     - +26.081 (slow, recovery)
+     - +26.068 (slow, recovery)
      - +0.422 (fast, removal)
-     - 12
+     - 13
    * - ``spi_miso`` to ``spi_sck``
      - valid 20 ns before the rising edge, 0 ns hold
-     - +21.254 (slow)
-     - +2.709 (fast)
-     - 12
+     - +21.252 (slow)
+     - +2.710 (fast)
+     - 13
    * - ``rst_n``, ``trigger``, ``freeze``
      - at most 10 ns from the pin to the first register
-     - +6.018, +7.928, +8.037 (slow)
+     - +6.004, +7.928, +8.038 (slow)
      - not checked
-     - 12
+     - 13
 
 ADC ports. The ADC launches each word 1.0 to 4.0 ns after an edge of its
 clock, and the capture register beside the pad takes it on the opposite
@@ -280,7 +308,7 @@ beside their pads on clock leaves of their own. Data changes on the core
 edge at which the forwarded clock falls, so at the pads it changes about
 half a forwarded period (10 ns) from each rising edge, on which the board
 samples. Into 10 pF the output pads take 3.75 ns for a transition at the
-slow corner (run 12).
+slow corner (run 13).
 
 The clock report gives the offset between clock and data at the pads. Both
 are launched by the same ``core_clk`` edge, and the table gives when that
@@ -301,29 +329,29 @@ measured.
      - Run
    * - ``res_clk``
      - slow
-     - 6.674 to 7.819
+     - 6.673 to 7.818
      - -0.605 to +0.400
-     - 12
+     - 13
    * - ``phase_clk``
      - slow
-     - 6.951 to 8.158
+     - 6.950 to 8.157
      - -0.891 to +0.281
-     - 12
+     - 13
    * - ``res_clk``
      - fast
-     - 2.583 to 3.274
+     - 2.583 to 3.273
      - -0.367 to +0.277
-     - 12
+     - 13
    * - ``phase_clk``
      - fast
      - 2.678 to 3.393
      - -0.462 to +0.239
-     - 12
+     - 13
 
 SPI. The port uses mode 0 at up to 20 MHz. The frame rules (chip select
 before the first edge, after the last one and between frames) are in
 *Sarod-BPM interface*, section SPI frames. The sign-off reports keep only
-the worst path into each register. In run 12 the worst hold path into each
+the worst path into each register. In run 13 the worst hold path into each
 of the four registers that ``spi_mosi`` reaches starts at an SPI register
 (+0.493 ns at the fast corner). The hold slack of ``spi_mosi`` itself is
 therefore not in the reports, and is known only to be no smaller than
@@ -353,8 +381,9 @@ Scan shift (``test_mode`` and ``scan_en`` high):
 - ``core_clk`` at up to 25 MHz (40 ns)
 - ``rst_n`` high and ``spi_cs_n`` low, because both clear SPI-domain
   registers in the chains asynchronously
-- 760, 760 and six of 759 flops (run 12), with lockup latches where a chain
-  changes clock domain. ``build/pnr/scan_chains.txt`` lists every element.
+- 763, 765, 765, 761 and four of 759 flops (run 13), with lockup latches
+  where a chain changes clock domain. The ECO's 16 registers joined chains
+  0 to 3. ``build/eco1/pnr/scan_chains.txt`` lists every element.
 - the tester drives the inputs 10 ns after each rising edge of
   ``core_clk`` at its pad and strobes the outputs 10 ns before the next
   one, each edge within 2 ns (*Sarod-BPM plan*, section Tester timing)
@@ -372,20 +401,20 @@ chains.
      - Hold slack (ns)
      - Run
    * - scan inputs, ``shift``
-     - +26.952 (slow)
-     - +5.987 (slow)
-     - 12
+     - +26.973 (slow)
+     - +5.973 (slow)
+     - 13
    * - scan outputs, ``shift``
-     - +17.013 (slow)
-     - +11.022 (fast)
-     - 12
+     - +16.950 (slow)
+     - +11.024 (fast)
+     - 13
    * - whole design, ``capture``
-     - +2.564 (slow)
+     - +2.563 (slow)
      - +0.100 (fast)
-     - 12
+     - 13
 
-A shift simulation of the routed netlist flushed all eight chains in 1,840
-cycles at 40 ns (run 12). The project writes no test patterns, and capture
+A shift simulation of the routed netlist flushed all eight chains in 1,850
+cycles at 40 ns (run 13). The project writes no test patterns, and capture
 is checked by static timing only.
 
 Memory BIST runs in function, through SPI. With ``CONTROL.ENABLE`` at 0
@@ -400,7 +429,7 @@ Keep-out for the process monitor
 
 The fab's process monitor goes in a 300 x 300 um square at the northeast
 corner of the core. In die coordinates it spans x 2,100.48 to 2,400.48 um
-and y 2,100.30 to 2,400.30 um (run 12). The floorplan derives it from the
+and y 2,100.30 to 2,400.30 um (run 13). The floorplan derives it from the
 core's upper-right corner and the side ``keepout_size`` of its settings.
 
 - The placer has a placement blockage there, and the router obstructions
@@ -414,7 +443,7 @@ core's upper-right corner and the side ``keepout_size`` of its settings.
   own shapes were not in that check.
 
 The floorplan check of the DEF and the GDS keep-out check both passed on
-run 12.
+run 13.
 
 What sign-off covered
 ---------------------
@@ -424,15 +453,19 @@ What sign-off covered
    :widths: 16 38 46
 
    * - Area
-     - Run 12 showed
+     - Run 13 showed
      - Not covered
    * - timing
-     - setup +1.311 ns and hold +0.100 ns, the worst over three modes and
+     - setup +0.349 ns and hold +0.100 ns, the worst over three modes and
        three corners. The setup is in ``func`` at the slow corner, on the
-       correlator's peak search. The hold is in ``shift`` and ``capture``
-       at the fast corner, at a scan input of the window buffer. The
-       flow's routed slack was within 0.001 ns of sign-off's on the 60
-       endpoints that ``make correlation`` compares.
+       servo's accumulator behind the new limits
+       (``u_servo.proportional[2]`` to ``u_servo.acc[11]``). The hold is
+       in ``shift`` and ``capture`` at the fast corner, at a scan input of
+       the window buffer, and the worst hold of ``func`` is +0.106 ns at
+       the fast corner. The flow's routed slack was within 0.021 ns of
+       sign-off's worst slack in every mode at the slow and fast corners,
+       and within 0.001 ns on the 60 worst hold endpoints that
+       ``make correlation`` compares.
      - ``func`` does not time the scan flops' setup and hold on SCD. It
        holds ``scan_en`` at 0, and the Liberty gives those checks no
        condition on SCE, so the constraints cut them. They are timed in
@@ -469,14 +502,17 @@ What sign-off covered
        simultaneous switching of the outputs are not analysed. The power
        comes from a run without cell delays, so glitch power is left out.
    * - function
-     - testbench on the RTL and both netlists, coverage 99.6% of lines,
-       27 of 30 mutants caught
-     - What no run covers is listed in *Sarod-BPM testbench*, section
-       Known misses and limits.
+     - testbench of 11 runs on the RTL and both netlists, coverage
+       99.65% of lines and 99.39% of branches, 28 of 30 mutants and 18 of
+       20 control mutants caught (run 13)
+     - The mutants are drawn from the units that the ECO changed and from
+       the pad ring. The other units are release 1.1's, whose sign-off
+       (run 12) drew its mutants from them. What no run covers is listed
+       in *Sarod-BPM testbench*, section Known misses and limits.
    * - equivalence
      - routed netlist equal to the synthesized netlist and to the RTL
      - Only with ``scan_en`` and ``test_mode`` at 0, so capture mode is not
-       proved. 551 of 20,519 compare points rest on random simulation.
+       proved. 551 of 20,567 compare points rest on random simulation.
    * - crossings
      - every crossing listed with its scheme
      - Structure only. Pulse widths, Gray coding and data stability are
@@ -491,18 +527,23 @@ package.
 Hand-off views
 --------------
 
-The chip goes to integration as a set of views of the signed-off layout.
-They are written from the routed database, its GDS and the parasitics
-that sign-off timed, and never from a layout that make builds for them.
-Each view counts only after the tool that consumes it has read it back,
-and the target fails when a read fails.
+The chip goes to integration as a set of views of release 1.2's layout.
+They are written from the routed database of the ECO, its GDS and the
+parasitics that sign-off timed, and never from a layout that make builds
+for them. Each view counts only after the tool that consumes it has read
+it back, and the target fails when a read fails.
+
+``make handoff`` writes release 1.2's views to ``build/eco1/handoff/``. It
+patches a copy of the sources and runs ``make ECO=1 handoff-views``.
+``make handoff-views`` writes release 1.1's views, with the same names, to
+``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 30 46
 
    * - View
-     - File under ``build/handoff/``
+     - File under ``build/eco1/handoff/``
      - Read back by
    * - GDS with seal ring and fill
      - ``gds/sarod_chip.gds``
@@ -534,7 +575,7 @@ and the target fails when a read fails.
      - OpenSTA, on the routed netlist, with no warning
    * - clock report
      - ``clock_report.rst``
-     - copied from ``make check-clocks``
+     - copied from ``make ECO=1 check-clocks``
    * - pad and bond list
      - ``pads.rst``
      - copied from *Sarod-BPM pads and bonding* (``doc/pads.rst``)
@@ -544,7 +585,7 @@ and ``fast_1p32V_m40C``), and the modes are ``func``, ``shift`` and
 ``capture``. ``MANIFEST.txt`` lists every view with its SHA-256, the
 commit that built it and whether the tree was clean, the sign-off verdict
 and the layout files that the views were made from. Running
-``sha256sum -c MANIFEST.txt`` in ``build/handoff/`` checks a copy.
+``sha256sum -c MANIFEST.txt`` in ``build/eco1/handoff/`` checks a copy.
 
 Note the following about the views:
 
@@ -559,7 +600,8 @@ Note the following about the views:
 - The SDC files are the committed constraints as the timer holds them
   behind the built tree, with every clock propagated.
 - The netlist without supplies leaves out fill, I/O filler, corner and
-  bond pad cells, and is the same file as the flow's ``6_final.v``.
+  bond pad cells, and is the same file as the ECO's routed netlist
+  (``build/eco1/pnr/6_final.v``).
 - The abstract obstructs the layout's metal on every routing layer, and
   on TopMetal1 and TopMetal2 that includes the bond pads. Each pin shape
   is cut out of the obstructions on its own layer and on every layer above
@@ -579,18 +621,22 @@ Versions (in ``tools/``):
 ::
 
    make signoff
-   make check-clocks
+   make ECO=1 check-clocks
    make handoff
 
-``make signoff`` builds the chip from synthesis to GDS, runs the sign-off
-command ``signoff`` and then the project's checks of the routed design.
-Those checks include ``make check-clocks``, which writes the clock report,
-so the second command is needed alone only for a build folder that holds
-a signed-off layout without its clock report. From an empty build folder
-it took 32 minutes on 8 threads (run 11).
+``make signoff`` builds release 1.1 from synthesis to GDS, runs the
+sign-off command ``signoff`` and the project's checks of its routed
+design, and then does the same for release 1.2: it patches a copy of the
+sources, applies the ECO to release 1.1's routed database in
+``build/eco1/`` and signs it off with ``signoff/sarod_eco1.toml``, followed
+by a run of the release bars. The checks include
+``make ECO=1 check-clocks``, which writes release 1.2's clock report, so
+the second command is needed alone only for a build folder that holds a
+signed-off layout without its clock report. The whole target took
+128 minutes on 8 threads from an empty build folder (run 13).
 
 ``make handoff`` then writes the views of the table above to
-``build/handoff/``. It takes under a minute and never runs the flow. A
+``build/eco1/handoff/``. It takes under a minute and never runs the flow. A
 checksum of the layout files stands in for them, so the views are made
 again only when the layout changes. A missing layout file, a clock report
 that is missing or older than the routed netlist, or a missing
@@ -601,5 +647,5 @@ runs, reads every view back once from a bad copy and passes only when
 each read-back fails.
 
 The figures above are updated from the new run's ``report.json``, its
-timing reports in ``build/signoff/sarod/``, the clock report and the
-project's checks.
+timing reports in ``build/eco1/signoff/sarod_eco1/``, the clock report and
+the project's checks.

@@ -214,6 +214,24 @@ kit's deck as sign-off runs it.
      - 0
      - 735,893
      - b25e65e
+   * - `13 <13_eco_phase_limits.rst>`_ first ECO build, phase code limits
+     - ECO on release 1.1's routed database, whole sign-off
+     - +0.182 (flow)
+     - 0.00
+     - +0.100 (flow)
+     - not run (incremental route)
+     - 8 (``NW.b``), and fanout over 8 on 14 pins
+     - not read
+     - cefb224
+   * - `13 <13_eco_phase_limits.rst>`_ release 1.2
+     - clean checkout: both releases signed off, release bars, hand-off views
+     - +0.349 (sign-off)
+     - 0.00
+     - +0.100 (sign-off)
+     - not run (incremental route)
+     - 0
+     - 739,519
+     - c8bb6e2
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the
@@ -228,8 +246,13 @@ build folder in run 09, of which the flow to GDS took 10 and the command
 31. In run 11 it took 32 minutes from an empty build folder: 4 for the
 flow to GDS, 26 for the command and 2 for the project's checks. In run 12 (release 1.1) it took 32 minutes
 from an empty build folder: 4 for the flow to GDS, 25 for the command and
-3 for the project's checks. ``runs/clock_report.rst`` is the committed copy
-of the clock report that it writes to ``build/clocks/``.
-``runs/signoff.csv`` is written by the sign-off command (``--record``) at
-the end of every ``make signoff``, and the committed copy is that of run
-12's release run.
+3 for the project's checks. In run 13 (release 1.2) it took 128
+minutes from an empty build folder: 5 for release 1.1 to GDS, 34 for its
+sign-off and checks, 3 for the ECO to GDS, 42 for release 1.2's sign-off
+and checks, and 44 for the release bars, with the CI path running beside
+it on 4 threads for 20 minutes.
+``runs/clock_report.rst`` is the committed copy of the clock report of
+release 1.2, which ``make ECO=1 check-clocks`` writes to
+``build/eco1/clocks/``. ``runs/signoff.csv`` is written by the sign-off
+command (``--record``) at the end of every ``make signoff``, for ``sarod``
+and ``sarod_eco1``, and the committed copy is that of run 13's release run.

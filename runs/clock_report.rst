@@ -21,11 +21,11 @@ SRAM clock pins
      - fast (ns)
    * - ``u_core.u_mem.u_fit.u_sram/A_CLK``
      - ``core_clk``
-     - 2.227
+     - 2.226
      - 0.952
    * - ``u_core.u_mem.u_res.u_sram/A_CLK``
      - ``core_clk``
-     - 2.216
+     - 2.217
      - 0.951
    * - ``u_core.u_mem.u_ring0.u_sram/A_CLK``
      - ``core_clk``
@@ -37,20 +37,20 @@ SRAM clock pins
      - 0.914
    * - ``u_core.u_mem.u_ring2.u_sram/A_CLK``
      - ``core_clk``
-     - 2.094
+     - 2.092
      - 0.892
    * - ``u_core.u_mem.u_ring3.u_sram/A_CLK``
      - ``core_clk``
-     - 2.095
+     - 2.094
      - 0.892
    * - ``u_core.u_mem.u_tpl0.u_sram/A_CLK``
      - ``core_clk``
-     - 2.127
-     - 0.908
+     - 2.126
+     - 0.907
    * - ``u_core.u_mem.u_tpl1.u_sram/A_CLK``
      - ``core_clk``
-     - 2.269
-     - 0.990
+     - 2.268
+     - 0.989
 
 Domains
 -------
@@ -68,16 +68,16 @@ Domains
    * - ``core_clk``
      - rise
      - slow
-     - 5489
-     - 2.094
-     - 2.601
-     - 0.508
+     - 5505
+     - 2.092
+     - 2.599
+     - 0.507
    * - ``core_clk``
      - fall
      - slow
      - 4
-     - 2.896
-     - 2.897
+     - 2.899
+     - 2.900
      - 0.001
    * - ``adc_a_clk``
      - rise
@@ -117,16 +117,16 @@ Domains
    * - ``core_clk``
      - rise
      - fast
-     - 5489
+     - 5505
      - 0.892
-     - 1.064
-     - 0.172
+     - 1.070
+     - 0.178
    * - ``core_clk``
      - fall
      - fast
      - 4
-     - 1.235
-     - 1.236
+     - 1.238
+     - 1.238
      - 0.001
    * - ``adc_a_clk``
      - rise
@@ -183,17 +183,17 @@ falls).
    * - ``res_clk``
      - slow
      - 9
-     - 6.674 to 7.819
+     - 6.673 to 7.818
      - -0.605 to +0.400
    * - ``phase_clk``
      - slow
      - 9
-     - 6.951 to 8.158
+     - 6.950 to 8.157
      - -0.891 to +0.281
    * - ``res_clk``
      - fast
      - 9
-     - 2.583 to 3.274
+     - 2.583 to 3.273
      - -0.367 to +0.277
    * - ``phase_clk``
      - fast

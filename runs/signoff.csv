@@ -17,3 +17,21 @@ sarod,setup_slack_ns,1.31116
 sarod,synth_cells,34637
 sarod,timed_endpoints,46352
 sarod,wire_length_um,2.85754e+06
+sarod_eco1,bench_bunch_cycles,250
+sarod_eco1,bench_loop_cycles,154.7
+sarod_eco1,bench_sustained_end_ns,2.45808e+06
+sarod_eco1,bench_sustained_start_ns,2.31158e+06
+sarod_eco1,cell_area_um2,739519
+sarod_eco1,core_area_um2,4.15145e+06
+sarod_eco1,die_area_um2,7.6397e+06
+sarod_eco1,excepted_endpoints,12828
+sarod_eco1,exceptions,15
+sarod_eco1,hold_slack_ns,0.100098
+sarod_eco1,max_delays_ns,10
+sarod_eco1,multicycles,1
+sarod_eco1,period_ns,10
+sarod_eco1,power_mw,19.4129
+sarod_eco1,setup_slack_ns,0.349384
+sarod_eco1,synth_cells,34919
+sarod_eco1,timed_endpoints,46464
+sarod_eco1,wire_length_um,2.89497e+06

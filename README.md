@@ -8,29 +8,42 @@ baseline, and drives an 8-bit code for the board's sampling-clock delay
 line. It is one IHP SG13G2 chip with 68 pads in an 80-lead QFP, a 100 MHz
 core clock, about 35,000 cells and eight single-port SRAMs.
 
-Release 1.1 is commit b25e65e: from a clean checkout and an empty build
-folder, `make signoff` ended with SIGNOFF PASS and every project check
-passing, the sign-off command's release bars passed on the same layout,
-and `make handoff` built and read back every hand-off view (run 12). It
-times every corner of the flow on parasitics scaled as sign-off scales
-them, times the function mode on functional paths only, applies a tester
-timing set in shift and capture, adds decap cells and leaves the
-abstract's bond pad pins open. Release 1.0 (commit 0e91e3f, run 11) had
-setup +0.552 ns, hold +0.025 ns, 1,101 hold buffers, no decap and
-0.25% static drop.
+Release 1.2 is commit c8bb6e2. It adds the register `PHASE_LIMITS`
+(0x14), which keeps the servo's `phase_code` between programmable limits,
+and it was made as a functional ECO on release 1.1's routed database, not
+as a new layout. From a clean checkout and an empty build folder, `make
+signoff` built release 1.1 and signed it off with its figures unchanged,
+then applied the ECO and signed it off: SIGNOFF PASS on
+`signoff/sarod.toml` and on `signoff/sarod_eco1.toml`, every project check
+passing on both layouts, and the release bars passing on the ECO's
+configuration. `make handoff` built and read back every view of the ECO's
+layout, which is the chip handed over (run 13).
+
+- Release 1.1: commit b25e65e, run 12, setup +1.311 ns, hold +0.100 ns,
+  19.33 mW, without `PHASE_LIMITS`.
+- Release 1.0: commit 0e91e3f, run 11, setup +0.552 ns, hold +0.025 ns,
+  1,101 hold buffers, no decap.
+
+![ECO cells](doc/sarod_eco1_routed.png)
+
+The part of the core that the ECO changed (run 13), drawn from the routed
+DEF: the copied gates in red, repair buffers in orange, the 16 new
+registers in yellow and the ECO's filler in blue, among release 1.1's
+cells in grey. The servo's cone lies at the lower left and the register
+file's at the centre, both between two macros of column A.
 
 ![routed chip](doc/sarod_routed.png)
 
-The routed chip (run 12): the template, fit and result macros in column
-A, the four post-mortem ring macros in column B, the gap between them
-that carries the clock trunk, the port registers beside their pads, the
-keep-out at the core's northeast corner and the pad
-ring with its bond pads. The placed picture is doc/sarod_placed.png.
+The routed chip (release 1.1, run 12), which the ECO keeps: the template,
+fit and result macros in column A, the four post-mortem ring macros in
+column B, the gap between them that carries the clock trunk, the port
+registers beside their pads, the keep-out at the core's northeast corner
+and the pad ring with its bond pads. The placed picture is
+doc/sarod_placed.png.
 
 ## Targets and results
 
-Figures are from run 12, the release 1.1 run at b25e65e, which gave the
-same layout and figures as its trial D. Timing is
+Figures are from run 13, the release 1.2 run at c8bb6e2. Timing is
 sign-off's, with extracted parasitics, 5% derates and 0.3 ns setup
 uncertainty, in all three modes at the slow, typical and fast corners.
 Clock figures are the project's clock check on the routed design with
@@ -38,37 +51,41 @@ OpenROAD's extraction, scaled by corner as sign-off scales it.
 
 | Target | Limit | Measured |
 |---|---|---|
-| core clock, all modes and corners | 10 ns | setup +1.311 ns, hold +0.100 ns |
-| functional worst setup of `func` | reported | slow +1.311 ns (`u_corr.u_peak.low_value[0]` to `best_value[24]`), typical +3.380 ns and fast +3.899 ns (`u_align.u_sync_start_b_fall.u_stage2` to `u_align.fall_b`) |
-| flow against sign-off, 20 worst hold endpoints a mode at the fast corner | reported (`make correlation`) | within 0.001 ns |
+| core clock, all modes and corners | 10 ns | setup +0.349 ns, hold +0.100 ns |
+| worst setup of `func` | reported | slow +0.349 ns (`u_servo.proportional[2]` to `u_servo.acc[11]`, the new limits), typical +3.381 ns, fast +3.900 ns |
+| flow against sign-off | reported (`make correlation`) | within 0.021 ns in every mode and corner, within 0.001 ns on the 60 worst hold endpoints |
 | bunch spacing (`bench_bunch_cycles`) | 250 cycles | 250.0 |
 | loop latency (`bench_loop_cycles`) | 180 cycles | 154.7 |
-| synthesized cells | at most 64,000 (specification's estimate about 32,000) | 34,637 (8 lanes), the planned size |
+| synthesized cells | at most 64,000 (specification's estimate about 32,000) | 34,919 (8 lanes) |
 | SRAMs | 8 | 8 |
 | die area, frozen outline | at most 7,640,000 um2 | 2,764 um square, 7,639,696 um2; core 2,037.6 x 2,037.42 um |
-| core clock insertion | 3.5 ns | 2.09 to 2.60 ns (slow), 0.89 to 1.06 ns (fast) |
-| skew per domain with SRAM pins | 0.6 ns | 0.508 ns worst (core_clk, slow) |
+| ECO: start cells moved | 0 (goal) | 0 |
+| ECO: cells added | at most 705 (goal, from the cone in the plan) | 681: 625 gates, 16 registers, 40 repair buffers; 353 cells swept, none resized |
+| ECO: frozen kinds | ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed exceptions |
+| core clock insertion | 3.5 ns | 2.09 to 2.60 ns (slow), 0.89 to 1.07 ns (fast) |
+| skew per domain with SRAM pins | 0.6 ns | 0.507 ns worst (core_clk, slow) |
 | insertion at every SRAM clock pin, per corner | reported | `runs/clock_report.rst` |
-| hold buffers | under 8% of cell area | 1,025 cells, 1.64% |
-| decap | sized in the plan, 1.3 nF | 38,029 cells, 467,524 um2, 1,300 pF |
-| static IR drop | 3% per rail | 0.23% (2.49 mV) at 19.3 mW |
+| hold buffers | under 8% of cell area | 1,025 cells, 1.63% |
+| decap | sized in the plan, 1.3 nF | 38,029 cells, 467,524 um2, 1,300 pF (none taken out by the ECO) |
+| static IR drop | 3% per rail | 0.23% (2.50 mV) at 19.4 mW |
 | DRC, LVS, antennas (sign-off) | clean | clean |
 | slew, capacitance, fanout (sign-off) | Liberty and SDC limits | met |
-| gate-level simulation, both netlists | pass | 20 of 20 |
-| scan flush, 8 chains, routed netlist | pass | pass, 759 to 760 flops a chain |
+| gate-level simulation, both netlists | pass | 22 of 22 items |
+| scan flush, 8 chains, routed netlist | pass | pass, 759 to 765 flops a chain |
 | four-state reset check | no unknown control output | pass |
-| coverage | 90% of lines and branches | 99.6% lines, 99.4% branches |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks |
-| release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS |
+| coverage | 90% of lines and branches | 99.65% lines, 99.39% branches |
+| mutants, drawn from the changed units | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 |
+| whole sign-off, release 1.1 and release 1.2 | SIGNOFF PASS | SIGNOFF PASS, both |
+| release bars (`--release`) on release 1.2 | SIGNOFF PASS | SIGNOFF PASS |
 
 ## Hand-off views
 
-`make handoff` writes them under `build/handoff/` from the signed-off
-layout, reads each back with the tool that will consume it, and lists
-them with their checksums and the commit in `MANIFEST.txt`. They are
-not committed. *Sarod-BPM integration notes* (`doc/integration.rst`) say
-how they are made and what sign-off covered.
+`make handoff` writes them under `build/eco1/handoff/` from release 1.2's
+signed-off layout, reads each back with the tool that will consume it, and
+lists them with their checksums and the commit in `MANIFEST.txt`. They
+are not committed. `make handoff-views` writes release 1.1's under
+`build/handoff/`. *Sarod-BPM integration notes* (`doc/integration.rst`)
+say how they are made and what sign-off covered.
 
 | View | File |
 |---|---|
@@ -82,34 +99,51 @@ how they are made and what sign-off covered.
 | pad and bond list | `pads.rst`, generated into `doc/pads.rst` |
 
 The SPI register map is *Sarod-BPM interface* (`doc/interface.rst`),
-held to the RTL by `make check-register-map`.
+which describes release 1.2 and marks `PHASE_LIMITS` as added there.
+`make check-register-map` holds it to release 1.1's RTL and
+`make ECO=1 check-register-map` to release 1.2's.
 
 ## What is closed and what is open
 
-The RTL is frozen at commit 9c975c0 (see the plan's RTL freeze section).
-A later RTL change needs a reason from a report, a review finding or a
-failing test.
+Release 1.1's RTL, bench, constraints and design description are frozen
+and kept as they were (the plan's RTL freeze section). Release 1.2 changes
+them only through `eco/phase_limits.patch`, which make applies to a copy.
 
 Closed:
 
 - the interface specification with the register map, the plan with its
-  derived sizes, the review table, the integration notes and the pad list
-  (`doc/`)
-- the RTL of every unit at full size, with 8 macros
-- the reference model and its generated cases, the testbench
+  derived sizes and the ECO's bound, the review table, the integration
+  notes and the pad list (`doc/`)
+- the RTL of every unit at full size, with 8 macros, and release 1.2's
+  phase code limits
+- the reference model and its generated cases, the testbench, and release
+  1.2's model, limits case and limits run
 - the whole flow from synthesis to GDS with pad ring, seal ring and fill,
   scan stitched in eight chains, the core clock tree built as planned,
   the forwarded ports' registers beside their pads, and a routed ECO stage
   for slew, load and hold
-- the whole sign-off and the release bars (run 12), and the hand-off views
-- the flow's timing correlated with sign-off's at every corner, the
-  function mode timed on functional paths only, a tester timing set for
-  shift and capture, decap in the core, and an abstract whose bond pad
-  pins are open from above (run 12)
+- the functional ECO on release 1.1's routed database: the changed
+  registers found by comparing the two syntheses, their cones brought in,
+  dead gates swept, new cells placed in filler, the new registers on
+  nearby clock leaves and in three scan chains, only the touched nets
+  rerouted (run 13)
+- the whole sign-off of both releases, the release bars on release 1.2,
+  and the hand-off views of release 1.2 (run 13)
 
 Open: nothing stands in `signoff/pending`. Not done, and said so in the
 records:
 
+- The servo's limits now set the chip's worst setup path, +0.349 ns
+  against release 1.1's +1.311 ns elsewhere.
+- Release 1.2's mutant draw includes the new decode and the limits' input
+  select, but not the limit comparisons themselves. Its survivors are the
+  event counters' high halves, which only 65,535 events reach. A second
+  draw for review left five survivors in logic that release 1.1 already had
+  (the pretrigger clamp, event counter bits and the servo's error
+  register), listed in run 13 as weaknesses of the bench.
+- A limits write in the same cycle as a `SERVO_LOAD` cannot be made over
+  SPI (two frames are at least 48 cycles apart), so only the model's tests
+  cover it.
 - The units other than the ports' registers are placed freely, not in the
   channels first planned, because held there they lengthened every main
   flow (run 10 and the plan's Unit placement section).
@@ -117,8 +151,8 @@ records:
   estimate.
 - The timing models cover the `func` mode only, and the package's lead
   positions in the pad list model an evenly spaced QFP.
-- Eight read-only registers are never written by the testbench, so their
-  "writes ignored" is untested.
+- In release 1.1's bench eight read-only registers are never written.
+  Release 1.2's limits run writes every read-only register.
 
 ## Running it
 
@@ -131,16 +165,30 @@ the sign-off command's lock, design, bench, coverage and mutant checks, the
 four-state reset check (and its bad input), the register map check (and
 its bad input), then the flow through global placement with its own
 checks, the equivalence proof of the placed netlist against the RTL, the
-early sign-off of the placed DEF, and the floorplan check. `make signoff`
-(outside CI, 32 minutes on 8 threads from an empty build folder in run 12)
-builds the chip to GDS, runs the whole sign-off command and then the
-project's checks of the routed design: floorplan, keep-out, clocks, hold
-buffers, scan flush, reset, pad list, worst paths, the correlation with
-sign-off, the ADC capture windows and the hand-off views' read-backs, each
-with its bad input. `make handoff` then collects the
-views. Other targets: `make place`, `make route`, `make gds`, `make pads`,
+early sign-off of the placed DEF, and the floorplan check. Beside the
+first of these it applies release 1.2's patch and runs that copy's model
+tests, the check of its cases, the sign-off command's design and bench
+checks on `signoff/sarod_eco1.toml` and the register map check of
+release 1.2 (and its bad input).
+
+`make signoff` (outside CI, 128 minutes on 8 threads from an empty
+build folder in run 13) builds release 1.1 to GDS, runs the whole sign-off
+command and then the project's checks of the routed design: floorplan,
+keep-out, clocks, hold buffers, scan flush, reset, pad list, worst paths,
+the correlation with sign-off, the ADC capture windows and the hand-off
+views' read-backs, each with its bad input. It then runs `make ECO=1
+signoff`, which applies the patch, synthesizes the patched RTL, makes the
+ECO on release 1.1's routed database (`flow/eco1.mk`), runs the whole
+sign-off command on `signoff/sarod_eco1.toml`, the same project checks on
+the ECO's layout together with the equivalence proof of its netlist
+against the patched RTL, the check of the frozen exceptions, the GDS
+layer table and the servo's paths, and last the sign-off command with the
+release bars. `make handoff` then collects release 1.2's views. Other
+targets: `make place`, `make route`, `make gds`, `make pads`,
 `make worst-paths`, `make correlation`, `make decap-capacitance`,
-`make tb-verilator`, `make sim-checks`.
+`make tb-verilator`, `make sim-checks`, and with `ECO=1` the ECO's own
+steps `eco1-src`, `eco-compare`, `eco-cone`, `final`, `eco1-frozen`,
+`eco1-gds-diff` and `eco1-servo-paths`.
 
 `make adc-window` gives the setup and hold time that each ADC data pin
 needs at its capturing clock edge, at the slow and fast corners, and the
@@ -163,8 +211,9 @@ synthesis, place-and-route, simulation and equivalence tools named in
 | `tb/` | the self-checking testbench and SRAM models |
 | `model/`, `tests/` | reference model, vector generator and generated cases, own checks |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
-| `flow/` | the Tcl flow library, a file per stage |
+| `flow/` | the Tcl flow library, a file per stage, and the ECO's stages and make include |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | interface specification, plan, review table, integration notes, pad list, pictures |
 | `runs/` | run table and records |
+| `eco/` | release 1.2's patch of the RTL, model, bench, cases and design description |
 | `tools/` | everything specific to the tools, with their versions |
