@@ -5,6 +5,9 @@
 CHECKS_OUTER_GOAL := $(.DEFAULT_GOAL)
 
 CHECKS_DIR ?= build/checks
+# The benches of the four-state and scan checks instantiate the top, so a
+# part with its own top brings its own copies.
+SIM_TESTS ?= tests
 CHECK_THREADS ?= 2
 CHECK_TIMEOUT ?= 600
 
@@ -35,7 +38,7 @@ $(TIMED_CELLS): tests/scan/timed_cells.py $(KIT_REF)/sg13g2_stdcell/verilog/sg13
 define reset_x_run
 mkdir -p $(1); \
 rm -f $(1)/sim.log; \
-$(SIMULATE) --top reset_x_tb -G LANES=$(or $(LANES),8) tests/fourstate/reset_x_tb.sv $(2) \
+$(SIMULATE) --top reset_x_tb -G LANES=$(or $(LANES),8) $(SIM_TESTS)/fourstate/reset_x_tb.sv $(2) \
   $(CELL_MODELS) $(SRAM_MODELS) > $(1)/sim.log 2>&1; \
 status=$$?; \
 grep -E '^(res_|phase_|spi_miso|RESET X|ERROR)' $(1)/sim.log; \
@@ -60,7 +63,7 @@ check-reset-x-bad: $(TIMED_CELLS)
 	mkdir -p $(RESET_X_BAD_DIR)/rtl
 	cp $(RESET_X_RTL) $(RESET_X_BAD_DIR)/rtl/
 	sed -i "/phase_code <= 8'h80;/d" $(RESET_X_BAD_DIR)/rtl/phase_tx.sv
-	! cmp -s rtl/phase_tx.sv $(RESET_X_BAD_DIR)/rtl/phase_tx.sv
+	! cmp -s $(filter %/phase_tx.sv,$(RESET_X_RTL)) $(RESET_X_BAD_DIR)/rtl/phase_tx.sv
 	@if ( $(call reset_x_run,$(RESET_X_BAD_DIR),$(RESET_X_BAD_RTL)) ); then \
 	  echo "check-reset-x-bad: FAIL, the check passed RTL without the phase_code reset"; exit 1; fi
 	grep -q '^phase_code: unknown' $(RESET_X_BAD_DIR)/sim.log
@@ -74,7 +77,7 @@ mkdir -p $(1); \
 rm -f $(1)/sim.log $(1)/chains.args; \
 test -f $(2) || { echo "no netlist at $(2)"; exit 1; }; \
 python3 tests/scan/chain_args.py $(3) --out $(1)/chains.args || exit 1; \
-$(SIMULATE) --top scan_flush_tb tests/scan/scan_flush_tb.sv $(2) $(CELL_MODELS) $(SRAM_MODELS) \
+$(SIMULATE) --top scan_flush_tb $(SIM_TESTS)/scan/scan_flush_tb.sv $(2) $(CELL_MODELS) $(SRAM_MODELS) \
   -f $(1)/chains.args > $(1)/sim.log 2>&1; \
 status=$$?; \
 grep -E '^(chain|SCAN FLUSH|ERROR)' $(1)/sim.log; \
