@@ -1,19 +1,39 @@
 .DEFAULT_GOAL := all
 
-# RELEASES
+# RELEASES AND PARTS
 # Release 1.1 is built from the files at the top. Release 1.2 is release
 # 1.1 with the functional ECO in eco/: make applies its patch to a copy in
 # build/eco1/src, and make ECO=1 works on that copy and on the ECO's layout,
-# in build/eco1.
+# in build/eco1. The 16-lane part is release 1.2's copy with the patch in
+# sarod16/ applied after it, in build/sarod16/src. make PART=16 builds it
+# from its own flow settings in flow/sarod16, which make lays over a copy of
+# the flow's scripts in build/sarod16/flow.
 ECO ?=
+PART ?= 8
 ECO_DIR := build/eco1
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := eco/phase_limits.patch
+PART16_DIR := build/sarod16
+PART16_SRC := $(PART16_DIR)/src
+PART16_PATCH := sarod16/sources.patch
+PART16_FLOW := $(PART16_DIR)/flow
+ifeq ($(PART),16)
 ifeq ($(ECO),1)
+$(error the 16-lane part has no ECO)
+endif
+DESIGN := $(PART16_SRC)/design.json
+FLOW := $(PART16_FLOW)
+override LANES := 16
+SETTINGS_SOURCE := flow/sarod16/settings.tcl
+SIM_TESTS := $(PART16_SRC)/tests
+else ifeq ($(ECO),1)
 DESIGN := $(ECO_SRC)/design.json
+FLOW := flow
 else
 DESIGN := design.json
+FLOW := flow
 endif
+SETTINGS_SOURCE ?= flow/settings.tcl
 
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
 RTL := $(shell python3 -c 'import glob, json; print(" ".join(f for p in json.load(open("$(DESIGN)"))["files"] for f in sorted(glob.glob(p))))')
@@ -29,9 +49,9 @@ SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FUNC_SDC := constraints/func.sdc
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
-BUILD := $(if $(filter 1,$(ECO)),$(ECO_DIR),build)
+BUILD := $(if $(filter 1,$(ECO)),$(ECO_DIR),$(if $(filter 16,$(PART)),$(PART16_DIR),build))
 STAMPS := $(BUILD)/stamps
-ifeq ($(LANES),8)
+ifneq ($(filter 8,$(LANES))$(filter 16,$(PART)),)
 SYNTH_DIR := $(BUILD)/synth
 else
 SYNTH_DIR := $(BUILD)/synth-lanes$(LANES)
@@ -40,7 +60,7 @@ PNR_DIR := $(BUILD)/pnr
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED := $(PNR_DIR)/3_place.odb
-PICTURE := doc/sarod_placed.png
+PICTURE := doc/$(if $(filter 16,$(PART)),sarod16,sarod)_placed.png
 
 export PLATFORM_DIR THREADS LANES
 export SYNTH_TOP := $(TOP)
@@ -57,11 +77,11 @@ CHECKS_DIR := $(BUILD)/checks
 
 include tools/tools.mk
 
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl
-FLOORPLAN_SCRIPTS := $(FLOW_COMMON) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl flow/keepout.tcl \
-                     flow/scan_swap.tcl flow/pdn.tcl
-PLACE_SCRIPTS := $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/report_density.tcl \
-                 flow/report_congestion.tcl
+FLOW_COMMON := $(FLOW)/settings.tcl $(FLOW)/setup.tcl
+FLOORPLAN_SCRIPTS := $(FLOW_COMMON) $(FLOW)/floorplan.tcl $(FLOW)/pads.tcl $(FLOW)/macros.tcl $(FLOW)/keepout.tcl \
+                     $(FLOW)/scan_swap.tcl $(FLOW)/pdn.tcl
+PLACE_SCRIPTS := $(FLOW_COMMON) $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/report_density.tcl \
+                 $(FLOW)/report_congestion.tcl
 
 .PHONY: all synth floorplan place flow-checks picture equivalence early check-floorplan check-faults
 .PHONY: cts route final gds signoff check-floorplan-routed check-gds-keepout sim-checks-routed routed-picture check-clocks check-hold-buffers check-backend-faults
@@ -88,10 +108,10 @@ $(STAMPS)/floorplan: $(NETLIST) $(FLOORPLAN_SCRIPTS) $(CONSTRAINTS) FORCE
 $(STAMPS)/place: $(PNR_DIR)/2_floorplan.odb $(PLACE_SCRIPTS) $(CONSTRAINTS) FORCE
 	$(call content_stamp,)
 
-$(STAMPS)/flow-checks: $(PLACED) $(FLOW_COMMON) flow/checks.tcl $(CONSTRAINTS) FORCE
+$(STAMPS)/flow-checks: $(PLACED) $(FLOW_COMMON) $(FLOW)/checks.tcl $(CONSTRAINTS) FORCE
 	$(call content_stamp,)
 
-$(STAMPS)/picture: $(PNR_DIR)/3_place.def flow/picture.tcl FORCE
+$(STAMPS)/picture: $(PNR_DIR)/3_place.def $(FLOW)/picture.tcl FORCE
 	$(call content_stamp,)
 
 EQUIVALENCE_NETLIST := $(PNR_DIR)/$(if $(filter 1,$(ECO)),6_final,3_place).v
@@ -117,6 +137,36 @@ $(ECO_SRC)/patched: $(ECO_PATCH) $(ECO_SOURCE_FILES)
 	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
 	touch $@
 
+# 16-LANE PART SOURCES
+# Release 1.2's patched copy with the 16-lane part's own changes, made again
+# whenever either patch or one of the sources changes.
+.PHONY: sarod16-src
+
+sarod16-src: $(PART16_SRC)/patched
+
+$(PART16_SRC)/patched: $(PART16_PATCH) $(ECO_SRC)/patched
+	rm -rf $(PART16_SRC)
+	mkdir -p $(PART16_SRC)
+	tar -cf - -C $(ECO_SRC) --exclude=__pycache__ --exclude=patched . | tar -xf - -C $(PART16_SRC)
+	patch -p1 -s -d $(PART16_SRC) --no-backup-if-mismatch < $(PART16_PATCH)
+	touch $@
+
+# 16-LANE PART FLOW
+# The flow's scripts with the part's own files laid over them. The stamp is
+# touched first, so that the copies are newer.
+PART16_FLOW_FILES := $(wildcard flow/*.tcl flow/*.py flow/sarod16/*)
+
+$(PART16_FLOW)/copied: $(PART16_FLOW_FILES)
+	rm -rf $(PART16_FLOW)
+	mkdir -p $(PART16_FLOW)
+	touch $@
+	cp $(wildcard flow/*.tcl flow/*.py) $(PART16_FLOW)/
+	cp $(wildcard flow/sarod16/*) $(PART16_FLOW)/
+
+ifeq ($(PART),16)
+$(filter-out $(PART16_FLOW)/copied,$(addprefix $(PART16_FLOW)/,$(sort $(notdir $(PART16_FLOW_FILES))))): $(PART16_FLOW)/copied ;
+endif
+
 # SYNTHESIS
 synth: $(NETLIST)
 
@@ -125,7 +175,7 @@ $(NETLIST): $(STAMPS)/synth-lanes$(LANES)
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/summary.rpt
 
-TIMING_REPORTS := flow/report_timing.tcl flow/report_scan_enable.tcl
+TIMING_REPORTS := $(FLOW)/report_timing.tcl $(FLOW)/report_scan_enable.tcl
 
 ifneq ($(ECO),1)
 # FLOORPLAN, PADS, MACROS, SCAN SWAP AND POWER GRID
@@ -133,14 +183,14 @@ floorplan: $(PNR_DIR)/2_floorplan.odb
 
 $(PNR_DIR)/2_floorplan.odb $(PNR_DIR)/2_floorplan.def &: $(STAMPS)/floorplan
 	@mkdir -p $(PNR_DIR)
-	$(PLACE_ROUTE) flow/floorplan.tcl > $(PNR_DIR)/2_floorplan.log 2>&1 || { tail -30 $(PNR_DIR)/2_floorplan.log; exit 1; }
+	$(PLACE_ROUTE) $(FLOW)/floorplan.tcl > $(PNR_DIR)/2_floorplan.log 2>&1 || { tail -30 $(PNR_DIR)/2_floorplan.log; exit 1; }
 	@grep '^FLOORPLAN\|^SCAN' $(PNR_DIR)/2_floorplan.log
 
 # PLACEMENT WITH SCAN STITCH
 place: $(PLACED)
 
 $(PLACED) $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt &: $(STAMPS)/place
-	$(PLACE_ROUTE) flow/place.tcl > $(PNR_DIR)/3_place.log 2>&1 || { tail -30 $(PNR_DIR)/3_place.log; exit 1; }
+	$(PLACE_ROUTE) $(FLOW)/place.tcl > $(PNR_DIR)/3_place.log 2>&1 || { tail -30 $(PNR_DIR)/3_place.log; exit 1; }
 	@grep '^SCAN' $(PNR_DIR)/3_place.log
 	@cat $(PNR_DIR)/reports/3_place_summary.rpt
 
@@ -157,14 +207,14 @@ stage_input_5_3_route := 5_2_antenna
 stage_input_5_4_eco := 5_3_route
 stage_input_6_1_fill := 5_4_eco
 stage_input_6_final := 6_1_fill
-stage_script_4_1_cts := flow/cts.tcl
-stage_script_4_2_repair := flow/cts_repair.tcl
-stage_script_5_1_grt := flow/global_route.tcl
-stage_script_5_2_antenna := flow/antenna.tcl
-stage_script_5_3_route := flow/route.tcl
-stage_script_5_4_eco := flow/eco.tcl
-stage_script_6_1_fill := flow/fill.tcl
-stage_script_6_final := flow/final.tcl
+stage_script_4_1_cts := $(FLOW)/cts.tcl
+stage_script_4_2_repair := $(FLOW)/cts_repair.tcl
+stage_script_5_1_grt := $(FLOW)/global_route.tcl
+stage_script_5_2_antenna := $(FLOW)/antenna.tcl
+stage_script_5_3_route := $(FLOW)/route.tcl
+stage_script_5_4_eco := $(FLOW)/eco.tcl
+stage_script_6_1_fill := $(FLOW)/fill.tcl
+stage_script_6_final := $(FLOW)/final.tcl
 stage_outputs_6_final := $(PNR_DIR)/6_final.v
 stage_summary_4_2_repair := timing
 stage_summary_5_1_grt := timing
@@ -185,9 +235,9 @@ $(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_stage,$(stage))))
 $(STAMPS)/5_4_eco: $(PNR_DIR)/5_3_route.spef $(PNR_DIR)/5_3_route_slow.spef $(PNR_DIR)/5_3_route_fast.spef
 
 $(PNR_DIR)/5_3_route.spef $(PNR_DIR)/5_3_route_slow.spef $(PNR_DIR)/5_3_route_fast.spef &: $(PNR_DIR)/5_3_route.def \
-    flow/extract.tcl flow/settings.tcl
+    $(FLOW)/extract.tcl $(FLOW)/settings.tcl
 	EXTRACT_DEF=$< EXTRACT_SPEF=$@ EXTRACT_ODB=$(PNR_DIR)/5_3_route_openroad.odb \
-	  LAYOUT_LEFS="$(LAYOUT_LEFS)" openroad -no_init -exit flow/extract.tcl \
+	  LAYOUT_LEFS="$(LAYOUT_LEFS)" openroad -no_init -exit $(FLOW)/extract.tcl \
 	  > $(PNR_DIR)/5_3_route_extract.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/5_3_route_extract.log; exit 1; }
 
 else
@@ -196,13 +246,13 @@ endif
 
 # Extraction and the routed timing of every scene.
 $(PNR_DIR)/6_final.spef $(PNR_DIR)/6_final_slow.spef $(PNR_DIR)/6_final_fast.spef $(PNR_DIR)/6_final_openroad.odb &: \
-    $(PNR_DIR)/6_final.def flow/extract.tcl flow/settings.tcl
+    $(PNR_DIR)/6_final.def $(FLOW)/extract.tcl $(FLOW)/settings.tcl
 	EXTRACT_DEF=$< EXTRACT_SPEF=$(PNR_DIR)/6_final.spef EXTRACT_ODB=$(PNR_DIR)/6_final_openroad.odb \
-	  LAYOUT_LEFS="$(LAYOUT_LEFS)" openroad -no_init -exit flow/extract.tcl \
+	  LAYOUT_LEFS="$(LAYOUT_LEFS)" openroad -no_init -exit $(FLOW)/extract.tcl \
 	  > $(PNR_DIR)/6_final_extract.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/6_final_extract.log; exit 1; }
 
-$(PNR_DIR)/reports/6_final_summary.rpt: $(PNR_DIR)/6_final_slow.spef $(PNR_DIR)/6_final_fast.spef $(PNR_DIR)/6_final.odb flow/final_report.tcl $(TIMING_REPORTS)
-	$(PLACE_ROUTE) flow/final_report.tcl > $(PNR_DIR)/6_final_report.log 2>&1 || \
+$(PNR_DIR)/reports/6_final_summary.rpt: $(PNR_DIR)/6_final_slow.spef $(PNR_DIR)/6_final_fast.spef $(PNR_DIR)/6_final.odb $(FLOW)/final_report.tcl $(TIMING_REPORTS)
+	$(PLACE_ROUTE) $(FLOW)/final_report.tcl > $(PNR_DIR)/6_final_report.log 2>&1 || \
 	  { rm -f $@; tail -30 $(PNR_DIR)/6_final_report.log; exit 1; }
 	@grep -h '^SCAN' $(PNR_DIR)/6_final_report.log
 	@cat $@
@@ -250,20 +300,20 @@ $(GDS_DIR)/sealring.gds: $(PNR_DIR)/6_final.def
 	  -rd output=$(abspath $@) > $(GDS_DIR)/sealring.log 2>&1 || { tail -20 $(GDS_DIR)/sealring.log; exit 1; }
 	test -s $@
 
-$(GDS_DIR)/stream.gds: $(PNR_DIR)/6_final.def $(GDS_DIR)/sealring.gds flow/stream_gds.py
-	klayout -zz -r flow/stream_gds.py -rd def_file=$< -rd lyt_file=$(PLATFORM_DIR)/sg13g2.lyt \
+$(GDS_DIR)/stream.gds: $(PNR_DIR)/6_final.def $(GDS_DIR)/sealring.gds $(FLOW)/stream_gds.py
+	klayout -zz -r $(FLOW)/stream_gds.py -rd def_file=$< -rd lyt_file=$(PLATFORM_DIR)/sg13g2.lyt \
 	  -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lef_files="$(LAYOUT_LEFS)" -rd gds_files="$(LAYOUT_GDS)" \
 	  -rd seal_file=$(GDS_DIR)/sealring.gds -rd out_file=$@ > $(GDS_DIR)/stream.log 2>&1 || \
 	  { rm -f $@; grep -v '^Warning: No mapping' $(GDS_DIR)/stream.log | tail -20; exit 1; }
 	@grep '^stream:' $(GDS_DIR)/stream.log
 
-$(GDS_DIR)/active.gds: $(GDS_DIR)/stream.gds flow/fill_active.py
-	klayout -zz -r flow/fill_active.py -rd in_file=$< -rd out_file=$@ > $(GDS_DIR)/active.log 2>&1 || \
+$(GDS_DIR)/active.gds: $(GDS_DIR)/stream.gds $(FLOW)/fill_active.py
+	klayout -zz -r $(FLOW)/fill_active.py -rd in_file=$< -rd out_file=$@ > $(GDS_DIR)/active.log 2>&1 || \
 	  { rm -f $@; tail -20 $(GDS_DIR)/active.log; exit 1; }
 	@grep '^active fill:' $(GDS_DIR)/active.log
 
-$(GDS_DIR)/metal.gds: $(GDS_DIR)/active.gds flow/fill_metal.py
-	klayout -zz -r flow/fill_metal.py -rd in_file=$< -rd out_file=$@ > $(GDS_DIR)/metal.log 2>&1 || \
+$(GDS_DIR)/metal.gds: $(GDS_DIR)/active.gds $(FLOW)/fill_metal.py
+	klayout -zz -r $(FLOW)/fill_metal.py -rd in_file=$< -rd out_file=$@ > $(GDS_DIR)/metal.log 2>&1 || \
 	  { rm -f $@; tail -20 $(GDS_DIR)/metal.log; exit 1; }
 	@grep '^metal fill:' $(GDS_DIR)/metal.log
 
@@ -283,7 +333,7 @@ FORWARDED_PORTS := res_clk=res_data*,res_valid phase_clk=phase_code*,phase_strob
 CLOCK_INSERTION_MAX := 3.5
 CLOCK_SKEW_MAX := 0.6
 HOLD_BUFFER_MAX_PERCENT := 8
-SRAM_INSTANCES := 8
+SRAM_INSTANCES := $(if $(filter 16,$(PART)),10,8)
 CLOCK_REPORT_NOTE := The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C (the SRAMs' fast \
   view is at -55 C). The routed wires are extracted with the kit's rules, and the capacitance is scaled by \
   1.12 at the slow corner and 0.88 at the fast one, as sign-off scales it.
@@ -346,7 +396,7 @@ ADC_WINDOW_DIR := $(BUILD)/checks/adc_window
 ADC_WINDOW_SPEF_slow ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 ADC_WINDOW_SPEF_fast ?= $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 ADC_BUSES := adc_a_data*=adc_a_clk adc_b_data*=adc_b_clk
-SCAN_IN_PADS := $(strip $(shell tr '\n' ' ' < flow/settings.tcl | sed -n 's/.*set scan_in_pads {\([^}]*\)}.*/\1/p'))
+SCAN_IN_PADS := $(strip $(shell tr '\n' ' ' < $(SETTINGS_SOURCE) | sed -n 's/.*set scan_in_pads {\([^}]*\)}.*/\1/p'))
 
 # $(1) is the corner, $(2) the SDC, $(3) the parasitics and $(4) the folder
 # for the tables and the log. Exits 0 only on the script's summary line, and
@@ -408,10 +458,10 @@ check-adc-window-faults: $(ADC_WINDOW_DIR)/window_slow.tsv $(ADC_WINDOW_DIR)/win
 # SIGN-OFF
 # The command judges the whole chip, and the project's own checks cover the
 # rest on the routed design. Every check runs, even after one has failed.
-SIGNOFF_NAME := $(if $(filter 1,$(ECO)),sarod_eco1,sarod)
+SIGNOFF_NAME := $(if $(filter 1,$(ECO)),sarod_eco1,$(if $(filter 16,$(PART)),sarod16,sarod))
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_DIR := $(BUILD)/signoff/$(SIGNOFF_NAME)
-ROUTED_PICTURE := doc/$(if $(filter 1,$(ECO)),sarod_eco1_routed,sarod_routed).png
+ROUTED_PICTURE := doc/$(if $(filter 1,$(ECO)),sarod_eco1,$(if $(filter 16,$(PART)),sarod16,sarod))_routed.png
 ROUTED_CHECKS := check-floorplan-routed check-gds-keepout check-clocks check-hold-buffers check-backend-faults \
                  sim-checks-routed check-pads check-pads-faults worst-paths check-record-faults check-handoff-faults \
                  correlation adc-window check-adc-window-faults
@@ -459,11 +509,11 @@ correlation: $(PNR_DIR)/reports/6_final_summary.rpt
 
 check-floorplan-routed: $(PNR_DIR)/6_final.def $(PNR_DIR)/scan_chains.txt $(NETLIST)
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/6_final.def --chains $(PNR_DIR)/scan_chains.txt \
-	  --settings flow/settings.tcl --synth-summary $(SYNTH_DIR)/summary.rpt --lef-dir $(PLATFORM_DIR)/lef
+	  --settings $(FLOW)/settings.tcl --synth-summary $(SYNTH_DIR)/summary.rpt --lef-dir $(PLATFORM_DIR)/lef --lanes $(LANES)
 
 # The floor plan check holds the DEF to the keep-out. This one holds the GDS,
 # with its fill, to it.
-KEEPOUT_UM := $(shell sed -n 's/^set keepout_size \([0-9.]*\).*/\1/p' flow/settings.tcl)
+KEEPOUT_UM := $(shell sed -n 's/^set keepout_size \([0-9.]*\).*/\1/p' $(SETTINGS_SOURCE))
 GDS_KEEPOUT_CHECK = klayout -zz -r scripts/check_gds_keepout.py -rd def_file=$(PNR_DIR)/6_final.def -rd keepout_um=$(KEEPOUT_UM)
 
 check-gds-keepout: $(GDS) $(PNR_DIR)/6_final.def
@@ -473,11 +523,11 @@ sim-checks-routed: $(PNR_DIR)/6_final.v
 	$(MAKE) sim-checks SCAN_NETLIST=$(PNR_DIR)/6_final.v
 
 # ROUTED PICTURE
-routed-picture: doc/sarod_routed.png
+routed-picture: $(ROUTED_PICTURE)
 
-doc/sarod_routed.png: $(PNR_DIR)/6_final.def flow/picture.tcl
+$(if $(filter 16,$(PART)),doc/sarod16_routed.png,doc/sarod_routed.png): $(PNR_DIR)/6_final.def $(FLOW)/picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $(PNR_DIR)/routed.png) PICTURE_RESOLUTION=3 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/routed_picture.log 2>&1 || \
+	  openroad -no_init -no_splash -exit $(FLOW)/picture.tcl > $(PNR_DIR)/routed_picture.log 2>&1 || \
 	  { tail -20 $(PNR_DIR)/routed_picture.log; exit 1; }
 	test -s $(PNR_DIR)/routed.png || { tail -5 $(PNR_DIR)/routed_picture.log; exit 1; }
 	mv $(PNR_DIR)/routed.png $@
@@ -487,7 +537,7 @@ doc/sarod_routed.png: $(PNR_DIR)/6_final.def flow/picture.tcl
 flow-checks: $(PNR_DIR)/reports/3_place_checks.rpt
 
 $(PNR_DIR)/reports/3_place_checks.rpt: $(STAMPS)/flow-checks
-	$(PLACE_ROUTE) flow/checks.tcl > $(PNR_DIR)/3_place_checks.log 2>&1 || \
+	$(PLACE_ROUTE) $(FLOW)/checks.tcl > $(PNR_DIR)/3_place_checks.log 2>&1 || \
 	  { rm -f $@; tail -40 $(PNR_DIR)/3_place_checks.log; exit 1; }
 	@cat $@
 
@@ -496,7 +546,7 @@ picture: $(PICTURE)
 
 $(PICTURE): $(STAMPS)/picture
 	PICTURE_DEF=$(abspath $(PNR_DIR)/3_place.def) PICTURE_FILE=$(abspath $(PNR_DIR)/picture.png) PICTURE_RESOLUTION=3 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || \
+	  openroad -no_init -no_splash -exit $(FLOW)/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || \
 	  { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 	test -s $(PNR_DIR)/picture.png || { tail -5 $(PNR_DIR)/picture.log; exit 1; }
 	mv $(PNR_DIR)/picture.png $@
@@ -523,11 +573,11 @@ $(EQUIVALENCE_DIR)/passed: $(STAMPS)/equivalence
 
 # EARLY SIGN-OFF AND FLOOR PLAN CHECK
 early: $(PNR_DIR)/3_place.def
-	signoff run signoff/sarod.toml --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out $(BUILD)/signoff-early
 
 check-floorplan: $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt $(NETLIST)
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def --chains $(PNR_DIR)/scan_chains.txt \
-	  --settings flow/settings.tcl --synth-summary $(SYNTH_DIR)/summary.rpt --lef-dir $(PLATFORM_DIR)/lef
+	  --settings $(FLOW)/settings.tcl --synth-summary $(SYNTH_DIR)/summary.rpt --lef-dir $(PLATFORM_DIR)/lef --lanes $(LANES)
 
 # CONTINUOUS INTEGRATION
 ci-flow:
@@ -569,20 +619,25 @@ clean-flow:
 # a known fault, and must fail with the item that names it.
 FAULT_DIR := $(BUILD)/faults
 
+# The 16-lane part's template 0 is also moved down by 120 um, which takes its
+# planned place and narrows the channel of lanes 0 to 7 past its share.
+CHECK_FAULTS_16 := $(if $(filter 16,$(LANES)),macro_moved:macro_places macro_moved:channel_share)
+
 check-faults: $(PNR_DIR)/3_place.def $(PLACED)
 	rm -rf $(FAULT_DIR)
 	mkdir -p $(FAULT_DIR)
 	python3 tests/faults/macro_flipped.py $(PNR_DIR)/3_place.def $(FAULT_DIR)/macro_flipped.def
 	python3 tests/faults/cell_in_keepout.py $(PNR_DIR)/3_place.def $(FAULT_DIR)/cell_in_keepout.def
-	for fault in macro_flipped:macro_orientation cell_in_keepout:keepout; do \
+	$(if $(filter 16,$(LANES)),python3 tests/faults/macro_moved.py $(PNR_DIR)/3_place.def $(FAULT_DIR)/macro_moved.def)
+	for fault in macro_flipped:macro_orientation cell_in_keepout:keepout $(CHECK_FAULTS_16); do \
 	  python3 scripts/check_floorplan.py --def $(FAULT_DIR)/$${fault%%:*}.def --chains $(PNR_DIR)/scan_chains.txt \
-	    --settings flow/settings.tcl --synth-summary $(SYNTH_DIR)/summary.rpt --lef-dir $(PLATFORM_DIR)/lef \
+	    --settings $(FLOW)/settings.tcl --synth-summary $(SYNTH_DIR)/summary.rpt --lef-dir $(PLATFORM_DIR)/lef --lanes $(LANES) \
 	    > $(FAULT_DIR)/$${fault%%:*}.txt && { echo "$${fault%%:*}: the check passed"; exit 1; }; \
 	  grep "^FAIL $${fault##*:}" $(FAULT_DIR)/$${fault%%:*}.txt || { echo "$${fault%%:*}: wrong failure"; exit 1; }; \
 	done
 	python3 tests/faults/unmatched_sdc.py $(FUNC_SDC) $(FAULT_DIR)/unmatched.sdc
 	SDC_FILES=$(FAULT_DIR)/unmatched.sdc PNR_DIR=$(FAULT_DIR) STAGE_INPUT=$(PLACED) \
-	  $(PLACE_ROUTE) flow/checks.tcl > $(FAULT_DIR)/unmatched.log 2>&1 && { echo "unmatched: the check passed"; exit 1; }; \
+	  $(PLACE_ROUTE) $(FLOW)/checks.tcl > $(FAULT_DIR)/unmatched.log 2>&1 && { echo "unmatched: the check passed"; exit 1; }; \
 	  grep "^FAIL constraints_match" $(FAULT_DIR)/reports/3_place_checks.rpt
 
 # RUN RECORDS
@@ -796,11 +851,11 @@ $(HANDOFF_GDS): $(HANDOFF_STAMP) scripts/handoff/read_gds.py
 # ABSTRACT AND NETLISTS
 # The netlist without supplies leaves out fill, I/O filler, corner and bond
 # pad cells, as the flow's own netlist does.
-$(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) &: $(HANDOFF_STAMP) flow/handoff_views.tcl flow/settings.tcl \
+$(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) &: $(HANDOFF_STAMP) $(FLOW)/handoff_views.tcl $(FLOW)/settings.tcl \
     scripts/handoff/read_lef.tcl scripts/handoff/read_netlist.tcl $(TIMED_CELLS)
 	$(handoff_begin)
 	rm -f $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG)
-	HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) flow/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 && \
+	HANDOFF_DIR=$(HANDOFF_DIR) $(PLACE_ROUTE) $(FLOW)/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 && \
 	  test -s $(HANDOFF_LEF) && test -s $(HANDOFF_NETLIST) && test -s $(HANDOFF_NETLIST_PG) || \
 	  { rm -f $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG); tail -20 $(HANDOFF_WORK)/views.log; exit 1; }
 	$(call handoff_read_lef,$(HANDOFF_LEF),$(HANDOFF_WORK)/read_lef.log) || \
@@ -813,11 +868,11 @@ $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) &: $(HANDOFF_STAMP) flow
 	@echo "PASS netlist: $(notdir $(HANDOFF_NETLIST)) elaborates in the simulator with the kit's models"
 
 # CONSTRAINTS
-$(HANDOFF_DIR)/sdc/$(TOP)_%.sdc: $(HANDOFF_STAMP) flow/handoff_sdc.tcl flow/settings.tcl $(CONSTRAINTS) \
+$(HANDOFF_DIR)/sdc/$(TOP)_%.sdc: $(HANDOFF_STAMP) $(FLOW)/handoff_sdc.tcl $(FLOW)/settings.tcl $(CONSTRAINTS) \
     scripts/handoff/read_sdc.tcl $(HANDOFF_NETLIST)
 	$(handoff_begin)
 	rm -f $@
-	HANDOFF_MODE=$* HANDOFF_SDC=$@ $(PLACE_ROUTE) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 && test -s $@ || \
+	HANDOFF_MODE=$* HANDOFF_SDC=$@ $(PLACE_ROUTE) $(FLOW)/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 && test -s $@ || \
 	  { rm -f $@; tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
 	$(call handoff_read_sdc,$@,$(HANDOFF_WORK)/read_sdc_$*.log) || { rm -f $@; tail -20 $(HANDOFF_WORK)/read_sdc_$*.log; exit 1; }
 	@grep '^PASS' $(HANDOFF_WORK)/read_sdc_$*.log
@@ -836,13 +891,13 @@ $(HANDOFF_DIR)/spef/$(TOP)_%.spef: $(HANDOFF_STAMP)
 $(HANDOFF_WORK)/model.sdc: $(HANDOFF_DIR)/sdc/$(TOP)_$(HANDOFF_MODEL_MODE).sdc
 	grep -v '^set_driving_cell' $< > $@
 
-$(HANDOFF_DIR)/lib/$(TOP)_%.lib: $(HANDOFF_WORK)/model.sdc $(HANDOFF_DIR)/spef/$(TOP)_%.spef flow/handoff_model.tcl \
-    flow/settings.tcl scripts/handoff/read_liberty.tcl $(HANDOFF_NETLIST)
+$(HANDOFF_DIR)/lib/$(TOP)_%.lib: $(HANDOFF_WORK)/model.sdc $(HANDOFF_DIR)/spef/$(TOP)_%.spef $(FLOW)/handoff_model.tcl \
+    $(FLOW)/settings.tcl scripts/handoff/read_liberty.tcl $(HANDOFF_NETLIST)
 	$(handoff_begin)
 	@test -n "$(HANDOFF_LIBS_$*)" || { echo "handoff: no libraries are named for the corner $*"; exit 1; }
 	rm -f $@
 	HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_SDC=$< HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(TOP)_$*.spef \
-	  HANDOFF_LIBERTY=$@ $(PLACE_ROUTE) flow/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 && test -s $@ || \
+	  HANDOFF_LIBERTY=$@ $(PLACE_ROUTE) $(FLOW)/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 && test -s $@ || \
 	  { rm -f $@; tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
 	io_volts=$$(sed -n 's/^ *voltage_map *( *iovdd *, *\([0-9.]*\) *) *;.*/\1/p' $(foreach lib,$(HANDOFF_LIBS_$*),$(if $(findstring sg13g2_io_,$(lib)),$(lib)))) && \
 	  test -n "$$io_volts" && sed -i "s/voltage_map(\"IOVDD\", [0-9.]*)/voltage_map(\"IOVDD\", $$io_volts)/" $@ && \

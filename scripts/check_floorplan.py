@@ -30,6 +30,30 @@ PAD_ORDER = {
              + ["phase_strobe", "phase_clk", "core_clk", "scan_en", "test_mode",
                 "vdd_s", "vss_s", "iovdd_s", "iovss_s"],
 }
+# The 16-lane part's column A carries four template macros and the fit
+# constants, and column B the ring pairs with the results macro on top.
+# Lower-left corners in core coordinates (um), from the plan's floorplan of
+# the 16-lane part.
+MACRO_ORIENT_16 = {
+    "u_tpl0": "N", "u_tpl1": "FS", "u_tpl2": "N", "u_tpl3": "FS", "u_fit": "N",
+    "u_ring0": "FS", "u_ring1": "N", "u_ring2": "FS", "u_ring3": "N", "u_res": "FS",
+}
+MACRO_PLACE_16 = {
+    "u_tpl0": (200.00, 1834.96), "u_tpl1": (200.00, 1316.18), "u_tpl2": (200.00, 1177.40),
+    "u_tpl3": (200.00, 658.62), "u_fit": (200.00, 447.28),
+    "u_ring0": (1054.48, 224.00), "u_ring1": (1054.48, 620.46), "u_ring2": (1054.48, 975.08),
+    "u_ring3": (1054.48, 1371.54), "u_res": (1054.48, 1728.00),
+}
+PLACE_TOLERANCE_UM = 0.01
+NORTH_STRIP_UM = 250.0
+FITTER_CHANNEL_UM = 280.0
+# Each correlator channel lies between the facing template macros named and
+# holds the lanes given. Their cells may take at most this share of it.
+CORRELATOR_CHANNELS_16 = {
+    "correlator_channel_0": ("u_tpl1", "u_tpl0", range(0, 8)),
+    "correlator_channel_1": ("u_tpl3", "u_tpl2", range(8, 16)),
+}
+CHANNEL_SHARE_MAX = 0.55
 SCAN_IN_PADS = [f"pad_adc_a_data_{i}" for i in range(8)]
 SYNCHRONIZER = "u_sync"
 
@@ -248,23 +272,96 @@ def check_pads(design, sizes):
     return faults
 
 
-def check_macros(design):
+def check_macros(design, orients=MACRO_ORIENT):
     faults = []
     macros = {name: c for name, c in design["components"].items() if c[0].startswith("RM_IHPSG13_")}
-    if len(macros) != len(MACRO_ORIENT):
-        faults.append(f"{len(macros)} macros, expected {len(MACRO_ORIENT)}")
+    if len(macros) != len(orients):
+        faults.append(f"{len(macros)} macros, expected {len(orients)}")
     for name, (master, status, _, _, orient) in macros.items():
         if orient not in ("N", "FS"):
             faults.append(f"{name} is {orient}, only R0 and MX are allowed")
         if status not in ("FIXED", "COVER"):
             faults.append(f"{name} is {status}")
         role = re.search(r"(u_\w+?)[./]u_sram$", name)
-        expected = MACRO_ORIENT.get(role.group(1)) if role else None
+        expected = orients.get(role.group(1)) if role else None
         if expected is None:
             faults.append(f"{name} is no macro of the floorplan")
         elif orient != expected:
             faults.append(f"{name} is {orient}, its pins face away from its channel")
     return faults
+
+
+def macro_boxes(design, sizes):
+    boxes = {}
+    for name, component in design["components"].items():
+        role = re.search(r"(u_\w+?)[./]u_sram$", name)
+        if component[0].startswith("RM_IHPSG13_") and role:
+            boxes[role.group(1)] = bounding_box(component, sizes, design["units"])
+    return boxes
+
+
+def check_macro_places(design, sizes, core):
+    faults = []
+    units = design["units"]
+    boxes = macro_boxes(design, sizes)
+    for role, (x, y) in MACRO_PLACE_16.items():
+        if role not in boxes:
+            faults.append(f"{role} is not placed")
+            continue
+        box = boxes[role]
+        placed = ((box[0] - core[0]) / units, (box[1] - core[1]) / units)
+        if abs(placed[0] - x) > PLACE_TOLERANCE_UM or abs(placed[1] - y) > PLACE_TOLERANCE_UM:
+            faults.append(f"{role} at {placed[0]:.2f} {placed[1]:.2f}, planned at {x:.2f} {y:.2f}")
+    if faults:
+        return faults, ""
+    core_height = (core[3] - core[1]) / units
+    north = core_height - (boxes["u_tpl0"][3] - core[1]) / units
+    if north < NORTH_STRIP_UM - PLACE_TOLERANCE_UM:
+        faults.append(f"north strip over column A is {north:.2f} um, planned {NORTH_STRIP_UM:.0f}")
+    fitter = (boxes["u_fit"][1] - core[1]) / units
+    if fitter < FITTER_CHANNEL_UM - PLACE_TOLERANCE_UM:
+        faults.append(f"{fitter:.2f} um below the fit constants, the fitter channel needs {FITTER_CHANNEL_UM:.0f}")
+    keepout_x = core[2] - round(KEEPOUT_UM * units)
+    east = max(box[2] for box in boxes.values())
+    if east > keepout_x:
+        faults.append("column B reaches under the keep-out")
+    note = (f"north strip {north:.2f} um, {fitter:.2f} um below the fit constants, column B ends "
+            f"{(keepout_x - east) / units:.2f} um west of the keep-out, east strip {(core[2] - east) / units:.2f} um")
+    return faults, note
+
+
+def check_channels(design, sizes):
+    faults = []
+    units = design["units"]
+    boxes = macro_boxes(design, sizes)
+    notes = []
+    for channel, (lower, upper, lanes) in CORRELATOR_CHANNELS_16.items():
+        if lower not in boxes or upper not in boxes:
+            faults.append(f"{channel}: {lower} or {upper} is not placed")
+            continue
+        area = (boxes[lower][2] - boxes[lower][0]) * (boxes[upper][1] - boxes[lower][3])
+        region = (boxes[lower][0], boxes[lower][3], boxes[lower][2], boxes[upper][1])
+        own = 0.0
+        inside = 0.0
+        for name, component in design["components"].items():
+            lane = re.search(r"u_corr[./]u_lane\\?\[(\d+)\\?\][./]", name)
+            if not lane or int(lane.group(1)) not in lanes:
+                continue
+            box = bounding_box(component, sizes, units)
+            cell = (box[2] - box[0]) * (box[3] - box[1])
+            own += cell
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            if region[0] <= centre[0] < region[2] and region[1] <= centre[1] < region[3]:
+                inside += cell
+        if own == 0:
+            faults.append(f"{channel}: no cells of lanes {lanes.start} to {lanes.stop - 1}")
+            continue
+        share = own / area
+        if share > CHANNEL_SHARE_MAX:
+            faults.append(f"{channel}: lanes {lanes.start} to {lanes.stop - 1} take {100 * share:.1f}% of it, "
+                          f"more than {100 * CHANNEL_SHARE_MAX:.0f}%")
+        notes.append(f"{channel} {100 * share:.1f}% own logic, {100 * inside / own:.0f}% of it inside")
+    return faults, ", ".join(notes)
 
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c"}
@@ -374,6 +471,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--synth-summary", required=True)
     parser.add_argument("--lef-dir", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef"))
+    parser.add_argument("--lanes", type=int, choices=[8, 16], default=8,
+                        help="the part: 16 adds its macro places and correlator channels")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef_dir)
@@ -389,7 +488,14 @@ def main():
     faults, note = check_keepout(design, sizes, core)
     results.append(("keepout", faults, note))
     results.append(("pad_sides", check_pads(design, sizes), ""))
-    results.append(("macro_orientation", check_macros(design), ""))
+    if args.lanes == 16:
+        results.append(("macro_orientation", check_macros(design, MACRO_ORIENT_16), ""))
+        faults, note = check_macro_places(design, sizes, core)
+        results.append(("macro_places", faults, note))
+        faults, note = check_channels(design, sizes)
+        results.append(("channel_share", faults, note))
+    else:
+        results.append(("macro_orientation", check_macros(design), ""))
     faults, note = check_chains(design, chains)
     results.append(("scan_chains", faults, note))
     results.append(("routing_layers", check_layers(settings), ""))

@@ -1,0 +1,161 @@
+include = "signoff/sarod16.limits.toml"
+design = "build/sarod16/src/design.json"
+
+# 16-LANE PART
+# Release 1.2 at 16 lanes, built as a chip of its own. make applies
+# sarod16/sources.patch to a copy of release 1.2's sources in
+# build/sarod16/src and builds the part in build/sarod16.
+
+[files]
+synth = "build/sarod16/synth/sarod16_chip.v"
+odb = "build/sarod16/pnr/6_final_openroad.odb"
+gds = "build/sarod16/gds/sarod16_chip.gds"
+
+# DECKS
+# The extra rules run on one core and take over an hour on this die. They
+# are left out as at a release, which does so above 10,000 cells.
+[decks]
+extra_rules = false
+
+# CORNERS
+# The pads take the I/O Liberty at the same core supply and temperature.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["build/sarod16/src/tb/bench_state.sv", "build/sarod16/src/tb/sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["build/sarod16/src/tb/bench_state.sv", "build/sarod16/src/tb/sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["build/sarod16/src/tb/bench_state.sv", "build/sarod16/src/tb/sram_models.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# CLOCKS
+# Capture pulses come from the tester at the shift rate.
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+
+# PORTS
+# The test program's timing set at the 40 ns test period: inputs driven
+# 10 ns after the test clock's rising edge, outputs strobed 10 ns before the
+# next one, each edge within 2 ns. Inputs change 8 to 12 ns after the edge,
+# and outputs are valid from 12 ns before the next edge until 8 ns before it.
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_pct = [20.0, 30.0]
+output_pct = [20.0, 30.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+
+[[timing.macro_pin]]
+name = ["pad_res_*/pad", "pad_phase_*/pad", "pad_spi_miso/pad"]
+reason = "output pads drive the 10 pF board load, which lies beyond their Liberty limit but within their delay tables"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain, held transparent in function"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the reset synchronizers are bypassed and the tester drives every register's reset directly"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+reason = "the SPI clock runs only during a frame, so its registers are reset directly and released while the clock is idle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_bunch.resync_hold"]
+reason = "an ADC resync asserts both ADC resets at once, and each is released through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["trigger", "freeze"]
+reason = "asynchronous board inputs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_a.write_gray*", "u_core.u_adc_b.write_gray*"]
+reason = "Gray write pointers of the ADC FIFOs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_adc_a.gen_word*", "u_core.u_adc_b.gen_word*"]
+reason = "FIFO words, read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_a.started*", "u_core.u_adc_b.started*"]
+reason = "start flags, timestamped on both core clock edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.req_toggle*", "u_core.u_bridge.ack_toggle*"]
+reason = "request and acknowledge toggles between the SPI and core domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.hold_*", "u_core.u_bridge.read_hold*"]
+reason = "holding registers, stable from their toggle until the other side has taken them"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan chains are swapped in and stitched after the floorplan, and compared in function"
+
+# POWER
+[power]
+workload = "test=workload"
+
+# GOALS
+# The mean arrival at the core registers. The latest register and the SRAM clock
+# pins are covered by the project's own clock report.
+[[goal]]
+figure = "clock_arrival_core_clk_func_slow_1p08V_125C_ns"
+max = 3.5
