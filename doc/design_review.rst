@@ -6,7 +6,9 @@ by working concrete cases through it and recomputing its budgets. Rows R1
 to R8 are the faults found in that review. Rows S1 to S4 were found
 afterwards by working further cases through the plan, rows C1 to C3
 by reading the signed-off chip of run 09 against the plan as a hand-off,
-and rows D1 to D5 by reading release 1.0 as a hand-off. Every fix is part
+and rows D1 to D5 by reading release 1.0 as a hand-off. Rows E1 to E3 come
+from the review of the 16-lane part (release 2.0), which was made on the
+requirements and the plan's section on that part. Every fix is part
 of *Sarod-BPM plan*, *Sarod-BPM interface* or *Sarod-BPM integration
 notes*. Bench runs are named as in the testbench, and layout runs are
 recorded in ``runs/``.
@@ -216,6 +218,43 @@ recorded in ``runs/``.
        above, with the layer's spacing, and the models carry the die
        area. The read-backs fail on a covered pin and a wrong area.
      - ``make handoff``, ``make check-handoff-faults``
+   * - E1
+     - Each correlator channel of the 16-lane part holds eight lanes, as
+       the 8-lane part's one channel does. At 300 um (235,344 um2) their
+       150,000 to 160,000 um2 of logic fill 64 to 68% of it before the read
+       registers, tree and repair, against the 55% rule that gave the
+       8-lane channel its 400 um. This is R7 again.
+     - high
+     - Both correlator channels keep 400 um and the rule of at most 55%
+       own logic before tree and repair.
+     - floorplan check, which reports each correlator channel's logic
+       share after global placement; placement and global-route runs with
+       the overflow map in ``runs/``
+   * - E2
+     - Column A (858 um of macros, two correlator channels, the fitter
+       channel and the gaps) came to 1,778 um with 300 um channels and
+       1,978 um with 400 um ones. That leaves 224 um of the 2,202 um core
+       for the north strip and the south region, which take 259.6 and
+       458 um on the 8-lane part.
+     - medium
+     - The results macro moves to column B above ring 3, which the larger
+       core keeps clear of the keep-out. Column A is then about 1,790 um
+       and leaves about 410 um, and the plan gives every macro's position.
+     - floorplan check of macro positions, the keep-out and the strips;
+       legal macro placement in the CI flow
+   * - E3
+     - The template window's fields differed between the parts (the set
+       bit moved from address bit 8 to bit 7, and tap 0 of phase 8 from
+       0x1020 to 0x1200), and no register told the parts apart. A board
+       that takes either part could not know which layout to load.
+     - medium
+     - Software sees the 8-lane layout on both parts, and the 16-lane
+       decoder maps each quad of phases to its macro and group. A
+       read-only ``PART_ID`` at 0x15 reads 16, where the 8-lane part reads
+       0.
+     - 16-lane bench run that loads the 8-lane part's template file and
+       checks every bunch against the model; register map check of
+       release 2.0 with ``PART_ID``
 
 Some figures of the plan were corrected in the review without a fault
 behind them. The SRAM input hold at the slow corner is 1.04 to 1.07 ns on
@@ -235,3 +274,16 @@ The review also recomputed these budgets and found them sound: pads per
 side, the core side and both columns, latency and bunch spacing, the SRAM
 read paths, clock insertion, the forwarded outputs at 10 pF, SPI MISO and
 scan out.
+
+For the 16-lane part the review recomputed bunch spacing, the occupancy of
+the template, ring and result ports, the 52% rule (a core of about 2,202 um
+and a die of about 2,928 um), column B against the keep-out, pads per side,
+clock insertion, the hold-buffer share, static drop and the cell ceiling,
+and found them sound. The loop keeps about 25 cycles of room rather than
+30, because the 8-lane part measured 4.7 cycles over its plan.
+
+One reported fault on the 16-lane part was not taken. It held that the
+plan names a ``capture`` mode that the specification lacks. The
+constraints and sign-off already time scan capture as a mode of its own
+beside ``func`` and ``shift`` (row S2), and the 16-lane part keeps all
+three.

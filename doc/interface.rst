@@ -8,9 +8,58 @@ for the board's sampling-clock delay line. This note gives what is seen at
 the pins and over SPI, fully enough to write a testbench from it. The core
 clock is 100 MHz, so a sample period is two core cycles.
 
-This note describes release 1.2. Release 1.1 differs only in lacking the
-phase code limits: it has no ``PHASE_LIMITS`` register, and its servo
-saturates at 0 and 65535.
+Two parts are built from the same sources. The 8-lane part is released as
+1.1 and 1.2, and the 16-lane part (top cell ``sarod16_chip``) as release
+2.0, which carries release 1.2's function. Both have the same 68 pads in the
+same order and the same 80-lead QFP, so a board takes either part. What this
+note gives without naming a part or release holds for both parts. Release
+1.1 differs from release 1.2 only in lacking the phase code limits: it has
+no ``PHASE_LIMITS`` register, and its servo saturates at 0 and 65535.
+
+Parts
+-----
+
+Both parts compute the same 64 phases from the same window, so a bunch
+gives the same peak, fit and phase code on either. They differ in the
+number of correlator lanes, which sets how closely bunches may follow each
+other and how long the loop takes:
+
+- Lane l of group g computes phase p = 8g + l on the 8-lane part and
+  p = 16g + l on the 16-lane part. The groups run one after another, one
+  tap a cycle.
+- Template macro m holds lanes 4m to 4m+3 on both parts. The template
+  window looks the same on both (see Templates).
+- The loop time runs from the last window sample at the ADC pins to the
+  bunch's ``phase_strobe`` at its pin. Its bound holds for every processed
+  bunch.
+- ``PART_ID`` (0x15) tells the parts apart.
+
+The table gives times in core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 8-lane part (releases 1.1 and 1.2)
+     - 16-lane part (release 2.0)
+   * - correlator lanes
+     - 8
+     - 16
+   * - correlator run
+     - 8 groups of 16 taps, 128 cycles
+     - 4 groups of 16 taps, 64 cycles
+   * - template macros
+     - 2
+     - 4
+   * - window free after acceptance
+     - about 200 cycles
+     - about 131 cycles
+   * - bunch spacing, all triggers accepted
+     - 250 cycles
+     - 186 cycles
+   * - loop time, at most
+     - 180 cycles
+     - 116 cycles
 
 Pins
 ----
@@ -172,13 +221,13 @@ block is unmapped. Reset leaves the memories as they were.
      - Width
      - Access
      - Reset
-   * - 0x0000 to 0x0014
-     - registers
+   * - 0x0000 to 0x0015
+     - registers (0x0000 to 0x0014 on the 8-lane part)
      - 32
      - see Registers
      - see Registers
    * - 0x1000 to 0x13FF
-     - templates: {macro, set, group, tap, half}
+     - templates: {m, set, g, t, half}
      - 32
      - read and write
      - none
@@ -198,9 +247,14 @@ block is unmapped. Reset leaves the memories as they were.
      - read only
      - none
 
-Templates. Template macro 0 holds lanes 0 to 3 and macro 1 lanes 4 to 7.
-The word at {set, g, t} of macro m holds, in bits 16k+15 to 16k, tap t of
-phase p = 8g + 4m + k (k = 0 to 3), as a 16-bit signed number.
+Templates. An address in the template window names a set, a tap t and a
+quad q = 2g + m of four phases. Its word holds, in bits 16k+15 to 16k, tap t
+of phase 4q + k (k = 0 to 3) as a 16-bit signed number. Software sees the
+same window on both parts, so one template file loads into either. The
+8-lane part stores quad q in template macro m at word {set, g, t}. The
+16-lane part stores it in macro q mod 4 at word {set, q div 4, t}, which its
+decoder reaches by permuting the address bits. A read returns the word as
+written on both parts.
 
 Fit constants. The word at {set, p, e} holds the 21-bit signed constants
 c1 (bits 20 to 0), c2 (41 to 21) and c3 (62 to 42) of phase p and
@@ -370,10 +424,11 @@ trigger or bunch step in that cycle still sees the old value.
    * - 0x12
      - ``BIST_RESULT``
      - R
-     - 8
+     - 8 (10 from release 2.0)
      - 0
      - 7:0 fail per macro (template 0, template 1, fit, results, ring 0
-       to 3)
+       to 3); from release 2.0, 9:0 fail per macro (template 0 to 3, fit,
+       results, ring 0 to 3)
    * - 0x13
      - ``SCRATCH``
      - RW
@@ -387,6 +442,13 @@ trigger or bunch step in that cycle still sees the old value.
      - 0xFF00
      - 7:0 ``CODE_MIN``, 15:8 ``CODE_MAX`` (from release 1.2, which adds
        this register; release 1.1 reads 0 here and ignores writes)
+   * - 0x15
+     - ``PART_ID``
+     - R
+     - 32
+     - 16
+     - constant, the lane count (from release 2.0, which adds this
+       register; the 8-lane part reads 0 here and ignores writes)
 
 ``ENABLE`` and ``ACTIVE_SET`` take effect at the next accepted trigger.
 ``STATUS.IDLE`` is 1 when ``ENABLE`` is 0 and no bunch is in flight (no
@@ -408,7 +470,7 @@ samples ``x_e[t]`` (t = 0 to 15), of which the first ``PRETRIGGER`` were
 paired before the acceptance. The trigger and ADC clocks are asynchronous
 to the core, so the window's first sample is known only to within one
 sample of the trigger time. The window becomes free once the fitter has
-read it, about 200 cycles after acceptance, so triggers every 250 cycles
+read it (see Parts for the time), so triggers at the part's bunch spacing
 are all accepted, and closer ones may be dropped as overruns.
 
 Sum and flags. ``s[t] = x_0[t] + x_1[t] + x_2[t] + x_3[t]`` as a 14-bit
@@ -581,11 +643,15 @@ BIST
 ----
 
 ``COMMAND.BIST_START`` is taken only while ``STATUS.IDLE`` is 1, and is
-ignored otherwise. BIST runs March C- on all 8 macros together, each to its
-own depth, through their BIST ports, then sets ``BIST_DONE`` and, for each
-failing macro, its ``BIST_RESULT`` bit and ``BIST_FAIL``. It destroys every
-memory's contents, so templates and fit constants must be loaded again.
-Triggers during BIST are dropped and counted. It takes 10,252 core cycles.
+ignored otherwise. BIST runs March C- on every SRAM macro together (8 on
+the 8-lane part, 10 on the 16-lane part), each to its own depth, through
+their BIST ports, then sets ``BIST_DONE`` and, for each failing macro, its
+``BIST_RESULT`` bit and ``BIST_FAIL``. Bit 0 of ``BIST_RESULT`` is template
+0 on both parts, and the other macros follow in the order of the register
+table. BIST destroys every memory's contents, so templates and fit
+constants must be loaded again. Triggers during BIST are dropped and
+counted. It takes 10,252 core cycles on both parts, since the 1024-word
+ring macros set its length.
 
 Test
 ----
@@ -603,16 +669,20 @@ Register map in the testbench
 ``make check-register-map`` holds the address map and register tables
 above to the RTL's decode, widths, access and reset values, and lists the
 registers that the testbench runs read and write. The check is told the
-release of the RTL. Against release 1.1 the rows marked as from release 1.2
-must be absent from the decode, and the register window then ends below
-them. No register is left that no run reads or writes. Every readable
-register is read and every writable one written by at least one run.
+release of the RTL, and elaborates the core with the lane count that the
+part's top gives it, which must be 8 for releases 1.1 and 1.2 and 16 for
+release 2.0. Rows marked as from a later release must be absent from the
+decode, and the register window then ends below them. A width or field list
+marked as from release 2.0 replaces the one before it from that release on.
+No register is left that no run reads or writes. Every readable register is
+read and every writable one written by at least one run.
 
 From release 1.2 the limits run writes the inverse of its value to every
 read-only register, which must read back unchanged. It also writes the
-unmapped addresses 0x15, 0x16, 0x1F, 0x34 and 0x94 beside
-``PHASE_LIMITS``, which must read 0, and ``SCRATCH`` and ``PHASE_LIMITS``
-must keep their values through writes of the other and of those addresses.
+addresses 0x15, 0x16, 0x1F, 0x34 and 0x94 beside ``PHASE_LIMITS``, which
+must read 0, except 0x15 on the 16-lane part, where ``PART_ID`` must still
+read 16. ``SCRATCH`` and ``PHASE_LIMITS`` must keep their values through
+writes of the other and of those addresses.
 In release 1.1 writes to a read-only register are shown to be ignored only
 for ``ID``, ``BUNCH_COUNT``, ``PHASE`` and ``BIST_RESULT``, and no run
 writes these read-only registers:

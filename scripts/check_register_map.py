@@ -15,9 +15,15 @@ ACCESS_WORDS = {"read and write": "RW", "read only": "R", "write only": "W"}
 
 # RELEASES
 # A register row whose fields say "(from release X.Y" exists from that
-# release on. Older releases read 0 at its address.
-RELEASES = ("1.1", "1.2")
+# release on. Older releases read 0 at its address. A width written as
+# "8 (10 from release 2.0)", or fields followed by "; from release 2.0, ...",
+# change at that release. Releases 1.1 and 1.2 are the 8-lane part and 2.0
+# the 16-lane part.
+RELEASES = ("1.1", "1.2", "2.0")
+LANES = {"1.1": 8, "1.2": 8, "2.0": 16}
 FIRST_RELEASE = re.compile(r"\(from release (\d+\.\d+)")
+WIDTH_BY_RELEASE = re.compile(r"(\d+)(?:\s*\((\d+) from release (\d+\.\d+)\))?")
+FIELDS_BY_RELEASE = re.compile(r";\s*from release (\d+\.\d+),\s*")
 
 
 class Fault(Exception):
@@ -143,12 +149,22 @@ def read_spec(path):
         name = row["Name"].strip("`")
         if row["Access"] not in ("R", "W", "RW"):
             raise Fault(f"{name}: access {row['Access']} is none of R, W and RW")
-        width = int(row["Width"])
+        width = WIDTH_BY_RELEASE.fullmatch(row["Width"])
+        if not width:
+            raise Fault(f"{name}: unparsed width {row['Width']}")
+        widths = [(RELEASES[0], int(width.group(1)))]
+        if width.group(2):
+            widths.append((width.group(3), int(width.group(2))))
+        pieces = FIELDS_BY_RELEASE.split(row["Fields"])
+        fields = [(RELEASES[0], doc_fields(pieces[0]))]
+        fields += [(pieces[index], doc_fields(pieces[index + 1])) for index in range(1, len(pieces), 2)]
         since = FIRST_RELEASE.search(row["Fields"])
-        if since and since.group(1) not in RELEASES:
-            raise Fault(f"{name}: from release {since.group(1)}, which is none of {', '.join(RELEASES)}")
-        registers[address] = {"name": name, "access": row["Access"], "width": width,
-                              "reset": literal(row["Reset"])[0], "fields": doc_fields(row["Fields"]),
+        named = ([since.group(1)] if since else []) + [release for release, _ in widths + fields]
+        for release in named:
+            if release not in RELEASES:
+                raise Fault(f"{name}: from release {release}, which is none of {', '.join(RELEASES)}")
+        registers[address] = {"name": name, "access": row["Access"], "width": widths,
+                              "reset": literal(row["Reset"])[0], "fields": fields,
                               "since": since.group(1) if since else RELEASES[0]}
     windows = {}
     for row in find_table(tables, ("Address", "Window", "Width", "Access", "Reset")):
@@ -162,14 +178,17 @@ def read_spec(path):
 
 
 # RTL
-def read_decode(rtl_dir):
+def read_decode(rtl_dir, parameters):
     with open(os.path.join(rtl_dir, "reg_file.sv")) as handle:
         text = strip_comments(handle.read())
 
     addresses = {name: literal(value)[0] for name, value in
                  re.findall(r"localparam\s+logic\s*\[[^\]]+\]\s*(ADDR_\w+)\s*=\s*([^;]+);", text)}
-    constants = {name: literal(value) for name, value in
-                 re.findall(r"localparam\s+logic\s*\[[^\]]+\]\s*(\w+_VALUE)\s*=\s*([^;]+);", text)}
+    constants = {}
+    for high, low, name, value in re.findall(
+            r"localparam\s+logic\s*\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*(\w+_VALUE)\s*=\s*([^;]+);", text):
+        width = int(high) - int(low) + 1
+        constants[name] = (constant_value(value, parameters) & ((1 << width) - 1), width)
     if not addresses:
         raise Fault("reg_file has no ADDR_ parameters")
     declarations = {}
@@ -214,7 +233,7 @@ def read_decode(rtl_dir):
         raise Fault("reg_file's in_range is not a compare of cmd_addr with 0")
     decoded = 1 << int(in_range.group(2))
     return {"addresses": addresses, "constants": constants, "declarations": declarations, "reads": reads,
-            "writes": writes, "decoded": decoded}
+            "writes": writes, "decoded": decoded, "parameters": parameters}
 
 
 def wdata_bits(text, width):
@@ -260,23 +279,151 @@ def read_windows(rtl_dir):
     return windows, modes, register_block, int(data.group(1)) + 1
 
 
+# PARAMETERS
+# Constants of the RTL are evaluated in Python: sized and plain numbers,
+# parameter names, casts, arithmetic, compares and the conditional operator.
+def constant_value(text, names):
+    text = text.strip()
+    while text.startswith("(") and len(inside_parentheses(text, 0)) == len(text) - 2:
+        text = text[1:-1].strip()
+
+    depth = 0
+    question = None
+    nested = 0
+    for index, char in enumerate(text):
+        depth += {"(": 1, "[": 1, "{": 1, ")": -1, "]": -1, "}": -1}.get(char, 0)
+        if depth:
+            continue
+        if char == "?":
+            if question is None:
+                question = index
+            else:
+                nested += 1
+        elif char == ":" and question is not None:
+            if nested:
+                nested -= 1
+            else:
+                chosen = text[question + 1:index] if constant_value(text[:question], names) else text[index + 1:]
+                return constant_value(chosen, names)
+
+    cast = re.fullmatch(r"(\d+)'\((.*)\)", text, re.S)
+    if cast:
+        return constant_value(cast.group(2), names) & ((1 << int(cast.group(1))) - 1)
+    python = re.sub(r"(\d+)?'s?([bdhBDH])([0-9a-fA-F_]+)", lambda match: str(literal(match.group(0))[0]), text)
+    python = python.replace("&&", " and ").replace("||", " or ").replace("/", "//")
+    unknown = set(re.findall(r"\b[A-Za-z_]\w*\b", python)) - set(names) - {"and", "or"}
+    if unknown or not re.fullmatch(r"[\w\s+*/%<>=!()-]+", python):
+        raise Fault(f"unparsed constant: {text}")
+    return int(eval(python, {"__builtins__": {}}, dict(names)))
+
+
+def inside_parentheses(text, start):
+    depth = 0
+    for index in range(start, len(text)):
+        depth += {"(": 1, ")": -1}.get(text[index], 0)
+        if depth == 0:
+            return text[start + 1:index]
+    raise Fault("a parenthesis without its end")
+
+
+def expression_at(text, start):
+    # Text from start up to a comma or semicolon at its own depth, or up to
+    # the parenthesis that closes the list it stands in.
+    depth = 0
+    for index in range(start, len(text)):
+        char = text[index]
+        if char in "([{":
+            depth += 1
+        elif char in ")]}":
+            if depth == 0:
+                return text[start:index]
+            depth -= 1
+        elif char in ",;" and depth == 0:
+            return text[start:index]
+    raise Fault("a constant without its end")
+
+
+def module_parameters(text, bindings):
+    # Integer parameters and localparams in the order declared, with the
+    # instance's bindings in place of the defaults. One that cannot be
+    # evaluated is left out, and fails only where it is used.
+    values = {}
+    for match in re.finditer(r"\b(parameter|localparam)\s+int\s+(\w+)\s*=", text):
+        name = match.group(2)
+        if match.group(1) == "parameter" and name in bindings:
+            values[name] = bindings[name]
+            continue
+        try:
+            values[name] = constant_value(expression_at(text, match.end()), values)
+        except Fault:
+            pass
+    return values
+
+
+def instance_bindings(parent, module, parent_values):
+    instance = re.search(rf"^\s*{module}\s*(#\s*\()?", parent, re.M)
+    if not instance:
+        return None
+    bindings = {}
+    if instance.group(1):
+        for binding in split_top(inside_parentheses(parent, instance.end() - 1)):
+            match = re.fullmatch(r"\.(\w+)\s*\((.*)\)", binding, re.S)
+            if not match:
+                raise Fault(f"unparsed parameter of {module}: {binding}")
+            bindings[match.group(1)] = constant_value(match.group(2), parent_values)
+    return bindings
+
+
+# TOP AND CORE
+# The core is the module that holds the register file as u_regs. It is
+# elaborated alone, with the parameters that the top gives it, because the
+# pad cells of the top have no function in the cell libraries read here.
+def read_parts(rtl_dir, top, release):
+    modules = {}
+    for name in sorted(os.listdir(rtl_dir)):
+        if name.endswith(".sv"):
+            with open(os.path.join(rtl_dir, name)) as handle:
+                text = strip_comments(handle.read())
+            for match in re.finditer(r"\bmodule\s+(\w+)", text):
+                modules[match.group(1)] = text
+    if top not in modules:
+        raise Fault(f"no module {top} in {rtl_dir}")
+    cores = [name for name, text in modules.items()
+             if re.search(r"^\s*reg_file\s*(?:#\s*\(.*?\)\s*)?u_regs\s*\(", text, re.M | re.S)]
+    if len(cores) != 1:
+        raise Fault(f"{len(cores)} modules hold reg_file as u_regs")
+    core = cores[0]
+
+    top_values = module_parameters(modules[top], {})
+    core_bindings = instance_bindings(modules[top], core, top_values)
+    if core_bindings is None:
+        raise Fault(f"{top} has no instance of {core}")
+    core_values = module_parameters(modules[core], core_bindings)
+    if core_values.get("LANES") != LANES[release]:
+        raise Fault(f"release {release} is the {LANES[release]}-lane part, but {top} gives {core} "
+                    f"LANES = {core_values.get('LANES')}")
+    register_values = module_parameters(modules["reg_file"], instance_bindings(modules[core], "reg_file", core_values))
+    return core, core_bindings, register_values
+
+
 # RESET VALUES
 # The core is elaborated with rst_n, test_mode and scan_en held low, every
 # asynchronous reset made a plain select and the result folded to constants.
 # Every input of the register file is then a constant unless its reset value
 # is unknown.
 PROBE = """module register_reset_probe (output logic unused);
-  sarod_core u_core (.rst_n(1'b0), .test_mode(1'b0), .scan_en(1'b0));
+  {core} {parameters}u_core (.rst_n(1'b0), .test_mode(1'b0), .scan_en(1'b0));
   assign unused = 1'b0;
 endmodule
 """
 
 
-def reset_state(rtl_dir, cells, macros, work):
+def reset_state(rtl_dir, cells, macros, work, core, parameters):
     probe = os.path.join(work, "probe.sv")
     result = os.path.join(work, "probe.json")
+    bindings = ", ".join(f".{name}({value})" for name, value in sorted(parameters.items()))
     with open(probe, "w") as handle:
-        handle.write(PROBE)
+        handle.write(PROBE.format(core=core, parameters=f"#({bindings}) " if bindings else ""))
     sources = sorted(os.path.join(rtl_dir, name) for name in os.listdir(rtl_dir) if name.endswith(".sv"))
     script = "; ".join([
         "read_liberty -lib " + " ".join(cells + macros),
@@ -343,9 +490,23 @@ def read_layout(expression, decode, values):
     bits = []
     fields = set()
     for element in reversed(elements):
-        part = element_bits(element, decode, values)
-        if not re.match(r"\d+'d0$", element.strip()):
-            fields.add((len(bits) + len(part) - 1, len(bits)))
+        element = element.strip()
+        cast = re.fullmatch(r"(\d+)'\((.+)\)", element, re.S)
+        repeat = re.fullmatch(r"\{(.+?)\{(\d+'[bdh]0+)\}\}", element, re.S)
+        if repeat:
+            part = element_bits(repeat.group(2), decode, values) * constant_value(repeat.group(1),
+                                                                                  decode["parameters"])
+            used = 0
+        elif cast:
+            inner = element_bits(cast.group(2), decode, values)
+            size = int(cast.group(1))
+            part = (inner + ["0"] * size)[:size]
+            used = min(len(inner), size)
+        else:
+            part = element_bits(element, decode, values)
+            used = 0 if re.match(r"\d+'d0$", element) else len(part)
+        if used:
+            fields.add((len(bits) + used - 1, len(bits)))
         bits += part
     return bits, fields
 
@@ -528,6 +689,15 @@ def in_release(row, release):
     return RELEASES.index(row["since"]) <= RELEASES.index(release)
 
 
+def at_release(values, release):
+    # The value of the latest change at or before the release.
+    chosen = None
+    for since, value in values:
+        if RELEASES.index(since) <= RELEASES.index(release):
+            chosen = value
+    return chosen
+
+
 def check_registers(spec, decode, values, release):
     faults = []
     rtl = {}
@@ -561,7 +731,8 @@ def check_registers(spec, decode, values, release):
         if address not in rtl:
             faults.append(f"0x{address:02X} {spec[address]['name']} is in the specification but not decoded")
             continue
-        want = spec[address]
+        want = dict(spec[address], width=at_release(spec[address]["width"], release),
+                    fields=at_release(spec[address]["fields"], release))
         have = rtl[address]
         label = f"0x{address:02X} {want['name']}"
         if want["name"] != have["name"] and not want["name"].startswith(have["name"] + "_"):
@@ -669,10 +840,13 @@ def main():
 
     try:
         spec, spec_windows = read_spec(args.spec)
-        decode = read_decode(args.rtl)
+        with open(args.design) as handle:
+            top = json.load(handle)["top"]
+        core, parameters, register_parameters = read_parts(args.rtl, top, args.release)
+        decode = read_decode(args.rtl, register_parameters)
         windows, modes, register_block, data_width = read_windows(args.rtl)
         with tempfile.TemporaryDirectory() as work:
-            values = reset_state(args.rtl, args.cells, args.macros, work)
+            values = reset_state(args.rtl, args.cells, args.macros, work, core, parameters)
         register_faults, rtl = check_registers(spec, decode, values, args.release)
         window_faults = check_windows(spec_windows, windows, modes, register_block, data_width, rtl, spec,
                                       args.release)
@@ -684,7 +858,9 @@ def main():
     failed = False
     later = [f"0x{address:02X} {row['name']}" for address, row in sorted(spec.items())
              if not in_release(row, args.release)]
-    print(f"Release {args.release}" + (f", without {', '.join(later)} of later releases" if later else ""))
+    print(f"Release {args.release}, {LANES[args.release]}-lane part ({top} with {core} "
+          f"{' '.join(f'{name} = {value}' for name, value in sorted(parameters.items())) or 'as it stands'})"
+          + (f", without {', '.join(later)} of later releases" if later else ""))
     notes = {"registers": f"{len(rtl)} registers, reset values from the core elaborated in reset",
              "address_map": f"{len(windows)} memory windows"}
     for name, faults in (("registers", register_faults), ("address_map", window_faults)):
@@ -699,22 +875,24 @@ def main():
             return "every run"
         return ", ".join(run for run in runs if run in chosen) or "no run"
 
+    # A register that the specification lacks is listed under its RTL name.
+    names = {address: spec[address]["name"] if address in spec else rtl[address]["name"] for address in rtl}
     print(f"\nTestbench accesses in {len(runs)} runs ({len(accesses)} call sites):")
     for address in sorted(registers):
         use = registers[address]
-        print(f"  0x{address:02X} {spec[address]['name']} ({rtl[address]['access']}): read by {named(use['read'])}; "
+        print(f"  0x{address:02X} {names[address]} ({rtl[address]['access']}): read by {named(use['read'])}; "
               f"written by {named(use['write'])}")
     for first, signal in WINDOWS.items():
         use = window_use[signal]
         print(f"  window {first} ({modes[signal]}): read by {named(use['read'])}; written by {named(use['write'])}")
 
-    untouched = [spec[address]["name"] for address in sorted(registers)
+    untouched = [names[address] for address in sorted(registers)
                  if not registers[address]["read"] and not registers[address]["write"]]
-    unread = [spec[address]["name"] for address in sorted(registers)
+    unread = [names[address] for address in sorted(registers)
               if "R" in rtl[address]["access"] and not registers[address]["read"]]
-    unwritten = [spec[address]["name"] for address in sorted(registers)
+    unwritten = [names[address] for address in sorted(registers)
                  if "W" in rtl[address]["access"] and not registers[address]["write"]]
-    read_only = [spec[address]["name"] for address in sorted(registers)
+    read_only = [names[address] for address in sorted(registers)
                  if "W" not in rtl[address]["access"] and not registers[address]["write"]]
     print(f"\nRegisters that no run reads or writes: {' '.join(untouched) or 'none'}")
     print(f"Readable registers that no run reads: {' '.join(unread) or 'none'}")
