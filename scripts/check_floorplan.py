@@ -33,14 +33,14 @@ PAD_ORDER = {
 # The 16-lane part's column A carries four template macros and the fit
 # constants, and column B the ring pairs with the results macro on top.
 # Lower-left corners in core coordinates (um), from the plan's floorplan of
-# the 16-lane part.
+# the 16-lane part on its frozen core of 584 rows.
 MACRO_ORIENT_16 = {
     "u_tpl0": "N", "u_tpl1": "FS", "u_tpl2": "N", "u_tpl3": "FS", "u_fit": "N",
     "u_ring0": "FS", "u_ring1": "N", "u_ring2": "FS", "u_ring3": "N", "u_res": "FS",
 }
 MACRO_PLACE_16 = {
-    "u_tpl0": (200.00, 1834.96), "u_tpl1": (200.00, 1316.18), "u_tpl2": (200.00, 1177.40),
-    "u_tpl3": (200.00, 658.62), "u_fit": (200.00, 447.28),
+    "u_tpl0": (200.00, 1838.74), "u_tpl1": (200.00, 1319.96), "u_tpl2": (200.00, 1181.18),
+    "u_tpl3": (200.00, 662.40), "u_fit": (200.00, 451.06),
     "u_ring0": (1054.48, 224.00), "u_ring1": (1054.48, 620.46), "u_ring2": (1054.48, 975.08),
     "u_ring3": (1054.48, 1371.54), "u_res": (1054.48, 1728.00),
 }

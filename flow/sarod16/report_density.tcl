@@ -110,11 +110,12 @@ foreach {name box} $regions {
 }
 
 # CORRELATOR CHANNELS
-# Each channel holds eight lanes. Their own cells, with the tap copy that
-# drives them, must take at most 55% of the channel's rows.
+# Each channel holds eight lanes, whose own cells may take at most 55% of
+# the channel's area. The share of the rows that the macro halos leave is
+# printed beside it.
 set lane_channels {correlator_channel_0 {0 7} correlator_channel_1 {8 15}}
 puts $report ""
-puts $report [format "%-20s %12s %12s %12s %8s" channel lanes own_um2_in own_um2_all share]
+puts $report [format "%-20s %12s %12s %12s %8s" channel lanes own_um2_in own_um2_all of_rows]
 foreach {name lanes} $lane_channels {
   lassign $lanes first last
   lassign [dict get $regions $name] x0 y0 x1 y1
@@ -143,8 +144,9 @@ foreach {name lanes} $lane_channels {
   }
   puts $report [format "%-20s %12s %12.0f %12.0f %7.1f%%" $name "$first-$last" [expr {$inside / $dbu / $dbu}] \
     [expr {$all / $dbu / $dbu}] [expr {100.0 * $all / $row_area}]]
-  puts [format "CHANNEL %s lanes %d to %d: %.0f um2 of own cells over %.0f um2 of rows, %.1f%%, %.0f%% of them inside" \
-    $name $first $last [expr {$all / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] [expr {100.0 * $all / $row_area}] \
+  set channel_area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+  puts [format "CHANNEL %s lanes %d to %d: %.0f um2 of own cells, %.1f%% of the channel and %.1f%% of its rows, %.0f%% of them inside" \
+    $name $first $last [expr {$all / $dbu / $dbu}] [expr {100.0 * $all / $channel_area}] [expr {100.0 * $all / $row_area}] \
     [expr {$all > 0 ? 100.0 * $inside / $all : 0.0}]]
 }
 

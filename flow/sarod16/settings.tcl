@@ -43,9 +43,10 @@ set corner_capacitance_scale {slow 1.12 fast 0.88}
 
 # FLOORPLAN
 set core_utilization 0.52
-# Empty until the 16-lane part's RTL freeze, so that the 52% rule sizes the
-# core from the netlist.
-set core_rows_frozen ""
+# Fixed at the 16-lane part's RTL freeze (see the plan's section on that
+# part): 584 rows of 3.78 um, the height that the 52% rule gave for its
+# frozen RTL. Empty to size the core from the netlist again.
+set core_rows_frozen 584
 set keepout_size 300.0
 set ring_channel 40.0
 set io_length 180.0
