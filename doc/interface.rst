@@ -53,7 +53,7 @@ The table gives times in core cycles.
      - 4
    * - window free after acceptance
      - about 200 cycles
-     - about 131 cycles
+     - 104 + 2 x (15 - ``PRETRIGGER``) cycles, or one more, 126 at the reset value
    * - bunch spacing, all triggers accepted
      - 250 cycles
      - 186 cycles

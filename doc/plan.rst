@@ -1152,3 +1152,196 @@ release 1.1 register with its clock and reset, and joins the scan chain of
 the nearest such register, among the chains that stay within 6 flops of
 each other (the floorplan check allows 1% of the mean length, about 7).
 Only the nets whose pins changed lose their wires and are routed again.
+
+16-lane part (release 2.0)
+--------------------------
+
+The 16-lane part is a second chip from the same sources, built and signed
+off beside the 8-lane part. It has ``LANES`` = 16 and four template macros,
+and it carries release 1.2's function with ``PHASE_LIMITS``. It keeps the
+8-lane part's 68 pads, their sides and their order in the same 80-lead
+QFP, so a board takes either part. Everything above holds for it unless
+this section says otherwise.
+
+Sources. Release 1.1's files stay frozen. make copies release 1.2's patched
+sources to ``build/sarod16/src``, applies ``sarod16/sources.patch`` to them
+and writes the test cases there with the patched generator. The top cell is
+``sarod16_chip``, so that the two parts' GDS, LEF and Liberty never share a
+cell name, and every instance name below it is unchanged, so that the
+constraints and the scan and clock scripts apply as they stand. The flow
+takes the 8-lane part's scripts with the files in ``flow/sarod16`` laid
+over them (settings, macro placement, the channel report and the metal
+fill), and works in ``build/sarod16``. Sign-off reads
+``signoff/sarod16.toml`` on the part's own limits.
+
+Function and interface. *Sarod-BPM interface* gives both parts and marks
+each difference:
+
+- Lane l of group g computes phase 16g + l, in 4 groups of 16 taps (64
+  cycles a bunch). Template macro m holds lanes 4m to 4m+3, and the four
+  macros are read together every correlator cycle. The window tap has one
+  register for each correlator channel of eight lanes.
+- The fitter reads the peak's 16 taps from the one macro that holds lane
+  p* mod 16.
+- The template window is the 8-lane part's. The decoder maps quad
+  q = 2g + m of the 8-lane fields to macro q mod 4 and group q div 4, so a
+  template file loads into either part.
+- ``PART_ID`` (0x15) reads 16. BIST covers 10 macros and ``BIST_RESULT``
+  has one bit per macro.
+
+Latency at 16 lanes. The steps are those of the 8-lane table, with the
+correlator at 64 cycles and one more stage in the peak compare, where the
+four quarter maxima are registered before the halves are formed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - pad to window, as at 8 lanes
+     - 8
+   * - correlator, 4 groups of 16 taps
+     - 64
+   * - correlator pipeline (5), peak compare (3), validity (1)
+     - 9
+   * - servo with limits, output register, pad
+     - 6
+   * - total, against the limit of 116
+     - 87
+
+The testbench measures the loop and the bunch spacing (see runs/). The
+window is free again 104 + 2 x (15 - ``PRETRIGGER``) cycles after a trigger
+is accepted, or one cycle more, so one bunch every 186 cycles is held with
+room at every ``PRETRIGGER`` value.
+
+Size and outline. The first synthesis of the 16-lane RTL (run 15) gives
+47,411 logic cells and 752,341 um2, against the estimate of 48,000 cells
+and the locked ceiling of 96,000. With the 10 macros (1,728,712 um2) the
+52% rule gives
+
+   S^2 = (752,566 + 1,728,712) / 0.52 + 90,000 = 4,861,688 um2, so
+   S = 2,204.9 um
+
+where 752,566 um2 is the cell area as the floorplan counts it. Rounded up to
+the row grid this is 584 rows, a core of 2,207.52 um and a die of 2,934 um.
+
+Floorplan. The columns, orientations, keep-out, power plan and layers are
+the 8-lane part's. Each correlator channel holds eight lanes and keeps the
+400 um that the 55% rule gave the 8-lane part's one channel. Column A hangs
+from a north strip of 250 um, and column B keeps the 8-lane part's ring
+pairs with the results macro on top. Coordinates are from the core's
+lower-left corner of the frozen 2,207.52 um core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Orientation
+     - x (um)
+     - y from (um)
+     - y to (um)
+   * - template 0 (``u_tpl0``)
+     - R0
+     - 200.00
+     - 1,838.74
+     - 1,957.52
+   * - channel of lanes 0 to 7, 400 um
+     -
+     - 200.00
+     - 1,438.74
+     - 1,838.74
+   * - template 1 (``u_tpl1``)
+     - MX
+     - 200.00
+     - 1,319.96
+     - 1,438.74
+   * - template 2 (``u_tpl2``), back to back with template 1
+     - R0
+     - 200.00
+     - 1,181.18
+     - 1,299.96
+   * - channel of lanes 8 to 15, 400 um
+     -
+     - 200.00
+     - 781.18
+     - 1,181.18
+   * - template 3 (``u_tpl3``)
+     - MX
+     - 200.00
+     - 662.40
+     - 781.18
+   * - fit constants (``u_fit``), back to back with template 3
+     - R0
+     - 200.00
+     - 451.06
+     - 642.40
+   * - fitter channel (280 um) and south region
+     -
+     - 200.00
+     - 0
+     - 451.06
+   * - ring 0 to ring 3 (``u_ring0`` to ``u_ring3``), as on the 8-lane part
+     - MX, R0, MX, R0
+     - 1,054.48
+     - 224.00
+     - 1,708.00
+   * - results (``u_res``), pins facing up
+     - MX
+     - 1,054.48
+     - 1,728.00
+     - 1,919.34
+
+Column A is 666.5 um of macros, two channels, the fitter channel and two
+20 um gaps, 1,786.5 um in all, which leaves 250 um for the north strip and
+171 um under the fitter channel. Column B ends 68.56 um west of the
+keep-out, and the east strip is 368.56 um wide. The results macro takes
+two writes a bunch across the column gap and is read from the SPI in the
+east strip. The pad ring is placed by the 8-lane part's script, which
+spreads each side's groups over shares of the longer pad row, so the order
+and sides are unchanged and the spacing grows with the die.
+
+The floorplan check (``make PART=16 check-floorplan``) holds the placed
+design to these places, the strips and the keep-out, and reports each
+channel's own logic: the cells of its eight lanes, wherever they stand,
+over the channel's area. After placement (run 15) that is 51.1% and 51.2%.
+The placer keeps units free, as on the 8-lane part, and puts about half of
+the lanes of channel 0 and a fifth of those of channel 1 inside their
+channel, the rest in the west strip beside it.
+
+Clock, test and power. The core tree is the 8-lane part's script on the
+new floorplan. It feeds the 10 SRAM clock pins with their own leads per
+macro size, as on the 8-lane part, and the clock report lists all 10 at
+both corners. The scan swap and stitch give 8 chains of 939 or 940 flops
+(7,517 in all). Decap is sized from an estimate of the core's workload
+power until the part's own sign-off measures it: the 8-lane part's 9.1 mW
+scaled by synthesized logic area to 11.9 mW, which switches 82 pF a cycle
+at 1.2 V and 100 MHz, and holds the supply within 5% with 1.64 nF. The
+flow places 1,650 pF of decap (48,135 cells).
+
+16-lane RTL freeze
+~~~~~~~~~~~~~~~~~~
+
+The 16-lane part's RTL is frozen at commit bce03aa: the RTL that
+``sarod16/sources.patch`` makes there. Later changes of the patch that
+leave ``rtl/`` alone (the testbench) do not move it. The outline of that RTL is
+fixed from here on: 584 rows (``core_rows_frozen`` in
+``flow/sarod16/settings.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard-cell area of the synthesized netlist, as the floorplan counts it (run 15)
+     - 752,566 um2
+   * - macro area
+     - 1,728,712 um2
+   * - core side
+     - 2,207.52 um
+   * - die side
+     - 2,934 um
+   * - die area
+     - 8,608,356 um2
+
+A later RTL change of the 16-lane part needs a reason from a report, a
+review finding or a failing test, named in its commit.

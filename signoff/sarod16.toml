@@ -159,3 +159,23 @@ workload = "test=workload"
 [[goal]]
 figure = "clock_arrival_core_clk_func_slow_1p08V_125C_ns"
 max = 3.5
+
+# FAULTS
+# No mutant draw has reached the comparisons of the phase code limits, so
+# each is planted wrong in the part's copy of the RTL, and the bench must
+# fail on it.
+[[fault]]
+patch = "tests/faults/sarod16_limits_min_off_by_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sarod16_limits_max_off_by_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sarod16_limits_min_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sarod16_limits_max_inverted.patch"
+fails = "bench"

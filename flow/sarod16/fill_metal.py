@@ -36,6 +36,10 @@ SPACE_TO_METAL = 0.45
 SPACE_TO_TRANS = 1.1
 MARGIN = 0.22
 TILES = [(3.5, 3.5), (2.0, 2.0), (1.0, 4.0), (1.0, 1.0)]    # across and along, large first
+# Metal5 carries the macro grid's straps and is filled over the SRAMs, so it
+# takes the large and small squares only: with every size it reached 60.56%
+# of the die against the global limit of 60% (M5.k).
+LAYER_TILES = {"Metal5": [(3.5, 3.5), (1.0, 1.0)]}
 VERTICAL = {"Metal1": False, "Metal2": True, "Metal3": False, "Metal4": True, "Metal5": False}
 
 # FILL AREA
@@ -84,7 +88,7 @@ for name, number in METALS.items():
     # FILL CELLS
     fill_layer = layout.layer(number, FILL_DATATYPE)
     placed = 0.0
-    for across, along in TILES:
+    for across, along in LAYER_TILES.get(name, TILES):
         width, height = (across, along) if VERTICAL[name] else (along, across)
         tile = pya.Box(0, 0, round((width + 2 * MARGIN) * um), round((height + 2 * MARGIN) * um))
         cell = layout.create_cell(f"sarod16_fill_{name}_{width:g}x{height:g}")
