@@ -232,6 +232,33 @@ kit's deck as sign-off runs it.
      - 0
      - 739,519
      - c8bb6e2
+   * - `14 <14_sarod16_first_pass.rst>`_ 16-lane part, release 1.2's RTL at 16 lanes
+     - routed, GDS, trial sign-off
+     - -0.216 (global route), +0.208 (routed, flow)
+     - -0.869 (global route), 0.00 routed
+     - +0.056 (flow)
+     - 0 (2,093 over the derated capacity)
+     - 0 (router); sign-off ``M2Fil.h`` in 3 windows
+     - 968,717 (741,707)
+     - 95acd61
+   * - `15 <15_sarod16_rtl_freeze.rst>`_ 16-lane RTL, freeze
+     - routed, GDS
+     - -0.02 (placed), +0.327 (global route), +0.530 (routed, flow)
+     - 0.00
+     - +0.052 (flow)
+     - 0 (3,692 over the derated capacity)
+     - 0 (router)
+     - 986,295 (752,341)
+     - bce03aa
+   * - `16 <16_sarod16_first_signoff.rst>`_ 16-lane part, first whole sign-off
+     - whole sign-off and project checks
+     - +0.530 (sign-off)
+     - 0.00
+     - +0.052 (sign-off)
+     - as 15
+     - 0 (sign-off); 4 SRAM pins over their slew limit
+     - as 15
+     - 05e825d
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the

@@ -24,6 +24,13 @@ layout, which is the chip handed over (run 13).
 - Release 1.0: commit 0e91e3f, run 11, setup +0.552 ns, hold +0.025 ns,
   1,101 hold buffers, no decap.
 
+The 16-lane part (release 2.0, top cell `sarod16_chip`) is in work beside
+it: the same chip and pads with 16 correlator lanes, four template macros,
+one bunch per 186 cycles and a loop of at most 116 cycles. Its RTL is
+frozen at bce03aa with a 2,934 um die, and it has been through its first
+whole sign-off (run 16). It is not signed off; see
+[the 16-lane part](#the-16-lane-part-release-20) below.
+
 ![ECO cells](doc/sarod_eco1_routed.png)
 
 The part of the core that the ECO changed (run 13), drawn from the routed
@@ -78,6 +85,72 @@ OpenROAD's extraction, scaled by corner as sign-off scales it.
 | whole sign-off, release 1.1 and release 1.2 | SIGNOFF PASS | SIGNOFF PASS, both |
 | release bars (`--release`) on release 1.2 | SIGNOFF PASS | SIGNOFF PASS |
 
+## The 16-lane part (release 2.0)
+
+The 16-lane part is a second chip built and signed off from the same
+checkout: release 1.2 with `LANES` = 16, four template macros (10 SRAMs in
+all), one bunch per 186 cycles and a loop of at most 116 cycles, with the
+8-lane part's pads in the same order and package. make applies
+`sarod16/sources.patch` to a copy of release 1.2's sources
+(`build/sarod16/src`), and `make PART=16` builds it in `build/sarod16`
+with the flow's scripts and its own files in `flow/sarod16`. It decodes
+the 8-lane template window onto its four macros, so one template file
+loads into either part, and `PART_ID` (0x15) reads 16. Its RTL is frozen
+at bce03aa, with an outline of 584 rows: a 2,207.52 um core in a 2,934 um
+die (the plan's section on the 16-lane part).
+
+![16-lane routed chip](doc/sarod16_routed.png)
+
+The routed 16-lane part (run 16): column A holds templates 0 to 3 around
+the two correlator channels and the fit constants over the fitter channel,
+column B the four ring macros with the results macro on top. The placed
+picture is doc/sarod16_placed.png.
+
+Figures are from run 16, its first whole sign-off, on the layout of
+bce03aa with the testbench of 05e825d. The verdict was SIGNOFF FAIL on
+`electrical` alone, and that miss and the project's clock skew miss now
+stand in `signoff/pending`.
+
+| Target | Limit | Measured |
+|---|---|---|
+| core clock, all modes and corners | 10 ns | setup +0.530 ns, hold +0.052 ns |
+| bunch spacing (`bench_bunch_cycles`) | 186 cycles | 186.0 |
+| loop latency (`bench_loop_cycles`) | 116 cycles | 90.7 |
+| synthesized cells | at most 96,000 (estimate 48,000) | 47,411 logic cells (47,467 as sign-off counts) |
+| SRAMs | 10 | 10 |
+| die area, frozen outline | 584 rows | 2,934 um square, 8,608,356 um2 |
+| correlator channels, own logic | at most 55% each | 51.6%, 51.7% |
+| core clock insertion | 3.5 ns | 2.44 to 3.14 ns (slow) |
+| skew per domain with the 10 SRAM pins | 0.6 ns | **0.694 ns** (core_clk, slow), open |
+| hold buffers | under 8% of cell area | 1,273 cells, 1.38% |
+| static IR drop | 3% per rail | 0.25% (2.67 mV) at 20.98 mW |
+| DRC, LVS, antennas | clean | clean |
+| slew, capacitance, fanout | Liberty and SDC limits | **4 SRAM data pins over their slew limit**, open |
+| gate-level simulation, coverage | pass, 90% | 22 of 22, 99.65% lines and 99.41% branches |
+| mutants over the whole part | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 |
+| faults of the limit comparisons | each fails the bench | 4 of 4 |
+| scan flush, reset check, pad list, ADC windows | pass | pass |
+
+Closed for the 16-lane part: its plan section, interface differences and
+review rows E1 to E3; its RTL, model, cases and testbench at 16 lanes; the
+floorplan with every macro's place, the pad ring respaced in the same
+order, the flow to GDS with seal ring and fill; the RTL freeze with its
+outline; and a whole sign-off with every project check (runs 14 to 16).
+
+Open for the 16-lane part:
+
+- `sarod16:electrical:slew/*`: the ring write data reaches four SRAM pins
+  0.01 ns over their slew limit at the slow corner and 0.05 ns at the fast
+  one. A buffer beside each pin, placed by a scripted ECO on the routed
+  database, is not made yet.
+- `sarod16-check-clocks`: 0.694 ns of skew, because the tree script is
+  the 8-lane part's and the read registers of templates 1 and 2 come late.
+- Three mutant survivors (the SPI slave's read-data branch, the fit
+  macro's write from the one-word buffer, the correlator's `part_valid`)
+  have no better test yet, and the bench's runs take 40 s together, at
+  the limit.
+- Hand-off views of the part are not made.
+
 ## Hand-off views
 
 `make handoff` writes them under `build/eco1/handoff/` from release 1.2's
@@ -130,7 +203,7 @@ Closed:
 - the whole sign-off of both releases, the release bars on release 1.2,
   and the hand-off views of release 1.2 (run 13)
 
-Open: nothing stands in `signoff/pending`. Not done, and said so in the
+Open: nothing of releases 1.1 and 1.2 stands in `signoff/pending`. Not done, and said so in the
 records:
 
 - The servo's limits now set the chip's worst setup path, +0.349 ns
@@ -160,35 +233,47 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's tests and the check of the generated cases,
-the sign-off command's lock, design, bench, coverage and mutant checks, the
-four-state reset check (and its bad input), the register map check (and
-its bad input), then the flow through global placement with its own
-checks, the equivalence proof of the placed netlist against the RTL, the
-early sign-off of the placed DEF, and the floorplan check. Beside the
-first of these it applies release 1.2's patch and runs that copy's model
-tests, the check of its cases, the sign-off command's design and bench
-checks on `signoff/sarod_eco1.toml` and the register map check of
-release 1.2 (and its bad input).
+It runs three parts side by side. For release 1.1: the reference model's
+tests and the check of the generated cases, the sign-off command's lock,
+design and bench checks, the four-state reset check and the register map
+check (each with its bad input), then the flow through global placement
+with its own checks, the equivalence proof of the placed netlist against
+the RTL, the early sign-off of the placed DEF, the floorplan check and the
+checks seen to fail. For release 1.2: the patched copy's model tests, the
+check of its cases, the design and bench checks on
+`signoff/sarod_eco1.toml` and its register map check. For the 16-lane
+part: its model tests and cases (with the 8-lane template file unchanged),
+the lock, design, bench, coverage and mutant checks on
+`signoff/sarod16.toml`, its reset and register map checks, and beside them
+its flow through global placement with the same checks as release 1.1's.
+The frozen releases keep their design and bench checks, and their
+coverage and mutants were answered at their sign-off (runs 12 and 13).
 
-`make signoff` (outside CI, 128 minutes on 8 threads from an empty
-build folder in run 13) builds release 1.1 to GDS, runs the whole sign-off
-command and then the project's checks of the routed design: floorplan,
-keep-out, clocks, hold buffers, scan flush, reset, pad list, worst paths,
-the correlation with sign-off, the ADC capture windows and the hand-off
-views' read-backs, each with its bad input. It then runs `make ECO=1
-signoff`, which applies the patch, synthesizes the patched RTL, makes the
-ECO on release 1.1's routed database (`flow/eco1.mk`), runs the whole
-sign-off command on `signoff/sarod_eco1.toml`, the same project checks on
-the ECO's layout together with the equivalence proof of its netlist
-against the patched RTL, the check of the frozen exceptions, the GDS
-layer table and the servo's paths, and last the sign-off command with the
-release bars. `make handoff` then collects release 1.2's views. Other
-targets: `make place`, `make route`, `make gds`, `make pads`,
-`make worst-paths`, `make correlation`, `make decap-capacitance`,
-`make tb-verilator`, `make sim-checks`, and with `ECO=1` the ECO's own
-steps `eco1-src`, `eco-compare`, `eco-cone`, `final`, `eco1-frozen`,
-`eco1-gds-diff` and `eco1-servo-paths`.
+`make signoff` (outside CI) builds release 1.1 to GDS, runs the whole
+sign-off command and then the project's checks of the routed design:
+floorplan, keep-out, clocks, hold buffers, scan flush, reset, pad list,
+worst paths, the correlation with sign-off, the ADC capture windows and
+the hand-off views' read-backs, each with its bad input. It then runs
+`make ECO=1 signoff`, which applies the patch, synthesizes the patched
+RTL, makes the ECO on release 1.1's routed database (`flow/eco1.mk`), runs
+the whole sign-off command on `signoff/sarod_eco1.toml`, the same project
+checks on the ECO's layout together with the equivalence proof of its
+netlist against the patched RTL, the check of the frozen exceptions, the
+GDS layer table and the servo's paths, and last the sign-off command with
+the release bars (128 minutes on 8 threads from an empty build folder in
+run 13). Beside these it runs `make PART=16 signoff` on the cores left
+(`PART16_THREADS`, 7 by default): the 16-lane part from its sources to
+GDS, the whole sign-off command on `signoff/sarod16.toml` and the same
+project checks with its register map, but not the hand-off views. A
+project check that fails passes only where `signoff/pending` lists it
+under the part's name and the check's target. `make handoff` then collects
+release 1.2's views. Other targets: `make place`, `make route`, `make gds`,
+`make pads`, `make worst-paths`, `make correlation`,
+`make decap-capacitance`, `make tb-verilator`, `make sim-checks`, with
+`ECO=1` the ECO's own steps `eco1-src`, `eco-compare`, `eco-cone`,
+`final`, `eco1-frozen`, `eco1-gds-diff` and `eco1-servo-paths`, and with
+`PART=16` the same flow targets for the 16-lane part after
+`make sarod16-src`.
 
 `make adc-window` gives the setup and hold time that each ADC data pin
 needs at its capturing clock edge, at the slow and fast corners, and the
@@ -211,9 +296,10 @@ synthesis, place-and-route, simulation and equivalence tools named in
 | `tb/` | the self-checking testbench and SRAM models |
 | `model/`, `tests/` | reference model, vector generator and generated cases, own checks |
 | `constraints/` | SDC for the `func`, `shift` and `capture` modes |
-| `flow/` | the Tcl flow library, a file per stage, and the ECO's stages and make include |
+| `flow/` | the Tcl flow library, a file per stage, the ECO's stages and make include, and in `flow/sarod16` the 16-lane part's settings, macro placement, channel report and metal fill |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | interface specification, plan, review table, integration notes, pad list, pictures |
 | `runs/` | run table and records |
 | `eco/` | release 1.2's patch of the RTL, model, bench, cases and design description |
+| `sarod16/` | the 16-lane part's patch of release 1.2's RTL, model, case generator, bench and design description |
 | `tools/` | everything specific to the tools, with their versions |
