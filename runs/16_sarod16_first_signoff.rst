@@ -105,10 +105,17 @@ Figures
 
 The mutant survivors are 13 (a constant bit of the SPI slave's read-data
 branch), 27 (the fit macro's committed-word write from the one-word
-buffer, stuck off) and 94 (the correlator's ``part_valid`` stuck on). They
-are bench weaknesses, listed here and not answered in this run. The
-bench's twelve runs take 40 s together, at the limit that gate-level
-simulation and mutants assume.
+buffer, stuck off) and 94 (the correlator's ``part_valid`` stuck on). Read
+against the RTL, none of them seems to reach a pin under legal inputs: the
+fill bit never reaches ``spi_miso``, the buffered fit write lands long
+before the host's address moves on, and the extra lane clocks of 94 fall
+outside a correlation whose totals the next run restarts. That reading is
+not proved, and no better test was written for them. The bench's eleven
+runs took 40 s together in this run, at the limit that gate-level
+simulation and mutants assume. The testbench that landed after this run
+judges its reset and clock-stop monitor on the falling core clock edge,
+which saves a simulator time slot a cycle; its runs then took 25 to 34 s
+in the bench's own runs.
 
 Decap and drop from the part's own power
 ----------------------------------------

@@ -147,8 +147,9 @@ Open for the 16-lane part:
   the 8-lane part's and the read registers of templates 1 and 2 come late.
 - Three mutant survivors (the SPI slave's read-data branch, the fit
   macro's write from the one-word buffer, the correlator's `part_valid`)
-  have no better test yet, and the bench's runs take 40 s together, at
-  the limit.
+  look unable to reach a pin on reading the RTL, which is not proved, and
+  have no better test. The bench's runs took 40 s in run 16, and 25 to
+  34 s after the later change of its monitor's edge.
 - Hand-off views of the part are not made.
 
 ## Hand-off views
