@@ -90,3 +90,8 @@ max = 186
 [[goal]]
 figure = "bench_loop_cycles"
 max = 116
+
+# Outline fixed at RTL freeze: a 2,934 um square die around the 52% core.
+[[goal]]
+figure = "die_area_um2"
+max = 8609000
