@@ -142,16 +142,28 @@ set clock_delay_cell sg13g2_buf_2
 set clock_trunk_layers Metal4-Metal5
 set clock_target_tolerance 0.05
 set clock_delay_limit 24
+set clock_delay_step 0.10                  ;# one clock_delay_cell at the slow corner
+set clock_balance_percentile 60
 set sram_clock_lead {
   RM_IHPSG13_1P_256x64_c2_bm_bist 0.20
   RM_IHPSG13_1P_512x64_c2_bm_bist 0.25
   RM_IHPSG13_1P_1024x64_c2_bm_bist 0.30
 }
 
-# Liberty's fanout limit of 8 binds the tree's leaves too.
+# Liberty's fanout limit of 8 binds the tree's leaves too. The tree
+# builder spends skew on timing up to its bound: at 0.3 ns it clocked the
+# template read registers 0.18 ns after the median register (run 16),
+# which with the SRAM leads took the skew past 0.6 ns.
 set cts_cluster_size 8
-set cts_max_skew 0.3
+set cts_max_skew 0.15
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# SRAM INPUTS
+# A buffer stands beside the SRAM inputs of every net whose driver is
+# farther away than this, one for the pins of a net that lie close together.
+set sram_buffer_cell sg13g2_buf_4
+set sram_buffer_distance 300.0
+set sram_buffer_group 100.0
 
 # TIMING REPAIR
 # Hold is repaired with 0.1 ns in hand. On this kit a margin of 0.03 ns has
