@@ -478,11 +478,9 @@ ROUTED_CHECKS := $(filter-out check-handoff-faults,$(ROUTED_CHECKS)) equivalence
                  check-register-map-faults
 endif
 
-# Release 1.2 is also held to the release bars, in a run of its own, since
-# a run that records its figures cannot apply them.
-ifeq ($(PART),16)
-signoff: signoff-layout
-else ifeq ($(ECO),1)
+# Release 1.2 and the 16-lane part are also held to the release bars, in a
+# run of their own, since a run that records its figures cannot apply them.
+ifneq ($(filter 1,$(ECO))$(filter 16,$(PART)),)
 signoff: signoff-layout
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff-release \
 	  > $(BUILD)/signoff/$(SIGNOFF_NAME)-release.log 2>&1; echo $$? > $(BUILD)/signoff/$(SIGNOFF_NAME)-release.status
