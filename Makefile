@@ -471,11 +471,8 @@ ifeq ($(ECO),1)
 ROUTED_CHECKS += equivalence check-eco-frozen check-eco-frozen-faults eco1-gds-diff eco1-servo-paths \
                  check-register-map check-register-map-faults
 endif
-# The 16-lane part's hand-off views are not made yet, so their read-backs
-# are left out.
 ifeq ($(PART),16)
-ROUTED_CHECKS := $(filter-out check-handoff-faults,$(ROUTED_CHECKS)) equivalence check-register-map \
-                 check-register-map-faults
+ROUTED_CHECKS += equivalence check-register-map check-register-map-faults
 endif
 
 # Release 1.2 is also held to the release bars, in a run of its own, since
@@ -881,14 +878,19 @@ handoff_corner_order = awk '/^CLOCK TO OUTPUT/ { if (count && ($$6 >= early || $
   early = $$6; late = $$7; count++; print FILENAME ": " $$0 } \
   END { exit !(count == $(words $(HANDOFF_CORNERS)) && !reversed) }' $(1)
 
-# The chip handed over is release 1.2, so make handoff makes the views of
-# the ECO's layout. make handoff-views makes those of the layout at hand.
+# Two chips are handed over, release 1.2 and the 16-lane part, so make
+# handoff makes the views of the ECO's layout and then those of the part.
+# make handoff-views makes those of the layout at hand.
 ifeq ($(ECO),1)
+handoff: handoff-views
+else ifeq ($(PART),16)
 handoff: handoff-views
 else
 handoff:
 	$(MAKE) eco1-src
 	$(MAKE) ECO=1 handoff-views
+	$(MAKE) sarod16-src
+	$(MAKE) PART=16 handoff-views
 endif
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/corner_order.txt $(HANDOFF_PADS)
@@ -984,9 +986,9 @@ $(HANDOFF_CLOCK_REPORT): $(HANDOFF_STAMP) FORCE
 	@cmp -s $(CLOCK_DIR)/clock_report.rst $@ || { rm -f $(HANDOFF_MANIFEST); mkdir -p $(@D); cp $(CLOCK_DIR)/clock_report.rst $@; }
 
 $(HANDOFF_PADS): FORCE
-	@test -s doc/pads.rst || { rm -f $@ $(HANDOFF_MANIFEST); \
-	  echo "handoff: no doc/pads.rst, the pad and bond list, which its own script writes"; exit 1; }
-	@cmp -s doc/pads.rst $@ || { rm -f $(HANDOFF_MANIFEST); mkdir -p $(@D); cp doc/pads.rst $@; }
+	@test -s $(PADS_DOC) || { rm -f $@ $(HANDOFF_MANIFEST); \
+	  echo "handoff: no $(PADS_DOC), the pad and bond list, which its own script writes"; exit 1; }
+	@cmp -s $(PADS_DOC) $@ || { rm -f $(HANDOFF_MANIFEST); mkdir -p $(@D); cp $(PADS_DOC) $@; }
 
 # CHECKS SEEN TO FAIL
 # Each read-back runs once on a bad copy of its view and must fail on the
