@@ -866,6 +866,8 @@ handoff_read_netlist_pg = HANDOFF_NETLIST_FILE=$(1) HANDOFF_LEFS="$(LAYOUT_LEFS)
   grep -q '^PASS netlist' $(2)
 handoff_read_sdc = HANDOFF_SDC_FILE=$(1) HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_TOP=$(TOP) \
   sta -no_init -exit scripts/handoff/read_sdc.tcl > $(2) 2>&1 && grep -q '^PASS sdc' $(2)
+handoff_read_sdc_fast = HANDOFF_SDC_FILE=$(1) HANDOFF_LIBS="$(CORNER_LIBS_fast)" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+  HANDOFF_TOP=$(TOP) sta -no_init -exit scripts/handoff/read_sdc.tcl > $(2) 2>&1 && grep -q '^PASS sdc' $(2)
 # $(3) is the corner.
 handoff_read_liberty = HANDOFF_LIBERTY_FILE=$(1) HANDOFF_LIBS="$(HANDOFF_LIBS_$(3))" HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
   HANDOFF_SDC_FILE=$(HANDOFF_DIR)/sdc/$(TOP)_$(HANDOFF_MODEL_MODE).sdc HANDOFF_TOP=$(TOP) HANDOFF_PROBE="$(HANDOFF_PROBE)" \
@@ -932,14 +934,30 @@ $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) &: $(HANDOFF_STAMP) $(FL
 	@echo "PASS netlist: $(notdir $(HANDOFF_NETLIST)) elaborates in the simulator with the kit's models"
 
 # CONSTRAINTS
+# The writer names the slow library in the lib cell patterns of the
+# function mode's cut of the scan flops' SCD checks. At the typical and fast
+# corners those patterns match nothing and the checks come back, in the
+# timing models too. The 16-lane part's SDC therefore takes the cells from
+# any library and is also read back at the fast corner. Release 1.2's views
+# are left as they were signed off.
+HANDOFF_SLOW_LIBRARY := $(basename $(notdir $(firstword $(SLOW_LIBS))))
+
 $(HANDOFF_DIR)/sdc/$(TOP)_%.sdc: $(HANDOFF_STAMP) $(FLOW)/handoff_sdc.tcl $(FLOW)/settings.tcl $(CONSTRAINTS) \
     scripts/handoff/read_sdc.tcl $(HANDOFF_NETLIST)
 	$(handoff_begin)
 	rm -f $@
 	HANDOFF_MODE=$* HANDOFF_SDC=$@ $(PLACE_ROUTE) $(FLOW)/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 && test -s $@ || \
 	  { rm -f $@; tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+ifeq ($(PART),16)
+	sed -i 's#\[get_lib_cells {$(HANDOFF_SLOW_LIBRARY)/#[get_lib_cells {*/#' $@
+endif
 	$(call handoff_read_sdc,$@,$(HANDOFF_WORK)/read_sdc_$*.log) || { rm -f $@; tail -20 $(HANDOFF_WORK)/read_sdc_$*.log; exit 1; }
 	@grep '^PASS' $(HANDOFF_WORK)/read_sdc_$*.log
+ifeq ($(PART),16)
+	$(call handoff_read_sdc_fast,$@,$(HANDOFF_WORK)/read_sdc_$*_fast.log) || \
+	  { rm -f $@; tail -20 $(HANDOFF_WORK)/read_sdc_$*_fast.log; exit 1; }
+	@sed -n 's/^PASS sdc: /PASS sdc at the fast corner: /p' $(HANDOFF_WORK)/read_sdc_$*_fast.log
+endif
 
 # PARASITICS
 $(HANDOFF_DIR)/spef/$(TOP)_%.spef: $(HANDOFF_STAMP)
@@ -997,7 +1015,9 @@ $(HANDOFF_PADS): FORCE
 # that the kit lacks, a netlist with supplies whose fill cells have an open
 # VSS pin, an SDC that names a port the chip lacks, a timing model cut off in
 # the middle, a timing model whose area is not the die's, and the models'
-# read-backs taken from the fast corner to the slow one.
+# read-backs taken from the fast corner to the slow one. The 16-lane part's
+# function mode SDC must also fail at the fast corner once its cell patterns
+# name the slow library again.
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 HANDOFF_CORNERS_REVERSED := $(foreach index,3 2 1,$(word $(index),$(HANDOFF_CORNERS)))
 
@@ -1030,6 +1050,14 @@ check-handoff-faults: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) $(
 	{ cat $(HANDOFF_DIR)/sdc/$(TOP)_func.sdc; echo 'set_false_path -from [get_ports no_such_port]'; } > $(HANDOFF_FAULTS)/unmatched.sdc
 	$(call handoff_read_sdc,$(HANDOFF_FAULTS)/unmatched.sdc,$(HANDOFF_FAULTS)/unmatched.log) && \
 	  { echo "unmatched.sdc: the read-back passed"; exit 1; }; grep "port 'no_such_port' not found" $(HANDOFF_FAULTS)/unmatched.log
+ifeq ($(PART),16)
+	sed 's#\[get_lib_cells {\*/#[get_lib_cells {$(HANDOFF_SLOW_LIBRARY)/#' $(HANDOFF_DIR)/sdc/$(TOP)_func.sdc \
+	  > $(HANDOFF_FAULTS)/slow_library.sdc
+	grep -q 'get_lib_cells {$(HANDOFF_SLOW_LIBRARY)/' $(HANDOFF_FAULTS)/slow_library.sdc
+	$(call handoff_read_sdc_fast,$(HANDOFF_FAULTS)/slow_library.sdc,$(HANDOFF_FAULTS)/slow_library.log) && \
+	  { echo "slow_library.sdc: the read-back passed"; exit 1; }; \
+	  grep "library '$(HANDOFF_SLOW_LIBRARY)' not found" $(HANDOFF_FAULTS)/slow_library.log
+endif
 	head -c 100000 $(HANDOFF_DIR)/lib/$(TOP)_$(lastword $(HANDOFF_CORNERS)).lib > $(HANDOFF_FAULTS)/truncated.lib
 	$(call handoff_read_liberty,$(HANDOFF_FAULTS)/truncated.lib,$(HANDOFF_FAULTS)/truncated.log,$(lastword $(HANDOFF_CORNERS))) && \
 	  { echo "truncated.lib: the read-back passed"; exit 1; }; grep '^FAIL liberty: .*truncated.lib' $(HANDOFF_FAULTS)/truncated.log
