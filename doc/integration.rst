@@ -11,7 +11,12 @@ pad order of each side in *Sarod-BPM plan*, section Core and die. Every
 pad with its cell, bond pad and lead is listed in *Sarod-BPM pads and
 bonding*. These notes give what the board and the package need beyond that.
 
-The chip handed over is release 1.2 (run 13, commit c8bb6e2). It
+Two chips are handed over from the same sources: this 8-lane part as
+release 1.2, and the 16-lane part (release 2.0), which takes the same pads
+and package. The sections below describe release 1.2, and the last one
+gives what differs on the 16-lane part.
+
+The 8-lane chip handed over is release 1.2 (run 13, commit c8bb6e2). It
 is release 1.1 (run 12, commit b25e65e) with one functional change, the
 register ``PHASE_LIMITS`` at 0x14, which holds the servo's phase code
 between two limits (see Power-up and reset). Release 1.1 does not have the
@@ -527,14 +532,16 @@ package.
 Hand-off views
 --------------
 
-The chip goes to integration as a set of views of release 1.2's layout.
-They are written from the routed database of the ECO, its GDS and the
-parasitics that sign-off timed, and never from a layout that make builds
-for them. Each view counts only after the tool that consumes it has read
-it back, and the target fails when a read fails.
+Each chip goes to integration as a set of views of its layout. They are
+written from the routed database, its GDS and the parasitics that sign-off
+timed, and never from a layout that make builds for them. For release 1.2
+that is the ECO's database. Each view counts only after the tool that
+consumes it has read it back, and the target fails when a read fails.
 
-``make handoff`` writes release 1.2's views to ``build/eco1/handoff/``. It
-patches a copy of the sources and runs ``make ECO=1 handoff-views``.
+``make handoff`` writes release 1.2's views to ``build/eco1/handoff/`` and
+then the 16-lane part's to ``build/sarod16/handoff/``. It patches a copy of
+the sources and runs ``make ECO=1 handoff-views``, then makes the 16-lane
+part's sources and runs ``make PART=16 handoff-views``.
 ``make handoff-views`` writes release 1.1's views, with the same names, to
 ``build/handoff/``.
 
@@ -622,6 +629,7 @@ Versions (in ``tools/``):
 
    make signoff
    make ECO=1 check-clocks
+   make PART=16 check-clocks
    make handoff
 
 ``make signoff`` builds release 1.1 from synthesis to GDS, runs the
@@ -629,23 +637,301 @@ sign-off command ``signoff`` and the project's checks of its routed
 design, and then does the same for release 1.2: it patches a copy of the
 sources, applies the ECO to release 1.1's routed database in
 ``build/eco1/`` and signs it off with ``signoff/sarod_eco1.toml``, followed
-by a run of the release bars. The checks include
-``make ECO=1 check-clocks``, which writes release 1.2's clock report, so
-the second command is needed alone only for a build folder that holds a
-signed-off layout without its clock report. The whole target took
-128 minutes on 8 threads from an empty build folder (run 13).
+by a run of the release bars. Beside them it builds the 16-lane part in
+``build/sarod16/`` and signs it off with ``signoff/sarod16.toml``. The
+checks include ``make ECO=1 check-clocks`` and
+``make PART=16 check-clocks``, which write the two clock reports, so the
+second and third commands are needed alone only for a build folder that
+holds a signed-off layout without its clock report. Without the 16-lane part the whole
+target took 128 minutes on 8 threads from an empty build folder (run 13).
 
 ``make handoff`` then writes the views of the table above to
-``build/eco1/handoff/``. It takes under a minute and never runs the flow. A
-checksum of the layout files stands in for them, so the views are made
-again only when the layout changes. A missing layout file, a clock report
-that is missing or older than the routed netlist, or a missing
-``doc/pads.rst`` stops the target with its name. ``make pads`` writes
-that list from the routed DEF, and ``make signoff`` fails when it differs
-from the layout. ``make check-handoff-faults``, which ``make signoff`` also
-runs, reads every view back once from a bad copy and passes only when
-each read-back fails.
+``build/eco1/handoff/``, and the 16-lane part's. Release 1.2's took under
+a minute (run 13), and neither part runs the flow. A checksum of the
+layout files stands in for them, so the views are made again only when the
+layout changes. A missing layout file, a clock report that is missing or
+older than the routed netlist, or a missing pad list stops the target with
+its name. ``make pads`` writes that list from the routed DEF, and
+``make signoff`` fails when it differs from the layout.
+``make check-handoff-faults``, which each part's sign-off also runs, reads
+every view back once from a bad copy and passes only when each read-back
+fails.
 
 The figures above are updated from the new run's ``report.json``, its
 timing reports in ``build/eco1/signoff/sarod_eco1/``, the clock report and
 the project's checks.
+
+16-lane part (release 2.0)
+--------------------------
+
+The 16-lane part is a die of its own, built from release 1.2's sources
+with 16 correlator lanes and four template macros, 10 SRAMs in all. It
+keeps release 1.2's function, ``PHASE_LIMITS`` included, and its top cell
+is ``sarod16_chip``, so its GDS, LEF and Liberty never share a cell name
+with the 8-lane part's. Everything in the sections above holds for it
+unless this section says otherwise.
+
+Its figures come from run 16, the part's first whole sign-off, on the
+layout of the frozen RTL (commit bce03aa), and from that run's clock
+report. Run 16 ended with SIGNOFF FAIL, and the project's clock check
+missed its skew limit, so the part is not signed off (see Open on the
+16-lane part). The release run will replace these figures from
+``build/sarod16/signoff/sarod16/`` and ``make PART=16 check-clocks``.
+
+Board and package
+~~~~~~~~~~~~~~~~~
+
+The part has the same 68 pads on the same sides and in the same order, in
+the same 80-lead QFP. The rails, supply pads, corners, pad cells and the
+board's duties at reset are those of release 1.2. The die is larger, so
+the pad ring is spread over a longer row and every pad and bond pad sits
+elsewhere. Their positions are in the part's own *Sarod-BPM pads and
+bonding*.
+
+Every pad is bonded to the same lead as on the 8-lane part except the
+south ``VDD`` pad:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lead
+     - 8-lane part
+     - 16-lane part
+   * - 34
+     - not connected
+     - ``VDD`` (``pad_vdd_s``)
+   * - 35
+     - ``VDD`` (``pad_vdd_s``)
+     - not connected
+
+A lead that is not connected has no bond wire, so a board that takes
+either part ties both leads 34 and 35 to ``VDD``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Outline
+     - Value
+     - Source
+   * - die
+     - 2,934 um square (8,608,356 um2)
+     - frozen outline, 584 rows
+   * - core
+     - 2,207.52 um square, from 362.88 um on both axes
+     - frozen outline
+   * - keep-out for the process monitor, die coordinates
+     - x and y 2,270.40 to 2,570.40 um
+     - frozen outline
+
+The keep-out is the 8-lane part's 300 um square at the core's northeast
+corner and is treated in the same way.
+
+Software
+~~~~~~~~
+
+Host software sees the differences that *Sarod-BPM interface*, sections
+Parts, Registers and BIST, gives for the 16-lane part. For the board and
+its software they come to the following:
+
+- ``PART_ID`` at 0x15 reads 16, the lane count. On the 8-lane part 0x15
+  is not decoded and reads 0, so software can tell the parts apart with
+  one read.
+- One template file serves both parts. The template window is the 8-lane
+  part's, and the part's decoder moves each word to the macro and group
+  that hold its four phases, so a word reads back as it was written.
+- BIST covers the 10 SRAMs in the same time, and ``BIST_RESULT`` has one
+  bit per macro, 10 bits in all. Templates and fit constants must be
+  loaded again after it, as on the 8-lane part.
+- Bunches may follow each other more closely and the loop is shorter, as
+  the interface's table of the parts gives. Triggers closer than the
+  part's bunch spacing may be dropped as overruns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Figure, testbench's sustained run
+     - Value
+     - Run
+   * - bunch spacing (``FIGURE bunch_cycles``)
+     - 186.0 cycles
+     - 16
+   * - worst loop time (``FIGURE loop_cycles``)
+     - 90.7 cycles
+     - 16
+
+Power and decap
+~~~~~~~~~~~~~~~
+
+The 16 lanes double the correlator's switching, so the part's power and
+decap differ from release 1.2's. Power and drop are at the slow corner with
+the activity of the part's sustained workload run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Figure
+     - Value
+     - Run
+   * - power, whole chip
+     - 20.98 mW
+     - 16
+   * - of which in the pad cells
+     - 10.27 mW
+     - 16
+   * - of which in the SRAMs
+     - 0.76 mW
+     - 16
+   * - static drop, worst core rail
+     - 2.67 mV (0.25%)
+     - 16
+   * - decap needed to hold the core supply within 5% over one cycle at
+       the core's 10.71 mW
+     - 1.49 nF
+     - 16
+   * - decap placed
+     - 1,650 pF
+     - 16
+   * - power in the clock network, drop of ``VDD`` and ``VSS`` apart
+     - not recorded
+     - 16
+   * - drop on ``IOVDD`` and ``IOVSS``
+     - not measured
+     - 16
+
+As on the 8-lane part the drop is static and fed at the supply pads only,
+dynamic drop is not analysed, and the board should decouple each core pad
+pair.
+
+Port timing
+~~~~~~~~~~~
+
+The ports have the same constraints as release 1.2: the same clocks and
+modes, board budgets, ``sg13g2_buf_4`` drivers and 10 pF loads, and the
+same tester timing. Run 16 recorded the worst setup and hold over all
+endpoints, both inside the core, but not the slack of each port, so the
+port slacks of Board timing are not yet known for the 16-lane part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Figure
+     - Value
+     - Run
+   * - worst setup, all modes and corners
+     - +0.530 ns (``func``, slow, a ring 1 SRAM read into ``dout[23]``)
+     - 16
+   * - worst hold, all modes and corners
+     - +0.052 ns (``shift`` and ``capture``, fast)
+     - 16
+   * - worst hold in ``func``
+     - +0.082 ns (fast)
+     - 16
+   * - slack of each port
+     - not recorded
+     - 16
+   * - scan chains
+     - 8, of 939 or 940 flops, flushed in simulation of the routed
+       netlist
+     - 16
+
+The forwarded ports, measured as in Board timing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 28 30 14
+
+   * - Clock
+     - Corner
+     - Clock pin, early to late (ns)
+     - Data less clock, earliest to latest (ns)
+     - Run
+   * - ``res_clk``
+     - slow
+     - 7.449 to 8.628
+     - -0.902 to +0.198
+     - 16
+   * - ``phase_clk``
+     - slow
+     - 7.118 to 8.318
+     - -0.748 to +0.439
+     - 16
+   * - ``res_clk``
+     - fast
+     - 2.909 to 3.616
+     - -0.471 to +0.211
+     - 16
+   * - ``phase_clk``
+     - fast
+     - 2.760 to 3.475
+     - -0.415 to +0.295
+     - 16
+
+Clock insertion at the SRAM pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core tree feeds 10 SRAM clock pins. The clock report of the part
+gives each pin at both corners, and the table gives their spread beside
+that of every rising ``core_clk`` sink:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 32 12 12
+
+   * - Corner
+     - SRAM clock pins (ns)
+     - All sinks of ``core_clk`` (ns)
+     - Skew (ns)
+     - Run
+   * - slow
+     - 2.443 (ring 1) to 2.639 (template 0)
+     - 2.443 to 3.137
+     - 0.694
+     - 16
+   * - fast
+     - 1.041 (ring 1) to 1.130 (template 0)
+     - 1.041 to 1.360
+     - 0.319
+     - 16
+
+The SRAM pins lead the registers, as the tree places them for their read
+access, but the latest registers (the read data registers of templates 1
+and 2, between the two correlator channels) take the skew at the slow
+corner over the 0.6 ns limit.
+
+Hand-off views of the 16-lane part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make PART=16 handoff`` writes the part's views to
+``build/sarod16/handoff/``, and ``make handoff`` writes them after release
+1.2's. They are the views of the table in Hand-off views, named
+``sarod16_chip`` instead of ``sarod_chip``, with the part's own pad list
+and its clock report of 10 SRAM pins, and each is read back in the same way
+against the part's own routed layout. The timing models carry the part's
+die area. The differences are these:
+
+- The router writes the cell patterns of the function mode's cut of the
+  scan flops' SCD checks with the slow library's name, which matches
+  nothing at the other corners. In the part's SDC files those patterns
+  take the cells from any library, so they read without a warning at
+  every corner, and each is also read back at the fast corner. The three
+  timing models therefore carry the same checks.
+- ``make PART=16 check-handoff-faults`` also gives the function mode's SDC
+  the slow library back and reads it at the fast corner, which must fail.
+
+Run 16 came before the part's views, so no recorded run has made them
+yet.
+
+Open on the 16-lane part
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two misses of run 16 stand in ``signoff/pending``:
+
+- Four data pins of ring SRAMs 2 and 3 are over their slew limit at the
+  slow and fast corners. They are inside the core and touch no pad.
+- The ``core_clk`` skew is over its limit, as given above.
+
+Neither changes the pins or the package.
