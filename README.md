@@ -150,14 +150,21 @@ Open for the 16-lane part:
   look unable to reach a pin on reading the RTL, which is not proved, and
   have no better test. The bench's runs took 40 s in run 16, and 25 to
   34 s after the later change of its monitor's edge.
-- Hand-off views of the part are not made.
+- Hand-off views: `make PART=16 handoff` writes and reads back every view
+  of the part, but no recorded run has made them yet (run 16 came
+  before).
+- The part's pad list bonds the south `VDD` pad to lead 34, where the
+  8-lane part uses lead 35, so a board for both parts ties both leads to
+  `VDD` (*Sarod-BPM integration notes*, section 16-lane part).
 
 ## Hand-off views
 
 `make handoff` writes them under `build/eco1/handoff/` from release 1.2's
 signed-off layout, reads each back with the tool that will consume it, and
 lists them with their checksums and the commit in `MANIFEST.txt`. They
-are not committed. `make handoff-views` writes release 1.1's under
+are not committed. It then writes the 16-lane part's under
+`build/sarod16/handoff/`, named `sarod16_chip` and with the part's own pad
+and bond list. `make handoff-views` writes release 1.1's under
 `build/handoff/`. *Sarod-BPM integration notes* (`doc/integration.rst`)
 say how they are made and what sign-off covered.
 
@@ -265,13 +272,13 @@ the release bars (128 minutes on 8 threads from an empty build folder in
 run 13). Beside these it runs `make PART=16 signoff` on the cores left
 (`PART16_THREADS`, 7 by default): the 16-lane part from its sources to
 GDS, the whole sign-off command on `signoff/sarod16.toml` and the same
-project checks with its register map, but not the hand-off views. A
-project check that fails passes only where `signoff/pending` lists it
+project checks with its register map and the hand-off views' read-backs.
+A project check that fails passes only where `signoff/pending` lists it
 under the part's name and the check's target. `make handoff` then collects
-release 1.2's views. Other targets: `make place`, `make route`, `make gds`,
-`make pads`, `make worst-paths`, `make correlation`,
-`make decap-capacitance`, `make tb-verilator`, `make sim-checks`, with
-`ECO=1` the ECO's own steps `eco1-src`, `eco-compare`, `eco-cone`,
+the views of release 1.2 and of the 16-lane part. Other targets:
+`make place`, `make route`, `make gds`, `make pads`, `make worst-paths`,
+`make correlation`, `make decap-capacitance`, `make tb-verilator`,
+`make sim-checks`, with `ECO=1` the ECO's own steps `eco1-src`, `eco-compare`, `eco-cone`,
 `final`, `eco1-frozen`, `eco1-gds-diff` and `eco1-servo-paths`, and with
 `PART=16` the same flow targets for the 16-lane part after
 `make sarod16-src`.
