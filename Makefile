@@ -719,6 +719,12 @@ check-record-faults:
 PADS_DIR := $(BUILD)/pads
 PADS_DOC := doc/$(if $(filter 16,$(PART)),sarod16_pads,pads).rst
 PAD_LIST = python3 scripts/pad_list.py --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+# The 16-lane part takes the 8-lane part's leads, so that one board serves
+# both. Bonded by distance on its larger die, its south VDD pad took lead 34
+# where the 8-lane part has 35.
+ifeq ($(PART),16)
+PAD_LIST += --leads-from doc/pads.rst --leads-name "the 8-lane part's pad list"
+endif
 PAD_SWAP := pad_trigger pad_adc_b_data_3 IO_BOND_pad_trigger IO_BOND_pad_adc_b_data_3
 
 .PHONY: pads check-pads check-pads-faults
@@ -735,7 +741,9 @@ check-pads: $(PNR_DIR)/6_final.def scripts/pad_list.py
 	@echo "PASS pads"
 
 # The trigger pad of the east side and adc_b_data[3] of the north side trade
-# places, bond pads included, which the list must refuse.
+# places, bond pads included, which the list must refuse. The 16-lane part
+# must also refuse a pinout whose south side has phase_code[0] and [1]
+# swapped.
 check-pads-faults: $(PNR_DIR)/6_final.def scripts/pad_list.py
 	rm -rf $(PADS_DIR)/faults
 	mkdir -p $(PADS_DIR)/faults
@@ -748,6 +756,16 @@ check-pads-faults: $(PNR_DIR)/6_final.def scripts/pad_list.py
 	  > $(PADS_DIR)/faults/swapped.txt && { echo "swapped: the check passed"; exit 1; }; \
 	  grep -A2 '^FAIL pad_order' $(PADS_DIR)/faults/swapped.txt
 	test ! -e $(PADS_DIR)/faults/swapped.rst
+ifeq ($(PART),16)
+	sed -e 's/``phase_code\[0\]``/``phase_code_tmp``/; s/``phase_code\[1\]``/``phase_code[0]``/' \
+	  -e 's/``phase_code_tmp``/``phase_code[1]``/' doc/pads.rst > $(PADS_DIR)/faults/pinout_swapped.rst
+	python3 scripts/pad_list.py --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+	  --def $< --leads-from $(PADS_DIR)/faults/pinout_swapped.rst --out $(PADS_DIR)/faults/pinout_swapped_list.rst \
+	  > $(PADS_DIR)/faults/pinout_swapped.txt && { echo "pinout_swapped: the check passed"; exit 1; }; \
+	  grep "^FAIL leads: the south side's pads in lead order are phase_code\[0\] phase_code\[1\]" \
+	  $(PADS_DIR)/faults/pinout_swapped.txt
+	test ! -e $(PADS_DIR)/faults/pinout_swapped_list.rst
+endif
 
 # REGISTER MAP
 # The address map and register tables of the interface specification are

@@ -688,24 +688,11 @@ the pad ring is spread over a longer row and every pad and bond pad sits
 elsewhere. Their positions are in the part's own *Sarod-BPM pads and
 bonding*.
 
-Every pad is bonded to the same lead as on the 8-lane part except the
-south ``VDD`` pad:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Lead
-     - 8-lane part
-     - 16-lane part
-   * - 34
-     - not connected
-     - ``VDD`` (``pad_vdd_s``)
-   * - 35
-     - ``VDD`` (``pad_vdd_s``)
-     - not connected
-
-A lead that is not connected has no bond wire, so a board that takes
-either part ties both leads 34 and 35 to ``VDD``.
+Every pad is bonded to the same lead as on the 8-lane part, so one board
+takes either part. The part's pad list takes the 8-lane part's leads rather
+than the nearest ones, since by distance alone the south ``VDD`` pad of the
+larger die would go to lead 34 instead of 35. The pad list check refuses a
+pinout whose order or signals differ from the part's pads.
 
 .. list-table::
    :header-rows: 1

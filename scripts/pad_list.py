@@ -268,15 +268,47 @@ def assign_leads(positions, leads):
     return chosen
 
 
-def build_leads(pads, corners):
+# A committed pad list fixes the leads of another part in the same package:
+# each side's pads then take its bonded leads in the same order.
+def read_pinout(path):
+    pinout = {side: [] for side in LEAD_SIDES}
+    with open(path) as document:
+        for line in document:
+            match = re.match(r"^(\d+)\s+(?:``(\S+)``|NC)\s", line)
+            if not match:
+                continue
+            lead = int(match.group(1))
+            if not 1 <= lead <= LEADS_PER_SIDE * len(LEAD_SIDES):
+                raise Fault(f"{path}: lead {lead} is not in the package")
+            if match.group(2):
+                pinout[LEAD_SIDES[(lead - 1) // LEADS_PER_SIDE]].append((lead, match.group(2)))
+    if sum(len(leads) for leads in pinout.values()) == 0:
+        raise Fault(f"{path}: no leads read")
+    return pinout
+
+
+def pinout_slots(on_side, side, pinout):
+    bonded = sorted(pinout[side])
+    signals = [pad["signal"] for pad in on_side]
+    if [signal for lead, signal in bonded] != signals:
+        raise Fault(f"the {side} side's pads in lead order are {' '.join(signals)}, "
+                    f"the pinout's are {' '.join(signal for lead, signal in bonded)}")
+    first = LEAD_SIDES.index(side) * LEADS_PER_SIDE + 1
+    return [lead - first for lead, signal in bonded]
+
+
+def build_leads(pads, corners, pinout=None):
     rows = []
     for side_index, side in enumerate(LEAD_SIDES):
         on_side = sorted((pad for pad in pads if pad["side"] == side),
                          key=lambda pad: along(pad["pad"], side), reverse=DESCENDING[side])
         if len(on_side) > LEADS_PER_SIDE:
             raise Fault(f"{len(on_side)} pads on the {side} side, more than its {LEADS_PER_SIDE} leads")
-        leads = nominal_leads(corners, side)
-        slots = assign_leads([along(pad["bond"], side) for pad in on_side], leads)
+        if pinout:
+            slots = pinout_slots(on_side, side, pinout)
+        else:
+            leads = nominal_leads(corners, side)
+            slots = assign_leads([along(pad["bond"], side) for pad in on_side], leads)
         by_slot = dict(zip(slots, on_side))
         bond = 0
         for slot in range(LEADS_PER_SIDE):
@@ -311,7 +343,7 @@ def signal_text(signal):
     return f"``{signal}``"
 
 
-def write_document(path, def_name, design, pads, corners, rows):
+def write_document(path, def_name, design, pads, corners, rows, pinout_name=None):
     die = design["die"]
     side_length = die[2] - die[0]
     low, high = row_extent(corners, "west")
@@ -343,13 +375,19 @@ def write_document(path, def_name, design, pads, corners, rows):
         f"{2 * LEADS_PER_SIDE + 1} to {3 * LEADS_PER_SIDE} up the east side and "
         f"{3 * LEADS_PER_SIDE + 1} to {4 * LEADS_PER_SIDE} along the north side from east to west."),
         "",
-        *paragraph("Pads are bonded to leads in their order along each side, so no bond wires cross. "
+        *(paragraph("Pads are bonded to leads in their order along each side, so no bond wires cross. "
         f"For the assignment the {LEADS_PER_SIDE} leads of a side are taken as evenly spaced "
         f"along the pad row between the corner cells ({low:,.0f} to {high:,.0f} um, a lead every "
         f"{pitch:.1f} um). Of all assignments that keep the order, the one with the least total "
         "distance between each bond pad and its lead is used, and on a tie the earlier lead. "
         "The leads left over are not connected, so they fall where the pad row leaves gaps. "
-        "The bond column counts the pads of each side in lead order."),
+        "The bond column counts the pads of each side in lead order.")
+        if pinout_name is None else
+        paragraph("Pads are bonded to leads in their order along each side, so no bond wires cross. "
+        f"The leads are those of {pinout_name}, so that one board takes either part: each side's "
+        "pads take the leads that it bonds, in the same order and with the same signals, and the "
+        "leads that it leaves free are not connected. The bond column counts the pads of each side "
+        "in lead order.")),
         "",
     ]
 
@@ -384,6 +422,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--leads-from", help="a committed pad list whose leads this part takes")
+    parser.add_argument("--leads-name", default="the other part's pad list",
+                        help="how the document names that pad list")
     args = parser.parse_args()
 
     try:
@@ -407,11 +448,13 @@ def main():
         return 1
 
     try:
-        rows = build_leads(pads, corners)
-    except Fault as error:
+        pinout = read_pinout(args.leads_from) if args.leads_from else None
+        rows = build_leads(pads, corners, pinout)
+    except (Fault, OSError) as error:
         print(f"FAIL leads: {error}")
         return 1
-    write_document(args.out, args.def_file, design, pads, corners, rows)
+    write_document(args.out, args.def_file, design, pads, corners, rows,
+                   args.leads_name if args.leads_from else None)
     unconnected = [str(row["lead"]) for row in rows if row["pad"] is None]
     print(f"PASS leads ({len(rows)} leads, not connected: {' '.join(unconnected)})")
     return 0

@@ -153,9 +153,6 @@ Open for the 16-lane part:
 - Hand-off views: `make PART=16 handoff` writes and reads back every view
   of the part, but no recorded run has made them yet (run 16 came
   before).
-- The part's pad list bonds the south `VDD` pad to lead 34, where the
-  8-lane part uses lead 35, so a board for both parts ties both leads to
-  `VDD` (*Sarod-BPM integration notes*, section 16-lane part).
 
 ## Hand-off views
 
