@@ -1308,10 +1308,29 @@ The placer keeps units free, as on the 8-lane part, and puts about half of
 the lanes of channel 0 and a fifth of those of channel 1 inside their
 channel, the rest in the west strip beside it.
 
-Clock, test and power. The core tree is the 8-lane part's script on the
-new floorplan. It feeds the 10 SRAM clock pins with their own leads per
-macro size, as on the 8-lane part, and the clock report lists all 10 at
-both corners. The scan swap and stitch give 8 chains of 939 or 940 flops
+Clock, test and power. The part has a core tree of its own, built on the
+8-lane part's trunk up the column gap. Its branches follow the regions of
+this floorplan: the halves of column A below and above the tap, the column
+gap, the channel of the ring2/ring3 pair, the rest of column B with the
+strips south and east of it, and the north strip. Each branch leaves the
+trunk at the buffer nearest the middle of its sinks, so that no branch
+wire crosses a macro column that it need not cross, and the north branch
+climbs the gap from the tap as on the 8-lane part. The tree builder adds
+the leaves with its skew bound at 0.15 ns. Registers behind clock gates
+still come up to 0.3 ns after free ones in the same region, so every leaf
+buffer whose registers are earlier than the 60th percentile of all core
+registers is delayed by whole ``sg13g2_buf_2`` cells to that arrival, which
+then stands as the reference for the SRAM, port and multiplexer feeds. The
+SRAM leads are those of the 8-lane part (0.20, 0.25 and 0.30 ns by macro
+size), since the read paths and the SRAM hold are the same. The clock
+report lists all 10 SRAM pins at both corners.
+
+Every SRAM input whose driver stands more than 300 um away gets a
+``sg13g2_buf_4`` beside its pins before the repair behind the tree, one for
+the pins of a net within 100 um of each other (the two macros of a ring
+pair face one channel). The ring write data runs from the ring0/ring1
+channel to the ring2/ring3 channel round ring1, and without these buffers
+four of its nets missed the macros' transition limit after routing. The scan swap and stitch give 8 chains of 939 or 940 flops
 (7,517 in all). Decap is sized from an estimate of the core's workload
 power until the part's own sign-off measures it: the 8-lane part's 9.1 mW
 scaled by synthesized logic area to 11.9 mW, which switches 82 pF a cycle

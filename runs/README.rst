@@ -259,6 +259,15 @@ kit's deck as sign-off runs it.
      - 0 (sign-off); 4 SRAM pins over their slew limit
      - as 15
      - 05e825d
+   * - `17 <17_sarod16_closure.rst>`_ 16-lane part, SRAM slew and clock skew
+     - routed trials A to F, layout checks of sign-off on F
+     - +0.790 (F, flow)
+     - 0.00
+     - +0.074 (F, flow)
+     - as 15
+     - 0 (router); SRAM inputs 27.9% inside their limit
+     - as 15
+     - 06abf3b
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the
