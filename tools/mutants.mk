@@ -1,0 +1,65 @@
+# MUTANT PROOFS
+# A survivor of the 16-lane draw in the SPI slave is written into a copy of
+# the slave by its patch in tests/mutants, synthesized, and proved equal to
+# the unchanged RTL from reset. The synthesis of the copy is proved against
+# its own RTL as well, so that the two proofs join. The bad patch moves the
+# MISO data by one bit and must fail the first proof.
+MUTANT_DIR = $(PART16_DIR)/mutants
+MUTANT_PATCHES = $(PART16_SRC)/tests/mutants
+MUTANT_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MUTANT_THREADS ?= 3
+
+# $(1) is the job file, $(2) and $(3) the reference and the netlist, $(4)
+# the report name.
+define mutant_job
+	{ echo "input_paths:"; \
+	  echo "  - ['in/$(2).v', 'in/$(2).v.boxes']"; \
+	  echo "  - ['in/$(3).v', 'in/$(2).v.boxes']"; \
+	  echo "verilog_design1_top: 'spi_slave'"; \
+	  echo "verilog_design2_top: 'spi_slave'"; \
+	  echo "liberty_files: ['$(MUTANT_LIB)']"; \
+	  echo "mode: reset"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 2"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_spi']"; \
+	  echo "budget_wall_s: 600"; \
+	  echo "threads: $(MUTANT_THREADS)"; \
+	  echo "report_json: $(4).json"; \
+	  echo "log_file: $(4).log"; \
+	} > $(1)
+endef
+
+# $(1) is the folder and $(2) the patch. Leaves the exit code of each proof
+# in mutant.status and synthesis.status.
+define spi_mutant_proof
+	rm -rf $(1)
+	mkdir -p $(1)/in $(1)/copy/rtl
+	cp $(PART16_SRC)/rtl/spi_slave.sv $(1)/copy/rtl/
+	patch -p1 -s -d $(1)/copy --no-backup-if-mismatch < $(2)
+	$(REFERENCE) --top spi_slave --lib $(MUTANT_LIB) -o $(1)/in/original.v \
+	  $(PART16_SRC)/rtl/spi_slave.sv $(PART16_SRC)/rtl/sync_cell.sv > $(1)/original.log 2>&1
+	$(REFERENCE) --top spi_slave --lib $(MUTANT_LIB) -o $(1)/in/copy.v \
+	  $(1)/copy/rtl/spi_slave.sv $(PART16_SRC)/rtl/sync_cell.sv > $(1)/copy.log 2>&1
+	TMPDIR=/tmp gatesyn --top spi_slave --lib $(MUTANT_LIB) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  --same-polarity --threads $(MUTANT_THREADS) -o $(1)/in/netlist.v \
+	  $(1)/copy/rtl/spi_slave.sv $(PART16_SRC)/rtl/sync_cell.sv > $(1)/synthesis.log 2>&1
+	$(call mutant_job,$(1)/mutant.yaml,original,netlist,mutant_proof)
+	$(call mutant_job,$(1)/synthesis.yaml,copy,netlist,synthesis_proof)
+	cd $$(realpath $(1)) && { eqcheck --config mutant.yaml > mutant.out 2>&1; echo $$? > mutant.status; }
+	cd $$(realpath $(1)) && { eqcheck --config synthesis.yaml > synthesis.out 2>&1; echo $$? > synthesis.status; }
+	@grep -h 'Verdict' $(1)/mutant.out $(1)/synthesis.out | sed 's/.*Verdict: //' | cut -c1-160
+endef
+
+.PHONY: check-mutant-spi-fill check-mutant-spi-fill-bad
+
+check-mutant-spi-fill: $(PART16_SRC)/patched
+	$(call spi_mutant_proof,$(MUTANT_DIR)/spi_fill,$(MUTANT_PATCHES)/spi_fill.patch)
+	test "$$(cat $(MUTANT_DIR)/spi_fill/mutant.status)" = 0
+	test "$$(cat $(MUTANT_DIR)/spi_fill/synthesis.status)" = 0
+
+check-mutant-spi-fill-bad: $(PART16_SRC)/patched
+	$(call spi_mutant_proof,$(MUTANT_DIR)/spi_miso_early,$(MUTANT_PATCHES)/spi_miso_early.patch)
+	test "$$(cat $(MUTANT_DIR)/spi_miso_early/mutant.status)" = 1
+	test "$$(cat $(MUTANT_DIR)/spi_miso_early/synthesis.status)" = 0
