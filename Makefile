@@ -169,6 +169,93 @@ ifeq ($(PART),16)
 $(filter-out $(PART16_FLOW)/copied,$(addprefix $(PART16_FLOW)/,$(sort $(notdir $(PART16_FLOW_FILES))))): $(PART16_FLOW)/copied ;
 endif
 
+# 16-LANE PART MUTANT PROOFS
+# Three survivors of the part's mutant draw reach no pin under legal inputs.
+# Each is written into a copy of the RTL by its patch in tests/mutants and
+# decided by a proof, the SPI slave's by equivalence (tools/mutants.mk) and
+# the other two by model checking here. Every proof runs once more on a bad
+# input, which it must reject. The RTL's concurrent assertions are left out
+# of the copies, as the mutant draw leaves them out.
+MUTANT_DIR := $(PART16_DIR)/mutants
+MUTANT_PATCHES := $(PART16_SRC)/tests/mutants
+MUTANT_CUT_MODULES := clock_reset adc_capture sample_align window_buffer phase_servo result_tx phase_tx spi_slave \
+                      mbist sram_256x64 sram_512x64 sram_1024x64 corr_lane
+MUTANT_CUT_WIRES := u_core.u_corr.u_peak.peak_index u_core.u_regs.active_set u_core.u_regs.ring_rearm \
+                    u_core.u_regs.enable u_core.u_regs.resync_cmd u_core.u_ring_wr.ring_addr \
+                    u_core.u_ring_wr.ring_frozen u_core.u_ring_wr.stop_pending u_core.u_ring_wr.freeze_was_low \
+                    u_core.u_bunch.trigger_edge u_core.u_bunch.blocked
+
+# $(1) is the folder, $(2) the patch of correlator.sv, $(3) the tasks and
+# $(4) the reader's defines. Leaves the exit code in sby.status.
+define correlator_miter
+	rm -rf $(1)
+	mkdir -p $(1)/copy/rtl
+	cp $(PART16_SRC)/rtl/correlator.sv $(1)/copy/rtl/
+	patch -p1 -s -d $(1)/copy --no-backup-if-mismatch < $(2)
+	sed -e '/assert property/d' -e 's/^module correlator #(/module correlator_gold #(/' \
+	  $(PART16_SRC)/rtl/correlator.sv > $(1)/gold.sv
+	sed -e '/assert property/d' -e 's/^module correlator #(/module correlator_mutant #(/' \
+	  $(1)/copy/rtl/correlator.sv > $(1)/mutant.sv
+	yosys -q -l $(1)/model.log -p "read_slang $(4) --top correlator_miter $(MUTANT_PATCHES)/correlator_miter.sv \
+	  $(1)/gold.sv $(1)/mutant.sv $(addprefix $(PART16_SRC)/rtl/,corr_lane.sv peak_pick.sv clock_gate.sv) \
+	  $(MUTANT_PATCHES)/kit_cells.sv; hierarchy -top correlator_miter; proc; flatten; opt_clean; \
+	  write_json $(1)/flat.json"
+	python3 $(MUTANT_PATCHES)/gate_enable.py $(1)/flat.json $(1)/enabled.json correlator_miter
+	python3 $(MUTANT_PATCHES)/cut_products.py $(1)/enabled.json $(1)/model.json correlator_miter
+	cp $(MUTANT_PATCHES)/part_valid.sby $(1)/
+	cd $(1) && { sby -f part_valid.sby $(3) > sby.log 2>&1; echo $$? > sby.status; }
+	@grep -h 'DONE\|reached cover\|failed assertion' $(1)/sby.log
+endef
+
+# $(1) is the folder, $(2) the spacing of SPI requests in core cycles and
+# $(3) the tasks. The modules and wires that are cut become free, which
+# only adds behaviour, and the wrappers of the kit's multiplexer and SRAMs
+# are read as their ports alone. Leaves the exit code in sby.status.
+define fit_address_model
+	rm -rf $(1)
+	mkdir -p $(1)/rtl
+	for file in $(filter-out %/sarod16_chip.sv,$(wildcard $(PART16_SRC)/rtl/*.sv)); do \
+	  case $$(basename $$file) in \
+	    clock_mux.sv|sram_*.sv) awk '{ print } /^\);/ { print "endmodule"; exit }' $$file > $(1)/rtl/$$(basename $$file) ;; \
+	    *) sed '/assert property/d' $$file > $(1)/rtl/$$(basename $$file) ;; \
+	  esac; \
+	done
+	yosys -q -l $(1)/model.log -p "read_slang -G REQUEST_GAP=$(2) --top fit_address_harness \
+	  $(addprefix --blackboxed-module ,$(MUTANT_CUT_MODULES)) $(MUTANT_PATCHES)/fit_address_harness.sv \
+	  $(MUTANT_PATCHES)/kit_cells.sv $(1)/rtl/*.sv; hierarchy -top fit_address_harness; proc; flatten; \
+	  cutpoint $(addprefix t:,$(MUTANT_CUT_MODULES) sg13g2_slgcp_1); cutpoint $(addprefix w:,$(MUTANT_CUT_WIRES)); \
+	  opt_clean; write_json $(1)/model.json"
+	cp $(MUTANT_PATCHES)/fit_address.sby $(1)/
+	cd $(1) && { sby -f fit_address.sby $(3) > sby.log 2>&1; echo $$? > sby.status; }
+	@grep -h 'DONE\|reached cover\|failed assertion' $(1)/sby.log
+endef
+
+.PHONY: mutant-proofs check-mutant-part-valid check-mutant-part-valid-bad check-mutant-fit-address \
+        check-mutant-fit-address-bad
+
+mutant-proofs: check-mutant-spi-fill check-mutant-spi-fill-bad check-mutant-part-valid check-mutant-part-valid-bad \
+               check-mutant-fit-address check-mutant-fit-address-bad
+
+check-mutant-part-valid: $(PART16_SRC)/patched
+	$(call correlator_miter,$(MUTANT_DIR)/part_valid,$(MUTANT_PATCHES)/part_valid.patch,prove cover,)
+	test "$$(cat $(MUTANT_DIR)/part_valid/sby.status)" = 0
+
+# The lane clock without data_valid loses each group's first tap, which the
+# outputs must show within 40 cycles.
+check-mutant-part-valid-bad: $(PART16_SRC)/patched
+	$(call correlator_miter,$(MUTANT_DIR)/lane_clock_late,$(MUTANT_PATCHES)/lane_clock_late.patch,outputs,-D OUTPUTS_ONLY)
+	test "$$(cat $(MUTANT_DIR)/lane_clock_late/sby.status)" = 2
+
+check-mutant-fit-address: $(PART16_SRC)/patched
+	$(call fit_address_model,$(MUTANT_DIR)/fit_address,80,prove cover)
+	test "$$(cat $(MUTANT_DIR)/fit_address/sby.status)" = 0
+
+# Requests 12 cycles apart, which the SPI port cannot send, move the host
+# address while the fitter holds the buffer.
+check-mutant-fit-address-bad: $(PART16_SRC)/patched
+	$(call fit_address_model,$(MUTANT_DIR)/fit_address_close,12,close)
+	test "$$(cat $(MUTANT_DIR)/fit_address_close/sby.status)" = 2
+
 # SYNTHESIS
 synth: $(NETLIST)
 
