@@ -26,6 +26,9 @@ FLOW := $(PART16_FLOW)
 override LANES := 16
 SETTINGS_SOURCE := flow/sarod16/settings.tcl
 SIM_TESTS := $(PART16_SRC)/tests
+# The proof of the part's placed netlist ran out of 900 s with three
+# sign-offs beside it (run 18), so it gets twice that.
+EQUIVALENCE_BUDGET ?= 1800
 else ifeq ($(ECO),1)
 DESIGN := $(ECO_SRC)/design.json
 FLOW := flow
