@@ -671,12 +671,11 @@ is ``sarod16_chip``, so its GDS, LEF and Liberty never share a cell name
 with the 8-lane part's. Everything in the sections above holds for it
 unless this section says otherwise.
 
-Its figures come from run 16, the part's first whole sign-off, on the
-layout of the frozen RTL (commit bce03aa), and from that run's clock
-report. Run 16 ended with SIGNOFF FAIL, and the project's clock check
-missed its skew limit, so the part is not signed off (see Open on the
-16-lane part). The release run will replace these figures from
-``build/sarod16/signoff/sarod16/`` and ``make PART=16 check-clocks``.
+Its figures come from run 18, the release 2.0 run, on the layout of the
+frozen RTL (commit bce03aa) with the part's own clock tree and SRAM input
+buffers, and from that run's clock report. Sign-off gave SIGNOFF PASS and
+every project check passed, the proof of the placed netlist on a second
+try with a longer budget (see Open on the 16-lane part for what is left).
 
 Board and package
 ~~~~~~~~~~~~~~~~~
@@ -763,30 +762,33 @@ the activity of the part's sustained workload run:
      - Value
      - Run
    * - power, whole chip
-     - 20.98 mW
-     - 16
+     - 21.34 mW
+     - 18
    * - of which in the pad cells
      - 10.27 mW
-     - 16
+     - 18
    * - of which in the SRAMs
      - 0.76 mW
-     - 16
+     - 18
+   * - of which in the clock network
+     - 4.51 mW
+     - 18
    * - static drop, worst core rail
-     - 2.67 mV (0.25%)
-     - 16
+     - 2.54 mV (0.23%)
+     - 18
    * - decap needed to hold the core supply within 5% over one cycle at
-       the core's 10.71 mW
-     - 1.49 nF
-     - 16
+       the core's 11.07 mW
+     - 1.54 nF
+     - 18
    * - decap placed
      - 1,650 pF
-     - 16
-   * - power in the clock network, drop of ``VDD`` and ``VSS`` apart
+     - 18
+   * - drop of ``VDD`` and ``VSS`` apart
      - not recorded
-     - 16
+     - 18
    * - drop on ``IOVDD`` and ``IOVSS``
      - not measured
-     - 16
+     - 18
 
 As on the 8-lane part the drop is static and fed at the supply pads only,
 dynamic drop is not analysed, and the board should decouple each core pad
@@ -797,7 +799,7 @@ Port timing
 
 The ports have the same constraints as release 1.2: the same clocks and
 modes, board budgets, ``sg13g2_buf_4`` drivers and 10 pF loads, and the
-same tester timing. Run 16 recorded the worst setup and hold over all
+same tester timing. Run 18 recorded the worst setup and hold over all
 endpoints, both inside the core, but not the slack of each port, so the
 port slacks of Board timing are not yet known for the 16-lane part.
 
@@ -809,21 +811,21 @@ port slacks of Board timing are not yet known for the 16-lane part.
      - Value
      - Run
    * - worst setup, all modes and corners
-     - +0.530 ns (``func``, slow, a ring 1 SRAM read into ``dout[23]``)
-     - 16
+     - +0.791 ns (``func``, slow, the fit SRAM read into ``dout[37]``)
+     - 18
    * - worst hold, all modes and corners
-     - +0.052 ns (``shift`` and ``capture``, fast)
-     - 16
+     - +0.074 ns (``shift`` and ``capture``, fast)
+     - 18
    * - worst hold in ``func``
-     - +0.082 ns (fast)
-     - 16
+     - +0.101 ns (fast)
+     - 18
    * - slack of each port
      - not recorded
-     - 16
+     - 18
    * - scan chains
      - 8, of 939 or 940 flops, flushed in simulation of the routed
        netlist
-     - 16
+     - 18
 
 The forwarded ports, measured as in Board timing:
 
@@ -838,24 +840,24 @@ The forwarded ports, measured as in Board timing:
      - Run
    * - ``res_clk``
      - slow
-     - 7.449 to 8.628
-     - -0.902 to +0.198
-     - 16
+     - 7.042 to 8.177
+     - -0.902 to +0.187
+     - 18
    * - ``phase_clk``
      - slow
-     - 7.118 to 8.318
-     - -0.748 to +0.439
-     - 16
+     - 6.898 to 8.074
+     - -0.749 to +0.446
+     - 18
    * - ``res_clk``
      - fast
-     - 2.909 to 3.616
-     - -0.471 to +0.211
-     - 16
+     - 2.747 to 3.437
+     - -0.471 to +0.207
+     - 18
    * - ``phase_clk``
      - fast
-     - 2.760 to 3.475
-     - -0.415 to +0.295
-     - 16
+     - 2.680 to 3.386
+     - -0.416 to +0.299
+     - 18
 
 Clock insertion at the SRAM pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -874,20 +876,19 @@ that of every rising ``core_clk`` sink:
      - Skew (ns)
      - Run
    * - slow
-     - 2.443 (ring 1) to 2.639 (template 0)
-     - 2.443 to 3.137
-     - 0.694
-     - 16
+     - 2.204 (fit) to 2.454 (template 1)
+     - 2.204 to 2.644
+     - 0.441
+     - 18
    * - fast
-     - 1.041 (ring 1) to 1.130 (template 0)
-     - 1.041 to 1.360
-     - 0.319
-     - 16
+     - 0.933 (fit) to 1.086 (template 1)
+     - 0.933 to 1.131
+     - 0.198
+     - 18
 
-The SRAM pins lead the registers, as the tree places them for their read
-access, but the latest registers (the read data registers of templates 1
-and 2, between the two correlator channels) take the skew at the slow
-corner over the 0.6 ns limit.
+The SRAM pins lead the registers, as the tree sets them for their read
+access (0.20, 0.25 or 0.30 ns by macro size at the tree), and the skew
+with them is within the 0.6 ns limit at both corners.
 
 Hand-off views of the 16-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -909,16 +910,15 @@ die area. The differences are these:
 - ``make PART=16 check-handoff-faults`` also gives the function mode's SDC
   the slow library back and reads it at the fast corner, which must fail.
 
-Run 16 came before the part's views, so no recorded run has made them
-yet.
+In run 18 the project checks of the part made every view and read each
+back, and each read-back failed on its bad copy (``check-handoff-faults``).
 
 Open on the 16-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two misses of run 16 stand in ``signoff/pending``:
-
-- Four data pins of ring SRAMs 2 and 3 are over their slew limit at the
-  slow and fast corners. They are inside the core and touch no pad.
-- The ``core_clk`` skew is over its limit, as given above.
-
-Neither changes the pins or the package.
+Nothing of the part stands in ``signoff/pending``. The release bars of
+the part (``signoff run signoff/sarod16.toml --release``) had not ended
+when run 18 was stopped, so they are not yet shown to pass, although
+the recorded run that they repeat passed every check. The timing models
+cover the ``func`` mode only, as on the 8-lane part. None of this changes
+the pins or the package.

@@ -1337,8 +1337,10 @@ scaled by synthesized logic area to 11.9 mW, which switches 82 pF a cycle
 at 1.2 V and 100 MHz, and holds the supply within 5% with 1.64 nF. The
 flow places 1,650 pF of decap (48,135 cells). The part's first sign-off
 (run 16) measured 20.98 mW on its workload, 10.27 mW of it in the pads, so
-the core takes 10.71 mW and needs 1.49 nF. The decap placed covers that,
-and the static drop is 0.25% of the supply.
+the core takes 10.71 mW and needs 1.49 nF. With the part's own clock
+tree the release run (run 18) measured 21.34 mW, 11.07 mW in the core,
+which needs 1.54 nF. The decap placed covers that, and the static drop is
+0.23% of the supply.
 
 16-lane RTL freeze
 ~~~~~~~~~~~~~~~~~~

@@ -268,6 +268,15 @@ kit's deck as sign-off runs it.
      - 0 (router); SRAM inputs 27.9% inside their limit
      - as 15
      - 06abf3b
+   * - `18 <18_release_2_0.rst>`_ release 2.0 run
+     - all three layouts signed off from a clean clone
+     - +0.791 (16 lanes, sign-off)
+     - 0.00
+     - +0.074 (16 lanes, sign-off)
+     - as 15
+     - 0 (sign-off)
+     - as 15
+     - 91d4862
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the
@@ -289,6 +298,8 @@ and checks, and 44 for the release bars, with the CI path running beside
 it on 4 threads for 20 minutes.
 ``runs/clock_report.rst`` is the committed copy of the clock report of
 release 1.2, which ``make ECO=1 check-clocks`` writes to
-``build/eco1/clocks/``. ``runs/signoff.csv`` is written by the sign-off
-command (``--record``) at the end of every ``make signoff``, for ``sarod``
-and ``sarod_eco1``, and the committed copy is that of run 13's release run.
+``build/eco1/clocks/``, and ``runs/sarod16_clock_report.rst`` that of the
+16-lane part (``make PART=16 check-clocks``, run 18). ``runs/signoff.csv``
+is written by the sign-off command (``--record``) at the end of every
+``make signoff``, for ``sarod``, ``sarod_eco1`` and ``sarod16``, and the
+committed copy is that of run 18's release run.

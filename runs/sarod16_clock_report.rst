@@ -21,44 +21,44 @@ SRAM clock pins
      - fast (ns)
    * - ``u_core.u_mem.g_wide.u_tpl2.u_sram/A_CLK``
      - ``core_clk``
-     - 2.504
-     - 1.075
+     - 2.299
+     - 0.976
    * - ``u_core.u_mem.g_wide.u_tpl3.u_sram/A_CLK``
      - ``core_clk``
-     - 2.518
-     - 1.085
+     - 2.315
+     - 0.997
    * - ``u_core.u_mem.u_fit.u_sram/A_CLK``
      - ``core_clk``
-     - 2.525
-     - 1.067
+     - 2.204
+     - 0.933
    * - ``u_core.u_mem.u_res.u_sram/A_CLK``
      - ``core_clk``
-     - 2.550
-     - 1.097
+     - 2.205
+     - 0.950
    * - ``u_core.u_mem.u_ring0.u_sram/A_CLK``
      - ``core_clk``
-     - 2.457
-     - 1.045
+     - 2.292
+     - 0.999
    * - ``u_core.u_mem.u_ring1.u_sram/A_CLK``
      - ``core_clk``
-     - 2.443
-     - 1.041
+     - 2.293
+     - 0.999
    * - ``u_core.u_mem.u_ring2.u_sram/A_CLK``
      - ``core_clk``
-     - 2.493
-     - 1.075
+     - 2.214
+     - 0.952
    * - ``u_core.u_mem.u_ring3.u_sram/A_CLK``
      - ``core_clk``
-     - 2.508
-     - 1.079
+     - 2.232
+     - 0.958
    * - ``u_core.u_mem.u_tpl0.u_sram/A_CLK``
      - ``core_clk``
-     - 2.639
-     - 1.130
+     - 2.359
+     - 1.005
    * - ``u_core.u_mem.u_tpl1.u_sram/A_CLK``
      - ``core_clk``
-     - 2.638
-     - 1.128
+     - 2.454
+     - 1.086
 
 Domains
 -------
@@ -77,100 +77,100 @@ Domains
      - rise
      - slow
      - 6934
-     - 2.443
-     - 3.137
-     - 0.694
+     - 2.204
+     - 2.644
+     - 0.441
    * - ``core_clk``
      - fall
      - slow
      - 4
-     - 3.344
-     - 3.344
+     - 3.005
+     - 3.005
      - 0.000
    * - ``adc_a_clk``
      - rise
      - slow
      - 228
-     - 1.608
-     - 1.757
-     - 0.148
+     - 1.630
+     - 1.791
+     - 0.161
    * - ``adc_a_clk``
      - fall
      - slow
      - 12
-     - 2.278
-     - 2.282
-     - 0.004
+     - 2.293
+     - 2.305
+     - 0.011
    * - ``adc_b_clk``
      - rise
      - slow
      - 228
-     - 1.999
-     - 2.165
-     - 0.166
+     - 1.931
+     - 2.069
+     - 0.138
    * - ``adc_b_clk``
      - fall
      - slow
      - 12
-     - 2.604
-     - 2.606
-     - 0.002
+     - 2.543
+     - 2.544
+     - 0.001
    * - ``spi_sck``
      - rise
      - slow
      - 109
-     - 1.338
-     - 1.387
-     - 0.049
+     - 1.465
+     - 1.515
+     - 0.051
    * - ``core_clk``
      - rise
      - fast
      - 6934
-     - 1.041
-     - 1.360
-     - 0.319
+     - 0.933
+     - 1.131
+     - 0.198
    * - ``core_clk``
      - fall
      - fast
      - 4
-     - 1.433
-     - 1.433
+     - 1.272
+     - 1.272
      - 0.000
    * - ``adc_a_clk``
      - rise
      - fast
      - 228
-     - 0.670
-     - 0.720
-     - 0.050
+     - 0.658
+     - 0.726
+     - 0.069
    * - ``adc_a_clk``
      - fall
      - fast
      - 12
-     - 0.958
-     - 0.961
-     - 0.003
+     - 0.944
+     - 0.950
+     - 0.006
    * - ``adc_b_clk``
      - rise
      - fast
      - 228
-     - 0.829
-     - 0.896
-     - 0.067
+     - 0.774
+     - 0.836
+     - 0.062
    * - ``adc_b_clk``
      - fall
      - fast
      - 12
-     - 1.091
-     - 1.092
+     - 1.048
+     - 1.049
      - 0.001
    * - ``spi_sck``
      - rise
      - fast
      - 109
-     - 0.589
-     - 0.611
-     - 0.021
+     - 0.672
+     - 0.694
+     - 0.022
 
 Forwarded ports
 ---------------
@@ -191,20 +191,20 @@ falls).
    * - ``res_clk``
      - slow
      - 9
-     - 7.449 to 8.628
-     - -0.902 to +0.198
+     - 7.042 to 8.177
+     - -0.902 to +0.187
    * - ``phase_clk``
      - slow
      - 9
-     - 7.118 to 8.318
-     - -0.748 to +0.439
+     - 6.898 to 8.074
+     - -0.749 to +0.446
    * - ``res_clk``
      - fast
      - 9
-     - 2.909 to 3.616
-     - -0.471 to +0.211
+     - 2.747 to 3.437
+     - -0.471 to +0.207
    * - ``phase_clk``
      - fast
      - 9
-     - 2.760 to 3.475
-     - -0.415 to +0.295
+     - 2.680 to 3.386
+     - -0.416 to +0.299

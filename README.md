@@ -6,7 +6,23 @@ pickup. Two dual-channel 12-bit ADCs deliver the electrode signals at
 against 64 sub-sample template phases, fits each electrode's amplitude and
 baseline, and drives an 8-bit code for the board's sampling-clock delay
 line. It is one IHP SG13G2 chip with 68 pads in an 80-lead QFP, a 100 MHz
-core clock, about 35,000 cells and eight single-port SRAMs.
+core clock, about 35,000 cells and eight single-port SRAMs, and a second
+part with 16 correlator lanes and ten SRAMs in the same package.
+
+Release 2.0 is commit 91d4862 (run 18). It adds the 16-lane part, top
+cell `sarod16_chip`, and keeps releases 1.1 and 1.2 as they were. From a
+clean checkout and an empty build folder, one `make signoff` built all
+three layouts: release 1.1 and release 1.2 gave SIGNOFF PASS again with
+every recorded figure equal to run 13's and every project check passing,
+and the 16-lane part gave SIGNOFF PASS on `signoff/sarod16.toml` with
+every project check passing (the proof of its placed netlist only in a
+second try with a longer budget). The release bars of release 1.2 and of
+the 16-lane part were still running when the run had to stop, so they are
+not shown to pass in run 18; run 13 passed release 1.2's on the same
+layout. See
+[the 16-lane part](#the-16-lane-part-release-20) below. Later commits add
+the proofs of the part's three surviving mutants and the records, and
+change nothing that the flow or sign-off reads.
 
 Release 1.2 is commit c8bb6e2. It adds the register `PHASE_LIMITS`
 (0x14), which keeps the servo's `phase_code` between programmable limits,
@@ -23,13 +39,6 @@ layout, which is the chip handed over (run 13).
   19.33 mW, without `PHASE_LIMITS`.
 - Release 1.0: commit 0e91e3f, run 11, setup +0.552 ns, hold +0.025 ns,
   1,101 hold buffers, no decap.
-
-The 16-lane part (release 2.0, top cell `sarod16_chip`) is in work beside
-it: the same chip and pads with 16 correlator lanes, four template macros,
-one bunch per 186 cycles and a loop of at most 116 cycles. Its RTL is
-frozen at bce03aa with a 2,934 um die, and it has been through its first
-whole sign-off (run 16). It is not signed off; see
-[the 16-lane part](#the-16-lane-part-release-20) below.
 
 ![ECO cells](doc/sarod_eco1_routed.png)
 
@@ -101,58 +110,61 @@ die (the plan's section on the 16-lane part).
 
 ![16-lane routed chip](doc/sarod16_routed.png)
 
-The routed 16-lane part (run 16): column A holds templates 0 to 3 around
+The routed 16-lane part (run 18): column A holds templates 0 to 3 around
 the two correlator channels and the fit constants over the fitter channel,
 column B the four ring macros with the results macro on top. The placed
 picture is doc/sarod16_placed.png.
 
-Figures are from run 16, its first whole sign-off, on the layout of
-bce03aa with the testbench of 05e825d. The verdict was SIGNOFF FAIL on
-`electrical` alone, and that miss and the project's clock skew miss now
-stand in `signoff/pending`.
+Figures are from run 18, the release 2.0 run, on the layout of bce03aa
+with the part's own clock tree and the buffers beside far SRAM inputs
+(run 17). Sign-off gave SIGNOFF PASS with 30 checks.
 
 | Target | Limit | Measured |
 |---|---|---|
-| core clock, all modes and corners | 10 ns | setup +0.530 ns, hold +0.052 ns |
+| core clock, all modes and corners | 10 ns | setup +0.791 ns, hold +0.074 ns |
+| worst setup of `func` | reported | slow +0.791 ns (the fit SRAM read into `u_fit.dout[37]`), typical +3.901 ns, fast +4.166 ns |
 | bunch spacing (`bench_bunch_cycles`) | 186 cycles | 186.0 |
 | loop latency (`bench_loop_cycles`) | 116 cycles | 90.7 |
 | synthesized cells | at most 96,000 (estimate 48,000) | 47,411 logic cells (47,467 as sign-off counts) |
 | SRAMs | 10 | 10 |
-| die area, frozen outline | 584 rows | 2,934 um square, 8,608,356 um2 |
-| correlator channels, own logic | at most 55% each | 51.6%, 51.7% |
-| core clock insertion | 3.5 ns | 2.44 to 3.14 ns (slow) |
-| skew per domain with the 10 SRAM pins | 0.6 ns | **0.694 ns** (core_clk, slow), open |
-| hold buffers | under 8% of cell area | 1,273 cells, 1.38% |
-| static IR drop | 3% per rail | 0.25% (2.67 mV) at 20.98 mW |
+| die area, frozen outline | at most 8,609,000 um2 | 2,934 um square, 8,608,356 um2 |
+| correlator channels, own logic | at most 55% each | 51.6%, 51.7% (run 16, placement unchanged) |
+| core clock insertion | 3.5 ns | 2.20 to 2.64 ns (slow), 0.93 to 1.13 ns (fast) |
+| skew per domain with the 10 SRAM pins | 0.6 ns | 0.441 ns (core_clk, slow), 0.198 ns (fast) |
+| insertion at every SRAM clock pin, per corner | reported | `runs/sarod16_clock_report.rst` |
+| hold buffers | under 8% of cell area | 1,469 cells, 1.49% |
+| decap | sized in the plan, 1.65 nF | 1,650 pF; 1.54 nF needed at the measured 11.07 mW of the core |
+| static IR drop | 3% per rail | 0.23% (2.54 mV) at 21.34 mW |
 | DRC, LVS, antennas | clean | clean |
-| slew, capacitance, fanout | Liberty and SDC limits | **4 SRAM data pins over their slew limit**, open |
+| slew, capacitance, fanout | Liberty and SDC limits | met; every SRAM input at least 27.9% inside its limit |
 | gate-level simulation, coverage | pass, 90% | 22 of 22, 99.65% lines and 99.41% branches |
-| mutants over the whole part | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 |
+| mutants over the whole part | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors proved to reach no pin |
 | faults of the limit comparisons | each fails the bench | 4 of 4 |
-| scan flush, reset check, pad list, ADC windows | pass | pass |
+| scan flush, reset check, pad list, ADC windows, equivalence, register map | pass | pass; equivalence in 1,323 s on a second try, after the first ran out of its 900 s budget |
 
 Closed for the 16-lane part: its plan section, interface differences and
 review rows E1 to E3; its RTL, model, cases and testbench at 16 lanes; the
 floorplan with every macro's place, the pad ring respaced in the same
-order, the flow to GDS with seal ring and fill; the RTL freeze with its
-outline; and a whole sign-off with every project check (runs 14 to 16).
+order and bonded to the 8-lane part's leads; the flow to GDS with seal
+ring and fill, its own clock tree and the SRAM input buffers; the RTL
+freeze with its outline; the whole sign-off with every project check
+(runs 14 to 18); proofs that its three mutant survivors reach no pin
+(`make PART=16 mutant-proofs`, in the part's bench notes); and its
+hand-off views, made and read back by the project checks of run 18.
 
 Open for the 16-lane part:
 
-- `sarod16:electrical:slew/*`: the ring write data reaches four SRAM pins
-  0.01 ns over their slew limit at the slow corner and 0.05 ns at the fast
-  one. A buffer beside each pin, placed by a scripted ECO on the routed
-  database, is not made yet.
-- `sarod16-check-clocks`: 0.694 ns of skew, because the tree script is
-  the 8-lane part's and the read registers of templates 1 and 2 come late.
-- Three mutant survivors (the SPI slave's read-data branch, the fit
-  macro's write from the one-word buffer, the correlator's `part_valid`)
-  look unable to reach a pin on reading the RTL, which is not proved, and
-  have no better test. The bench's runs took 40 s in run 16, and 25 to
-  34 s after the later change of its monitor's edge.
-- Hand-off views: `make PART=16 handoff` writes and reads back every view
-  of the part, but no recorded run has made them yet (run 16 came
-  before).
+- The release bars (`signoff run signoff/sarod16.toml --release`) were
+  started on run 18's layout and had not ended when the run stopped, so
+  they are not shown to pass; the recorded run that they repeat passed
+  all 30 checks.
+- The three mutant survivors are decided by proofs under the interface's
+  SPI timing, not caught by the bench; sign-off's draw still counts them
+  as survivors, and the proofs are not part of `make signoff`.
+- Port slacks of each board-facing port are not recorded for the part,
+  and its timing models cover the `func` mode only.
+- The placer leaves the lanes free: about half of channel 0's own cells
+  and a fifth of channel 1's stand inside their channel.
 
 ## Hand-off views
 
@@ -229,6 +241,13 @@ records:
   estimate.
 - The timing models cover the `func` mode only, and the package's lead
   positions in the pad list model an evenly spaced QFP.
+- The hand-off SDC of releases 1.1 and 1.2 names the slow library in the
+  cell patterns of the function mode's cut of the scan flops' SCD checks,
+  so at the typical and fast corners those checks come back into the
+  timing models (366 arcs against 334 at the slow corner, run 18). The
+  16-lane part's hand-off takes the cells from any library and reads each
+  SDC at the fast corner too; the releases' hand-off commands are kept as
+  they were.
 - In release 1.1's bench eight read-only registers are never written.
   Release 1.2's limits run writes every read-only register.
 
