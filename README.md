@@ -21,8 +21,12 @@ the 16-lane part were still running when the run had to stop, so they are
 not shown to pass in run 18; run 13 passed release 1.2's on the same
 layout. See
 [the 16-lane part](#the-16-lane-part-release-20) below. Later commits add
-the proofs of the part's three surviving mutants and the records, and
-change nothing that the flow or sign-off reads.
+the proofs of the part's three surviving mutants (`make PART=16
+mutant-proofs`), the records, and a longer time budget (1,800 s) for the
+proof of the part's placed netlist; they change nothing that the flow or
+the sign-off command reads. CI (`.ci/run`) passed at 742bf9e in 1,529 s;
+its run at 91d4862 beside the release run failed on that proof's old
+budget, and it was not run again at the present commit.
 
 Release 1.2 is commit c8bb6e2. It adds the register `PHASE_LIMITS`
 (0x14), which keeps the servo's `phase_code` between programmable limits,
