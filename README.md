@@ -24,7 +24,7 @@ layout. See
 the proofs of the part's three surviving mutants (`make PART=16
 mutant-proofs`), the records, and a longer time budget (1,800 s) for the
 proof of the part's placed netlist; they change nothing that the flow or
-the sign-off command reads. CI (`.ci/run`) passed at 742bf9e in 1,529 s;
+the sign-off command reads. CI (`.ci/run`) passed at 1d37f7d in 1,529 s;
 its run at 91d4862 beside the release run failed on that proof's old
 budget, and it was not run again at the present commit.
 
