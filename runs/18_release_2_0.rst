@@ -145,7 +145,10 @@ sign-off ended at 02:17, its project checks at 02:31, and its release bars
 then began. The 16-lane part reached GDS at 23:52, its sign-off ended at
 02:03 (about 2 hours 10 minutes, against 55 minutes on 10 threads alone in
 run 16, since the three sign-offs and a CI run shared the 15 cores), and
-its project checks at 02:32. The session stopped the release bars of both
-configurations before they ended, and ``make handoff`` was not reached;
+its project checks at 02:32. The release bars of both configurations
+were stopped at 03:05, 14 of the 16-lane part's checks having passed
+(lock to corners, ``slack`` and ``electrical`` among them) and 8 of
+release 1.2's, to leave the machine to CI before the session's end, and
+``make handoff`` was not reached;
 the project checks of each layout had already made and read back every
 hand-off view.
