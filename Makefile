@@ -776,11 +776,20 @@ check-faults: $(PNR_DIR)/3_place.def $(PLACED)
 WORST_PATHS := $(BUILD)/signoff/worst_paths.rst
 RECORD_FAULT_DIR := $(FAULT_DIR)/records
 
-.PHONY: worst-paths check-record-faults
+.PHONY: worst-paths port-slacks check-record-faults
 
 worst-paths:
 	python3 scripts/worst_paths.py $(SIGNOFF_DIR)/timing --out $(WORST_PATHS)
 	@echo "worst paths: $(WORST_PATHS)"
+
+# The worst slack of each board-facing port in func, over the three corners,
+# from the sign-off command's timing tables (the integration notes' port
+# tables). It is a report, not run by make signoff.
+port-slacks:
+	@mkdir -p $(BUILD)/signoff
+	scripts/port_slacks.sh $(SIGNOFF_DIR) > $(BUILD)/signoff/port_slacks.tsv
+	@awk -F'\t' '{ printf "%-14s %-18s %10s  %-5s %-16s %-8s %s\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7 }' \
+	  $(BUILD)/signoff/port_slacks.tsv
 
 # The reports are copied, and one of them is cut off inside its first path.
 # The correlation then gets a sign-off report without its figures.
