@@ -27,8 +27,9 @@ override LANES := 16
 SETTINGS_SOURCE := flow/sarod16/settings.tcl
 SIM_TESTS := $(PART16_SRC)/tests
 # The proof of the part's placed netlist ran out of 900 s with three
-# sign-offs beside it (run 18), so it gets twice that.
-EQUIVALENCE_BUDGET ?= 1800
+# sign-offs beside it (run 18), and of 1,800 s beside two (run 19), where
+# passing runs took 1,258 to 1,323 s. It gets 3,600 s.
+EQUIVALENCE_BUDGET ?= 3600
 else ifeq ($(ECO),1)
 DESIGN := $(ECO_SRC)/design.json
 FLOW := flow

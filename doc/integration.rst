@@ -799,9 +799,8 @@ Port timing
 
 The ports have the same constraints as release 1.2: the same clocks and
 modes, board budgets, ``sg13g2_buf_4`` drivers and 10 pF loads, and the
-same tester timing. Run 18 recorded the worst setup and hold over all
-endpoints, both inside the core, but not the slack of each port, so the
-port slacks of Board timing are not yet known for the 16-lane part.
+same tester timing. The worst setup and hold over all endpoints are both
+inside the core:
 
 .. list-table::
    :header-rows: 1
@@ -819,13 +818,71 @@ port slacks of Board timing are not yet known for the 16-lane part.
    * - worst hold in ``func``
      - +0.101 ns (fast)
      - 18
-   * - slack of each port
-     - not recorded
-     - 18
    * - scan chains
      - 8, of 939 or 940 flops, flushed in simulation of the routed
        netlist
      - 18
+
+The slack of each port, over the three corners in ``func``, read from the
+sign-off timing tables of run 19 in the same way as the table in Board
+timing (the worst path into each register, so a port whose register has a
+worse path from inside the core is not listed for that check). Release
+1.2's figures are beside them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 20 18
+
+   * - Port
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - Release 1.2, setup and hold (ns)
+     - Run
+   * - ``adc_a_data`` to ``adc_a_clk``
+     - +3.600 (slow, bit 1, rising edge)
+     - +0.799 (slow, bit 0, rising edge)
+     - +3.947, +0.809
+     - 19
+   * - ``adc_b_data`` to ``adc_b_clk``
+     - +3.413 (slow, bit 5, rising edge)
+     - +0.979 (fast, bit 5, falling edge)
+     - +4.075, +0.632
+     - 19
+   * - ``res_data``, ``res_valid`` to ``res_clk``
+     - +4.955 (slow, ``res_data[2]``)
+     - +8.260 (slow, ``res_data[0]``)
+     - +4.791, +8.561
+     - 19
+   * - ``phase_code``, ``phase_strobe`` to ``phase_clk``
+     - +4.737 (slow, ``phase_code[0]``)
+     - +8.418 (slow, ``phase_code[5]``)
+     - +4.931, +8.241
+     - 19
+   * - ``spi_mosi`` to ``spi_sck``
+     - +26.912 (slow)
+     - +0.397 (fast, into ``hold_wdata[0]``)
+     - +26.127, not in the reports
+     - 19
+   * - ``spi_cs_n`` release to ``spi_sck``
+     - +26.008 (slow, recovery)
+     - +0.483 (fast, removal)
+     - +26.068, +0.422
+     - 19
+   * - ``spi_miso`` to ``spi_sck``
+     - +21.571 (slow)
+     - +2.644 (fast)
+     - +21.252, +2.710
+     - 19
+   * - ``rst_n``, ``trigger``, ``freeze``
+     - +5.150 (recovery), +7.854, +7.734 (slow)
+     - not checked
+     - +6.004, +7.928, +8.038
+     - 19
+
+The ADC capture registers stand beside their pads as on the 8-lane part,
+and the margins differ by the wiring of the larger pad ring (up to
+0.66 ns of setup on ADC B). Every port keeps more than 3.4 ns of setup
+and 0.39 ns of hold.
 
 The forwarded ports, measured as in Board timing:
 
