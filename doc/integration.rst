@@ -671,11 +671,14 @@ is ``sarod16_chip``, so its GDS, LEF and Liberty never share a cell name
 with the 8-lane part's. Everything in the sections above holds for it
 unless this section says otherwise.
 
-Its figures come from run 18, the release 2.0 run, on the layout of the
-frozen RTL (commit bce03aa) with the part's own clock tree and SRAM input
-buffers, and from that run's clock report. Sign-off gave SIGNOFF PASS and
-every project check passed, the proof of the placed netlist on a second
-try with a longer budget (see Open on the 16-lane part for what is left).
+Its figures come from run 18, the first release 2.0 run, on the layout
+of the frozen RTL (commit bce03aa) with the part's own clock tree and SRAM
+input buffers, and from that run's clock report. Run 19 built the release
+again from a clean checkout: the part's routed DEF, clock report and
+sign-off record came out byte for byte the same, so run 18's figures
+stand for it, and the port slacks below are read from run 19's sign-off.
+Sign-off gave SIGNOFF PASS in both runs (see Open on the 16-lane part for
+what is left).
 
 Board and package
 ~~~~~~~~~~~~~~~~~
@@ -967,15 +970,17 @@ die area. The differences are these:
 - ``make PART=16 check-handoff-faults`` also gives the function mode's SDC
   the slow library back and reads it at the fast corner, which must fail.
 
-In run 18 the project checks of the part made every view and read each
-back, and each read-back failed on its bad copy (``check-handoff-faults``).
+In runs 18 and 19 the project checks of the part made every view and
+read each back, and each read-back failed on its bad copy
+(``check-handoff-faults``). In run 19 ``make handoff`` then listed the 15
+views of each part in its manifest, at commit ff6c84a with a clean tree.
 
 Open on the 16-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Nothing of the part stands in ``signoff/pending``. The release bars of
-the part (``signoff run signoff/sarod16.toml --release``) had not ended
-when run 18 was stopped, so they are not yet shown to pass, although
-the recorded run that they repeat passed every check. The timing models
-cover the ``func`` mode only, as on the 8-lane part. None of this changes
-the pins or the package.
+Nothing of the part stands in ``signoff/pending``. Its release bars
+(``signoff run signoff/sarod16.toml --release``) passed in run 19.
+The proof of the placed netlist against the RTL takes 20 to 35 minutes
+and needed a second try in both release runs; it passed each time. The
+timing models cover the ``func`` mode only, as on the 8-lane part. None of
+this changes the pins or the package.

@@ -277,6 +277,16 @@ kit's deck as sign-off runs it.
      - 0 (sign-off)
      - as 15
      - 91d4862
+   * - `19 <19_release_2_0_clean.rst>`_ release 2.0 run, quiet machine
+     - all three layouts and both parts' release bars from a clean clone,
+       ``make handoff``
+     - +0.791 (16 lanes, sign-off)
+     - 0.00
+     - +0.074 (16 lanes, sign-off)
+     - as 15
+     - 0 (sign-off)
+     - as 15
+     - ff6c84a
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the
@@ -299,7 +309,15 @@ it on 4 threads for 20 minutes.
 ``runs/clock_report.rst`` is the committed copy of the clock report of
 release 1.2, which ``make ECO=1 check-clocks`` writes to
 ``build/eco1/clocks/``, and ``runs/sarod16_clock_report.rst`` that of the
-16-lane part (``make PART=16 check-clocks``, run 18). ``runs/signoff.csv``
-is written by the sign-off command (``--record``) at the end of every
-``make signoff``, for ``sarod``, ``sarod_eco1`` and ``sarod16``, and the
-committed copy is that of run 18's release run.
+16-lane part (``make PART=16 check-clocks``, run 18; run 19 wrote the
+same file). ``runs/signoff.csv`` is written by the sign-off command
+(``--record``) at the end of every ``make signoff``, for ``sarod``,
+``sarod_eco1`` and ``sarod16``, and the committed copy is that of run 18's
+release run, which run 19 wrote again unchanged.
+
+In run 19 (release 2.0, ff6c84a, 8 threads for the 8-lane part and 7 for
+the 16-lane part side by side) ``make signoff`` took 252 minutes from an
+empty build folder, and the 16-lane part's release bars, started by hand
+after make had stopped on the proof of its placed netlist, ended
+09:35; ``make handoff`` then took 40 s, since the project checks
+had made every view.

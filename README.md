@@ -9,24 +9,29 @@ line. It is one IHP SG13G2 chip with 68 pads in an 80-lead QFP, a 100 MHz
 core clock, about 35,000 cells and eight single-port SRAMs, and a second
 part with 16 correlator lanes and ten SRAMs in the same package.
 
-Release 2.0 is commit 91d4862 (run 18). It adds the 16-lane part, top
+Release 2.0 is commit ff6c84a (run 19). It adds the 16-lane part, top
 cell `sarod16_chip`, and keeps releases 1.1 and 1.2 as they were. From a
 clean checkout and an empty build folder, one `make signoff` built all
-three layouts: release 1.1 and release 1.2 gave SIGNOFF PASS again with
-every recorded figure equal to run 13's and every project check passing,
-and the 16-lane part gave SIGNOFF PASS on `signoff/sarod16.toml` with
-every project check passing (the proof of its placed netlist only in a
-second try with a longer budget). The release bars of release 1.2 and of
-the 16-lane part were still running when the run had to stop, so they are
-not shown to pass in run 18; run 13 passed release 1.2's on the same
-layout. See
-[the 16-lane part](#the-16-lane-part-release-20) below. Later commits add
-the proofs of the part's three surviving mutants (`make PART=16
-mutant-proofs`), the records, and a longer time budget (1,800 s) for the
-proof of the part's placed netlist; they change nothing that the flow or
-the sign-off command reads. CI (`.ci/run`) passed at 1d37f7d in 1,529 s;
-its run at 91d4862 beside the release run failed on that proof's old
-budget, and it was not run again at the present commit.
+three layouts and `make handoff` built both parts' hand-off views:
+
+- release 1.1 and release 1.2 gave SIGNOFF PASS again with every
+  recorded figure equal to run 13's and every project check passing, and
+  release 1.2 passed its release bars (`--release`, 31 checks);
+- the 16-lane part gave SIGNOFF PASS on `signoff/sarod16.toml` (30
+  checks) and every project check passed but the proof of its placed
+  netlist, which gave no answer in its 1,800 s budget with two sign-offs
+  beside it. make therefore stopped before the part's release bars, which
+  were started by hand on the same layout and passed them: SIGNOFF PASS with `--release` (31 checks, its record compared). The
+  proof, run again in the same build folder with 3,600 s, passed in
+  2,021 s, and 3,600 s is now the part's budget;
+- the layouts, clock reports and sign-off records are byte for byte those
+  of run 18, the first release 2.0 run.
+
+See [the 16-lane part](#the-16-lane-part-release-20) below. Later commits
+add `make port-slacks`, the part's port table in the integration notes,
+the 3,600 s budget, which only the project's proof reads, and the
+records; none changes what the flow or the sign-off command reads. CI (`.ci/run`, the test command below) passed at
+ff6c84a in 2,078 s.
 
 Release 1.2 is commit c8bb6e2. It adds the register `PHASE_LIMITS`
 (0x14), which keeps the servo's `phase_code` between programmable limits,
@@ -114,14 +119,16 @@ die (the plan's section on the 16-lane part).
 
 ![16-lane routed chip](doc/sarod16_routed.png)
 
-The routed 16-lane part (run 18): column A holds templates 0 to 3 around
+The routed 16-lane part (runs 18 and 19): column A holds templates 0 to 3 around
 the two correlator channels and the fit constants over the fitter channel,
 column B the four ring macros with the results macro on top. The placed
 picture is doc/sarod16_placed.png.
 
-Figures are from run 18, the release 2.0 run, on the layout of bce03aa
-with the part's own clock tree and the buffers beside far SRAM inputs
-(run 17). Sign-off gave SIGNOFF PASS with 30 checks.
+Figures are from run 18, the first release 2.0 run, on the layout of
+bce03aa with the part's own clock tree and the buffers beside far SRAM
+inputs (run 17). Run 19 rebuilt it from a clean checkout byte for byte,
+with the same sign-off record and clock report, so the figures hold for
+release 2.0 (ff6c84a). Sign-off gave SIGNOFF PASS with 30 checks in both.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -144,7 +151,9 @@ with the part's own clock tree and the buffers beside far SRAM inputs
 | gate-level simulation, coverage | pass, 90% | 22 of 22, 99.65% lines and 99.41% branches |
 | mutants over the whole part | 26 of 30, 14 of 20 | 28 of 30, 19 of 20; the three survivors proved to reach no pin |
 | faults of the limit comparisons | each fails the bench | 4 of 4 |
-| scan flush, reset check, pad list, ADC windows, equivalence, register map | pass | pass; equivalence in 1,323 s on a second try, after the first ran out of its 900 s budget |
+| scan flush, reset check, pad list, ADC windows, equivalence, register map | pass | pass; the proof of the placed netlist on a second try in both runs (1,323 s and 2,021 s, after no answer in 900 s and 1,800 s) |
+| release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks, its record compared (run 19) |
+| board-facing ports, worst slack in `func` | reported | setup +3.413 ns (`adc_b_data[5]`), hold +0.397 ns (`spi_mosi`), each port in the integration notes (run 19) |
 
 Closed for the 16-lane part: its plan section, interface differences and
 review rows E1 to E3; its RTL, model, cases and testbench at 16 lanes; the
@@ -152,21 +161,22 @@ floorplan with every macro's place, the pad ring respaced in the same
 order and bonded to the 8-lane part's leads; the flow to GDS with seal
 ring and fill, its own clock tree and the SRAM input buffers; the RTL
 freeze with its outline; the whole sign-off with every project check
-(runs 14 to 18); proofs that its three mutant survivors reach no pin
-(`make PART=16 mutant-proofs`, in the part's bench notes); and its
-hand-off views, made and read back by the project checks of run 18.
+(runs 14 to 19) and its release bars (run 19); proofs that its three
+mutant survivors reach no pin (`make PART=16 mutant-proofs`, in the
+part's bench notes); its hand-off views, made and read back by the project
+checks and `make handoff` of run 19; and the slack of each board-facing
+port (`make PART=16 port-slacks`, run 19).
 
 Open for the 16-lane part:
 
-- The release bars (`signoff run signoff/sarod16.toml --release`) were
-  started on run 18's layout and had not ended when the run stopped, so
-  they are not shown to pass; the recorded run that they repeat passed
-  all 30 checks.
+- The proof of the placed netlist takes 20 to 35 minutes, and under
+  load it ran out of its budget in both release runs; with 3,600 s it
+  passed at 2,021 s with two sign-offs beside it. A `make signoff` whose
+  proof gives no answer stops before the part's release bars.
 - The three mutant survivors are decided by proofs under the interface's
   SPI timing, not caught by the bench; sign-off's draw still counts them
   as survivors, and the proofs are not part of `make signoff`.
-- Port slacks of each board-facing port are not recorded for the part,
-  and its timing models cover the `func` mode only.
+- The part's timing models cover the `func` mode only.
 - The placer leaves the lanes free: about half of channel 0's own cells
   and a fifth of channel 1's stand inside their channel.
 
@@ -276,6 +286,13 @@ the lock, design, bench, coverage and mutant checks on
 its flow through global placement with the same checks as release 1.1's.
 The frozen releases keep their design and bench checks, and their
 coverage and mutants were answered at their sign-off (runs 12 and 13).
+
+CI took 2,078 s at ff6c84a, up from 1,529 s at 1d37f7d before the 16-lane
+part had its mutant check and its full-size proof. The 16-lane part sets
+its length: in a clean-clone run at 82f45a3, its flow to placement with
+the proof ended 22 minutes in, its bench and coverage 20 minutes in, and
+its mutant check, which follows them, ran on after both. Every check is
+kept, so CI stays at about 35 minutes rather than 20.
 
 `make signoff` (outside CI) builds release 1.1 to GDS, runs the whole
 sign-off command and then the project's checks of the routed design:
