@@ -293,6 +293,14 @@ flow checks, equivalence, early sign-off, the floorplan check and the
 faults of run 03. On 8 threads it took 70 s from a clean build folder,
 of which equivalence took about 25 s and early sign-off about 30 s.
 
+The whole of CI (``make ci`` through ``.ci/run``) took 2,078 s at ff6c84a,
+up from 1,529 s at 1d37f7d, before the 16-lane part had its mutant check
+and its full-size proof. The 16-lane part sets its length. In a
+clean-clone run at 82f45a3 its flow to placement with the proof ended 22
+minutes in, its bench and coverage 20 minutes in, and its mutant check,
+which follows them, ran on after both. Every check is kept, so CI takes
+about 35 minutes rather than the 20 aimed at.
+
 ``make signoff`` (outside CI) builds from the synthesized netlist through
 clock tree, routing, fill and GDS, runs the sign-off command and then the
 project's checks of the routed design. On 8 threads it took 29 minutes in
