@@ -82,10 +82,16 @@ CHECKS_DIR := $(BUILD)/checks
 include tools/tools.mk
 
 FLOW_COMMON := $(FLOW)/settings.tcl $(FLOW)/setup.tcl
+ifeq ($(PART),16)
+FLOW_COMMON += $(FLOW)/spare_audit.tcl
+endif
 FLOORPLAN_SCRIPTS := $(FLOW_COMMON) $(FLOW)/floorplan.tcl $(FLOW)/pads.tcl $(FLOW)/macros.tcl $(FLOW)/keepout.tcl \
                      $(FLOW)/scan_swap.tcl $(FLOW)/pdn.tcl
 PLACE_SCRIPTS := $(FLOW_COMMON) $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/report_density.tcl \
                  $(FLOW)/report_congestion.tcl
+ifeq ($(PART),16)
+PLACE_SCRIPTS += $(FLOW)/spares.tcl
+endif
 
 .PHONY: all synth floorplan place flow-checks picture equivalence early check-floorplan check-faults
 .PHONY: cts route final gds signoff check-floorplan-routed check-gds-keepout sim-checks-routed routed-picture check-clocks check-hold-buffers check-backend-faults
@@ -563,7 +569,7 @@ ROUTED_CHECKS += equivalence check-eco-frozen check-eco-frozen-faults eco1-gds-d
                  check-register-map check-register-map-faults
 endif
 ifeq ($(PART),16)
-ROUTED_CHECKS += equivalence check-register-map check-register-map-faults
+ROUTED_CHECKS += equivalence check-register-map check-register-map-faults mutant-proofs
 endif
 
 # Release 1.2 and the 16-lane part are also held to the release bars, in a
@@ -753,6 +759,26 @@ FAULT_DIR := $(BUILD)/faults
 # The 16-lane part's template 0 is also moved down by 120 um, which takes its
 # planned place and narrows the channel of lanes 0 to 7 past its share.
 CHECK_FAULTS_16 := $(if $(filter 16,$(LANES)),macro_moved:macro_places macro_moved:channel_share)
+# The part's endpoint check sees no spare pin, since every spare input is
+# tied. It must still fail on a register whose data pin is undriven.
+ifeq ($(PART),16)
+define CHECK_FAULTS_ENDPOINT
+rm -rf $(FAULT_DIR)/endpoint; mkdir -p $(FAULT_DIR)/endpoint; cp $(PNR_DIR)/3_place_spares.txt $(FAULT_DIR)/endpoint/
+FAULT_INPUT=$(PLACED) FAULT_OUTPUT=$(FAULT_DIR)/endpoint/3_place.odb $(PLACE_ROUTE) tests/faults/floating_register.tcl \
+  > $(FAULT_DIR)/endpoint/fault.log 2>&1 || { tail -5 $(FAULT_DIR)/endpoint/fault.log; exit 1; }
+PNR_DIR=$(FAULT_DIR)/endpoint STAGE_INPUT=$(FAULT_DIR)/endpoint/3_place.odb \
+  $(PLACE_ROUTE) $(FLOW)/checks.tcl > $(FAULT_DIR)/endpoint/checks.log 2>&1 && { echo "endpoint: the check passed"; exit 1; }; \
+  grep -A3 "^FAIL constrained_endpoints" $(FAULT_DIR)/endpoint/reports/3_place_checks.rpt
+for fault in removed:.removed moved:.moved connected:/Y.on; do kind=$${fault%%:*}; \
+  rm -rf $(FAULT_DIR)/spare_$$kind; mkdir -p $(FAULT_DIR)/spare_$$kind; cp $(PNR_DIR)/3_place_spares.txt $(FAULT_DIR)/spare_$$kind/; \
+  FAULT_KIND=$$kind FAULT_INPUT=$(PLACED) FAULT_OUTPUT=$(FAULT_DIR)/spare_$$kind/3_place.odb $(PLACE_ROUTE) tests/faults/spare_changed.tcl \
+    > $(FAULT_DIR)/spare_$$kind/fault.log 2>&1 || { tail -5 $(FAULT_DIR)/spare_$$kind/fault.log; exit 1; }; \
+  PNR_DIR=$(FAULT_DIR)/spare_$$kind STAGE_INPUT=$(FAULT_DIR)/spare_$$kind/3_place.odb \
+    $(PLACE_ROUTE) $(FLOW)/checks.tcl > $(FAULT_DIR)/spare_$$kind/checks.log 2>&1 && { echo "spare $$kind: the audit passed"; exit 1; }; \
+  grep "^SPARE fault: spare_00_nand_0$${fault##*:}" $(FAULT_DIR)/spare_$$kind/checks.log || { echo "spare $$kind: wrong failure"; exit 1; }; \
+done
+endef
+endif
 
 check-faults: $(PNR_DIR)/3_place.def $(PLACED)
 	rm -rf $(FAULT_DIR)
@@ -770,6 +796,7 @@ check-faults: $(PNR_DIR)/3_place.def $(PLACED)
 	SDC_FILES=$(FAULT_DIR)/unmatched.sdc PNR_DIR=$(FAULT_DIR) STAGE_INPUT=$(PLACED) \
 	  $(PLACE_ROUTE) $(FLOW)/checks.tcl > $(FAULT_DIR)/unmatched.log 2>&1 && { echo "unmatched: the check passed"; exit 1; }; \
 	  grep "^FAIL constraints_match" $(FAULT_DIR)/reports/3_place_checks.rpt
+	$(CHECK_FAULTS_ENDPOINT)
 
 # RUN RECORDS
 # The worst setup and hold paths of each mode at sign-off, as a table for the

@@ -117,6 +117,46 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 # PLACEMENT
 set place_density 0.60
 
+# SPARE CELLS
+# A cluster of the cells that small fixes use, at each quarter point of
+# every macro channel and at each clear point of a grid over the rest of the
+# core. The grid's origin, from the core's lower-left corner, puts every
+# flip-flop of the placed design within spare_reach of a cluster. Each low
+# tie drives at most spare_tie_fanout inputs.
+set spare_mix {
+  dff   sg13g2_sdfrbp_1      2
+  nand  sg13g2_nand2_1       4
+  nor   sg13g2_nor2_1        4
+  aoi   sg13g2_a21oi_1       2
+  oai   sg13g2_o21ai_1       2
+  mux   sg13g2_mux2_1        2
+  xor   sg13g2_xor2_1        1
+  inv   sg13g2_inv_2         2
+  buf   sg13g2_buf_4         1
+  dly   sg13g2_dlygate4sd3_1 2
+  tielo sg13g2_tielo         3
+  tiehi sg13g2_tiehi         1
+}
+set spare_rows {
+  {dff_0 nand_0 nand_1 nand_2 nand_3 nor_0 nor_1 nor_2 nor_3}
+  {mux_1 xor_0 inv_0 inv_1 tielo_0 tielo_1 tielo_2 tiehi_0 buf_0 dly_0 dly_1}
+  {dff_1 aoi_0 aoi_1 oai_0 oai_1 mux_0}
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 16
+set spare_channels {
+  correlator_0 {u_tpl0[./]u_sram} {u_tpl1[./]u_sram}
+  correlator_1 {u_tpl2[./]u_sram} {u_tpl3[./]u_sram}
+  fitter       {u_fit[./]u_sram}  south
+  ring_low     {u_ring1[./]u_sram} {u_ring0[./]u_sram}
+  ring_high    {u_ring3[./]u_sram} {u_ring2[./]u_sram}
+}
+set spare_grid_pitch 350.0
+set spare_grid_origin {45.0 50.0}
+set spare_reach 400.0
+set spare_legalize_limit 20.0              ;# um a spare may move after placement
+
 # PORT REGIONS
 # The registers that launch res_ and phase_ stand beside their pads, within
 # port_region_depth of the core edge.
