@@ -1053,10 +1053,11 @@ $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) &: $(HANDOFF_STAMP) $(FL
 # The writer names the slow library in the lib cell patterns of the
 # function mode's cut of the scan flops' SCD checks. At the typical and fast
 # corners those patterns match nothing and the checks come back, in the
-# timing models too. The 16-lane part's SDC therefore takes the cells from
-# any library and is also read back at the fast corner. Release 1.2's views
-# are left as they were signed off.
+# timing models too. The SDC of both chips handed over, release 1.2 and the
+# 16-lane part, therefore takes the cells from any library and is also read
+# back at the fast corner. Release 1.1's views keep the writer's patterns.
 HANDOFF_SLOW_LIBRARY := $(basename $(notdir $(firstword $(SLOW_LIBS))))
+HANDED_OVER := $(filter 1,$(ECO))$(filter 16,$(PART))
 
 $(HANDOFF_DIR)/sdc/$(TOP)_%.sdc: $(HANDOFF_STAMP) $(FLOW)/handoff_sdc.tcl $(FLOW)/settings.tcl $(CONSTRAINTS) \
     scripts/handoff/read_sdc.tcl $(HANDOFF_NETLIST)
@@ -1064,12 +1065,12 @@ $(HANDOFF_DIR)/sdc/$(TOP)_%.sdc: $(HANDOFF_STAMP) $(FLOW)/handoff_sdc.tcl $(FLOW
 	rm -f $@
 	HANDOFF_MODE=$* HANDOFF_SDC=$@ $(PLACE_ROUTE) $(FLOW)/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 && test -s $@ || \
 	  { rm -f $@; tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
-ifeq ($(PART),16)
+ifneq ($(HANDED_OVER),)
 	sed -i 's#\[get_lib_cells {$(HANDOFF_SLOW_LIBRARY)/#[get_lib_cells {*/#' $@
 endif
 	$(call handoff_read_sdc,$@,$(HANDOFF_WORK)/read_sdc_$*.log) || { rm -f $@; tail -20 $(HANDOFF_WORK)/read_sdc_$*.log; exit 1; }
 	@grep '^PASS' $(HANDOFF_WORK)/read_sdc_$*.log
-ifeq ($(PART),16)
+ifneq ($(HANDED_OVER),)
 	$(call handoff_read_sdc_fast,$@,$(HANDOFF_WORK)/read_sdc_$*_fast.log) || \
 	  { rm -f $@; tail -20 $(HANDOFF_WORK)/read_sdc_$*_fast.log; exit 1; }
 	@sed -n 's/^PASS sdc: /PASS sdc at the fast corner: /p' $(HANDOFF_WORK)/read_sdc_$*_fast.log
@@ -1131,9 +1132,9 @@ $(HANDOFF_PADS): FORCE
 # that the kit lacks, a netlist with supplies whose fill cells have an open
 # VSS pin, an SDC that names a port the chip lacks, a timing model cut off in
 # the middle, a timing model whose area is not the die's, and the models'
-# read-backs taken from the fast corner to the slow one. The 16-lane part's
-# function mode SDC must also fail at the fast corner once its cell patterns
-# name the slow library again.
+# read-backs taken from the fast corner to the slow one. The function mode
+# SDC of release 1.2 and of the 16-lane part must also fail at the fast
+# corner once its cell patterns name the slow library again.
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 HANDOFF_CORNERS_REVERSED := $(foreach index,3 2 1,$(word $(index),$(HANDOFF_CORNERS)))
 
@@ -1166,7 +1167,7 @@ check-handoff-faults: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) $(
 	{ cat $(HANDOFF_DIR)/sdc/$(TOP)_func.sdc; echo 'set_false_path -from [get_ports no_such_port]'; } > $(HANDOFF_FAULTS)/unmatched.sdc
 	$(call handoff_read_sdc,$(HANDOFF_FAULTS)/unmatched.sdc,$(HANDOFF_FAULTS)/unmatched.log) && \
 	  { echo "unmatched.sdc: the read-back passed"; exit 1; }; grep "port 'no_such_port' not found" $(HANDOFF_FAULTS)/unmatched.log
-ifeq ($(PART),16)
+ifneq ($(HANDED_OVER),)
 	sed 's#\[get_lib_cells {\*/#[get_lib_cells {$(HANDOFF_SLOW_LIBRARY)/#' $(HANDOFF_DIR)/sdc/$(TOP)_func.sdc \
 	  > $(HANDOFF_FAULTS)/slow_library.sdc
 	grep -q 'get_lib_cells {$(HANDOFF_SLOW_LIBRARY)/' $(HANDOFF_FAULTS)/slow_library.sdc
