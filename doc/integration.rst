@@ -579,7 +579,8 @@ part's sources and runs ``make PART=16 handoff-views``.
      - the timing models, which are made from them
    * - constraints
      - ``sdc/sarod_chip_<mode>.sdc``
-     - OpenSTA, on the routed netlist, with no warning
+     - OpenSTA, on the routed netlist with the slow and with the fast
+       libraries, with no warning
    * - clock report
      - ``clock_report.rst``
      - copied from ``make ECO=1 check-clocks``
@@ -605,7 +606,12 @@ Note the following about the views:
   3.6 V). Their area is the die area of the routed database
   (7,639,696 um2), which replaces the smaller figure that the writer gives.
 - The SDC files are the committed constraints as the timer holds them
-  behind the built tree, with every clock propagated.
+  behind the built tree, with every clock propagated. The router writes
+  the cell patterns of the ``func`` cut of the scan flops' SCD checks with
+  the slow library's name (``sg13g2_stdcell_slow_1p08V_125C/sg13g2_sdfrbp_1``
+  and three more), which no library of the other corners matches. make
+  writes them as ``*/`` so that they match at every corner (see Scan
+  flop checks in the timing models).
 - The netlist without supplies leaves out fill, I/O filler, corner and
   bond pad cells, and is the same file as the ECO's routed netlist
   (``build/eco1/pnr/6_final.v``).
@@ -617,6 +623,60 @@ Note the following about the views:
   TopMetal1 are therefore open on TopMetal1 and TopMetal2, and the supply
   pins on TopMetal2. The rest of the die stays obstructed, and a router can
   reach every pin from above.
+
+Scan flop checks in the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 19's views of release 1.2 kept the router's cell patterns. The cut of
+the SCD checks then held at the slow corner only, and the typical and fast
+models carried the setup and hold checks of the eight scan inputs
+(``adc_a_data[0]`` to ``[7]``, against ``core_clk`` and, for bit 0,
+``spi_sck``), which ``func`` does not time and sign-off does not judge.
+Those are 16 checks of two arcs each.
+
+The views were made again from run 19's layout files in the hand-off
+rebuild of release 1.2 at commit 1bd1f51, with ``make ECO=1
+handoff-views`` and then ``make ECO=1 check-handoff-faults``. The layout
+checksum equals run 19's, so the layout, its netlists and the sign-off
+record are those that run 19 signed off. Every view was read back, each
+SDC also with the fast libraries, without a warning. The bad copy of the
+``func`` SDC, with the slow library named again, failed at the fast
+corner on its four patterns (warning 353), and every other bad copy
+failed on its own fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Timing model
+     - Arcs, run 19
+     - Arcs, rebuild
+     - Minimum period of ``core_clk`` in the model (ns)
+   * - ``slow_1p08V_125C``
+     - 334
+     - 334
+     - 9.652, unchanged
+   * - ``typ_1p20V_25C``
+     - 366
+     - 334
+     - 7.351 in run 19, 6.463 in the rebuild
+   * - ``fast_1p32V_m40C``
+     - 366
+     - 334
+     - 6.085 in run 19, 5.454 in the rebuild
+
+Against run 19's views, three files changed:
+
+- ``sdc/sarod_chip_func.sdc``, in its four cell patterns alone
+- ``lib/sarod_chip_typ_1p20V_25C.lib`` and
+  ``lib/sarod_chip_fast_1p32V_m40C.lib``, which lost the 16 checks, and
+  whose minimum periods of ``core_clk`` and ``adc_a_clk`` are now shorter
+  (``adc_a_clk`` 5.737 to 5.722 ns typical, 5.085 to 5.079 ns fast)
+
+The GDS, the abstract, both netlists, the three SPEF files, the ``shift``
+and ``capture`` SDC (which have no such patterns), the slow model, the
+clock report and the pad list are byte for byte those of run 19. The
+manifest names the rebuild's commit with a clean tree.
 
 Rebuilding the views
 --------------------
@@ -959,16 +1019,10 @@ Hand-off views of the 16-lane part
 ``sarod16_chip`` instead of ``sarod_chip``, with the part's own pad list
 and its clock report of 10 SRAM pins, and each is read back in the same way
 against the part's own routed layout. The timing models carry the part's
-die area. The differences are these:
-
-- The router writes the cell patterns of the function mode's cut of the
-  scan flops' SCD checks with the slow library's name, which matches
-  nothing at the other corners. In the part's SDC files those patterns
-  take the cells from any library, so they read without a warning at
-  every corner, and each is also read back at the fast corner. The three
-  timing models therefore carry the same checks.
-- ``make PART=16 check-handoff-faults`` also gives the function mode's SDC
-  the slow library back and reads it at the fast corner, which must fail.
+die area. The SDC's cell patterns take the cells from any library and
+each SDC is also read back at the fast corner, as for release 1.2 (see
+Scan flop checks in the timing models), so the part's three models had
+334 arcs each in run 19.
 
 In runs 18 and 19 the project checks of the part made every view and
 read each back, and each read-back failed on its bad copy
