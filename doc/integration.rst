@@ -518,6 +518,12 @@ What sign-off covered
      - routed netlist equal to the synthesized netlist and to the RTL
      - Only with ``scan_en`` and ``test_mode`` at 0, so capture mode is not
        proved. 551 of 20,567 compare points rest on random simulation.
+       The project's proof ``make ECO=1 equivalence`` covers them in the
+       same routed netlist (``6_final.v``), though not register by
+       register. From reset, with the same two inputs at 0, it proves the
+       netlist's 21 outputs and 2,276 SRAM input pins equal to those of
+       the reference netlist that synthesis writes from the RTL
+       (EQUIVALENT, run 19).
    * - crossings
      - every crossing listed with its scheme
      - Structure only. Pulse widths, Gray coding and data stability are
@@ -1038,3 +1044,30 @@ The proof of the placed netlist against the RTL takes 20 to 35 minutes
 and needed a second try in both release runs; it passed each time. The
 timing models cover the ``func`` mode only, as on the 8-lane part. None of
 this changes the pins or the package.
+
+Sign-off's comparison of the routed netlist with the RTL (the ``rtl``
+check) passed in run 19 with the note that 847 of 25,417 compare points
+rest on 64 random runs of 20,000 cycles and are not proved. Each is the
+next state of a register bit that takes a multiplier's product:
+
+- in each of the 16 correlator lanes, bits 4 to 21 of ``part_high`` and
+  bits 4 to 22 of ``part_low`` (592 points)
+- in the fitter, ``part_high`` and ``part_low`` of each of the four
+  electrodes, ``first_high``, ``first_low``, ``second_high`` and
+  ``second_low`` (238 points)
+- in the servo, bits 4 to 13 of ``proportional`` and 4 to 10 of
+  ``integral`` (17 points)
+
+No project proof covers these points in the routed netlist that the
+check compares. The part's proof ``make PART=16 equivalence`` takes the
+placed netlist (``3_place.v``). From reset, with ``scan_en`` and
+``test_mode`` at 0, it proves that netlist's 21 outputs and 2,840 SRAM
+input pins equal to those of the reference netlist that synthesis writes
+from the RTL (EQUIVALENT, run 19), so in the placed netlist a
+difference in those registers that reaches a pin is ruled out. Sign-off's
+``equiv`` check proves the routed netlist equal to the synthesized one
+register by register (7,517 of 7,517), but no proof joins the
+synthesized netlist to the placed one. The mutant proofs (``make PART=16
+mutant-proofs``) decide three mutants of the RTL and compare no netlist.
+On release 1.2 the project's proof takes the routed netlist itself (see
+What sign-off covered).

@@ -66,6 +66,12 @@ From the log of the 16-lane part's sign-off:
    PASS  faults       4 of 4 items passed, 2243 s
    SIGNOFF PASS sarod16: 30 passed; not applicable: frozen, rebuilt, levels, record
 
+The part's ``rtl`` check passed with the note that 847 of 25,417 compare
+points, register bits that take a multiplier's product in the correlator
+lanes, the fitter and the servo, rest on 64 random runs of 20,000 cycles.
+No project proof covers them in the routed netlist (*Sarod-BPM integration
+notes*, section Open on the 16-lane part).
+
 From the log of release 1.2's release bars:
 
 .. code-block:: text
