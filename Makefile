@@ -81,6 +81,10 @@ CHECKS_DIR := $(BUILD)/checks
 
 include tools/tools.mk
 
+# The floorplan check leaves the part's spare flops out of the scan chains.
+empty :=
+FLOORPLAN_SPARES := $(if $(filter 16,$(PART)),$(empty) --spares $(PNR_DIR)/3_place_spares.txt)
+
 FLOW_COMMON := $(FLOW)/settings.tcl $(FLOW)/setup.tcl
 ifeq ($(PART),16)
 FLOW_COMMON += $(FLOW)/spare_audit.tcl
@@ -623,7 +627,7 @@ correlation: $(PNR_DIR)/reports/6_final_summary.rpt
 
 check-floorplan-routed: $(PNR_DIR)/6_final.def $(PNR_DIR)/scan_chains.txt $(NETLIST)
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/6_final.def --chains $(PNR_DIR)/scan_chains.txt \
-	  --settings $(FLOW)/settings.tcl --synth-summary $(SYNTH_DIR)/summary.rpt --lef-dir $(PLATFORM_DIR)/lef --lanes $(LANES)
+	  --settings $(FLOW)/settings.tcl --synth-summary $(SYNTH_DIR)/summary.rpt --lef-dir $(PLATFORM_DIR)/lef --lanes $(LANES)$(FLOORPLAN_SPARES)
 
 # The floor plan check holds the DEF to the keep-out. This one holds the GDS,
 # with its fill, to it.
@@ -644,6 +648,7 @@ $(if $(filter 16,$(PART)),doc/sarod16_routed.png,doc/sarod_routed.png): $(PNR_DI
 	  openroad -no_init -no_splash -exit $(FLOW)/picture.tcl > $(PNR_DIR)/routed_picture.log 2>&1 || \
 	  { tail -20 $(PNR_DIR)/routed_picture.log; exit 1; }
 	test -s $(PNR_DIR)/routed.png || { tail -5 $(PNR_DIR)/routed_picture.log; exit 1; }
+	$(call mark_spares,$(PNR_DIR)/routed.png,$(PNR_DIR)/6_final.def)
 	mv $(PNR_DIR)/routed.png $@
 
 # Constraints that match nothing, unconstrained endpoints, illegal macros
@@ -656,6 +661,14 @@ $(PNR_DIR)/reports/3_place_checks.rpt: $(STAMPS)/flow-checks
 	@cat $@
 
 # LAYOUT PICTURE
+# The part's pictures mark each spare cluster with a red square.
+ifeq ($(PART),16)
+mark_spares = klayout -zz -r scripts/mark_spares.py -rd picture=$(1) -rd def_file=$(2) -rd out_file=$(1) \
+  > $(1).log 2>&1 || { cat $(1).log; exit 1; }
+$(STAMPS)/picture: scripts/mark_spares.py
+doc/sarod16_routed.png: scripts/mark_spares.py
+endif
+
 picture: $(PICTURE)
 
 $(PICTURE): $(STAMPS)/picture
@@ -663,6 +676,7 @@ $(PICTURE): $(STAMPS)/picture
 	  openroad -no_init -no_splash -exit $(FLOW)/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || \
 	  { tail -20 $(PNR_DIR)/picture.log; exit 1; }
 	test -s $(PNR_DIR)/picture.png || { tail -5 $(PNR_DIR)/picture.log; exit 1; }
+	$(call mark_spares,$(PNR_DIR)/picture.png,$(PNR_DIR)/3_place.def)
 	mv $(PNR_DIR)/picture.png $@
 
 # EQUIVALENCE
@@ -691,7 +705,7 @@ early: $(PNR_DIR)/3_place.def
 
 check-floorplan: $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt $(NETLIST)
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/3_place.def --chains $(PNR_DIR)/scan_chains.txt \
-	  --settings $(FLOW)/settings.tcl --synth-summary $(SYNTH_DIR)/summary.rpt --lef-dir $(PLATFORM_DIR)/lef --lanes $(LANES)
+	  --settings $(FLOW)/settings.tcl --synth-summary $(SYNTH_DIR)/summary.rpt --lef-dir $(PLATFORM_DIR)/lef --lanes $(LANES)$(FLOORPLAN_SPARES)
 
 # CONTINUOUS INTEGRATION
 ci-flow:
@@ -759,6 +773,7 @@ FAULT_DIR := $(BUILD)/faults
 # The 16-lane part's template 0 is also moved down by 120 um, which takes its
 # planned place and narrows the channel of lanes 0 to 7 past its share.
 CHECK_FAULTS_16 := $(if $(filter 16,$(LANES)),macro_moved:macro_places macro_moved:channel_share)
+CHECK_FAULTS_16 += $(if $(filter 16,$(PART)),spare_enable:scan_chains)
 # The part's endpoint check sees no spare pin, since every spare input is
 # tied. It must still fail on a register whose data pin is undriven.
 ifeq ($(PART),16)
@@ -786,9 +801,10 @@ check-faults: $(PNR_DIR)/3_place.def $(PLACED)
 	python3 tests/faults/macro_flipped.py $(PNR_DIR)/3_place.def $(FAULT_DIR)/macro_flipped.def
 	python3 tests/faults/cell_in_keepout.py $(PNR_DIR)/3_place.def $(FAULT_DIR)/cell_in_keepout.def
 	$(if $(filter 16,$(LANES)),python3 tests/faults/macro_moved.py $(PNR_DIR)/3_place.def $(FAULT_DIR)/macro_moved.def)
+	$(if $(filter 16,$(PART)),python3 tests/faults/spare_enable.py $(PNR_DIR)/3_place.def $(FAULT_DIR)/spare_enable.def)
 	for fault in macro_flipped:macro_orientation cell_in_keepout:keepout $(CHECK_FAULTS_16); do \
 	  python3 scripts/check_floorplan.py --def $(FAULT_DIR)/$${fault%%:*}.def --chains $(PNR_DIR)/scan_chains.txt \
-	    --settings $(FLOW)/settings.tcl --synth-summary $(SYNTH_DIR)/summary.rpt --lef-dir $(PLATFORM_DIR)/lef --lanes $(LANES) \
+	    --settings $(FLOW)/settings.tcl --synth-summary $(SYNTH_DIR)/summary.rpt --lef-dir $(PLATFORM_DIR)/lef --lanes $(LANES)$(FLOORPLAN_SPARES) \
 	    > $(FAULT_DIR)/$${fault%%:*}.txt && { echo "$${fault%%:*}: the check passed"; exit 1; }; \
 	  grep "^FAIL $${fault##*:}" $(FAULT_DIR)/$${fault%%:*}.txt || { echo "$${fault%%:*}: wrong failure"; exit 1; }; \
 	done

@@ -367,7 +367,7 @@ def check_channels(design, sizes):
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "p2c"}
 
 
-def check_chains(design, chains):
+def check_chains(design, chains, spares=()):
     faults = []
     components = design["components"]
     pin_net = {}
@@ -404,6 +404,15 @@ def check_chains(design, chains):
     if len(listed) != len(set(listed)):
         faults.append("a flop stands in two chains")
     missing = scan_flops - set(listed)
+
+    # Spare flops stand outside the chains until a change uses one. Each must
+    # hold its scan enable on a low tie.
+    spare_flops = missing & set(spares)
+    for name in sorted(spare_flops):
+        enable = pin_net.get((name, "SCE"))
+        if components.get(driver.get(enable), ("",))[0] != "sg13g2_tielo":
+            faults.append(f"spare flop {name} has SCE on {enable}, not on a low tie")
+    missing -= spare_flops
     if missing:
         faults.append(f"{len(missing)} scan flops are in no chain, such as {sorted(missing)[0]}")
     for chain, items in sorted(chains.items()):
@@ -442,6 +451,8 @@ def check_chains(design, chains):
             last_flop = name
     note = "flops per chain " + " ".join(str(lengths[c]) for c in sorted(lengths))
     note += f", {inversions} inverting links"
+    if spares:
+        note += f", {len(spare_flops)} spare flops outside the chains"
 
     return faults, note
 
@@ -473,6 +484,7 @@ def main():
     parser.add_argument("--lef-dir", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef"))
     parser.add_argument("--lanes", type=int, choices=[8, 16], default=8,
                         help="the part: 16 adds its macro places and correlator channels")
+    parser.add_argument("--spares", help="the place stage's record of spare cells")
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef_dir)
@@ -496,7 +508,12 @@ def main():
         results.append(("channel_share", faults, note))
     else:
         results.append(("macro_orientation", check_macros(design), ""))
-    faults, note = check_chains(design, chains)
+    spares = []
+    if args.spares:
+        spares = [line.split()[0] for line in open(args.spares) if line.strip()]
+        if not spares:
+            raise SystemExit(f"FAIL no spare cells in {args.spares}")
+    faults, note = check_chains(design, chains, spares)
     results.append(("scan_chains", faults, note))
     results.append(("routing_layers", check_layers(settings), ""))
 
