@@ -558,6 +558,62 @@ check-adc-window-faults: $(ADC_WINDOW_DIR)/window_slow.tsv $(ADC_WINDOW_DIR)/win
 	test ! -e $(ADC_WINDOW_FAULTS)/window_fast_cut.rst
 	@echo "check-adc-window-faults: the measurement and the report failed on their bad inputs"
 
+# SPARE CELLS
+# The 16-lane part carries clusters of spare cells for a later change in
+# the metal layers alone. The check holds the placed and the routed DEF to
+# the spare plan, item by item.
+ifeq ($(PART),16)
+SPARE_DIR := $(BUILD)/spares
+SPARE_FAULT_DIR := $(SPARE_DIR)/faults
+SPARE_CHECK = python3 scripts/check_spares.py --lef-dir $(PLATFORM_DIR)/lef
+
+.PHONY: check-spares-placed check-spares-routed check-spares-faults
+
+check-spares-placed: $(PNR_DIR)/3_place.def scripts/check_spares.py
+	$(SPARE_CHECK) --def $< --stage placed
+
+check-spares-routed: $(PNR_DIR)/6_final.def scripts/check_spares.py
+	$(SPARE_CHECK) --def $< --stage routed
+
+# $(1) is the fault, $(2) the stage and $(3) the line that the check must
+# print. A bad copy is removed once it has failed, since each holds a whole
+# DEF.
+define spare_fault
+	python3 tests/faults/spare_faults.py $(1) $(PNR_DIR)/$(if $(filter placed,$(2)),3_place,6_final).def \
+	  $(SPARE_FAULT_DIR)/$(1)_$(2).def --lef-dir $(PLATFORM_DIR)/lef
+	$(SPARE_CHECK) --def $(SPARE_FAULT_DIR)/$(1)_$(2).def --stage $(2) > $(SPARE_FAULT_DIR)/$(1)_$(2).txt && \
+	  { echo "$(1) ($(2)): the check passed"; exit 1; }; grep -m 1 '$(3)' $(SPARE_FAULT_DIR)/$(1)_$(2).txt || \
+	  { echo "$(1) ($(2)): wrong failure"; cat $(SPARE_FAULT_DIR)/$(1)_$(2).txt; exit 1; }
+	rm $(SPARE_FAULT_DIR)/$(1)_$(2).def
+endef
+
+# Each item fails on a copy of the routed DEF with its own fault: a cluster
+# without its XOR, a tie cell with 17 loads, a spare input on VSS, another
+# on the next cluster's tie, a spare output on a net of the design, the
+# clusters at a channel's quarter point moved 100 um along it, a flop put
+# more than 500 um from every cluster, and a spare flop's clock behind a
+# core clock gate, which the placed check must also refuse. A DEF cut off
+# in its nets, one without them and one without spares fail too.
+check-spares-faults: $(PNR_DIR)/3_place.def $(PNR_DIR)/6_final.def scripts/check_spares.py tests/faults/spare_faults.py
+	rm -rf $(SPARE_FAULT_DIR)
+	mkdir -p $(SPARE_FAULT_DIR)
+	$(SPARE_CHECK) --def $(PNR_DIR)/6_final.def --stage routed > $(SPARE_FAULT_DIR)/unchanged.txt || \
+	  { cat $(SPARE_FAULT_DIR)/unchanged.txt; echo "unchanged: the check failed"; exit 1; }
+	$(call spare_fault,missing_cell,routed,^  spare_[0-9]*: no xor_0 )
+	$(call spare_fault,tie_fanout,routed,^  spare_[0-9]*_tielo_0 drives 17 inputs)
+	$(call spare_fault,input_on_rail,routed,^  spare_[0-9a-z_]*/[A-Z0-9_]* is on the rail VSS)
+	$(call spare_fault,other_tie,routed,^  spare_[0-9a-z_]*/[A-Z0-9_]* is tied to spare_[0-9]*_tielo_2 of spare_)
+	$(call spare_fault,output_connected,routed,^  spare_[0-9]*_nand_0/Y drives )
+	$(call spare_fault,channel_empty,routed,^  .* at 0.25 of its length )
+	$(call spare_fault,far_flop,routed,^  .* um from the nearest cluster)
+	$(call spare_fault,gated_clock,routed,^  spare_[0-9]*_dff_0/CLK on .*: behind the clock gate )
+	$(call spare_fault,gated_clock,placed,^  spare_[0-9]*_dff_0/CLK is on .* not the core clock.s root net)
+	$(call spare_fault,truncated,routed,^FAIL def: .*: the NETS section has no end)
+	$(call spare_fault,no_nets,routed,^FAIL def: .*: the DEF has no NETS)
+	$(call spare_fault,no_spares,routed,^FAIL spares: no spare cluster)
+	@echo "check-spares-faults: the check failed on each of its 12 bad copies and passed on $(PNR_DIR)/6_final.def"
+endif
+
 # SIGN-OFF
 # The command judges the whole chip, and the project's own checks cover the
 # rest on the routed design. Every check runs, even after one has failed.
@@ -573,7 +629,8 @@ ROUTED_CHECKS += equivalence check-eco-frozen check-eco-frozen-faults eco1-gds-d
                  check-register-map check-register-map-faults
 endif
 ifeq ($(PART),16)
-ROUTED_CHECKS += equivalence check-register-map check-register-map-faults mutant-proofs
+ROUTED_CHECKS += equivalence check-register-map check-register-map-faults mutant-proofs check-spares-routed \
+                 check-spares-faults
 endif
 
 # Release 1.2 and the 16-lane part are also held to the release bars, in a
