@@ -1059,6 +1059,11 @@ HANDOFF_CLOCK_REPORT := $(HANDOFF_DIR)/clock_report.rst
 HANDOFF_PADS := $(HANDOFF_DIR)/pads.rst
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) $(HANDOFF_SDC) $(HANDOFF_LIBERTY) \
                  $(HANDOFF_SPEF) $(HANDOFF_CLOCK_REPORT)
+# The 16-lane part also hands over its spare-cell list.
+ifeq ($(PART),16)
+HANDOFF_SPARES := $(HANDOFF_DIR)/spare_cells.txt
+HANDOFF_VIEWS += $(HANDOFF_SPARES)
+endif
 
 # A view that is made again takes the manifest with it until the whole set
 # has been read back.
@@ -1225,6 +1230,39 @@ $(HANDOFF_PADS): FORCE
 	  echo "handoff: no $(PADS_DOC), the pad and bond list, which its own script writes"; exit 1; }
 	@cmp -s $(PADS_DOC) $@ || { rm -f $(HANDOFF_MANIFEST); mkdir -p $(@D); cp $(PADS_DOC) $@; }
 
+# SPARE-CELL LIST
+# Names and places of the spares come from the routed DEF, and the
+# insertion at each spare flop from the clock arrivals of the routed netlist
+# with sign-off's parasitics, one corner a session. The list is read back
+# against the DEF.
+ifeq ($(PART),16)
+SPARE_ARRIVALS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/spare_arrivals_$(corner).tsv)
+SPARE_LIST = python3 scripts/spare_list.py --def $(PNR_DIR)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
+             --corners $(HANDOFF_CORNERS)
+handoff_read_spares = $(SPARE_LIST) --check $(1) > $(2) 2>&1 && grep -q '^PASS spare_list' $(2)
+
+$(HANDOFF_WORK)/spare_arrivals_%.tsv: $(HANDOFF_STAMP) scripts/clock_arrivals.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	@test -n "$(HANDOFF_LIBS_$*)" || { echo "handoff: no libraries are named for the corner $*"; exit 1; }
+	CLOCK_CORNER=$* CLOCK_LIBS="$(HANDOFF_LIBS_$*)" CLOCK_MACROS="$(MACROS)" CLOCK_NETLIST=$(PNR_DIR)/6_final.v \
+	  CLOCK_TOP=$(TOP) CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF=$(SIGNOFF_DIR)/parasitics/$*.spef CLOCK_NAMES="$(CLOCK_NAMES)" \
+	  CLOCK_PORTS="$(FORWARDED_PORTS)" CLOCK_OUT=$@.new \
+	  sta -no_init -exit scripts/clock_arrivals.tcl > $(HANDOFF_WORK)/spare_arrivals_$*.log 2>&1 || \
+	  { rm -f $@.new; grep -v '^Warning' $(HANDOFF_WORK)/spare_arrivals_$*.log | tail -10; exit 1; }
+	grep -q '^CLOCK' $(HANDOFF_WORK)/spare_arrivals_$*.log && ! grep -q '^Error' $(HANDOFF_WORK)/spare_arrivals_$*.log || \
+	  { rm -f $@.new; tail -10 $(HANDOFF_WORK)/spare_arrivals_$*.log; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF_SPARES): $(SPARE_ARRIVALS) scripts/spare_list.py scripts/check_spares.py
+	$(handoff_begin)
+	rm -f $@
+	$(SPARE_LIST) --arrivals $(SPARE_ARRIVALS) --out $@ || { rm -f $@; exit 1; }
+	$(call handoff_read_spares,$@,$(HANDOFF_WORK)/read_spares.log) || { rm -f $@; tail -20 $(HANDOFF_WORK)/read_spares.log; exit 1; }
+	@grep '^PASS' $(HANDOFF_WORK)/read_spares.log
+
+check-handoff-faults: $(HANDOFF_SPARES)
+endif
+
 # CHECKS SEEN TO FAIL
 # Each read-back runs once on a bad copy of its view and must fail on the
 # fault: a GDS of the wrong size, an abstract without the adc_a_clk pin, an
@@ -1234,7 +1272,8 @@ $(HANDOFF_PADS): FORCE
 # the middle, a timing model whose area is not the die's, and the models'
 # read-backs taken from the fast corner to the slow one. The function mode
 # SDC of release 1.2 and of the 16-lane part must also fail at the fast
-# corner once its cell patterns name the slow library again.
+# corner once its cell patterns name the slow library again, and the 16-lane
+# part's spare-cell list without its last cell or with one NAND renamed.
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 HANDOFF_CORNERS_REVERSED := $(foreach index,3 2 1,$(word $(index),$(HANDOFF_CORNERS)))
 
@@ -1274,6 +1313,16 @@ ifneq ($(HANDED_OVER),)
 	$(call handoff_read_sdc_fast,$(HANDOFF_FAULTS)/slow_library.sdc,$(HANDOFF_FAULTS)/slow_library.log) && \
 	  { echo "slow_library.sdc: the read-back passed"; exit 1; }; \
 	  grep "library '$(HANDOFF_SLOW_LIBRARY)' not found" $(HANDOFF_FAULTS)/slow_library.log
+endif
+ifeq ($(PART),16)
+	sed '$$d' $(HANDOFF_SPARES) > $(HANDOFF_FAULTS)/spares_cut.txt
+	$(call handoff_read_spares,$(HANDOFF_FAULTS)/spares_cut.txt,$(HANDOFF_FAULTS)/spares_cut.log) && \
+	  { echo "spares_cut.txt: the read-back passed"; exit 1; }; \
+	  grep -m 1 '^  spare_[0-9a-z_]* is in the DEF and not in the list' $(HANDOFF_FAULTS)/spares_cut.log
+	sed '0,/^\(spare_[0-9]*\)_nand_0 /s//\1_nand_9 /' $(HANDOFF_SPARES) > $(HANDOFF_FAULTS)/spares_renamed.txt
+	$(call handoff_read_spares,$(HANDOFF_FAULTS)/spares_renamed.txt,$(HANDOFF_FAULTS)/spares_renamed.log) && \
+	  { echo "spares_renamed.txt: the read-back passed"; exit 1; }; \
+	  grep -m 1 '^  spare_[0-9]*_nand_9 is in the list and not in the DEF' $(HANDOFF_FAULTS)/spares_renamed.log
 endif
 	head -c 100000 $(HANDOFF_DIR)/lib/$(TOP)_$(lastword $(HANDOFF_CORNERS)).lib > $(HANDOFF_FAULTS)/truncated.lib
 	$(call handoff_read_liberty,$(HANDOFF_FAULTS)/truncated.lib,$(HANDOFF_FAULTS)/truncated.log,$(lastword $(HANDOFF_CORNERS))) && \
