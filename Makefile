@@ -558,6 +558,62 @@ check-adc-window-faults: $(ADC_WINDOW_DIR)/window_slow.tsv $(ADC_WINDOW_DIR)/win
 	test ! -e $(ADC_WINDOW_FAULTS)/window_fast_cut.rst
 	@echo "check-adc-window-faults: the measurement and the report failed on their bad inputs"
 
+# SPARE CELLS
+# The 16-lane part carries clusters of spare cells for a later change in
+# the metal layers alone. The check holds the placed and the routed DEF to
+# the spare plan, item by item.
+ifeq ($(PART),16)
+SPARE_DIR := $(BUILD)/spares
+SPARE_FAULT_DIR := $(SPARE_DIR)/faults
+SPARE_CHECK = python3 scripts/check_spares.py --lef-dir $(PLATFORM_DIR)/lef
+
+.PHONY: check-spares-placed check-spares-routed check-spares-faults
+
+check-spares-placed: $(PNR_DIR)/3_place.def scripts/check_spares.py
+	$(SPARE_CHECK) --def $< --stage placed
+
+check-spares-routed: $(PNR_DIR)/6_final.def scripts/check_spares.py
+	$(SPARE_CHECK) --def $< --stage routed
+
+# $(1) is the fault, $(2) the stage and $(3) the line that the check must
+# print. A bad copy is removed once it has failed, since each holds a whole
+# DEF.
+define spare_fault
+	python3 tests/faults/spare_faults.py $(1) $(PNR_DIR)/$(if $(filter placed,$(2)),3_place,6_final).def \
+	  $(SPARE_FAULT_DIR)/$(1)_$(2).def --lef-dir $(PLATFORM_DIR)/lef
+	$(SPARE_CHECK) --def $(SPARE_FAULT_DIR)/$(1)_$(2).def --stage $(2) > $(SPARE_FAULT_DIR)/$(1)_$(2).txt && \
+	  { echo "$(1) ($(2)): the check passed"; exit 1; }; grep -m 1 '$(3)' $(SPARE_FAULT_DIR)/$(1)_$(2).txt || \
+	  { echo "$(1) ($(2)): wrong failure"; cat $(SPARE_FAULT_DIR)/$(1)_$(2).txt; exit 1; }
+	rm $(SPARE_FAULT_DIR)/$(1)_$(2).def
+endef
+
+# Each item fails on a copy of the routed DEF with its own fault: a cluster
+# without its XOR, a tie cell with 17 loads, a spare input on VSS, another
+# on the next cluster's tie, a spare output on a net of the design, the
+# clusters at a channel's quarter point moved 100 um along it, a flop put
+# more than 500 um from every cluster, and a spare flop's clock behind a
+# core clock gate, which the placed check must also refuse. A DEF cut off
+# in its nets, one without them and one without spares fail too.
+check-spares-faults: $(PNR_DIR)/3_place.def $(PNR_DIR)/6_final.def scripts/check_spares.py tests/faults/spare_faults.py
+	rm -rf $(SPARE_FAULT_DIR)
+	mkdir -p $(SPARE_FAULT_DIR)
+	$(SPARE_CHECK) --def $(PNR_DIR)/6_final.def --stage routed > $(SPARE_FAULT_DIR)/unchanged.txt || \
+	  { cat $(SPARE_FAULT_DIR)/unchanged.txt; echo "unchanged: the check failed"; exit 1; }
+	$(call spare_fault,missing_cell,routed,^  spare_[0-9]*: no xor_0 )
+	$(call spare_fault,tie_fanout,routed,^  spare_[0-9]*_tielo_0 drives 17 inputs)
+	$(call spare_fault,input_on_rail,routed,^  spare_[0-9a-z_]*/[A-Z0-9_]* is on the rail VSS)
+	$(call spare_fault,other_tie,routed,^  spare_[0-9a-z_]*/[A-Z0-9_]* is tied to spare_[0-9]*_tielo_2 of spare_)
+	$(call spare_fault,output_connected,routed,^  spare_[0-9]*_nand_0/Y drives )
+	$(call spare_fault,channel_empty,routed,^  .* at 0.25 of its length )
+	$(call spare_fault,far_flop,routed,^  .* um from the nearest cluster)
+	$(call spare_fault,gated_clock,routed,^  spare_[0-9]*_dff_0/CLK on .*: behind the clock gate )
+	$(call spare_fault,gated_clock,placed,^  spare_[0-9]*_dff_0/CLK is on .* not the core clock.s root net)
+	$(call spare_fault,truncated,routed,^FAIL def: .*: the NETS section has no end)
+	$(call spare_fault,no_nets,routed,^FAIL def: .*: the DEF has no NETS)
+	$(call spare_fault,no_spares,routed,^FAIL spares: no spare cluster)
+	@echo "check-spares-faults: the check failed on each of its 12 bad copies and passed on $(PNR_DIR)/6_final.def"
+endif
+
 # SIGN-OFF
 # The command judges the whole chip, and the project's own checks cover the
 # rest on the routed design. Every check runs, even after one has failed.
@@ -573,7 +629,8 @@ ROUTED_CHECKS += equivalence check-eco-frozen check-eco-frozen-faults eco1-gds-d
                  check-register-map check-register-map-faults
 endif
 ifeq ($(PART),16)
-ROUTED_CHECKS += equivalence check-register-map check-register-map-faults mutant-proofs
+ROUTED_CHECKS += equivalence check-register-map check-register-map-faults mutant-proofs check-spares-routed \
+                 check-spares-faults
 endif
 
 # Release 1.2 and the 16-lane part are also held to the release bars, in a
@@ -1002,6 +1059,11 @@ HANDOFF_CLOCK_REPORT := $(HANDOFF_DIR)/clock_report.rst
 HANDOFF_PADS := $(HANDOFF_DIR)/pads.rst
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_NETLIST_PG) $(HANDOFF_SDC) $(HANDOFF_LIBERTY) \
                  $(HANDOFF_SPEF) $(HANDOFF_CLOCK_REPORT)
+# The 16-lane part also hands over its spare-cell list.
+ifeq ($(PART),16)
+HANDOFF_SPARES := $(HANDOFF_DIR)/spare_cells.txt
+HANDOFF_VIEWS += $(HANDOFF_SPARES)
+endif
 
 # A view that is made again takes the manifest with it until the whole set
 # has been read back.
@@ -1168,6 +1230,39 @@ $(HANDOFF_PADS): FORCE
 	  echo "handoff: no $(PADS_DOC), the pad and bond list, which its own script writes"; exit 1; }
 	@cmp -s $(PADS_DOC) $@ || { rm -f $(HANDOFF_MANIFEST); mkdir -p $(@D); cp $(PADS_DOC) $@; }
 
+# SPARE-CELL LIST
+# Names and places of the spares come from the routed DEF, and the
+# insertion at each spare flop from the clock arrivals of the routed netlist
+# with sign-off's parasitics, one corner a session. The list is read back
+# against the DEF.
+ifeq ($(PART),16)
+SPARE_ARRIVALS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/spare_arrivals_$(corner).tsv)
+SPARE_LIST = python3 scripts/spare_list.py --def $(PNR_DIR)/6_final.def --lef-dir $(PLATFORM_DIR)/lef \
+             --corners $(HANDOFF_CORNERS)
+handoff_read_spares = $(SPARE_LIST) --check $(1) > $(2) 2>&1 && grep -q '^PASS spare_list' $(2)
+
+$(HANDOFF_WORK)/spare_arrivals_%.tsv: $(HANDOFF_STAMP) scripts/clock_arrivals.tcl $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	@test -n "$(HANDOFF_LIBS_$*)" || { echo "handoff: no libraries are named for the corner $*"; exit 1; }
+	CLOCK_CORNER=$* CLOCK_LIBS="$(HANDOFF_LIBS_$*)" CLOCK_MACROS="$(MACROS)" CLOCK_NETLIST=$(PNR_DIR)/6_final.v \
+	  CLOCK_TOP=$(TOP) CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF=$(SIGNOFF_DIR)/parasitics/$*.spef CLOCK_NAMES="$(CLOCK_NAMES)" \
+	  CLOCK_PORTS="$(FORWARDED_PORTS)" CLOCK_OUT=$@.new \
+	  sta -no_init -exit scripts/clock_arrivals.tcl > $(HANDOFF_WORK)/spare_arrivals_$*.log 2>&1 || \
+	  { rm -f $@.new; grep -v '^Warning' $(HANDOFF_WORK)/spare_arrivals_$*.log | tail -10; exit 1; }
+	grep -q '^CLOCK' $(HANDOFF_WORK)/spare_arrivals_$*.log && ! grep -q '^Error' $(HANDOFF_WORK)/spare_arrivals_$*.log || \
+	  { rm -f $@.new; tail -10 $(HANDOFF_WORK)/spare_arrivals_$*.log; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF_SPARES): $(SPARE_ARRIVALS) scripts/spare_list.py scripts/check_spares.py
+	$(handoff_begin)
+	rm -f $@
+	$(SPARE_LIST) --arrivals $(SPARE_ARRIVALS) --out $@ || { rm -f $@; exit 1; }
+	$(call handoff_read_spares,$@,$(HANDOFF_WORK)/read_spares.log) || { rm -f $@; tail -20 $(HANDOFF_WORK)/read_spares.log; exit 1; }
+	@grep '^PASS' $(HANDOFF_WORK)/read_spares.log
+
+check-handoff-faults: $(HANDOFF_SPARES)
+endif
+
 # CHECKS SEEN TO FAIL
 # Each read-back runs once on a bad copy of its view and must fail on the
 # fault: a GDS of the wrong size, an abstract without the adc_a_clk pin, an
@@ -1177,7 +1272,8 @@ $(HANDOFF_PADS): FORCE
 # the middle, a timing model whose area is not the die's, and the models'
 # read-backs taken from the fast corner to the slow one. The function mode
 # SDC of release 1.2 and of the 16-lane part must also fail at the fast
-# corner once its cell patterns name the slow library again.
+# corner once its cell patterns name the slow library again, and the 16-lane
+# part's spare-cell list without its last cell or with one NAND renamed.
 HANDOFF_FAULTS := $(HANDOFF_WORK)/faults
 HANDOFF_CORNERS_REVERSED := $(foreach index,3 2 1,$(word $(index),$(HANDOFF_CORNERS)))
 
@@ -1217,6 +1313,16 @@ ifneq ($(HANDED_OVER),)
 	$(call handoff_read_sdc_fast,$(HANDOFF_FAULTS)/slow_library.sdc,$(HANDOFF_FAULTS)/slow_library.log) && \
 	  { echo "slow_library.sdc: the read-back passed"; exit 1; }; \
 	  grep "library '$(HANDOFF_SLOW_LIBRARY)' not found" $(HANDOFF_FAULTS)/slow_library.log
+endif
+ifeq ($(PART),16)
+	sed '$$d' $(HANDOFF_SPARES) > $(HANDOFF_FAULTS)/spares_cut.txt
+	$(call handoff_read_spares,$(HANDOFF_FAULTS)/spares_cut.txt,$(HANDOFF_FAULTS)/spares_cut.log) && \
+	  { echo "spares_cut.txt: the read-back passed"; exit 1; }; \
+	  grep -m 1 '^  spare_[0-9a-z_]* is in the DEF and not in the list' $(HANDOFF_FAULTS)/spares_cut.log
+	sed '0,/^\(spare_[0-9]*\)_nand_0 /s//\1_nand_9 /' $(HANDOFF_SPARES) > $(HANDOFF_FAULTS)/spares_renamed.txt
+	$(call handoff_read_spares,$(HANDOFF_FAULTS)/spares_renamed.txt,$(HANDOFF_FAULTS)/spares_renamed.log) && \
+	  { echo "spares_renamed.txt: the read-back passed"; exit 1; }; \
+	  grep -m 1 '^  spare_[0-9]*_nand_9 is in the list and not in the DEF' $(HANDOFF_FAULTS)/spares_renamed.log
 endif
 	head -c 100000 $(HANDOFF_DIR)/lib/$(TOP)_$(lastword $(HANDOFF_CORNERS)).lib > $(HANDOFF_FAULTS)/truncated.lib
 	$(call handoff_read_liberty,$(HANDOFF_FAULTS)/truncated.lib,$(HANDOFF_FAULTS)/truncated.log,$(lastword $(HANDOFF_CORNERS))) && \
