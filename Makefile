@@ -769,6 +769,7 @@ ci-flow:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) flow-checks
+	$(if $(filter 16,$(PART)),$(MAKE) check-spares-placed)
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
