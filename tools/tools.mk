@@ -29,6 +29,14 @@ define pad_models
 	} > $(1)
 endef
 
+# The 16-lane part's write buffer reads function_use[buffer_target] with a
+# 4-bit index into 10 entries, which the reference holds as x. With x free,
+# the checker proves the placed netlist only after a search of 1,258 to
+# 2,021 s for the relation that keeps the index below 10, so the part's job
+# takes every x of the reference as a value that serves. The unit proofs in
+# unit_proofs.mk then show, with x free, that no unit's ports ever see one.
+EQUIVALENCE_X = $(if $(filter 16,$(PART)),dont_care,free)
+
 # Writes the job for a netlist of the flow against the RTL. Scan is held off,
 # and test_mode is held low so that res_data shows the function and not the
 # end of a scan chain.
@@ -43,7 +51,7 @@ define equivalence_job
 	  echo "reset: {rst_n: 0}"; \
 	  echo "reset_cycles: 4"; \
 	  echo "unset_registers: chosen_after_reset"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: $(EQUIVALENCE_X)"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['core_clk', 'adc_a_clk', 'adc_b_clk', 'spi_sck']"; \
 	  echo "control_rule: off"; \
@@ -54,6 +62,15 @@ define equivalence_job
 	  echo "report_json: report.json"; \
 	  echo "log_file: equivalence.log"; \
 	} > $(1)
+endef
+
+# Runs the job in $(1) on the netlist in its in/ folder and fails unless the
+# exit code is $(2): 0 for equivalent, 1 for a difference shown at a pin.
+define equivalence_case
+	$(call equivalence_job,$(1)/job.yaml)
+	cd $$(realpath $(1)) && { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; echo $$? > status; }
+	@echo "$(notdir $(1)): exit $$(cat $(1)/status), $$(grep -o 'Verdict: [A-Z-]*' $(1)/run.log || echo 'no verdict')"
+	test "$$(cat $(1)/status)" = $(2)
 endef
 
 # TOOL CHECK
