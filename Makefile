@@ -26,10 +26,11 @@ FLOW := $(PART16_FLOW)
 override LANES := 16
 SETTINGS_SOURCE := flow/sarod16/settings.tcl
 SIM_TESTS := $(PART16_SRC)/tests
-# The proof of the part's placed netlist ran out of 900 s with three
-# sign-offs beside it (run 18), and of 1,800 s beside two (run 19), where
-# passing runs took 1,258 to 1,323 s. It gets 3,600 s.
-EQUIVALENCE_BUDGET ?= 3600
+# The proof of the part's placed netlist takes an x of the RTL as any value,
+# and its unit proofs show that no x reaches a unit's port. Beside the part's
+# sign-off it took 16 s, where the job with x free had taken 1,999 s, and it
+# refuted a wrong netlist in about 60 s. It gets 300 s.
+EQUIVALENCE_BUDGET ?= 300
 else ifeq ($(ECO),1)
 DESIGN := $(ECO_SRC)/design.json
 FLOW := flow
@@ -664,7 +665,7 @@ $(PICTURE): $(STAMPS)/picture
 # it runs in the real folder with the inputs one level down.
 equivalence: $(EQUIVALENCE_DIR)/passed
 
-$(EQUIVALENCE_DIR)/passed: $(STAMPS)/equivalence
+$(EQUIVALENCE_DIR)/passed: $(STAMPS)/equivalence $(EQUIVALENCE_UNITS)
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	$(REFERENCE) --top $(TOP) -G LANES=$(LANES) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
@@ -754,7 +755,7 @@ FAULT_DIR := $(BUILD)/faults
 # planned place and narrows the channel of lanes 0 to 7 past its share.
 CHECK_FAULTS_16 := $(if $(filter 16,$(LANES)),macro_moved:macro_places macro_moved:channel_share)
 
-check-faults: $(PNR_DIR)/3_place.def $(PLACED)
+check-faults: $(PNR_DIR)/3_place.def $(PLACED) $(if $(filter 16,$(PART)),check-equivalence-faults check-unit-proofs-bad)
 	rm -rf $(FAULT_DIR)
 	mkdir -p $(FAULT_DIR)
 	python3 tests/faults/macro_flipped.py $(PNR_DIR)/3_place.def $(FAULT_DIR)/macro_flipped.def
@@ -770,6 +771,29 @@ check-faults: $(PNR_DIR)/3_place.def $(PLACED)
 	SDC_FILES=$(FAULT_DIR)/unmatched.sdc PNR_DIR=$(FAULT_DIR) STAGE_INPUT=$(PLACED) \
 	  $(PLACE_ROUTE) $(FLOW)/checks.tcl > $(FAULT_DIR)/unmatched.log 2>&1 && { echo "unmatched: the check passed"; exit 1; }; \
 	  grep "^FAIL constraints_match" $(FAULT_DIR)/reports/3_place_checks.rpt
+
+# The part's proof is run on copies of the placed netlist. With 42 clusters
+# of spare cells, tied and with open outputs, it must pass. It must fail when
+# one spare drives a gate of the SPI slave, or when that gate is a NOR2.
+EQUIVALENCE_FAULT_DIR := $(BUILD)/equivalence-faults
+SPARE_CLUSTERS := 42
+
+.PHONY: check-equivalence-faults
+
+check-equivalence-faults: $(EQUIVALENCE_DIR)/passed
+	rm -rf $(EQUIVALENCE_FAULT_DIR)
+	for case in spares spare_drives_gate gate_swapped; do \
+	  mkdir -p $(EQUIVALENCE_FAULT_DIR)/$$case && cp -r $(EQUIVALENCE_DIR)/in $(EQUIVALENCE_FAULT_DIR)/$$case/in || exit 1; \
+	done
+	python3 tests/faults/netlist_spares.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_FAULT_DIR)/spares/in/netlist.v \
+	  --top $(TOP) --clusters $(SPARE_CLUSTERS)
+	python3 tests/faults/netlist_spares.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_FAULT_DIR)/spare_drives_gate/in/netlist.v \
+	  --top $(TOP) --clusters $(SPARE_CLUSTERS) --drive-unit u_core.u_spi
+	python3 tests/faults/netlist_gate_swapped.py $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_FAULT_DIR)/gate_swapped/in/netlist.v \
+	  --unit u_core.u_spi
+	$(call equivalence_case,$(EQUIVALENCE_FAULT_DIR)/spares,0)
+	$(call equivalence_case,$(EQUIVALENCE_FAULT_DIR)/spare_drives_gate,1)
+	$(call equivalence_case,$(EQUIVALENCE_FAULT_DIR)/gate_swapped,1)
 
 # RUN RECORDS
 # The worst setup and hold paths of each mode at sign-off, as a table for the
