@@ -287,6 +287,16 @@ kit's deck as sign-off runs it.
      - 0 (sign-off)
      - as 15
      - ff6c84a
+   * - `20 <20_sarod16_equivalence.rst>`_ 16-lane equivalence
+     - run 19's placed netlist of the part proved equal to its RTL in 16 s,
+       with unit proofs of its x, and spare cells added to a copy
+     - as 19
+     - as 19
+     - as 19
+     - as 19
+     - as 19
+     - as 19
+     - 6309c45
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the
