@@ -62,7 +62,7 @@ else
 SYNTH_DIR := $(BUILD)/synth-lanes$(LANES)
 endif
 PNR_DIR := $(BUILD)/pnr
-EQUIVALENCE_DIR := $(BUILD)/equivalence
+EQUIVALENCE_DIR := $(BUILD)/equivalence$(if $(EQUIVALENCE_ROUTED),-routed)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED := $(PNR_DIR)/3_place.odb
 PICTURE := doc/$(if $(filter 16,$(PART)),sarod16,sarod)_placed.png
@@ -129,10 +129,21 @@ $(STAMPS)/flow-checks: $(PLACED) $(FLOW_COMMON) $(FLOW)/checks.tcl $(CONSTRAINTS
 $(STAMPS)/picture: $(PNR_DIR)/3_place.def $(FLOW)/picture.tcl FORCE
 	$(call content_stamp,)
 
-EQUIVALENCE_NETLIST := $(PNR_DIR)/$(if $(filter 1,$(ECO)),6_final,3_place).v
+EQUIVALENCE_NETLIST := $(PNR_DIR)/$(if $(filter 1,$(ECO))$(EQUIVALENCE_ROUTED),6_final,3_place).v
 
-$(STAMPS)/equivalence: $(EQUIVALENCE_NETLIST) $(NETLIST) $(RTL) tools/tools.mk FORCE
+$(STAMPS)/equivalence$(if $(EQUIVALENCE_ROUTED),-routed): $(EQUIVALENCE_NETLIST) $(NETLIST) $(RTL) tools/tools.mk FORCE
 	$(call content_stamp,$(EQUIVALENCE_BUDGET))
+
+# The 16-lane part proves its placed netlist in CI, and its routed netlist
+# among the routed checks. Sign-off's own comparison of the routed netlist
+# leaves the lanes', fitter's and servo's product registers to random
+# cycles, so this proof is what covers them.
+ifeq ($(PART),16)
+.PHONY: equivalence-routed
+
+equivalence-routed: $(PNR_DIR)/6_final.v
+	$(MAKE) --no-print-directory EQUIVALENCE_ROUTED=1 equivalence
+endif
 
 # RELEASE 1.2 SOURCES
 # Release 1.1's RTL, bench, model, cases and design description are copied
@@ -630,7 +641,7 @@ ROUTED_CHECKS += equivalence check-eco-frozen check-eco-frozen-faults eco1-gds-d
                  check-register-map check-register-map-faults
 endif
 ifeq ($(PART),16)
-ROUTED_CHECKS += equivalence check-register-map check-register-map-faults mutant-proofs check-spares-routed \
+ROUTED_CHECKS += equivalence equivalence-routed check-register-map check-register-map-faults mutant-proofs check-spares-routed \
                  check-spares-faults
 endif
 
@@ -742,7 +753,7 @@ $(PICTURE): $(STAMPS)/picture
 # it runs in the real folder with the inputs one level down.
 equivalence: $(EQUIVALENCE_DIR)/passed
 
-$(EQUIVALENCE_DIR)/passed: $(STAMPS)/equivalence $(EQUIVALENCE_UNITS)
+$(EQUIVALENCE_DIR)/passed: $(STAMPS)/equivalence$(if $(EQUIVALENCE_ROUTED),-routed) $(EQUIVALENCE_UNITS)
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	$(REFERENCE) --top $(TOP) -G LANES=$(LANES) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \

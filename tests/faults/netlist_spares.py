@@ -33,7 +33,7 @@ INPUTS_PER_TIE = 16
 
 
 def cluster_text(number, clock):
-    prefix = f"spare_{number:02d}"
+    prefix = f"added_spare_{number:02d}"
     wires = [f"{prefix}_low{tie}" for tie in range(LOW_TIES)] + [f"{prefix}_high"]
     lines = [f" wire {wire};" for wire in wires]
     for tie in range(LOW_TIES):
@@ -87,12 +87,12 @@ def main():
         if not match:
             sys.exit(f"netlist_spares: no NAND2 in {args.drive_unit}")
         driven = match.group(1)
-        cell, count = re.subn(r"\.A\([^()]*\)", ".A(spare_00_nand2_0_out)", match.group(0))
+        cell, count = re.subn(r"\.A\([^()]*\)", ".A(added_spare_00_nand2_0_out)", match.group(0))
         if count != 1:
             sys.exit(f"netlist_spares: no pin A on {driven}")
         body = body[: match.start()] + cell + body[match.end():]
-        lines.insert(0, " wire spare_00_nand2_0_out;")
-        lines = [line.replace("spare_00_nand2_1_0 (", "spare_00_nand2_1_0 (.Y(spare_00_nand2_0_out), ") for line in lines]
+        lines.insert(0, " wire added_spare_00_nand2_0_out;")
+        lines = [line.replace("added_spare_00_nand2_1_0 (", "added_spare_00_nand2_1_0 (.Y(added_spare_00_nand2_0_out), ") for line in lines]
 
     # After the last declaration, so that every wire is declared before use
     declarations = list(re.finditer(r"^ *wire .*;\n", body, re.M))
@@ -104,7 +104,7 @@ def main():
         copy.write(text[: top.start()] + body + text[top.end():])
     cells = args.clusters * (sum(count for _, count, _ in CLUSTER) + LOW_TIES + 1)
     print(f"netlist_spares: {args.clusters} clusters, {cells} cells, flops clocked by {clock}"
-          + (f", {driven}.A driven by spare_00_nand2_0" if driven else ""))
+          + (f", {driven}.A driven by added_spare_00_nand2_0" if driven else ""))
 
 
 if __name__ == "__main__":
