@@ -1369,3 +1369,116 @@ fixed from here on: 584 rows (``core_rows_frozen`` in
 
 A later RTL change of the 16-lane part needs a reason from a report, a
 review finding or a failing test, named in its commit.
+
+16-lane base layers
+~~~~~~~~~~~~~~~~~~~
+
+From release 2.1 the 16-lane part carries spare cells, so that a later
+functional change can be made in the metal layers alone. Such a change must
+leave every base layer of the released layout as it is, fill included. The
+base layers are the kit's layers below Metal1 that make a mask or its fill,
+named as in the kit's KLayout layer table (``sg13g2.lyp``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS
+     - Use
+   * - ``NWell.drawing``
+     - 31/0
+     - n-well
+   * - ``PWell.drawing``
+     - 46/0
+     - p-well
+   * - ``PWell.block``
+     - 46/21
+     - p-well block
+   * - ``nBuLay.drawing``
+     - 32/0
+     - n buried layer
+   * - ``nBuLay.block``
+     - 32/21
+     - n buried layer block
+   * - ``ThickGateOx.drawing``
+     - 44/0
+     - thick gate oxide (pad cells)
+   * - ``Activ.drawing``
+     - 1/0
+     - active area
+   * - ``Activ.filler``
+     - 1/22
+     - active fill
+   * - ``GatPoly.drawing``
+     - 5/0
+     - gate poly
+   * - ``GatPoly.filler``
+     - 5/22
+     - poly fill
+   * - ``PolyRes.drawing``
+     - 128/0
+     - resistor poly
+   * - ``pSD.drawing``
+     - 14/0
+     - p+ implant
+   * - ``nSD.drawing``
+     - 7/0
+     - n+ implant
+   * - ``nSD.block``
+     - 7/21
+     - n+ implant block
+   * - ``EXTBlock.drawing``
+     - 111/0
+     - implant block of resistors (pad cells)
+   * - ``SalBlock.drawing``
+     - 28/0
+     - silicide block (pad cells)
+   * - ``Cont.drawing``
+     - 6/0
+     - contact
+
+This table is the one list. ``scripts/base_layers.py`` reads it from here
+and fails when the section or a row of it cannot be read.
+
+The front-end fill (``Activ.filler`` and ``GatPoly.filler``) is a tiling
+with a fixed origin over the free area of the streamed DEF, drawn by
+``fill_active.py``, so the same DEF gives the same fill. For the part,
+``flow/sarod16`` holds copies of ``stream_gds.py`` and ``fill_active.py``
+that differ from the 8-lane part's only in writing the GDS without dates.
+Streamed and filled twice from release 2.0's final DEF, the 8-lane scripts
+gave files that differed only in the dates of the library and of each
+cell. The part's copies gave the same ``stream.gds`` and ``active.gds``
+byte for byte in three runs, equal to run 19's once its dates were cleared.
+
+The base-layer record gives, for every layer of the table, the flat shape
+count and a SHA-256 digest of the final GDS, and a digest of the placed
+components of the final DEF (name, cell, x, y and orientation in DEF units,
+sorted by name). A layer's digest is built from the bottom of the hierarchy
+up. A cell's digest covers its own shapes on the layer, as normalized
+polygons, and every placement of a cell below it that holds shapes on the
+layer, as that cell's digest with the transformation. Both lists are sorted
+before they are hashed, so cell names and the order in which the GDS was
+written do not enter, and any change of a shape or of a placement changes
+the top cell's digest. A copy with the same masks in another hierarchy (a
+flattened one, say) gives other digests. The comparison can therefore fail
+on such a copy, but it never passes a changed base layer. On a copy of
+run 19's layout (release 2.0), with other jobs on the machine, a record
+took 26 to 45 s and the faults target 3.5 minutes.
+
+- ``make PART=16 base-layer-record`` writes ``runs/sarod16_base_layers.txt``
+  from the build's layout. The record of release 2.1's signed-off layout is
+  committed, and its first line names the generator, the layout and the
+  commit.
+- ``make PART=16 check-base-layers`` makes the record again from the
+  build's layout and fails on any line that differs from the committed
+  one, on a missing record and on a missing or unreadable line. A later
+  metal-only change runs it first on its rebuilt start, before any edit,
+  so that a cell that another tool version placed elsewhere is found
+  before the change is made on it. It is not a routed check, because the
+  committed record exists only from release 2.1 on.
+- ``make PART=16 check-base-layers-faults`` shows that the comparison
+  fails on a DEF with one cell moved, a GDS with one cell moved, a GDS
+  with one ``Activ.drawing`` shape moved, a record without a layer's line
+  and a record with a line cut short, and that it passes on a copy of
+  the GDS with every cell renamed and written in another order. It is
+  one of the part's routed checks at sign-off.
