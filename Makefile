@@ -630,7 +630,7 @@ ROUTED_CHECKS += equivalence check-eco-frozen check-eco-frozen-faults eco1-gds-d
 endif
 ifeq ($(PART),16)
 ROUTED_CHECKS += equivalence check-register-map check-register-map-faults mutant-proofs check-spares-routed \
-                 check-spares-faults
+                 check-spares-faults check-base-layers-faults
 endif
 
 # Release 1.2 and the 16-lane part are also held to the release bars, in a
@@ -696,6 +696,80 @@ check-gds-keepout: $(GDS) $(PNR_DIR)/6_final.def
 
 sim-checks-routed: $(PNR_DIR)/6_final.v
 	$(MAKE) sim-checks SCAN_NETLIST=$(PNR_DIR)/6_final.v
+
+# BASE LAYERS
+# The 16-lane part's record holds a digest of each base layer of the final
+# GDS, as the plan's table lists them, and of the placed components of the
+# final DEF. Release 2.1 commits the record of its signed-off layout.
+# check-base-layers compares the build's layout with that record, so it is
+# not a routed check: a later metal-only change runs it first on its rebuilt
+# start, before any edit, and then on its own layout. The faults target runs
+# the comparison on copies of the build's layout and is a routed check.
+ifeq ($(PART),16)
+BASE_LAYER_RECORD := runs/sarod16_base_layers.txt
+BASE_LAYER_DIR := $(BUILD)/base_layers
+BASE_LAYER_FAULTS := $(BASE_LAYER_DIR)/faults
+BASE_LAYERS = $(or $(PYTHON_EXE),python3) scripts/base_layers.py
+BASE_LAYER_INPUTS := $(GDS) $(PNR_DIR)/6_final.def scripts/base_layers.py doc/plan.rst
+
+.PHONY: base-layer-record check-base-layers check-base-layers-faults
+
+base-layer-record: $(BASE_LAYER_INPUTS)
+	$(BASE_LAYERS) record --plan doc/plan.rst --gds $(GDS) --def $(PNR_DIR)/6_final.def --out $(BASE_LAYER_RECORD)
+
+check-base-layers: $(BASE_LAYER_INPUTS)
+	@mkdir -p $(BASE_LAYER_DIR)
+	rm -f $(BASE_LAYER_DIR)/rebuilt.txt
+	$(BASE_LAYERS) record --plan doc/plan.rst --gds $(GDS) --def $(PNR_DIR)/6_final.def --out $(BASE_LAYER_DIR)/rebuilt.txt
+	$(BASE_LAYERS) compare --plan doc/plan.rst --expected $(BASE_LAYER_RECORD) --actual $(BASE_LAYER_DIR)/rebuilt.txt
+
+# $(1) is the case, $(2) the GDS and $(3) the DEF. The record of the case
+# is compared with that of the build's layout, and the log is left in the
+# case's .txt file.
+define base_layer_case
+	$(BASE_LAYERS) record --plan doc/plan.rst --gds $(2) --def $(3) --out $(BASE_LAYER_FAULTS)/$(1)_record.txt
+	$(BASE_LAYERS) compare --plan doc/plan.rst --expected $(BASE_LAYER_FAULTS)/layout_record.txt \
+	  --actual $(BASE_LAYER_FAULTS)/$(1)_record.txt > $(BASE_LAYER_FAULTS)/$(1).txt
+endef
+
+check-base-layers-faults: $(BASE_LAYER_INPUTS) tests/faults/base_layer_faults.py
+	rm -rf $(BASE_LAYER_FAULTS)
+	mkdir -p $(BASE_LAYER_FAULTS)
+	$(BASE_LAYERS) record --plan doc/plan.rst --gds $(GDS) --def $(PNR_DIR)/6_final.def \
+	  --out $(BASE_LAYER_FAULTS)/layout_record.txt
+	$(or $(PYTHON_EXE),python3) tests/faults/base_layer_faults.py $(GDS) $(PNR_DIR)/6_final.def $(BASE_LAYER_FAULTS)
+	$(call base_layer_case,renamed,$(BASE_LAYER_FAULTS)/renamed.gds,$(PNR_DIR)/6_final.def) || \
+	  { cat $(BASE_LAYER_FAULTS)/renamed.txt; exit 1; }
+	grep '^PASS base_layers' $(BASE_LAYER_FAULTS)/renamed.txt
+	$(call base_layer_case,def_cell_moved,$(GDS),$(BASE_LAYER_FAULTS)/cell_moved.def) && \
+	  { echo "def_cell_moved: the check passed"; exit 1; }; \
+	  grep -A1 '^FAIL base_layers: 1 lines' $(BASE_LAYER_FAULTS)/def_cell_moved.txt && \
+	  grep -q '^  components: expected' $(BASE_LAYER_FAULTS)/def_cell_moved.txt
+	$(call base_layer_case,gds_cell_moved,$(BASE_LAYER_FAULTS)/cell_moved.gds,$(PNR_DIR)/6_final.def) && \
+	  { echo "gds_cell_moved: the check passed"; exit 1; }; \
+	  grep '^FAIL base_layers' $(BASE_LAYER_FAULTS)/gds_cell_moved.txt && \
+	  grep -q '^  Activ.drawing: expected' $(BASE_LAYER_FAULTS)/gds_cell_moved.txt && \
+	  grep -q '^  GatPoly.drawing: expected' $(BASE_LAYER_FAULTS)/gds_cell_moved.txt
+	$(call base_layer_case,shape_moved,$(BASE_LAYER_FAULTS)/shape_moved.gds,$(PNR_DIR)/6_final.def) && \
+	  { echo "shape_moved: the check passed"; exit 1; }; \
+	  grep -A1 '^FAIL base_layers: 1 lines' $(BASE_LAYER_FAULTS)/shape_moved.txt && \
+	  grep -q '^  Activ.drawing: expected' $(BASE_LAYER_FAULTS)/shape_moved.txt
+	grep -v '^layer Cont.drawing ' $(BASE_LAYER_FAULTS)/layout_record.txt > $(BASE_LAYER_FAULTS)/layer_missing_record.txt
+	$(BASE_LAYERS) compare --plan doc/plan.rst --expected $(BASE_LAYER_FAULTS)/layer_missing_record.txt \
+	  --actual $(BASE_LAYER_FAULTS)/layout_record.txt > $(BASE_LAYER_FAULTS)/layer_missing.txt && \
+	  { echo "layer_missing: the check passed"; exit 1; }; \
+	  grep "^FAIL base_layers: .*no line for \['Cont.drawing'\]" $(BASE_LAYER_FAULTS)/layer_missing.txt
+	sed '/^layer GatPoly.filler /s/ sha256 .*//' $(BASE_LAYER_FAULTS)/layout_record.txt > $(BASE_LAYER_FAULTS)/line_cut_record.txt
+	$(BASE_LAYERS) compare --plan doc/plan.rst --expected $(BASE_LAYER_FAULTS)/line_cut_record.txt \
+	  --actual $(BASE_LAYER_FAULTS)/layout_record.txt > $(BASE_LAYER_FAULTS)/line_cut.txt && \
+	  { echo "line_cut: the check passed"; exit 1; }; \
+	  grep "^FAIL base_layers: .*unreadable line 'layer GatPoly.filler 5/22 shapes [0-9]*'" $(BASE_LAYER_FAULTS)/line_cut.txt
+	$(BASE_LAYERS) compare --plan doc/plan.rst --expected $(BASE_LAYER_FAULTS)/absent_record.txt \
+	  --actual $(BASE_LAYER_FAULTS)/layout_record.txt > $(BASE_LAYER_FAULTS)/no_record.txt && \
+	  { echo "no_record: the check passed"; exit 1; }; \
+	  grep '^FAIL base_layers: no record' $(BASE_LAYER_FAULTS)/no_record.txt
+	@echo "check-base-layers-faults: the comparison failed on every bad copy and passed on the renamed one"
+endif
 
 # ROUTED PICTURE
 routed-picture: $(ROUTED_PICTURE)
