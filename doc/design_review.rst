@@ -287,3 +287,81 @@ plan names a ``capture`` mode that the specification lacks. The
 constraints and sign-off already time scan capture as a mode of its own
 beside ``func`` and ``shift`` (row S2), and the 16-lane part keeps all
 three.
+
+Spare cells of the 16-lane part
+-------------------------------
+
+The plan's section on the spare cells of release 2.1 was reviewed by
+working cases through it. Its five faults are rows S1 to S5 below. They
+are numbered as in that review and are not the S rows of the first table.
+The review also turned the spare flops into scan flops with their scan
+pins tied, and left the places to the signed-off database with the rule
+in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - On a 350 um grid alone, no origin (1,225 tried in 10 um steps)
+       put a cluster in both 60 um ring channels, which lie 751 um apart.
+       A read register in the middle of a ring channel was then at best
+       574 um from a cluster, against the 400 um rule.
+     - high
+     - Two clusters in every macro channel, at its quarter points. The
+       grid, from a stated origin, covers the strips and the rest. The
+       400 um rule is measured over every placed flop.
+     - the placement script, which stops on a flop out of reach; the
+       spare-plan check on the placed and the routed design, with its bad
+       inputs
+   * - S2
+     - A cluster had 45 tied inputs and two tie cells at 16 inputs each,
+       so either every cluster broke the fan-out rule or 13 inputs went to
+       rails.
+     - high
+     - Three ``tielo`` and one ``tiehi`` a cluster, 49 inputs in all (47
+       low, 2 high).
+     - spare-plan check of tie fan-out and polarity per cluster, with a
+       tie driving 17 inputs as its bad input
+   * - S3
+     - A used spare flop clocked from the nearest leaf net could land
+       behind a unit's clock gate (the fitter's is open about 27 of 186
+       cycles) and lose a write outside those cycles, while scan shift,
+       with the gate held open, still passed. Near the ring macros the
+       nearest leaf is an SRAM's early clock net, and a one-gate path from
+       it fails hold at the fast corner with no delay cell to mend it.
+     - high
+     - Spare flops are sinks of the ungated core clock, placed and
+       balanced by the tree builder, and a change makes its enable with a
+       spare mux. Each cluster has two delay cells. The spare-cell list
+       gives each cluster's clock leaf and insertion per corner.
+     - clock check with the spare flops among the sinks; spare-plan check
+       that every spare flop hangs on an ungated leaf, with a flop behind
+       a clock gate as its bad input
+   * - S4
+     - A later metal-only change would be compared with a rebuild of
+       release 2.1 rather than with the signed-off layout, so a tool
+       update that legalized a few cells differently would pass and still
+       differ from the released base layers.
+     - high
+     - A generated record of the signed-off layout (a digest per base
+       layer of the GDS and of the placed-instance list) is committed at
+       release 2.1. A later change first compares its rebuilt start with
+       it.
+     - base-layer record check, failing on a layout with one cell moved
+   * - S5
+     - A spare flop with its clock tied low would leave 50 unclocked clock
+       pins and 50 unconstrained endpoints. The flow fails on any
+       unconstrained endpoint, so the first stage after the spares would
+       fail, and CI with it.
+     - medium
+     - The spare flops are clocked (S3). The timer takes every tied pin
+       as a constant, so the flow's endpoint check reports no spare pin
+       and needs no exclusion. No timing exception names a spare.
+     - flow's unconstrained-endpoint check, seen to fail on an undriven
+       register pin (``make PART=16 check-faults``)

@@ -1370,14 +1370,111 @@ fixed from here on: 584 rows (``core_rows_frozen`` in
 A later RTL change of the 16-lane part needs a reason from a report, a
 review finding or a failing test, named in its commit.
 
+Spare cells of the 16-lane part (release 2.1)
+---------------------------------------------
+
+From release 2.1 the 16-lane part carries clusters of spare cells, so that
+a later functional change can be made in the metal layers alone. The RTL,
+limits, outline, pads, macro places and clock plan stay as frozen above.
+Release 2.0 is built from its own commit (10de8ff).
+
+A cluster holds the cells that small fixes use. The mix is set in
+``spare_mix`` in ``flow/sarod16/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - a new state bit with the core reset, able to join a scan chain
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 4 each
+     - gating and decode
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 2 each
+     - complex gates for a compare
+   * - ``sg13g2_mux2_1``
+     - 2
+     - a select, or the enable of a spare flop
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a controlled inversion or a compare bit
+   * - ``sg13g2_inv_2``
+     - 2
+     - polarity
+   * - ``sg13g2_buf_4``
+     - 1
+     - a longer ECO net
+   * - ``sg13g2_dlygate4sd3_1``
+     - 2
+     - hold repair of a changed path
+   * - ``sg13g2_tielo``
+     - 3
+     - low ties, at most 16 inputs each
+   * - ``sg13g2_tiehi``
+     - 1
+     - the flops' ``RESET_B``
+
+The table adds up to 26 cells, 374 um2 and 49 tied inputs (47 low, 2
+high). The first count of 28 cells for this mix was a sum error. The area
+and the tied inputs were always those of these 26.
+
+Places
+~~~~~~
+
+- Each macro channel holds two clusters, at one quarter and three
+  quarters of its length, on the channel's centre line. The channels are
+  the two correlator channels between facing template macros, the fitter
+  channel under the fit-constants macro down to the core's south edge, and
+  the two 60 um ring channels.
+- The rest of the core gets a cluster at every point of a 350 um grid
+  whose footprint (three rows of about 34 um) clears the macros with their
+  halos, the keep-out and the port registers' regions. The grid starts
+  45 um east and 50 um north of the core's lower-left corner. That origin
+  was chosen on release 2.0's placement, where it left the farthest
+  flip-flop 383.8 um from a cluster. The placer gives the same flop places
+  with the spares, since they are made after global placement.
+- That gives 10 channel clusters and 29 grid clusters, 39 in all, with
+  1,014 cells and about 14,600 um2, more than the 25 to 30 clusters first
+  estimated.
+- Every flip-flop must lie within 400 um (Manhattan) of a cluster's centre.
+  The placement script stops if one does not.
+
+Connection
+~~~~~~~~~~
+
+- Every spare input is tied by a metal wire to a tie cell of its own
+  cluster, never to a rail. Low inputs fill the three low ties in turn,
+  giving 16, 16 and 15 loads.
+- The spare flops' clock pins are on the core clock's root net when the
+  spares are made, so the tree builder places them on the ungated branch
+  that their place falls in and balances them with the other sinks. D,
+  ``SCD`` and ``SCE`` are tied low and ``RESET_B`` high.
+- Outputs drive nothing. The spare gates and their tie nets are
+  dont_touch, so repair neither uses nor removes them. The flops are not,
+  because the tree builder stops on a dont_touch flop.
+- The place stage records each spare's place and pins, and every later
+  stage reads its input against that record. A spare that was removed,
+  connected to design logic, no longer dont_touch, or moved more than
+  20 um stops the flow.
+- The timer sees every tied pin as a constant, so the flow's check for
+  unconstrained endpoints reports no spare pin and needs no exclusion.
+  That check still fails on a register whose data pin is left undriven
+  (``make PART=16 check-faults``). No timing exception names a spare.
+- The spares are not in the RTL. Their own stuck-at faults are
+  untestable, since every input is tied and no output is observed, and the
+  RTL coverage figures do not count them.
+
 16-lane base layers
 ~~~~~~~~~~~~~~~~~~~
 
-From release 2.1 the 16-lane part carries spare cells, so that a later
-functional change can be made in the metal layers alone. Such a change must
-leave every base layer of the released layout as it is, fill included. The
-base layers are the kit's layers below Metal1 that make a mask or its fill,
-named as in the kit's KLayout layer table (``sg13g2.lyp``):
+A later metal-only change must leave every base layer of the released
+layout as it is, fill included. The base layers are the kit's layers below
+Metal1 that make a mask or its fill, named as in the kit's KLayout layer
+table (``sg13g2.lyp``):
 
 .. list-table::
    :header-rows: 1

@@ -21,20 +21,20 @@ sarod16,bench_bunch_cycles,186
 sarod16,bench_loop_cycles,90.7
 sarod16,bench_sustained_end_ns,2.40206e+06
 sarod16,bench_sustained_start_ns,2.29202e+06
-sarod16,cell_area_um2,982418
+sarod16,cell_area_um2,996737
 sarod16,core_area_um2,4.87314e+06
 sarod16,die_area_um2,8.60836e+06
 sarod16,excepted_endpoints,15694
 sarod16,exceptions,15
-sarod16,hold_slack_ns,0.074283
+sarod16,hold_slack_ns,0.097879
 sarod16,max_delays_ns,10
 sarod16,multicycles,1
 sarod16,period_ns,10
-sarod16,power_mw,21.3399
-sarod16,setup_slack_ns,0.791336
+sarod16,power_mw,21.656
+sarod16,setup_slack_ns,0.654074
 sarod16,synth_cells,47467
 sarod16,timed_endpoints,57365
-sarod16,wire_length_um,4.3009e+06
+sarod16,wire_length_um,4.2619e+06
 sarod_eco1,bench_bunch_cycles,250
 sarod_eco1,bench_loop_cycles,154.7
 sarod_eco1,bench_sustained_end_ns,2.45808e+06
