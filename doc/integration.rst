@@ -1035,13 +1035,34 @@ read each back, and each read-back failed on its bad copy
 (``check-handoff-faults``). In run 19 ``make handoff`` then listed the 15
 views of each part in its manifest, at commit ff6c84a with a clean tree.
 
+From release 2.1 the part's views also hold ``spare_cells.txt``, a list
+generated from the signed-off layout. For every spare cell it gives the
+cell, its place and orientation in the DEF, and its cluster. For every
+spare flop it gives the cluster's centre, the clock leaf net and the core
+clock's insertion at the flop at the three corners (2.30 to 2.63 ns slow,
+1.46 to 1.65 ns typical and 0.98 to 1.09 ns fast in run 21). The list is
+read back against the routed DEF, and a copy that lacks a cell or names
+one wrongly must fail. A metal-only change picks its cells from this list.
+
+The base layers of the part (wells, implants, active, poly, contacts and
+their fill, listed in *Sarod-BPM plan*, section 16-lane base layers) must
+stay as released through a metal-only change. ``make PART=16
+base-layer-record`` writes a digest of each base layer of the final GDS
+and of the placed-instance list to ``runs/sarod16_base_layers.txt``, and
+``make PART=16 check-base-layers`` compares a rebuilt layout with it. The
+record of release 2.1 is committed with the release run. A later change
+runs that comparison on its rebuilt start before any edit. Revisions are
+compared by these digests rather than by the GDS checksum, because the
+metal fill and the kit's top-metal filler write dates into the GDS.
+
 Open on the 16-lane part
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing of the part stands in ``signoff/pending``. Its release bars
 (``signoff run signoff/sarod16.toml --release``) passed in run 19.
-The proof of the placed netlist against the RTL takes 20 to 35 minutes
-and needed a second try in both release runs; it passed each time. The
+The proof of the placed netlist against the RTL took 20 to 35 minutes in
+runs 18 and 19. Since run 20 it takes an x of the RTL as any value, backed
+by proofs of each unit that holds an x, and ends in under a minute. The
 timing models cover the ``func`` mode only, as on the 8-lane part. None of
 this changes the pins or the package.
 
@@ -1058,8 +1079,13 @@ next state of a register bit that takes a multiplier's product:
 - in the servo, bits 4 to 13 of ``proportional`` and 4 to 10 of
   ``integral`` (17 points)
 
-No project proof covers these points in the routed netlist that the
-check compares. The part's proof ``make PART=16 equivalence`` takes the
+Up to run 20 no project proof covered these points in the routed netlist
+that the check compares, as the rest of this section says. From run 21
+the part's routed checks also prove the routed netlist (``6_final.v``)
+against the RTL (``make PART=16 equivalence-routed``, EQUIVALENT in run
+21, where sign-off's note named 848 points), so a difference in those
+registers that reaches a pin or an SRAM input is ruled out in the routed
+netlist too. The part's proof ``make PART=16 equivalence`` takes the
 placed netlist (``3_place.v``). From reset, with ``scan_en`` and
 ``test_mode`` at 0, it proves that netlist's 21 outputs and 2,840 SRAM
 input pins equal to those of the reference netlist that synthesis writes

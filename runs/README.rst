@@ -297,6 +297,16 @@ kit's deck as sign-off runs it.
      - as 19
      - as 19
      - 6309c45
+   * - `21 <21_sarod16_spares.rst>`_ 16-lane spare cells
+     - the part with 39 spare clusters placed, routed and signed off in a
+       development build, release bars after it
+     - +0.654 (16 lanes, sign-off)
+     - 0.00
+     - +0.098 (16 lanes, sign-off)
+     - not read
+     - 0 (sign-off)
+     - 996,737 (sign-off's cell area)
+     - 9f8011e
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the

@@ -21,44 +21,44 @@ SRAM clock pins
      - fast (ns)
    * - ``u_core.u_mem.g_wide.u_tpl2.u_sram/A_CLK``
      - ``core_clk``
-     - 2.299
-     - 0.976
+     - 2.223
+     - 0.955
    * - ``u_core.u_mem.g_wide.u_tpl3.u_sram/A_CLK``
      - ``core_clk``
-     - 2.315
-     - 0.997
+     - 2.243
+     - 0.974
    * - ``u_core.u_mem.u_fit.u_sram/A_CLK``
      - ``core_clk``
-     - 2.204
-     - 0.933
+     - 2.217
+     - 0.937
    * - ``u_core.u_mem.u_res.u_sram/A_CLK``
      - ``core_clk``
-     - 2.205
-     - 0.950
+     - 2.169
+     - 0.935
    * - ``u_core.u_mem.u_ring0.u_sram/A_CLK``
      - ``core_clk``
-     - 2.292
-     - 0.999
+     - 2.221
+     - 0.946
    * - ``u_core.u_mem.u_ring1.u_sram/A_CLK``
      - ``core_clk``
-     - 2.293
-     - 0.999
+     - 2.220
+     - 0.945
    * - ``u_core.u_mem.u_ring2.u_sram/A_CLK``
      - ``core_clk``
-     - 2.214
-     - 0.952
+     - 2.131
+     - 0.919
    * - ``u_core.u_mem.u_ring3.u_sram/A_CLK``
      - ``core_clk``
-     - 2.232
-     - 0.958
+     - 2.136
+     - 0.921
    * - ``u_core.u_mem.u_tpl0.u_sram/A_CLK``
      - ``core_clk``
-     - 2.359
-     - 1.005
+     - 2.310
+     - 0.986
    * - ``u_core.u_mem.u_tpl1.u_sram/A_CLK``
      - ``core_clk``
-     - 2.454
-     - 1.086
+     - 2.350
+     - 1.044
 
 Domains
 -------
@@ -76,10 +76,10 @@ Domains
    * - ``core_clk``
      - rise
      - slow
-     - 6934
-     - 2.204
-     - 2.644
-     - 0.441
+     - 7012
+     - 2.131
+     - 2.640
+     - 0.509
    * - ``core_clk``
      - fall
      - slow
@@ -91,86 +91,86 @@ Domains
      - rise
      - slow
      - 228
-     - 1.630
-     - 1.791
-     - 0.161
+     - 1.613
+     - 1.756
+     - 0.143
    * - ``adc_a_clk``
      - fall
      - slow
      - 12
-     - 2.293
-     - 2.305
-     - 0.011
+     - 2.259
+     - 2.262
+     - 0.003
    * - ``adc_b_clk``
      - rise
      - slow
      - 228
-     - 1.931
-     - 2.069
-     - 0.138
+     - 1.858
+     - 1.993
+     - 0.135
    * - ``adc_b_clk``
      - fall
      - slow
      - 12
-     - 2.543
-     - 2.544
+     - 2.470
+     - 2.471
      - 0.001
    * - ``spi_sck``
      - rise
      - slow
      - 109
-     - 1.465
-     - 1.515
+     - 1.326
+     - 1.377
      - 0.051
    * - ``core_clk``
      - rise
      - fast
-     - 6934
-     - 0.933
-     - 1.131
-     - 0.198
+     - 7012
+     - 0.919
+     - 1.111
+     - 0.192
    * - ``core_clk``
      - fall
      - fast
      - 4
-     - 1.272
-     - 1.272
+     - 1.292
+     - 1.292
      - 0.000
    * - ``adc_a_clk``
      - rise
      - fast
      - 228
-     - 0.658
-     - 0.726
-     - 0.069
+     - 0.671
+     - 0.721
+     - 0.050
    * - ``adc_a_clk``
      - fall
      - fast
      - 12
-     - 0.944
      - 0.950
-     - 0.006
+     - 0.952
+     - 0.002
    * - ``adc_b_clk``
      - rise
      - fast
      - 228
-     - 0.774
-     - 0.836
-     - 0.062
+     - 0.736
+     - 0.796
+     - 0.060
    * - ``adc_b_clk``
      - fall
      - fast
      - 12
-     - 1.048
-     - 1.049
+     - 1.005
+     - 1.006
      - 0.001
    * - ``spi_sck``
      - rise
      - fast
      - 109
-     - 0.672
-     - 0.694
-     - 0.022
+     - 0.581
+     - 0.604
+     - 0.023
 
 Forwarded ports
 ---------------
@@ -191,20 +191,20 @@ falls).
    * - ``res_clk``
      - slow
      - 9
-     - 7.042 to 8.177
-     - -0.902 to +0.187
+     - 6.965 to 8.098
+     - -0.863 to +0.188
    * - ``phase_clk``
      - slow
      - 9
-     - 6.898 to 8.074
-     - -0.749 to +0.446
+     - 6.921 to 8.101
+     - -0.742 to +0.447
    * - ``res_clk``
      - fast
      - 9
-     - 2.747 to 3.437
-     - -0.471 to +0.207
+     - 2.714 to 3.402
+     - -0.453 to +0.209
    * - ``phase_clk``
      - fast
      - 9
-     - 2.680 to 3.386
-     - -0.416 to +0.299
+     - 2.685 to 3.393
+     - -0.412 to +0.297

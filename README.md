@@ -33,6 +33,13 @@ their release bars, and `make handoff` built both parts' views.
 [Sarod-BPM releases][releases] gives every release with its commit and
 run.
 
+Release 2.1 is under way on main and is not yet released. The 16-lane
+part now carries 39 clusters of spare cells (1,014 cells) for a later
+metal-only change, and its layout with them gave SIGNOFF PASS with every
+project check in development run [21][r21] (see below). The unattended
+release run, which makes the committed base-layer record, is still to be
+made.
+
 Sign-off is the installed command `signoff`, configured in `signoff/`. A
 configuration is signed off only when it gives SIGNOFF PASS. The project
 also needs Verilator, OpenROAD, Yosys and KLayout, the IHP SG13G2 PDK in
@@ -114,10 +121,14 @@ done, and said so in the records:
   estimate.
 - The timing models cover the `func` mode only, and the pad list takes
   the package pins of each side as evenly spaced.
-- The hand-off SDC of releases 1.1 and 1.2 names the slow library in the
-  cell patterns of the scan flops' SCD cut, so at the typical and fast
-  corners those checks come back into the timing models (366 arcs against
-  334, run 18). The releases' hand-off commands are kept as they were.
+- Release 1.1's hand-off SDC keeps the router's library names in the
+  scan flops' SCD cut. Release 1.2's now takes those cells from any
+  library and is read back at the fast corner, so its three timing models
+  have 334 arcs each, where run 19's typical and fast ones had 366. Its
+  layout, netlist and sign-off record are unchanged. The views have been
+  rebuilt only in a development build (commit 1bd1f51), not yet by a
+  release run ([integration notes](doc/integration.rst), section Scan flop
+  checks in the timing models).
 - In release 1.1's bench eight read-only registers are never written.
   Release 1.2's limits run writes every read-only register.
 
@@ -161,6 +172,33 @@ SIGNOFF PASS with 30 checks in both runs.
 | release bars (`--release`) | SIGNOFF PASS | SIGNOFF PASS, 31 checks, its record compared | [19][r19] |
 | board-facing ports, worst slack in `func` | reported | setup +3.413 ns (`adc_b_data[5]`), hold +0.397 ns (`spi_mosi`), each port in the integration notes | [19][r19] |
 
+### Release 2.1 so far: spare cells
+
+Main builds the part with 39 clusters of spare cells: two at the quarter
+points of each macro channel and the rest on a 350 um grid, 26 cells each
+([Sarod-BPM plan](doc/plan.rst), section Spare cells of the 16-lane part).
+Run 21 signed the layout with spares off at commit 9f8011e in a
+development build (not the release run).
+
+| Target | Limit | Run 21 (release 2.0 in brackets) |
+|---|---|---|
+| sign-off, `signoff/sarod16.toml` | SIGNOFF PASS | SIGNOFF PASS, 30 checks |
+| setup, all modes and corners | 10 ns | +0.654 ns (+0.791) |
+| hold, all modes and corners | not negative | +0.098 ns (+0.074) |
+| core clock insertion, with the spare flops | 3.5 ns | 2.13 to 2.64 ns slow, 0.92 to 1.11 ns fast |
+| skew with the 10 SRAM pins and the spare flops | 0.6 ns | 0.509 ns slow, 0.192 ns fast |
+| hold buffers | under 8% | 1.30% |
+| static IR drop | 3% | 0.263% |
+| worst SRAM input slew margin | inside the limit | 29.1% |
+| every flop within 400 um of a cluster | 400 um | 382.1 um |
+| cost of the spares | reported | 1,014 cells, 14,319 um2 (1.46%), 0.32 mW |
+| DRC, LVS, antennas, bench cycles 186 and 116 | clean, met | clean, 186 and 90.7 |
+
+Every project check of the routed design passed, with the new spare-plan
+check, the base-layer record's fault cases and a proof of the routed
+netlist against the RTL. The proof of the placed netlist now ends in under
+a minute (run [20][r20]).
+
 Closed:
 
 - its plan section, the interface differences and review rows E1 to E3,
@@ -179,13 +217,16 @@ Closed:
 
 Open:
 
-- The proof of the placed netlist takes 20 to 35 minutes, and under load
-  it ran out of its budget in both release runs. With 3,600 s it passed
-  at 2,021 s with two sign-offs beside it. A `make signoff` whose proof
-  gives no answer stops before the part's release bars.
+- The release run of release 2.1 has not been made: one `make signoff`
+  from a clean checkout, which builds the part with its spares, runs the
+  mutant proofs among its checks and then the release bars, followed by
+  `make handoff` and the committed base-layer record. Until then the
+  spares stand on run 21 alone.
 - The three mutant survivors are decided by proofs under the interface's
   SPI timing, not caught by the bench. Sign-off's draw still counts them
-  as survivors, and the proofs are not part of `make signoff`.
+  as survivors. The proofs now run among the part's routed checks in
+  `make signoff` (20 minutes in run 21).
+- The spare plan gives 39 clusters where 25 to 30 were first estimated.
 - The part's timing models cover the `func` mode only.
 - The placer leaves the lanes free. About half of channel 0's own cells
   and a fifth of channel 1's stand inside their channel.
@@ -258,3 +299,5 @@ and from then on main builds the part with them.
 [r16]: runs/16_sarod16_first_signoff.rst
 [r18]: runs/18_release_2_0.rst
 [r19]: runs/19_release_2_0_clean.rst
+[r20]: runs/20_sarod16_equivalence.rst
+[r21]: runs/21_sarod16_spares.rst
