@@ -248,7 +248,10 @@ kept, so CI takes about 35 minutes rather than 20 ([Runs][runs]).
 command and the project's checks on each layout, and then the release bars
 on release 1.2 and on the 16-lane part. In run 19 it took 252 minutes from
 an empty build folder, on 8 threads for the 8-lane part and 7 for the
-16-lane part.
+16-lane part. Since then the part's routed checks also run its mutant
+proofs (20 minutes in run 21) and a proof of its routed netlist (about 2
+minutes), and its proof of the placed netlist takes under a minute rather
+than 20 to 35.
 
 `make handoff` then writes the hand-off views of release 1.2 under
 `build/eco1/handoff/` and those of the 16-lane part, named
