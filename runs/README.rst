@@ -321,6 +321,12 @@ minutes in, its bench and coverage 20 minutes in, and its mutant check,
 which follows them, ran on after both. Every check is kept, so CI takes
 about 35 minutes rather than the 20 aimed at.
 
+At 582f61e (release 2.1's spare cells, run 21) CI passed in 2,229 s from
+a clean clone, with the part's release bars on 8 threads beside it. The
+part's flow to placement with its proofs and fault cases was done well
+before its sign-off checks, which ended with the bench at 2,188 s
+(coverage 1,194 s, mutants 1,807 s). Those checks now set CI's length.
+
 ``make signoff`` (outside CI) builds from the synthesized netlist through
 clock tree, routing, fill and GDS, runs the sign-off command and then the
 project's checks of the routed design. On 8 threads it took 29 minutes in

@@ -227,6 +227,9 @@ Open:
   as survivors. The proofs now run among the part's routed checks in
   `make signoff` (20 minutes in run 21).
 - The spare plan gives 39 clusters where 25 to 30 were first estimated.
+- CI takes about 37 minutes, not the 20 aimed at. The faster proof took
+  the part's flow off the critical path, and its bench, coverage and
+  mutant checks now set the length.
 - The part's timing models cover the `func` mode only.
 - The placer leaves the lanes free. About half of channel 0's own cells
   and a fifth of channel 1's stand inside their channel.
@@ -240,8 +243,11 @@ The test command, which CI runs through `.ci/run`:
 It runs the checks of release 1.1, release 1.2 and the 16-lane part side
 by side, with the flow through global placement of release 1.1 and of the
 16-lane part ([Sarod-BPM build and test][build] lists them). CI passed at
-ff6c84a in 2,078 s. The 16-lane part sets its length, and every check is
-kept, so CI takes about 35 minutes rather than 20 ([Runs][runs]).
+582f61e in 2,229 s, with the 16-lane part's release bars running beside
+it. The part's proof of its placed netlist no longer sets the length. The
+part's bench, coverage and mutant checks in sign-off do (36 minutes in
+that run), so CI takes about 35 minutes rather than 20, and every check
+is kept ([Runs][runs]).
 
 `make signoff` runs outside CI. From a clean checkout it builds release
 1.1, its ECO (release 1.2) and the 16-lane part to GDS, runs the sign-off
