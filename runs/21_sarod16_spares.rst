@@ -150,12 +150,27 @@ Sign-off's own RTL comparison passed with 848 of 25,417 compare points on
 random cycles (the product registers of the lanes, the fitter and the
 servo). The routed proof covers them at the part's pins and SRAM inputs.
 
+Release bars
+------------
+
+After the normal sign-off, the part's GDS was written again by the
+scripts that leave out GDS dates, with its base layers unchanged. The
+release bars then ran on that layout on 8 threads, with CI beside them:
+
+.. code-block:: text
+
+   PASS  faults       4 of 4 items passed, 2244 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sarod16: 31 passed; not applicable: frozen, rebuilt, levels
+
+They took 7,757 s. The record compared was the one that the normal
+sign-off of this run wrote to ``runs/signoff.csv``.
+
 Not done in this run
 --------------------
 
 - The release run of release 2.1 (one ``make signoff`` from a clean
   checkout, then ``make handoff``) was not made, so the base-layer record
   of the signed-off layout is not committed yet.
-- After the normal sign-off, the part's GDS was written again by the
-  scripts that leave out GDS dates. Its base layers are those of the
-  signed-off GDS, and the release bars below ran on the new one.
+- ``make handoff`` of both parts was not run as a whole. The part's views
+  were made and read back by its project checks.

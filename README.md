@@ -36,7 +36,8 @@ run.
 Release 2.1 is under way on main and is not yet released. The 16-lane
 part now carries 39 clusters of spare cells (1,014 cells) for a later
 metal-only change, and its layout with them gave SIGNOFF PASS with every
-project check in development run [21][r21] (see below). The unattended
+project check, and on the release bars, in development run [21][r21]
+(see below). The unattended
 release run, which makes the committed base-layer record, is still to be
 made.
 
@@ -183,6 +184,7 @@ development build (not the release run).
 | Target | Limit | Run 21 (release 2.0 in brackets) |
 |---|---|---|
 | sign-off, `signoff/sarod16.toml` | SIGNOFF PASS | SIGNOFF PASS, 30 checks |
+| release bars (`--release`), its record compared | SIGNOFF PASS | SIGNOFF PASS, 31 checks |
 | setup, all modes and corners | 10 ns | +0.654 ns (+0.791) |
 | hold, all modes and corners | not negative | +0.098 ns (+0.074) |
 | core clock insertion, with the spare flops | 3.5 ns | 2.13 to 2.64 ns slow, 0.92 to 1.11 ns fast |
