@@ -22,6 +22,7 @@ module bunch_control (
   output logic       resync_busy,
   output logic       idle,
   output logic       set_in_use,
+  output logic       set_reading,
   output logic       overrun_event,
   output logic       drop_event
 );
@@ -117,6 +118,10 @@ module bunch_control (
   end
 
   assign set_in_use = bunch_set;
+
+  // The window is released after the fitter's last read, so a bunch reads
+  // its set exactly while the window is taken.
+  assign set_reading = window != FREE;
 
   // EVENTS
   // A trigger dropped in the cycle of a resync that aborts a window makes two

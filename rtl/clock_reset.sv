@@ -11,6 +11,7 @@ module clock_reset (
   output logic clk_adc_b,
   output logic clk_spi,
   output logic rst_core_n,
+  output logic rst_mem_n,
   output logic rst_adc_a_n,
   output logic rst_adc_b_n,
   output logic rst_spi_n,
@@ -57,6 +58,19 @@ module clock_reset (
     .test_mode (test_mode),
     .clk_out   (rst_core_n)
   );
+
+  // MEMORY PORT RESET
+  // The registers that drive the SRAM ports are cleared at a core clock edge,
+  // never by the asynchronous assertion of rst_n, so that a reset cannot
+  // move a macro input inside its setup and hold window. These two flops
+  // take the assertion of rst_core_n to the clock and carry no clear.
+  logic [1:0] mem_release;
+
+  always_ff @(posedge core_clk) begin
+    mem_release <= {mem_release[0], rst_core_n};
+  end
+
+  assign rst_mem_n = mem_release[1];
 
   // ADC RESETS
   // A resync asserts both ADC resets at once, so that neither write pointer

@@ -6,6 +6,7 @@ module mem_access #(
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              rst_mem_n,        // cleared at a clock edge
   input  logic                              scan_en,
 
   input  logic                              corr_tpl_rd_en,
@@ -33,6 +34,7 @@ module mem_access #(
   input  logic                              idle,
   input  logic                              active_set,
   input  logic                              set_in_use,
+  input  logic                              set_reading,
   input  logic                              bist_busy,
   output logic                              reject_event,
 
@@ -121,7 +123,7 @@ module mem_access #(
   end
 
   assign word_set = in_templates ? host_addr[SET_BIT] : host_addr[9];
-  assign commit_ok = idle | ((word_set != active_set) & (word_set != set_in_use));
+  assign commit_ok = idle | ((word_set != active_set) & ~(set_reading & (word_set == set_in_use)));
 
   // HOST REQUEST
   logic waiting;
@@ -159,8 +161,12 @@ module mem_access #(
   // at once: other writes are ignored and other reads give 0.
   assign finish_now = (host_req | waiting) & (bist_busy | (host_we ? ~(writable & host_addr[0] & commit_ok & buffer_valid) : ~readable));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // PORT REGISTERS
+  // Every register below that reaches a macro port is cleared at a clock
+  // edge, so the assertion of rst_n never moves a port inside the macro's
+  // setup and hold window.
+  always_ff @(posedge clk) begin
+    if (!rst_mem_n) begin
       waiting <= 1'b0;
     end else begin
       waiting <= (host_req | waiting) & ~finish_now & ~issue;
@@ -187,8 +193,8 @@ module mem_access #(
   assign buffer_free = ~function_use[buffer_target];
   assign buffer_write = buffer_valid & buffer_free;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_mem_n) begin
       buffer_valid <= 1'b0;
       buffer_target <= '0;
       buffer_word <= 9'd0;

@@ -2,6 +2,7 @@
 module result_writer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_mem_n,        // cleared at a clock edge
   input  logic             code_valid,       // servo update of this bunch
   input  logic             bunch_valid,
   input  logic             bunch_fullscale,
@@ -24,8 +25,10 @@ module result_writer (
   // released and a new bunch can be numbered.
   logic [7:0] slot;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The slot, the word and the write enable reach the results macro, so they
+  // are cleared at a clock edge and never by the assertion of rst_n.
+  always_ff @(posedge clk) begin
+    if (!rst_mem_n) begin
       slot <= 8'd0;
     end else if (code_valid) begin
       slot <= bunch_number;
@@ -43,16 +46,11 @@ module result_writer (
   // WRITE SEQUENCE
   logic word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!rst_mem_n) begin
       res_we <= 1'b0;
       word <= 1'b0;
-      record_valid <= 1'b0;
-      bunch_done <= 1'b0;
-      next_slot <= 8'd0;
     end else begin
-      record_valid <= fit_done;
-      bunch_done <= res_we & word;
       if (fit_done) begin
         res_we <= 1'b1;
         word <= 1'b0;
@@ -61,6 +59,17 @@ module result_writer (
       end else begin
         res_we <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid <= 1'b0;
+      bunch_done <= 1'b0;
+      next_slot <= 8'd0;
+    end else begin
+      record_valid <= fit_done;
+      bunch_done <= res_we & word;
       if (res_we & word) begin
         next_slot <= slot + 8'd1;
       end

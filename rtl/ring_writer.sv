@@ -2,6 +2,7 @@
 module ring_writer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_mem_n,          // cleared at a clock edge
   input  logic        scan_en,
   input  logic        bunch_start,
   input  logic        win_rotate,
@@ -65,10 +66,7 @@ module ring_writer (
       ring_window  <= '0;
       stop_pending <= 1'b0;
       ring_frozen  <= 1'b0;
-      ring_we      <= 1'b0;
     end else begin
-      ring_we <= write_now;
-
       if (bunch_start & ~ring_frozen & ~stop_request) begin
         writing      <= 1'b1;
         sample_index <= '0;
@@ -93,12 +91,21 @@ module ring_writer (
   end
 
   // WRITE PORT
-  // The gate is also open in reset, so that the port registers are cleared
-  // in simulation even when the reset arrives without an edge.
+  // The port registers drive the ring macros, so they are cleared at a clock
+  // edge and never by the assertion of rst_n. The gate is open while they
+  // are cleared.
   logic port_clk;
   logic port_load;
 
-  assign port_load = write_now | ~rst_n;
+  always_ff @(posedge clk) begin
+    if (!rst_mem_n) begin
+      ring_we <= 1'b0;
+    end else begin
+      ring_we <= write_now;
+    end
+  end
+
+  assign port_load = write_now | ~rst_mem_n;
 
   clock_gate u_gate_port (
     .clk     (clk),
@@ -107,8 +114,8 @@ module ring_writer (
     .gclk    (port_clk)
   );
 
-  always_ff @(posedge port_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge port_clk) begin
+    if (!rst_mem_n) begin
       ring_addr  <= '0;
       ring_wdata <= '0;
     end else begin

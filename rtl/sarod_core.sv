@@ -38,6 +38,7 @@ module sarod_core #(
   logic clk_adc_b;
   logic clk_spi;
   logic rst_core_n;
+  logic rst_mem_n;
   logic rst_adc_a_n;
   logic rst_adc_b_n;
   logic rst_spi_n;
@@ -56,6 +57,7 @@ module sarod_core #(
     .clk_adc_b     (clk_adc_b),
     .clk_spi       (clk_spi),
     .rst_core_n    (rst_core_n),
+    .rst_mem_n     (rst_mem_n),
     .rst_adc_a_n   (rst_adc_a_n),
     .rst_adc_b_n   (rst_adc_b_n),
     .rst_spi_n     (rst_spi_n),
@@ -181,6 +183,7 @@ module sarod_core #(
   logic       resync_busy;
   logic       idle;
   logic       set_in_use;
+  logic       set_reading;
   logic       overrun_event;
   logic       drop_event;
 
@@ -207,6 +210,7 @@ module sarod_core #(
     .resync_busy   (resync_busy),
     .idle          (idle),
     .set_in_use    (set_in_use),
+    .set_reading   (set_reading),
     .overrun_event (overrun_event),
     .drop_event    (drop_event)
   );
@@ -318,6 +322,7 @@ module sarod_core #(
   ring_writer u_ring_wr (
     .clk         (core_clk),
     .rst_n       (rst_core_n),
+    .rst_mem_n   (rst_mem_n),
     .scan_en     (scan_en),
     .bunch_start (bunch_start),
     .win_rotate  (win_rotate),
@@ -342,6 +347,7 @@ module sarod_core #(
   result_writer u_res_wr (
     .clk             (core_clk),
     .rst_n           (rst_core_n),
+    .rst_mem_n       (rst_mem_n),
     .code_valid      (code_valid),
     .bunch_valid     (bunch_valid),
     .bunch_fullscale (bunch_fullscale),
@@ -510,6 +516,7 @@ module sarod_core #(
   ) u_mem (
     .clk              (core_clk),
     .rst_n            (rst_core_n),
+    .rst_mem_n        (rst_mem_n),
     .scan_en          (scan_en),
     .corr_tpl_rd_en   (corr_tpl_rd_en),
     .corr_tpl_rd_addr (corr_tpl_rd_addr),
@@ -534,6 +541,7 @@ module sarod_core #(
     .idle             (idle),
     .active_set       (active_set),
     .set_in_use       (set_in_use),
+    .set_reading      (set_reading),
     .bist_busy        (bist_busy),
     .reject_event     (reject_event),
     .bist_en          (bist_en),

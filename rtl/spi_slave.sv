@@ -29,25 +29,14 @@ module spi_slave (
   assign frame_rst_n = rst_n & selected;
 
   // FRAMES CUT BY RESET
-  // started is cleared by chip select alone and alive by rst_n alone. An edge
-  // that finds started set and alive clear belongs to a frame that rst_n
-  // interrupted, and the rest of that frame is ignored.
-  logic started;
-  logic alive;
-
-  always_ff @(posedge clk_spi or negedge selected) begin
-    if (!selected) begin
-      started <= 1'b0;
-    end else begin
-      started <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk_spi or negedge rst_n) begin
+  // The mark is set while rst_n is low and cleared only while chip select is
+  // high, so the rest of a frame that overlaps the reset is ignored whatever
+  // the phase of the release to spi_sck. It never changes at a clock edge.
+  always_ff @(posedge clk_spi or negedge rst_n or negedge selected) begin
     if (!rst_n) begin
-      alive <= 1'b0;
-    end else begin
-      alive <= 1'b1;
+      frame_lost <= 1'b1;
+    end else if (!selected) begin
+      frame_lost <= 1'b0;
     end
   end
 
@@ -88,7 +77,6 @@ module spi_slave (
       bit_count <= 6'd0;
       frame_read <= 1'b0;
       read_issued <= 1'b0;
-      frame_lost <= 1'b0;
       shift <= 46'd0;
       spi_miso <= 1'b0;
     end else begin
@@ -97,9 +85,6 @@ module spi_slave (
       end
       if (at_opcode) begin
         frame_read <= spi_mosi;
-      end
-      if (started & ~alive) begin
-        frame_lost <= 1'b1;
       end
       if (at_read_addr) begin
         read_issued <= 1'b1;

@@ -104,8 +104,10 @@ module window_buffer (
     end
   end
 
+  // At least one sample must be paired after a restart, even with
+  // PRETRIGGER 0, so that the trigger's own sample is still to come.
   assign pretrigger_used = (pretrigger > 4'd8) ? 4'd8 : pretrigger;
-  assign history_fresh   = fresh_count >= pretrigger_used;
+  assign history_fresh   = (fresh_count != 4'd0) & (fresh_count >= pretrigger_used);
 
   // WINDOW CONTROL
   logic [3:0] fill_entry;
