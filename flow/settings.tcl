@@ -191,6 +191,7 @@ set scan_twins {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_sdfbbp_1 sg13g2_sdfbbp_1
 }
 set scan_enable_pad pad_scan_en
 set test_mode_pad pad_test_mode

@@ -31,14 +31,23 @@ module spi_slave (
   // FRAMES CUT BY RESET
   // The mark is set while rst_n is low and cleared only while chip select is
   // high, so the rest of a frame that overlaps the reset is ignored whatever
-  // the phase of the release to spi_sck. It never changes at a clock edge.
-  always_ff @(posedge clk_spi or negedge rst_n or negedge selected) begin
-    if (!rst_n) begin
-      frame_lost <= 1'b1;
-    end else if (!selected) begin
-      frame_lost <= 1'b0;
-    end
-  end
+  // the phase of the release to spi_sck. Synthesis maps no flop with both a
+  // set and a clear, so the kit's cell is placed here. Its D holds Q, so no
+  // clock edge changes the mark.
+  logic lost_clear_n;
+
+  assign lost_clear_n = selected | ~rst_n;
+
+  sg13g2_sdfbbp_1 u_frame_lost (
+    .CLK     (clk_spi),
+    .D       (frame_lost),
+    .SCD     (1'b0),
+    .SCE     (1'b0),
+    .SET_B   (rst_n),
+    .RESET_B (lost_clear_n),
+    .Q       (frame_lost),
+    .Q_N     ()
+  );
 
   // BIT POSITION
   logic at_opcode;
