@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
   }
   set tie ""
   foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getMaster] getName] == "sg13g2_tielo"} {
+    if {[[[$iterm getInst] getMaster] getName] == "sg13g2_tielo"} {
       set tie [$iterm getInst]
     }
   }
