@@ -97,9 +97,10 @@ recorded in ``runs/``.
      - run 01 in ``runs/``: placement and global route with channel
        density and the overflow map
    * - R8
-     - The loop figure was timed to a change of ``phase_code``. A settled
-       servo or an invalid bunch never changes it, so the worst case came
-       only from the first bunches.
+     - The loop figure was timed to a change of ``phase_code``. Without a
+       ``SERVO_LOAD`` or new limits, a settled servo or an invalid bunch
+       never changes it, so the worst case came only from the first
+       bunches.
      - medium
      - Every processed bunch gives a ``phase_strobe`` pulse, and
        ``loop_cycles`` is timed to the strobe over every bunch of the

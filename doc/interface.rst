@@ -52,7 +52,7 @@ The table gives times in core cycles.
      - 2
      - 4
    * - window free after acceptance
-     - about 200 cycles
+     - 167 + 2 x (15 - ``PRETRIGGER``) cycles, or one more, 189 at the reset value
      - 104 + 2 x (15 - ``PRETRIGGER``) cycles, or one more, 126 at the reset value
    * - bunch spacing, all triggers accepted
      - 250 cycles
@@ -144,7 +144,9 @@ forwarded clock.
 
 Phase port. Each processed bunch gives one ``phase_strobe`` pulse, one
 ``phase_clk`` period long, with ``phase_code`` showing the code after that
-bunch (unchanged for an invalid bunch). ``phase_code`` holds between
+bunch. For an invalid bunch this is the previous strobe's code, changed only
+by a ``SERVO_LOAD`` that acted since the previous bunch's update and, from
+release 1.2, by the limits (see Servo). ``phase_code`` holds between
 strobes, and is 0x80 after reset.
 
 Result port. Each processed bunch sends its result record (see Records) as
@@ -258,11 +260,13 @@ written on both parts.
 
 Fit constants. The word at {set, p, e} holds the 21-bit signed constants
 c1 (bits 20 to 0), c2 (41 to 21) and c3 (62 to 42) of phase p and
-electrode e. Bit 63 is ignored.
+electrode e. Bit 63 is stored and read back, and the fitter ignores it.
 
 Memory writes. A write to the even address is held in a staging register,
 and the write to the odd address joins the staged half to it and commits
-the 64-bit word. A template or fit-constant word of set S is committed only
+the 64-bit word. One staging register serves both windows. Reset clears
+it, and otherwise only an even-address template or fit-constant write
+changes it. A template or fit-constant word of set S is committed only
 if processing is idle (``STATUS.IDLE`` = 1), or if S is neither
 ``CONTROL.ACTIVE_SET`` nor the set of the bunch in flight. Otherwise the
 word is dropped and ``REJECT_COUNT`` counts it. A committed word waits in a
@@ -289,7 +293,9 @@ value until it is written or its source changes. ``STATUS.ALIGN_VALID``
 and ``ALIGN_STATUS`` change without any access, soon after the reset
 release, once both ADC ports have started. Counters are 32 bits, stop at
 their maximum, and clear on ``COMMAND.CLEAR_COUNTS``. A clear in the same
-cycle as a counted event wins.
+cycle as a counted event wins. The other ``COMMAND`` bits act from the
+cycle after the write, so a window that an ``ADC_RESYNC`` aborts counts
+after a ``CLEAR_COUNTS`` written with it.
 
 The core takes each register access in one core cycle. A read returns the
 value of that cycle, so an event or status change in the same cycle shows
@@ -351,7 +357,7 @@ trigger or bunch step in that cycle still sees the old value.
      - RW
      - 20
      - 0
-     - 7:0 ``KP``, 15:8 ``KI``, 19:16 ``TARGET``
+     - 7:0 ``KP`` (unsigned), 15:8 ``KI`` (unsigned), 19:16 ``TARGET``
    * - 0x07
      - ``PHASE_INIT``
      - RW
@@ -462,7 +468,7 @@ Window. A rising edge of ``trigger`` is accepted when ``ENABLE`` is 1, the
 window is free, no BIST or resync is running, and the history holds at
 least ``PRETRIGGER`` samples paired since the last reset or resync.
 Otherwise it is dropped and counted: in ``DROP_COUNT`` when processing
-is disabled, in BIST, in resync (from the command's own cycle) or before
+is disabled, in BIST, in resync (from the cycle after the command's write) or before
 the history is fresh, else in ``OVERRUN_COUNT`` when the window is in use.
 A trigger in the cycle of a resync that aborts a window counts twice in
 ``DROP_COUNT``. The window then holds 16 paired
@@ -501,9 +507,9 @@ Reset sets ``acc`` to 0x8000 and ``e_prev`` to 0, and ``SERVO_LOAD`` sets
 bunch's strobe shows the updated code, ``PHASE`` shows the loaded code at
 once, and the pins show it at the next strobe.
 
-Gains, target and threshold are sampled when the peak is known. The limits
-are sampled two core cycles later, at the core clock edge that writes
-``acc``, which comes one or two core cycles before the bunch's
+Gains, target, threshold and ``SERVO_ENABLE`` are sampled when the peak is
+known. The limits are sampled two core cycles later, at the core clock edge
+that writes ``acc``, which comes one or two core cycles before the bunch's
 ``phase_strobe`` rises at its pin. A load takes the limits at the edge on
 which it acts. A ``PHASE_LIMITS`` write taken in the cycle that ends at
 that edge is therefore not used by that bunch or load, and acts from the
@@ -511,6 +517,13 @@ next one. A write of the limits never moves ``acc`` by itself. When new
 limits exclude the code, ``PHASE`` and ``phase_code`` keep it until the
 next bunch, valid or not, or the next ``SERVO_LOAD`` brings ``acc``
 inside, and that bunch's strobe sends the new code as usual.
+
+A ``SERVO_LOAD`` meets a bunch's update when the cycle after its write falls
+anywhere from the cycle whose edge samples the gains to the one whose edge
+writes ``acc``. In ``PHASE`` the peak index and the valid bit change when
+the peak is known, as do ``PEAK_LOW`` and ``PEAK_HIGH``, and the code
+changes two core cycles later, with ``acc``. A read between the two shows
+the new peak with the old code.
 
 Fit. With ``h = h_p*`` of the bunch's set, for each electrode e:
 
@@ -578,9 +591,11 @@ Post-mortem ring word, one per window sample, at {window mod 256, t}:
      - t equals ``PRETRIGGER`` (the trigger's sample)
 
 Freeze. A rising edge of ``freeze`` stops the ring once the window being
-written, if any, is complete. A freeze edge in the same cycle as a
-window's start stops the ring before that window, and a rearm with
-``freeze`` low also cancels a freeze that still waits for its window. The ring then stays frozen
+copied, if any, is complete. A window is copied into the ring from the
+cycle in which its last sample is paired. A freeze edge before or in that
+cycle keeps the window out of the ring, and a later one lets its copy
+finish. A rearm with ``freeze`` low also cancels a freeze that still waits
+for its window. The ring then stays frozen
 (``STATUS.RING_FROZEN`` = 1) until ``COMMAND.RING_REARM`` is written while
 ``freeze`` is low, and ``POINTERS`` shows the next window number. A rearm
 while ``freeze`` is high is ignored. Processing, results and the servo go on
@@ -606,7 +621,8 @@ its delay). If the other is still silent at 10 cycles, ``ALIGN_STATUS``
 shows an offset of 3 (or -3) with the out-of-range bit, the early port's
 FIFO is emptied until the late port starts, and both delays are dropped
 from there, so the 8-word FIFOs never overflow. ``ALIGN_STATUS`` reads 0
-during a resync.
+during a resync's 8-cycle hold and is then set as after a reset, so a port
+that is still silent shows as late.
 
 Resets and resync
 -----------------
@@ -643,11 +659,12 @@ BIST
 ----
 
 ``COMMAND.BIST_START`` is taken only while ``STATUS.IDLE`` is 1, and is
-ignored otherwise. BIST runs March C- on every SRAM macro together (8 on
-the 8-lane part, 10 on the 16-lane part), each to its own depth, through
-their BIST ports, then sets ``BIST_DONE`` and, for each failing macro, its
-``BIST_RESULT`` bit and ``BIST_FAIL``. Bit 0 of ``BIST_RESULT`` is template
-0 on both parts, and the other macros follow in the order of the register
+ignored otherwise. A ``BIST_START`` that is taken clears ``BIST_DONE``,
+``BIST_FAIL`` and ``BIST_RESULT``. BIST runs March C- on every SRAM macro
+together (8 on the 8-lane part, 10 on the 16-lane part), each to its own
+depth, through their BIST ports, then sets ``BIST_DONE`` and, for each
+failing macro, its ``BIST_RESULT`` bit and ``BIST_FAIL``. Bit 0 of
+``BIST_RESULT`` is template 0 on both parts, and the other macros follow in the order of the register
 table. BIST destroys every memory's contents, so templates and fit
 constants must be loaded again. Triggers during BIST are dropped and
 counted. It takes 10,252 core cycles on both parts, since the 1024-word

@@ -594,12 +594,13 @@ The window is single-buffered. After acceptance it fills for up to 16
 samples (32 cycles with ``PRETRIGGER`` = 0), the last sample reaches the
 window 8 cycles later, the correlator and peak take 135 cycles, and the
 fitter's 16 rotations and pipeline about 20 more. The window is released
-about 200 cycles after acceptance. With triggers every 250 cycles that
-leaves about 50 cycles, and a closer trigger is dropped and counted as an
-overrun. A result record takes 32 cycles on the ``res_`` port and starts
-within 40 cycles of its strobe, so it is sent before the next bunch's
-record. The template macros are busy 144 of every 250 cycles, which
-leaves the rest for SPI writes.
+167 + 2 x (15 - ``PRETRIGGER``) cycles after acceptance, or one cycle more,
+which is 189 cycles at the reset value and at most 198. With triggers every
+250 cycles that leaves at least 52 cycles, and a trigger before the
+release is dropped and counted as an overrun. A result record takes 32
+cycles on the ``res_`` port and starts within 40 cycles of its strobe, so
+it is sent before the next bunch's record. The template macros are busy
+144 of every 250 cycles, which leaves the rest for SPI writes.
 
 The testbench prints two figures that sign-off holds to the limits:
 
