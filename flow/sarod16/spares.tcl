@@ -131,6 +131,78 @@ for {set x [expr {[$core xMin] + [um $origin_x]}]} {$x < [$core xMax]} {incr x $
   }
 }
 
+# REACH CLUSTERS
+# Where blocked grid points leave a flip-flop beyond spare_reach, a cluster
+# is added at the clear point nearest to it, searched on a 10 um lattice.
+proc nearest_centre {fx fy} {
+  global centres
+  set nearest ""
+  foreach centre $centres {
+    lassign $centre - x y
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$nearest == "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
+proc clear_of_clusters {x y} {
+  global centres half_width half_height
+  foreach centre $centres {
+    lassign $centre - cx cy
+    if {abs($x - $cx) < 2 * $half_width && abs($y - $cy) < 2 * $half_height} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set flop_places {}
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend flop_places [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set reach [um $spare_reach]
+set step [um 10.0]
+while {1} {
+  set worst 0
+  set worst_place ""
+  foreach place $flop_places {
+    lassign $place name fx fy
+    set distance [nearest_centre $fx $fy]
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_place $place
+    }
+  }
+  if {$worst <= $reach} {
+    break
+  }
+  lassign $worst_place name fx fy
+  set found ""
+  for {set radius 0} {$radius <= $reach && $found == ""} {incr radius $step} {
+    for {set dx -$radius} {$dx <= $radius && $found == ""} {incr dx $step} {
+      set dy [expr {$radius - abs($dx)}]
+      foreach y [lsort -unique [list [expr {$fy - $dy}] [expr {$fy + $dy}]]] {
+        set x [expr {$fx + $dx}]
+        if {![blocked $x $y] && [clear_of_clusters $x $y]} {
+          set found [list reach $x $y]
+          break
+        }
+      }
+    }
+  }
+  if {$found == ""} {
+    error "no clear point within $spare_reach um of $name"
+  }
+  lappend centres $found
+}
+
 # CELLS AND TIES
 # Each input takes the next low tie with room, the flops' resets the high
 # tie. Spare flops are clocked from the core clock's root, so that the tree
