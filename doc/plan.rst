@@ -1438,11 +1438,15 @@ Places
   was chosen on release 2.0's placement, where it left the farthest
   flip-flop 383.8 um from a cluster. The placer gives the same flop places
   with the spares, since they are made after global placement.
-- That gives 10 channel clusters and 29 grid clusters, 39 in all, with
-  1,014 cells and about 14,600 um2, more than the 25 to 30 clusters first
-  estimated.
-- Every flip-flop must lie within 400 um (Manhattan) of a cluster's centre.
-  The placement script stops if one does not.
+- Where the skipped grid points leave a flip-flop more than 400 um
+  (Manhattan) from every cluster, the farthest such flop gets a cluster at
+  the clear point nearest to it, on a 10 um lattice, until none is left.
+- On the repaired sources (release 2.2) that gives 10 channel clusters, 29
+  grid clusters and 3 reach clusters, 42 in all, with 1,092 cells, more
+  than the 25 to 30 clusters first estimated. Release 2.1's placement
+  needed no reach cluster (39 clusters, 1,014 cells).
+- Every flip-flop must lie within 400 um of a cluster's centre. The
+  placement script stops if one does not.
 
 Connection
 ~~~~~~~~~~
