@@ -1441,7 +1441,7 @@ Places
 - Where the skipped grid points leave a flip-flop more than 400 um
   (Manhattan) from every cluster, the farthest such flop gets a cluster at
   the clear point nearest to it, on a 10 um lattice, until none is left.
-- On the repaired sources (release 2.2) that gives 10 channel clusters, 29
+- On the repaired sources that gives 10 channel clusters, 29
   grid clusters and 3 reach clusters, 42 in all, with 1,092 cells, more
   than the 25 to 30 clusters first estimated. Release 2.1's placement
   needed no reach cluster (39 clusters, 1,014 cells).
