@@ -431,6 +431,22 @@ set start_insts {}
 foreach inst [$block getInsts] {
   dict set start_insts [$inst getName] 1
 }
+# A new cell that repair sizes up no longer fits the interval that it was
+# given, so its place is given back and it is placed again.
+proc give_back {x y width} {
+  global spaces
+  set intervals [dict get $spaces $y]
+  lappend intervals [list $x [expr {$x + $width}] free ""]
+  dict set spaces $y [lsort -integer -index 0 $intervals]
+}
+
+set new_places [dict create]
+foreach name $eco_new_cells {
+  set inst [$block findInst $name]
+  if {$inst != "NULL"} {
+    dict set new_places $name [list [[$inst getMaster] getWidth] {*}[$inst getLocation]]
+  }
+}
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_cells $eco_new_cells]
@@ -449,6 +465,17 @@ foreach inst [$block getInsts] {
 }
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
+set resized 0
+dict for {name place} $new_places {
+  set inst [$block findInst $name]
+  lassign $place width x y
+  if {[[$inst getMaster] getWidth] != $width} {
+    give_back $x $y $width
+    place_in_fill $inst $x $y
+    incr resized
+  }
+}
+puts "ECO repair sized up $resized new cells, placed again"
 foreach inst $repair_buffers {
   lassign [$inst getLocation] x y
   place_in_fill $inst $x $y
