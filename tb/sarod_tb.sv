@@ -1889,6 +1889,91 @@ module sarod_tb;
     check_last_bunch("after test mode and a reset");
   endtask
 
+  // RESET INSIDE A FRAME
+  // rst_n falls and rises within the first eight bits of a 56-bit write
+  // frame, with SCK running and chip select low throughout. From the first
+  // rising edge after the release the frame holds a whole write of a
+  // readable register or memory word, which a slave that counted bits from
+  // the release would take at its own bit 47. The release is stepped across
+  // the SCK period. No register or memory word may change, and the next
+  // frame must work.
+  localparam real RESET_PHASES [12] = '{0.0, 0.5, 5.0, 10.0, 15.0, 20.0, 24.5, 25.0, 25.5, 30.0, 40.0, 49.5};
+  localparam logic [14:0] CUT_TEMPLATE = TEMPLATE_BASE | 15'h20;
+  localparam logic [14:0] CUT_FIT = FIT_BASE | 15'h40;
+  localparam logic [63:0] CUT_TEMPLATE_WORD = 64'h1357_9BDF_2468_ACE0;
+  localparam logic [63:0] CUT_FIT_WORD = 64'h0FED_CBA9_8765_4321;
+
+  // Bit 0 of the frame is 0, so the frame as the host sent it is a write too.
+  task automatic reset_in_frame(int release_bit, real phase, logic [14:0] address, logic [31:0] data);
+    logic [55:0] out = '0;
+    logic [55:0] in;
+    bit          complete;
+    int          first_bit = release_bit + 1;
+    real         first_edge;
+    real         release_at;
+    real         low_ns = 20.0 + real'($urandom_range(25));
+
+    out[55 - first_bit -: 48] = {1'b0, address, data};
+    u_spi.claim();
+    fork
+      begin
+        u_spi.frame(out, 56, -1, in, complete);
+        u_spi.busy = 0;
+      end
+    join_none
+    wait (spi_cs_n === 1'b0);
+    first_edge = $realtime + u_spi.lead_ns;
+    release_at = first_edge + 2.0 * u_spi.half_ns * real'(release_bit) + phase;
+    #(release_at - low_ns - $realtime);
+    expect_true($sformatf("chip select low when rst_n falls in bit %0d", release_bit), spi_cs_n === 1'b0);
+    rst_n = 1'b0;
+    monitors_on = 0;
+    reset_state();
+    #(low_ns);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    stop_reported = 0;
+    monitors_on = 1;
+    wait (!u_spi.busy);
+    expect_true($sformatf("frame released %0.1f ns after edge %0d sent to its end", phase, release_bit),
+                complete && u_spi.last_edge > first_edge + 2.0 * u_spi.half_ns * real'(first_bit + 47) - 0.001);
+    cycles(10);
+  endtask
+
+  task automatic run_frame_reset();
+    logic [63:0] word;
+    logic [14:0] address;
+    logic [31:0] data;
+    int          release_bit;
+    string       what;
+
+    chip_reset(8);
+    check_registers_at_reset();
+    write_word(CUT_TEMPLATE, CUT_TEMPLATE_WORD);
+    write_word(CUT_FIT, CUT_FIT_WORD);
+
+    foreach (RESET_PHASES[step]) begin
+      release_bit = 1 + step % 7;
+      case (step % 5)
+        0:       begin address = REG_SCRATCH;          data = 32'hC0DE_0000 | 32'(step); end
+        1:       begin address = REG_THRESHOLD;        data = 32'h0BAD_0000 | 32'(step); end
+        2:       begin address = REG_PHASE_INIT;       data = 32'h11 + 32'(step); end
+        3:       begin address = CUT_TEMPLATE | 15'h1; data = 32'hDEAD_0000 | 32'(step); end
+        default: begin address = CUT_FIT | 15'h1;      data = 32'hFACE_0000 | 32'(step); end
+      endcase
+      what = $sformatf("after a reset released %0.1f ns after edge %0d of a frame that then writes 0x%h to 0x%h",
+                       RESET_PHASES[step], release_bit, data, address);
+      reset_in_frame(release_bit, RESET_PHASES[step], address, data);
+      check_registers_at_reset();
+      read_word(CUT_TEMPLATE, word);
+      expect_equal({"template word ", what}, word, CUT_TEMPLATE_WORD);
+      read_word(CUT_FIT, word);
+      expect_equal({"fit constant word ", what}, word, CUT_FIT_WORD);
+      reg_write(REG_SCRATCH, 32'h600D_0000 | 32'(step));
+      check_reg(REG_SCRATCH, 32'h600D_0000 | 32'(step), {"SCRATCH written in the next frame ", what});
+    end
+  endtask
+
   // FREEZE AT A WINDOW START
   // Freeze edges are stepped across a window's start, 4 cycles apart and
   // then one cycle apart before the first step whose window reaches the
@@ -2103,6 +2188,7 @@ module sarod_tb;
       "bist":      run_bist();
       "resets":    run_resets();
       "spi":       run_spi();
+      "frame_reset": run_frame_reset();
       "freeze":    run_freeze();
       "stress":    run_stress();
       "ports":     run_ports();
