@@ -635,7 +635,7 @@ SIGNOFF_DIR := $(BUILD)/signoff/$(SIGNOFF_NAME)
 ROUTED_PICTURE := doc/$(if $(filter 1,$(ECO)),sarod_eco1,$(if $(filter 16,$(PART)),sarod16,sarod))_routed.png
 ROUTED_CHECKS := check-floorplan-routed check-gds-keepout check-clocks check-hold-buffers check-backend-faults \
                  sim-checks-routed check-pads check-pads-faults worst-paths check-record-faults check-handoff-faults \
-                 correlation adc-window check-adc-window-faults
+                 correlation adc-window check-adc-window-faults check-frame-mark-routed
 ifeq ($(ECO),1)
 ROUTED_CHECKS += equivalence check-eco-frozen check-eco-frozen-faults eco1-gds-diff eco1-servo-paths \
                  check-register-map check-register-map-faults
@@ -853,6 +853,7 @@ check-floorplan: $(PNR_DIR)/3_place.def $(PNR_DIR)/scan_chains.txt $(NETLIST)
 # CONTINUOUS INTEGRATION
 ci-flow:
 	$(MAKE) synth
+	$(MAKE) check-frame-mark check-frame-mark-faults
 	$(MAKE) place
 	$(MAKE) flow-checks
 	$(if $(filter 16,$(PART)),$(MAKE) check-spares-placed)
@@ -861,10 +862,10 @@ ci-flow:
 	$(MAKE) check-floorplan
 	$(MAKE) check-faults
 
-# Releases 1.1 and 1.2 are frozen and keep their model, design, bench and
-# register map checks, and release 1.1 its flow to placement. The 16-lane
-# part runs all of CI's checks. The three run side by side, since building
-# each bench takes most of its run on one core.
+# Releases 1.1 and 1.2 are frozen and keep their model, design, bench,
+# register map and cut-frame mark checks, and release 1.1 its flow to
+# placement. The 16-lane part runs all of CI's checks. The three run side
+# by side, since building each bench takes most of its run on one core.
 CI_THREADS_8 ?= 4
 CI_THREADS_ECO ?= 3
 
@@ -880,19 +881,23 @@ ci:
 	  echo "release 1.2:"; cat $(ECO_DIR)/ci-eco.log; echo "16-lane part:"; cat $(PART16_DIR)/ci.log; \
 	  test $$status = 0 && test "$$(cat $(ECO_DIR)/ci-eco.status)" = 0 && test "$$(cat $(PART16_DIR)/ci.status)" = 0
 
-# Release 1.1's sources and flow.
+# Release 1.1's sources and flow, and the frame_reset run seen to fail on a
+# copy of the RTL whose cut-frame mark rst_n does not set.
 ci-release:
 	signoff run signoff/sarod.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-ci
 	$(MAKE) check-reset-x check-reset-x-bad
 	$(MAKE) check-register-map check-register-map-faults
+	$(MAKE) tb-frame-reset-bad
 	$(MAKE) ci-flow
 
-# Release 1.2's sources: its model, cases, design description and bench.
+# Release 1.2's sources: its model, cases, design description and bench,
+# and the cut-frame mark of its synthesized netlist.
 ci-eco:
 	python3 $(ECO_SRC)/model/test_model.py
 	python3 $(ECO_SRC)/tests/gen_cases.py --check
 	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(THREADS) --out $(BUILD)/signoff-ci
 	$(MAKE) check-register-map check-register-map-faults
+	$(MAKE) check-frame-mark check-frame-mark-faults
 
 # The 16-lane part: its model and cases, with the 8-lane part's template
 # file unchanged, the lock, design, bench, coverage and mutants, the reset
@@ -1130,6 +1135,61 @@ ifeq ($(PART),16)
 	  { echo "bist_width_changed: the check passed"; exit 1; }; \
 	  grep '^  0x12 BIST_RESULT: width 8 in the specification, 10 in the RTL' $(REGISTER_MAP_DIR)/bist_width_changed.txt
 endif
+
+# SPI CUT-FRAME MARK
+# A gate netlist must keep the SPI slave's mark of a frame cut by reset as
+# the Sarod-BPM interface needs it (section Resets and resync). Its set comes
+# from the rst_n pad through buffers and inverters alone, its clear acts
+# only while spi_cs_n and rst_n are high, no SCK edge changes it, and while
+# it is set no decode changes the request toggle or a holding register.
+FRAME_MARK_DIR := $(BUILD)/frame_mark
+FRAME_MARK_FAULT_DIR := $(FRAME_MARK_DIR)/faults
+FRAME_MARK_CHECK = python3 scripts/check_frame_mark.py --top $(TOP) \
+  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+FRAME_MARK_BEFORE := $(FRAME_MARK_FAULT_DIR)/set_at_edge
+
+.PHONY: check-frame-mark check-frame-mark-routed check-frame-mark-faults
+
+check-frame-mark: $(NETLIST) scripts/check_frame_mark.py
+	$(FRAME_MARK_CHECK) --netlist $(NETLIST)
+
+check-frame-mark-routed: $(PNR_DIR)/6_final.v scripts/check_frame_mark.py
+	$(FRAME_MARK_CHECK) --netlist $(PNR_DIR)/6_final.v
+
+# $(1) is the fault and $(2) the line that the check must print.
+define frame_mark_fault
+	python3 tests/faults/frame_mark_faults.py $(1) $(NETLIST) $(FRAME_MARK_FAULT_DIR)/$(1).v
+	$(FRAME_MARK_CHECK) --netlist $(FRAME_MARK_FAULT_DIR)/$(1).v > $(FRAME_MARK_FAULT_DIR)/$(1).txt && \
+	  { echo "$(1): the check passed"; exit 1; }; grep -m 1 '$(2)' $(FRAME_MARK_FAULT_DIR)/$(1).txt || \
+	  { echo "$(1): wrong failure"; cat $(FRAME_MARK_FAULT_DIR)/$(1).txt; exit 1; }
+	rm $(FRAME_MARK_FAULT_DIR)/$(1).v
+endef
+
+# Four copies of the netlist with a fault at the mark must fail: its set
+# taken from its clear's net, which mixes in chip select, its clear taken
+# from rst_n, every decode reading the mark as clear, and the netlist cut
+# off halfway. The RTL as it was before the mark had a set of its own is
+# synthesized too. Its mark is set only at an SCK edge after the release,
+# which the release can miss, and the check must fail on it.
+check-frame-mark-faults: $(NETLIST) scripts/check_frame_mark.py tests/faults/frame_mark_faults.py \
+    tests/faults/spi_mark_set_at_edge.patch
+	rm -rf $(FRAME_MARK_FAULT_DIR)
+	mkdir -p $(FRAME_MARK_FAULT_DIR)/rtl
+	$(FRAME_MARK_CHECK) --netlist $(NETLIST) > $(FRAME_MARK_FAULT_DIR)/unchanged.txt || \
+	  { cat $(FRAME_MARK_FAULT_DIR)/unchanged.txt; echo "unchanged: the check failed"; exit 1; }
+	$(call frame_mark_fault,set_behind_select,^  u_core.u_spi.u_frame_lost/SET_B: .* a gate of 2 inputs)
+	$(call frame_mark_fault,clear_in_reset,^  the clear (RESET_B.) can act while rst_n is low)
+	$(call frame_mark_fault,decode_ungated,^  u_core.u_spi.hold_we.* can change while the mark is set)
+	$(call frame_mark_fault,truncated,^FAIL netlist: .*: module $(TOP) has no endmodule)
+	cp $(filter %/spi_slave.sv,$(RTL)) $(FRAME_MARK_FAULT_DIR)/rtl/
+	patch -s --no-backup-if-mismatch $(FRAME_MARK_FAULT_DIR)/rtl/spi_slave.sv < tests/faults/spi_mark_set_at_edge.patch
+	SYNTH_FILES="$(filter-out %/spi_slave.sv,$(RTL)) $(FRAME_MARK_FAULT_DIR)/rtl/spi_slave.sv" SYNTH_OUT=$(FRAME_MARK_BEFORE) \
+	  $(SYNTHESIZE) > $(FRAME_MARK_FAULT_DIR)/set_at_edge_synth.log 2>&1 || \
+	  { tail -20 $(FRAME_MARK_FAULT_DIR)/set_at_edge_synth.log; exit 1; }
+	$(FRAME_MARK_CHECK) --netlist $(FRAME_MARK_BEFORE)/$(TOP).v > $(FRAME_MARK_FAULT_DIR)/set_at_edge.txt && \
+	  { echo "set_at_edge: the check passed"; exit 1; }; \
+	  grep '^  sg13g2_[a-z0-9_]* has no asynchronous set, so rst_n cannot set the mark itself' $(FRAME_MARK_FAULT_DIR)/set_at_edge.txt
+	@echo "check-frame-mark-faults: the check failed on its five bad netlists and passed on $(NETLIST)"
 
 # HAND-OFF VIEWS
 # The views are made from the signed-off layout as it stands: the routed

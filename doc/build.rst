@@ -25,13 +25,15 @@ CI runs ``make ci`` through ``.ci/run``. It runs three parts side by side:
 - Release 1.1: the reference model's tests and the check of the generated
   cases, the sign-off command's lock, design and bench checks, the
   four-state reset check and the register map check (each with its bad
-  input), then the flow through global placement with its own checks, the
+  input), the frame_reset run on a copy whose cut-frame mark is never set,
+  then synthesis with the check of the SPI slave's cut-frame mark (and its
+  bad inputs), the flow through global placement with its own checks, the
   equivalence proof of the placed netlist against the RTL, the early
   sign-off of the placed DEF, the floorplan check and the checks seen to
   fail.
 - Release 1.2: the patched copy's model tests, the check of its cases, the
-  design and bench checks on ``signoff/sarod_eco1.toml`` and its register
-  map check.
+  design and bench checks on ``signoff/sarod_eco1.toml``, its register
+  map check and the cut-frame mark check of its synthesized netlist.
 - The 16-lane part: its model tests and cases (with the 8-lane template
   file unchanged), the lock, design, bench, coverage and mutant checks on
   ``signoff/sarod16.toml``, its reset and register map checks, and beside
@@ -49,7 +51,8 @@ Sign-off
 whole sign-off command and then the project's checks of the routed design:
 floorplan, keep-out, clocks, hold buffers, scan flush, reset, pad list,
 worst paths, the correlation with sign-off, the ADC capture windows and
-the hand-off views' read-backs, each with its bad input.
+the hand-off views' read-backs, each with its bad input, and the SPI
+slave's cut-frame mark in the routed netlist.
 
 It then runs ``make ECO=1 signoff``. That applies the patch, synthesizes
 the patched RTL and makes the ECO on release 1.1's routed database
