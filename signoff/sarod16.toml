@@ -100,7 +100,7 @@ reason = "in test mode the reset synchronizers are bypassed and the tester drive
 scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
-reason = "the SPI clock runs only during a frame, so its registers are reset directly and released while the clock is idle"
+reason = "the SPI clock runs only during a frame, so its registers are reset by rst_n directly. A release inside a frame leaves the cut-frame mark set, and the mark blocks every decode of that frame until spi_cs_n rises, so the request toggle, the holding registers and MISO keep their reset values whatever the phase of the release to spi_sck (make check-frame-mark)"
 
 [[crossing]]
 scheme = "reset"
