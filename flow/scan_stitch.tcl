@@ -112,6 +112,23 @@ dict for {branch members} $branches {
     }
   }
   set order [concat [snake_sort $falling $band] [snake_sort $rising $band]]
+
+  # Nor does a branch end on a synchronizer's first stage, since the lockup
+  # latch after it would be a second load of that stage. The nearest plain
+  # flop before it takes the end.
+  set last [expr {[llength $order] - 1}]
+  if {[string match *${synchronizer_pattern}*u_stage1 [[lindex $order $last] getName]]} {
+    for {set index $last} {$index >= 0} {incr index -1} {
+      if {![string match *${synchronizer_pattern}* [[lindex $order $index] getName]]} {
+        break
+      }
+    }
+    if {$index >= 0} {
+      set plain [lindex $order $index]
+      set order [lreplace $order $index $index]
+      lappend order $plain
+    }
+  }
   set first [lindex $order 0]
   lappend segments [list [snake_key $first $band] $branch $order]
 }
