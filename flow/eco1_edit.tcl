@@ -226,8 +226,10 @@ proc place_in_fill {inst target_x target_y} {
 
 # TARGETS
 # Each new cell aims at the mean of the placed cells and targets it
-# connects to, over nets of up to 40 pins. Clock, reset and scan pins are
-# joined after placement.
+# connects to, over nets of up to 40 pins, each pin weighted by one over
+# the other pins of its net, so that a wide net does not pull a cell away
+# from its two-pin neighbours. Clock, reset and scan pins are joined after
+# placement.
 set new_insts {}
 foreach name $eco_new_cells {
   lappend new_insts [$block findInst $name]
@@ -237,12 +239,13 @@ for {set sweep 0} {$sweep < 30} {incr sweep} {
   foreach inst $new_insts {
     set sum_x 0.0
     set sum_y 0.0
-    set count 0
+    set count 0.0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net == "NULL" || [$iterm isSpecial] || [llength [$net getITerms]] > 40} {
         continue
       }
+      set weight [expr {1.0 / max(1, [llength [$net getITerms]] - 1)}]
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
         if {$neighbour == $inst} {
@@ -256,12 +259,12 @@ for {set sweep 0} {$sweep < 30} {incr sweep} {
         } else {
           continue
         }
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
+        set sum_x [expr {$sum_x + $weight * $x}]
+        set sum_y [expr {$sum_y + $weight * $y}]
+        set count [expr {$count + $weight}]
       }
     }
-    if {$count} {
+    if {$count > 0} {
       dict set targets [$inst getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
     }
   }
@@ -457,6 +460,13 @@ foreach name [dict keys $touched_nets] {
 }
 estimate_parasitics -placement
 tee -file $report_dir/${stage}_repair.rpt [list repair_design -cap_margin $cap_margin -slew_margin $slew_margin]
+
+# The new cells take their places from fill, so a wire of the new logic can
+# be long. Setup is repaired by sizing and buffering on the new cells and the
+# touched nets alone: start cells stay dont_touch and unmoved, and the last
+# steps, which may change the clock tree, are left out.
+tee -file $report_dir/${stage}_setup_repair.rpt [list repair_timing -setup -setup_margin $eco_setup_margin \
+  -sequence "size,swap" -skip_gate_cloning -skip_last_gasp -skip_size_down]
 set repair_buffers {}
 foreach inst [$block getInsts] {
   if {![dict exists $start_insts [$inst getName]]} {

@@ -22,3 +22,8 @@ set eco_chain_spread 6
 # As the constraints set it. A new register's clock leaf, reset net and scan
 # enable are taken only from nets with room under it.
 set eco_max_fanout 8
+
+# SETUP REPAIR
+# Slack that the repair of the new logic aims for on placement estimates,
+# over the routed parasitics and sign-off's derates that come later.
+set eco_setup_margin 0.3                   ;# ns
