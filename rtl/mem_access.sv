@@ -35,6 +35,8 @@ module mem_access #(
   input  logic                              active_set,
   input  logic                              set_in_use,
   input  logic                              set_reading,
+  input  logic                              bunch_start,
+  input  logic                              win_release,
   input  logic                              bist_busy,
   output logic                              reject_event,
 
@@ -190,7 +192,23 @@ module mem_access #(
   end
 
   // WRITE BUFFER
-  assign buffer_free = ~function_use[buffer_target];
+  // The buffer also waits from a bunch's start to the release of its window,
+  // the span of every correlator and fitter read. That register changes at
+  // a clock edge, so a reset that clears the correlator or the fitter in
+  // mid-cycle cannot start a write there.
+  logic bunch_reading;
+
+  always_ff @(posedge clk) begin
+    if (!rst_mem_n) begin
+      bunch_reading <= 1'b0;
+    end else if (bunch_start) begin
+      bunch_reading <= 1'b1;
+    end else if (win_release) begin
+      bunch_reading <= 1'b0;
+    end
+  end
+
+  assign buffer_free = ~function_use[buffer_target] & ~bunch_reading;
   assign buffer_write = buffer_valid & buffer_free;
 
   always_ff @(posedge clk) begin

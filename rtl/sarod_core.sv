@@ -542,6 +542,8 @@ module sarod_core #(
     .active_set       (active_set),
     .set_in_use       (set_in_use),
     .set_reading      (set_reading),
+    .bunch_start      (bunch_start),
+    .win_release      (win_release),
     .bist_busy        (bist_busy),
     .reject_event     (reject_event),
     .bist_en          (bist_en),
