@@ -113,6 +113,177 @@ module sarod_sram_model #(
     last_access = A_MEN === 1'b1 || A_BIST_MEN === 1'b1;
   end
 
+  // WRITE WINDOW CHECK
+  // A change of A_MEN, A_WEN, A_ADDR, A_DIN or A_BM inside the setup and hold
+  // window of a rising A_CLK that takes a write, or of one with a write just
+  // before the change, is judged. The windows are the widest setup and hold
+  // of the kit's Liberty for these macros at any corner. A change in the time
+  // step of the edge is launched by it and is legal.
+  localparam realtime ENABLE_SETUP  = 0.98;  // A_MEN, A_WEN
+  localparam realtime ENABLE_HOLD   = 0.92;
+  localparam realtime ADDRESS_SETUP = 0.12;
+  localparam realtime ADDRESS_HOLD  = 1.39;
+  localparam realtime DATA_SETUP    = 0.03;  // A_DIN, A_BM
+  localparam realtime DATA_HOLD     = 1.22;
+  localparam realtime NEVER         = -1.0e9;
+
+  localparam int ENABLES = 0;
+  localparam int ADDRESS = 1;
+  localparam int DATA    = 2;
+
+  string                window_path;
+  bit                   window_armed = 0;
+  int                   idle_edges = 0;
+  int                   window_reports = 0;
+  logic [1:0]           settled_enables = '0;  // {A_MEN, A_WEN}
+  logic [ADDR_BITS-1:0] settled_address = '0;
+  logic [127:0]         settled_data = '0;     // {A_BM, A_DIN}
+
+  realtime              edge_at = NEVER;
+  bit                   edge_write = 0;
+  logic [ADDR_BITS-1:0] edge_address = '0;
+  logic [1:0]           launched_enables = '0;
+  logic [ADDR_BITS-1:0] launched_address = '0;
+  logic [127:0]         launched_data = '0;
+
+  realtime              moved_at [0:2] = '{NEVER, NEVER, NEVER};
+  bit                   moved_write [0:2] = '{0, 0, 0};
+  string                moved_pin [0:2] = '{"A_MEN", "A_ADDR", "A_DIN"};
+  logic [ADDR_BITS-1:0] moved_from = '0;
+
+  initial window_path = $sformatf("%m");
+
+  function automatic string enable_pin(logic [1:0] moved);
+    return moved[1] ? "A_MEN" : "A_WEN";
+  endfunction
+
+  function automatic string data_pin(logic [127:0] moved);
+    return moved[63:0] != 0 ? "A_DIN" : "A_BM";
+  endfunction
+
+  // A change of the address or enables can put a write anywhere in the
+  // macro, so it fails the run. A change of data alone spoils only the word
+  // addressed. Either way the model fills the words that the write may have
+  // reached with random data, so that a read shows the loss.
+  function automatic void window_fault(int group, string pin, bit setup, realtime apart, realtime at_edge,
+                                       logic [ADDR_BITS-1:0] word, logic [ADDR_BITS-1:0] other);
+    realtime limit;
+    string   side;
+    string   check;
+    limit = group == ENABLES ? (setup ? ENABLE_SETUP : ENABLE_HOLD) :
+            group == ADDRESS ? (setup ? ADDRESS_SETUP : ADDRESS_HOLD) : (setup ? DATA_SETUP : DATA_HOLD);
+    window_reports++;
+    side = "after";
+    check = "hold";
+    if (setup) begin
+      side = "before";
+      check = "setup";
+    end
+    if (window_reports <= 20) begin
+      if (group == DATA)
+        $display("sram %s at %0.3f ns: %s changed %0.3f ns %s the A_CLK edge at %0.3f ns of a write to word %0d (%s %0.2f ns), that word lost",
+                 window_path, $realtime, pin, apart, side, at_edge, word, check, limit);
+      else
+        $display("BENCH FAIL sram %s at %0.3f ns: %s changed %0.3f ns %s the A_CLK edge at %0.3f ns of a write to word %0d (%s %0.2f ns), address now %0d",
+                 window_path, $realtime, pin, apart, side, at_edge, word, check, limit, other);
+    end
+    memory[word] = {$urandom, $urandom};
+    if (group != DATA) memory[other] = {$urandom, $urandom};
+  endfunction
+
+  // A change is judged once against the next edge, which may come while it
+  // settles.
+  function automatic void setup_check(realtime at_edge, bit write_at_edge);
+    realtime limit [0:2] = '{ENABLE_SETUP, ADDRESS_SETUP, DATA_SETUP};
+    for (int group = ENABLES; group <= DATA; group++) begin
+      if (moved_at[group] < at_edge && at_edge - moved_at[group] < limit[group] && (write_at_edge || moved_write[group])) begin
+        window_fault(group, moved_pin[group], 1, at_edge - moved_at[group], at_edge,
+                     group == DATA ? settled_address : moved_from, settled_address);
+        moved_at = '{NEVER, NEVER, NEVER};
+        break;
+      end
+    end
+  endfunction
+
+  always @(posedge A_CLK) begin
+    bit write_now;
+    if (bench_state::scan_active) begin
+      window_armed = 0;
+      idle_edges = 0;
+    end
+    write_now = window_armed && A_BIST_EN === 1'b0 && settled_enables === 2'b11;
+    if (A_BIST_EN === 1'b0 && !bench_state::scan_active) begin
+      if (settled_enables !== 2'b11) idle_edges++;
+      else idle_edges = 0;
+      if (idle_edges >= 2) window_armed = 1;
+    end
+    setup_check($realtime, write_now);
+    edge_at = $realtime;
+    edge_write = write_now;
+    edge_address = settled_address;
+    moved_from = settled_address;
+    launched_enables = '0;
+    launched_address = '0;
+    launched_data = '0;
+  end
+
+  // A change in the time step of the last edge is taken at once. Any other
+  // change is taken 1 ps later, so that a step that settles back to where it
+  // was is not judged.
+  always begin
+    realtime at;
+    logic [1:0] enables_moved;
+    logic [ADDR_BITS-1:0] address_moved;
+    logic [127:0] data_moved;
+    bit write_around;
+    @(A_MEN or A_WEN or A_ADDR or A_DIN or A_BM);
+    at = $realtime;
+    if (at != edge_at && window_armed && A_BIST_EN === 1'b0) #0.001;
+    enables_moved = {A_MEN, A_WEN} ^ settled_enables;
+    address_moved = A_ADDR ^ settled_address;
+    data_moved = {A_BM, A_DIN} ^ settled_data;
+    if (at == edge_at) begin
+      launched_enables |= enables_moved;
+      launched_address |= address_moved;
+      launched_data |= data_moved;
+    end else if (window_armed && A_BIST_EN === 1'b0) begin
+      // Hold of the write taken at the last edge. Where that edge moved the
+      // enables, the port's selection moved with them, and in silicon the
+      // pins keep their old values past the hold time whatever else changes.
+      if (at > edge_at && edge_write && launched_enables == 0) begin
+        if (enables_moved != 0 && at - edge_at < ENABLE_HOLD)
+          window_fault(ENABLES, enable_pin(enables_moved), 0, at - edge_at, edge_at, edge_address, A_ADDR);
+        else if ((address_moved & ~launched_address) != 0 && at - edge_at < ADDRESS_HOLD)
+          window_fault(ADDRESS, "A_ADDR", 0, at - edge_at, edge_at, edge_address, A_ADDR);
+        else if ((data_moved & ~launched_data) != 0 && at - edge_at < DATA_HOLD)
+          window_fault(DATA, data_pin(data_moved & ~launched_data), 0, at - edge_at, edge_at, edge_address, edge_address);
+      end
+
+      // Kept for the setup of the next edge, and judged at once below where
+      // an edge came while the change settled
+      write_around = settled_enables === 2'b11 || {A_MEN, A_WEN} === 2'b11;
+      if (enables_moved != 0) begin
+        moved_at[ENABLES] = at;
+        moved_write[ENABLES] = write_around;
+        moved_pin[ENABLES] = enable_pin(enables_moved);
+      end
+      if (address_moved != 0) begin
+        moved_at[ADDRESS] = at;
+        moved_write[ADDRESS] = write_around;
+        moved_from = settled_address;
+      end
+      if (data_moved != 0) begin
+        moved_at[DATA] = at;
+        moved_write[DATA] = write_around;
+        moved_pin[DATA] = data_pin(data_moved);
+      end
+    end
+    settled_enables = {A_MEN, A_WEN};
+    settled_address = A_ADDR;
+    settled_data = {A_BM, A_DIN};
+    if (at < edge_at && window_armed && A_BIST_EN === 1'b0) setup_check(edge_at, edge_write);
+  end
+
 endmodule
 
 module RM_IHPSG13_1P_256x64_c2_bm_bist (
