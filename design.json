@@ -25,7 +25,8 @@
       "+test=freeze +seed=7",
       "+test=stress +seed=8",
       "+test=ports +seed=9",
-      "+test=scan +seed=10"
+      "+test=scan +seed=10",
+      "+test=memreset +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

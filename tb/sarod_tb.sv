@@ -1889,6 +1889,186 @@ module sarod_tb;
     check_last_bunch("after test mode and a reset");
   endtask
 
+  // RESETS AGAINST MEMORY WRITES
+  // Each step lets bunch A finish, so that ring window 0 and result slot 0
+  // hold it, and then holds rst_n low for the interface's minimum from a
+  // swept moment of bunch B's ring writes, of its result writes or of a host
+  // word's write from the buffer. Round r of a class resets r cycles into the
+  // writes (modulo the class's span) plus (r + 0.5)/20 of a core period, so
+  // the rounds meet every phase of the clock in 0.5 ns steps and never an
+  // edge. The memory models judge each write's setup and hold. A reset
+  // clears the registers that address the memories, so a torn write lands in
+  // word 0 of its macro: ring window 0 and result slot 0 are read back after
+  // each reset, and word 0 of the template and fit macros at the end with
+  // the other host words.
+  //
+  // +behind_read adds a class in which the committed word waits behind the
+  // correlation's template reads. The current RTL fails it (see Resets
+  // against memory writes in the testbench note), so it is not among the
+  // listed runs.
+  localparam int  SWEEP_ROUNDS = 20;    // steps of each class
+  localparam real RING_FIRST   = 33.5;  // cycles from a trigger to just before its first ring write
+  localparam int  RING_SPAN    = 16;    // cycles of the 16 ring writes
+  localparam real RESULT_FIRST = -4.0;  // cycles from the start of the record at the pins
+  localparam int  RESULT_SPAN  = 4;
+  localparam real BUFFER_FIRST = 1.8;   // cycles from chip select's rise after a committing frame
+  localparam int  BUFFER_SPAN  = 1;
+  localparam real READ_FIRST   = 60.0;  // cycles from a trigger to the commit behind its correlation
+  localparam real FRAME_NS     = 2395.0;  // chip select low for a write frame
+
+  typedef enum {RING_WRITES, RESULT_WRITES, BUFFER_WRITES, BEHIND_READ} sweep_class_t;
+
+  logic [63:0] kept_templates [int];  // host words that must survive, by word offset
+  logic [63:0] kept_fit [int];
+
+  function automatic real sweep_moment(int round, real first, int span);
+    return (first + real'(round % span)) * period + period * (real'(round) + 0.5) / real'(SWEEP_ROUNDS);
+  endfunction
+
+  // rst_n low for two core cycles, then two more before the first frame
+  task automatic sweep_reset(real at);
+    if (at > $realtime) #(at - $realtime);
+    rst_n = 1'b0;
+    monitors_on = 0;
+    reset_state();
+    #(2.0 * period);
+    rst_n = 1'b1;
+    release_time = $realtime;
+    stop_reported = 0;
+    monitors_on = 1;
+    #(2.0 * period);
+  endtask
+
+  task automatic host_word(bit fit_word, bit keep, int offset, logic [63:0] word);
+    if (fit_word) begin
+      write_word(FIT_BASE | 15'(offset), word);
+      if (keep) kept_fit[offset] = word;
+    end else begin
+      write_word(TEMPLATE_BASE | 15'(offset), word);
+      if (keep) kept_templates[offset] = word;
+    end
+  endtask
+
+  // A template word whose second frame ends READ_FIRST cycles after trigger
+  // k, so that its commit waits behind the correlation's template reads
+  task automatic commit_behind_read(logic [14:0] address, logic [63:0] word, int k, longint origin);
+    real rise;
+    int  frames;
+    rise = $realtime + real'(marked_sample(k, origin) - (a_position < b_position ? a_position : b_position)) * 2.0 * period;
+    u_spi.write(address, word[31:0]);
+    if (rise + READ_FIRST * period - FRAME_NS > $realtime) #(rise + READ_FIRST * period - FRAME_NS - $realtime);
+    frames = u_spi.frames;
+    fork
+      u_spi.write(address | 15'h1, word[63:32]);
+    join_none
+    wait (u_spi.frames == frames + 1);
+  endtask
+
+  task automatic run_memreset();
+    int           k;
+    longint       origin;
+    real          latency;
+    real          moment;
+    int           frames;
+    int           round;
+    int           half;
+    int           offset;
+    int           classes;
+    bit           fit_word;
+    sweep_class_t kind;
+    logic [31:0]  earlier;
+    logic [31:0]  got;
+    logic [63:0]  value;
+
+    records_checked = 0;
+    classes = $test$plusargs("behind_read") ? 4 : 3;
+    chip_reset(8);
+    host_word(0, 1, 0, {$urandom, $urandom});
+    host_word(0, 1, 1 << 9, {$urandom, $urandom});
+    host_word(1, 1, 0, {$urandom, $urandom});
+    reg_write(REG_CONTROL, ENABLE);
+    begin_stream();
+
+    for (int step = 0; step < classes * SWEEP_ROUNDS; step++) begin
+      kind = sweep_class_t'(step % classes);
+      round = step / classes;
+      half = round % 2;
+
+      // Bunch A, with a word of set 1 committed meanwhile in buffer steps
+      fit_word = round % 3 == 2;
+      offset = fit_word ? 1 << 9 | round << 3 : half << 9 | 1 << 8 | round << 3;
+      next_trigger(40, k, origin);
+      frames = u_spi.frames;
+      if (kind == BUFFER_WRITES) begin
+        fork
+          host_word(fit_word, 1, offset, {$urandom, $urandom});
+        join_none
+      end
+      fire(k, origin, TAKEN);
+      latency = pending[pending.size() - 1].fired;
+      wait_drain(1000);
+      latency = valid_rise - latency;
+
+      // Bunch B or another word of set 1, and the reset
+      case (kind)
+        RING_WRITES: begin
+          reg_read(RING_BASE | 15'(half), earlier);
+          next_trigger(30, k, origin);
+          fire(k, origin, TAKEN);
+          moment = pending[0].fired + sweep_moment(round, RING_FIRST, RING_SPAN);
+          sweep_reset(moment);
+          reg_read(RING_BASE | 15'(half), got);
+          expect_equal($sformatf("step %0d: ring window 0 sample 0 half %0d after a reset at %0.3f ns", step, half, moment),
+                       got, earlier);
+        end
+        RESULT_WRITES: begin
+          next_trigger(30, k, origin);
+          fire(k, origin, TAKEN);
+          moment = pending[0].fired + latency + sweep_moment(round, RESULT_FIRST, RESULT_SPAN);
+          value = slot_words[0];
+          sweep_reset(moment);
+          reg_read(RESULT_BASE | 15'(half), got);
+          expect_equal($sformatf("step %0d: result slot 0 word 0 half %0d after a reset at %0.3f ns", step, half, moment),
+                       got, half ? value[63:32] : value[31:0]);
+        end
+        BUFFER_WRITES: begin
+          wait (u_spi.frames == frames + 2 && !u_spi.busy);
+          frames = u_spi.frames;
+          fork
+            host_word(fit_word, 0, offset | 2, {$urandom, $urandom});
+          join_none
+          wait (u_spi.frames == frames + 2);
+          moment = $realtime + sweep_moment(round, BUFFER_FIRST, BUFFER_SPAN);
+          sweep_reset(moment);
+        end
+        default: begin
+          wait (!u_spi.busy);
+          next_trigger(260, k, origin);
+          fork
+            fire(k, origin, TAKEN);
+          join_none
+          commit_behind_read(TEMPLATE_BASE | 15'(half << 9 | 1 << 8 | round << 3 | 4), {$urandom, $urandom}, k, origin);
+          // 5 to 81 cycles into the wait, which lasts about 100
+          moment = $realtime + sweep_moment(round, 5.0, 1) + 4.0 * period * real'(round);
+          sweep_reset(moment);
+        end
+      endcase
+      reg_write(REG_CONTROL, ENABLE);
+    end
+
+    // Host words, read while idle
+    reg_write(REG_CONTROL, 32'h0);
+    wait_status(IDLE, 1, 1000, "idle after the sweep");
+    foreach (kept_templates[offset]) begin
+      read_word(TEMPLATE_BASE | 15'(offset), value);
+      expect_equal($sformatf("template word at 0x%h after the sweep", TEMPLATE_BASE | 15'(offset)), value, kept_templates[offset]);
+    end
+    foreach (kept_fit[offset]) begin
+      read_word(FIT_BASE | 15'(offset), value);
+      expect_equal($sformatf("fit word at 0x%h after the sweep", FIT_BASE | 15'(offset)), value, kept_fit[offset]);
+    end
+  endtask
+
   // FREEZE AT A WINDOW START
   // Freeze edges are stepped across a window's start, 4 cycles apart and
   // then one cycle apart before the first step whose window reaches the
@@ -2107,6 +2287,7 @@ module sarod_tb;
       "stress":    run_stress();
       "ports":     run_ports();
       "scan":      run_scan();
+      "memreset":  run_memreset();
       default:     fail($sformatf("no run named %s", test));
     endcase
 
