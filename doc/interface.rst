@@ -211,7 +211,18 @@ Addresses are 15-bit word addresses of 32-bit words. A 64-bit memory word
 takes two addresses: the even one holds bits 31 to 0 and the odd one bits
 63 to 32. Unmapped addresses read 0 and ignore writes. The registers lie
 at the bottom of the register block 0x0000 to 0x0FFF, and the rest of that
-block is unmapped. Reset leaves the memories as they were.
+block is unmapped.
+
+Reset leaves the memories as they were, except for two writes that may be
+under way when ``rst_n`` falls:
+
+- The result record being stored may be left with cleared or mixed data in
+  either of its two words.
+- A committed template or fit-constant word that waits in the write buffer
+  while the correlator or the fitter reads its macro is written as soon as
+  the reset ends that read. If ``rst_n`` takes effect within the macro's
+  setup time before a core clock edge (about 1 ns), that write can reach
+  another word of the same macro, which must then be loaded again.
 
 .. list-table::
    :header-rows: 1
