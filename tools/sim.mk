@@ -87,3 +87,27 @@ tb-one: $(if $(filter sim,$(TB_TOOL)),$(TB_P_DIR)/files.f,$(TB_V_BENCH))
 	else $(TB_V_BENCH) +verilator+seed+1 $(TB_RUN) +period_ns=$(TB_PERIOD) > $$log 2>&1; fi; status=$$?; \
 	$(call TB_VERDICT,$$log,$$status,$$name); \
 	echo "log: $$log"; exit $$failed
+
+# WRITE CHECK ON A BAD COPY
+# The memreset run on a copy of the RTL whose ring port registers are
+# cleared by rst_n itself. It passes only when the memory models fail a ring
+# write's address hold or setup.
+TB_BAD_DIR := $(TB_BUILD)/memreset_bad
+TB_BAD_RTL  = $(addprefix $(TB_BAD_DIR)/rtl/,$(notdir $(TB_RTL)))
+
+.PHONY: tb-memreset-bad
+tb-memreset-bad:
+	rm -rf $(TB_BAD_DIR)
+	mkdir -p $(TB_BAD_DIR)/rtl
+	cp $(TB_RTL) $(TB_BAD_DIR)/rtl/
+	sed -i 's/always_ff @(posedge port_clk) begin/always_ff @(posedge port_clk or negedge rst_n) begin/; s/if (!rst_mem_n) begin/if (!rst_n) begin/' \
+	  $(TB_BAD_DIR)/rtl/ring_writer.sv
+	! cmp -s $(filter %/ring_writer.sv,$(TB_RTL)) $(TB_BAD_DIR)/rtl/ring_writer.sv
+	printf '%s\n' $(TB_BAD_RTL) $(TB_FILES) $(TB_STDCELL)/verilog/sg13g2_udp.v $(TB_STDCELL)/verilog/sg13g2_stdcell.v $(TB_IO) \
+	  > $(TB_BAD_DIR)/files.f
+	poppy sim -f $(TB_BAD_DIR)/files.f --top $(TB_TOP) --timescale 1ns/1ps -DFUNCTIONAL -Itb -nospecify \
+	  --seed 1 --threads 1 --build-threads $(TB_THREADS) --cache $(TB_BAD_DIR)/cache \
+	  +test=memreset +seed=12 +period_ns=$(TB_PERIOD) > $(TB_BAD_DIR)/run.log 2>&1 || true
+	@grep -q 'BENCH FAIL sram .*u_ring0.* A_ADDR changed' $(TB_BAD_DIR)/run.log || \
+	  { echo "tb-memreset-bad: FAIL, no ring write torn by the clear, log in $(TB_BAD_DIR)"; exit 1; }
+	@echo "tb-memreset-bad: PASS, the write check failed on ring port registers cleared by rst_n"
