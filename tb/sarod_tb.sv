@@ -954,6 +954,7 @@ module sarod_tb;
     logic [63:0] word;
 
     chip_reset(8);
+    commit_before_any_bunch();
     program_case_registers();
     load_set_quietly(0);
     reg_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
@@ -996,6 +997,7 @@ module sarod_tb;
     fire_run(3);
     wait (loaded);
     wait_drain();
+    commit_after_drain();
 
     // And back to set 0
     held_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
@@ -1012,6 +1014,7 @@ module sarod_tb;
     // Reads while idle return what was loaded
     reg_write(REG_CONTROL, 32'h0);
     cycles(10);
+    check_set_rule_words();
     read_word(TEMPLATE_BASE | 15'((1 << 8 | 1 << 7 | 5 << 4 | 9) << 1), word);
     expect_equal("template word of set 1 read while idle", word, templates[1 << 8 | 1 << 7 | 5 << 4 | 9]);
     read_word(TEMPLATE_BASE | 15'(REFUSED << 1), word);
@@ -1790,6 +1793,82 @@ module sarod_tb;
     fresh_sweep();
     check_counters("after the port starts");
     check_last_bunch("after the port starts");
+  endtask
+
+  // SET RULE
+  // While processing is enabled a word of set S is refused only when S is
+  // the active set or a bunch on S still holds the window. Before the first
+  // trigger after reset no bunch holds it, so a set-0 word is taken with set
+  // 1 active, although SET_IN_USE reads 0.
+  localparam logic [14:0] FIRST_WORD = TEMPLATE_BASE | 15'h246;  // template macro 1, set 0, group 2, tap 3
+  localparam logic [63:0] FIRST_DATA = 64'h1357_2468_9BDF_ACE0;
+  localparam int          HELD_INDEX = 1 << 8 | 6 << 4 | 11;     // template macro 1, set 0, group 6, tap 11
+  localparam logic [63:0] HELD_DATA  = 64'h7FFF_8000_7FFF_8000;
+  localparam logic [63:0] DRAIN_DATA = 64'h0A5A_5A5A_A5A5_A5A5;
+
+  logic [14:0] drain_word;
+
+  task automatic commit_before_any_bunch();
+    logic [63:0] word;
+    reg_write(REG_CONTROL, ENABLE | ACTIVE_SET);
+    cycles(100);
+    check_reg(REG_STATUS, 32'(1 << ALIGN_VALID), "STATUS enabled on set 1 before any trigger");
+    write_word(FIRST_WORD, FIRST_DATA);
+    check_reg(REG_REJECT_COUNT, 32'(reject_count), "REJECT_COUNT after a set-0 word with set 1 active before any bunch");
+    reg_write(REG_CONTROL, 32'h0);
+    cycles(10);
+    read_word(FIRST_WORD, word);
+    expect_equal("set-0 template word written with set 1 active before any bunch", word, FIRST_DATA);
+  endtask
+
+  // Called with set 1 active and its bunches drained. A set-1 word is taken
+  // once set 0 is active. Then a set-0 bunch is accepted and set 1 made
+  // active, and a set-0 word must be refused while that bunch holds the
+  // window. The ADC clocks stop as its trigger rises, so the window is still
+  // filling however long the frames take, and a resync aborts it afterwards.
+  // The abort is counted only for a window that is still filling, which
+  // shows that the window was held throughout.
+  task automatic commit_after_drain();
+    int phase = 0;
+
+    // The fit word of a phase that no case bunch peaks at, so that the
+    // set-1 bunch of the switch back to set 0 cannot read it
+    while (phase < 63 && fit_needed[1][phase]) phase++;
+    expect_true("every phase of set 1 is read by some case bunch, so no fit word is free for the set rule",
+                !fit_needed[1][phase]);
+    drain_word = FIT_BASE | 15'((1 << 8 | phase << 2 | 2) << 1);
+
+    reg_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
+    cycles(100);
+    check_reg(REG_STATUS, 32'(1 << ALIGN_VALID | 1 << SET_IN_USE), "STATUS on set 0 with the set-1 bunches drained");
+    write_word(drain_word, DRAIN_DATA);
+    check_reg(REG_REJECT_COUNT, 32'(reject_count), "REJECT_COUNT after a set-1 fit word with set 0 active and the set-1 bunches drained");
+
+    // A set-0 bunch holding the window
+    u_adc_a.running = 0;
+    u_adc_b.running = 0;
+    pulse_trigger(ABORTED);
+    reg_write(REG_CONTROL, ENABLE | SERVO_ENABLE | ACTIVE_SET);
+    active_set = 1;
+    write_word(TEMPLATE_BASE | 15'(HELD_INDEX << 1), HELD_DATA);
+    reject_count++;
+    check_reg(REG_REJECT_COUNT, 32'(reject_count), "REJECT_COUNT after a set-0 word while a set-0 bunch holds the window");
+    check_reg(REG_STATUS, 32'h0, "STATUS with set 1 active and a set-0 bunch holding the window", 32'hFF & ~32'(1 << ALIGN_VALID));
+    reg_write(REG_COMMAND, ADC_RESYNC);
+    cycles(20);
+    u_adc_a.running = 1;
+    u_adc_b.running = 1;
+    wait_status(RESYNC_BUSY, 0, 400, "resync that aborts the held window");
+    check_reg(REG_DROP_COUNT, 32'(drop_count), "DROP_COUNT after the resync that aborts the held window");
+  endtask
+
+  // Read while idle at the end of the run
+  task automatic check_set_rule_words();
+    logic [63:0] word;
+    read_word(drain_word, word);
+    expect_equal("set-1 fit word written with set 0 active after the set-1 bunches drained", word, DRAIN_DATA);
+    read_word(TEMPLATE_BASE | 15'(HELD_INDEX << 1), word);
+    expect_equal("set-0 template word refused while a set-0 bunch held the window", word, templates[HELD_INDEX]);
   endtask
 
   // TEST MODE
