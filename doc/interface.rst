@@ -459,19 +459,22 @@ Processing
 ----------
 
 Window. A rising edge of ``trigger`` is accepted when ``ENABLE`` is 1, the
-window is free, no BIST or resync is running, and the history holds at
-least ``PRETRIGGER`` samples paired since the last reset or resync.
-Otherwise it is dropped and counted: in ``DROP_COUNT`` when processing
-is disabled, in BIST, in resync (from the command's own cycle) or before
-the history is fresh, else in ``OVERRUN_COUNT`` when the window is in use.
-A trigger in the cycle of a resync that aborts a window counts twice in
-``DROP_COUNT``. The window then holds 16 paired
-samples ``x_e[t]`` (t = 0 to 15), of which the first ``PRETRIGGER`` were
-paired before the acceptance. The trigger and ADC clocks are asynchronous
-to the core, so the window's first sample is known only to within one
-sample of the trigger time. The window becomes free once the fitter has
-read it (see Parts for the time), so triggers at the part's bunch spacing
-are all accepted, and closer ones may be dropped as overruns.
+window is free, no BIST or resync is running, and the history is fresh. The
+history is fresh once at least one sample, and at least ``PRETRIGGER``
+samples, have been paired since the last reset or resync. The one sample
+matters with ``PRETRIGGER`` 0, because a trigger that came before the
+pairing had started would otherwise open a window whose first sample was
+taken after its own. A trigger that is not accepted is dropped and counted:
+in ``DROP_COUNT`` when processing is disabled, in BIST, in resync (from the
+command's own cycle) or before the history is fresh, else in
+``OVERRUN_COUNT`` when the window is in use. A trigger in the cycle of a
+resync that aborts a window counts twice in ``DROP_COUNT``. An accepted
+window holds 16 paired samples ``x_e[t]`` (t = 0 to 15), of which the first
+``PRETRIGGER`` were paired before the acceptance. The trigger and ADC
+clocks are asynchronous to the core, so the window's first sample is known
+only to within one sample of the trigger time. The window becomes free once
+the fitter has read it (see Parts for the time), so triggers at the part's
+bunch spacing are all accepted, and closer ones may be dropped as overruns.
 
 Sum and flags. ``s[t] = x_0[t] + x_1[t] + x_2[t] + x_3[t]`` as a 14-bit
 signed number. A sample is at full scale when it is 2047 or -2048.
@@ -633,9 +636,9 @@ Resets and resync
      - a completed write still reaches the core
 
 The reset is released through a synchronizer in the core and each ADC
-domain. After its release the first trigger edge is accepted only once
-``PRETRIGGER`` fresh samples are paired, and a trigger held high through
-the release is not an edge. Likewise ``freeze`` held high through the
+domain. After its release a trigger edge is accepted only once the
+history is fresh (see Processing), and a trigger held high through the
+release is not an edge. Likewise ``freeze`` held high through the
 release does not freeze the ring. An SPI frame may start 2 core cycles
 after ``rst_n`` rises.
 
