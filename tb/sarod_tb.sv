@@ -1082,6 +1082,7 @@ module sarod_tb;
       end
       if (step == 3) resync_in_flight(0);
     end
+    resync_trigger_sweep();
     check_counters("after the phase sweep");
     check_last_bunch("after the phase sweep");
   endtask
@@ -1791,6 +1792,7 @@ module sarod_tb;
     late_start(1, 7);
     late_start(0, 7);
     fresh_sweep();
+    late_port_trigger_sweep();
     check_counters("after the port starts");
     check_last_bunch("after the port starts");
   endtask
@@ -1869,6 +1871,154 @@ module sarod_tb;
     expect_equal("set-1 fit word written with set 0 active after the set-1 bunches drained", word, DRAIN_DATA);
     read_word(TEMPLATE_BASE | 15'(HELD_INDEX << 1), word);
     expect_equal("set-0 template word refused while a set-0 bunch held the window", word, templates[HELD_INDEX]);
+  endtask
+
+  // TRIGGERS RIGHT AFTER A RESTART
+  // With PRETRIGGER 0 a trigger that comes before the first sample is paired
+  // after a restart must be dropped, because the window could then start
+  // only with a sample taken after the trigger's. Each step fires one
+  // trigger 2 ns later after the restart than the step before. A taken
+  // trigger's window is read back from the ring and must start within one
+  // sample of the sample on the pins when the trigger rose. These windows
+  // belong to no case trigger, so they are left out of name_new_windows.
+  localparam real RESTART_STEP_NS = 2.0;
+
+  // One trigger at time at, taken or dropped, with both ports paired at the
+  // same stream position (rel 0) or within rel_low to rel_high.
+  task automatic restart_trigger(real at, int rel_low, int rel_high, string what, output bit taken);
+    longint      on_pins;
+    logic [31:0] drops;
+    real         deadline;
+    int          offset;
+    int          rel;
+    int          window;
+
+    if (at > $realtime) #(at - $realtime);
+
+    // The last sample that both ports have sent, or port A's while B is silent
+    on_pins = b_position < a_position && b_position >= a_position - 1 ? b_position : a_position;
+    pending.push_back('{k: 0, set: active_set, origin: 0, pretrigger: 0, ring: ring_open, fired: $realtime});
+    pulse_trigger(TAKEN);
+    cycles(20);
+    wait (!u_spi.busy);
+    reg_read(REG_DROP_COUNT, drops);
+    taken = drops == 32'(drop_count);
+    if (!taken) begin
+      pending.delete();
+      drop_count++;
+      expect_equal($sformatf("%s: DROP_COUNT after a dropped trigger", what), drops, 32'(drop_count));
+      $display("%s: dropped", what);
+      return;
+    end
+    deadline = $realtime + FRESH_WAIT * period;
+    while ((pending.size() != 0 || record_fill != 0) && $realtime < deadline) @(posedge core_clk);
+    if (pending.size() != 0) begin
+      fail($sformatf("%s: trigger neither counted in DROP_COUNT nor followed by a record within %0d cycles", what, FRESH_WAIT));
+      pending.delete();
+      return;
+    end
+
+    window = ring_count - 1;
+    check_stream_window(window, on_pins, rel_low, rel_high, what, offset, rel);
+    checks++;
+    if (offset != 99 && (offset < -1 || offset > 1))
+      fail($sformatf("%s: window t = 0 is %0d samples from sample %0d, on the pins when the trigger rose", what, offset, on_pins));
+    $display("%s: taken, window t = 0 at %0d samples from the pins", what, offset);
+    ring_offsets[window % 256] = '0;
+    ring_named[window % 256] = 1;
+    ring_checked = ring_count;
+  endtask
+
+  // Taken steps must come after every dropped one, and both must be seen.
+  // A sweep ends after RESTART_TAKEN_RUN taken steps in a row.
+  localparam int RESTART_TAKEN_RUN = 4;
+
+  function automatic bit taken_run(bit taken [$]);
+    if (taken.size() < RESTART_TAKEN_RUN) return 0;
+    for (int i = taken.size() - RESTART_TAKEN_RUN; i < taken.size(); i++) if (!taken[i]) return 0;
+    return 1;
+  endfunction
+
+  task automatic judge_restart_sweep(string what, bit taken [$]);
+    int first_taken = -1;
+    int count = 0;
+    foreach (taken[i]) begin
+      if (taken[i]) count++;
+      if (taken[i] && first_taken < 0) first_taken = i;
+      if (!taken[i] && first_taken >= 0)
+        fail($sformatf("%s: step %0d dropped after step %0d was taken", what, i, first_taken));
+    end
+    expect_true($sformatf("%s: no step dropped, so the sweep starts too late", what), count < taken.size());
+    expect_true($sformatf("%s: no step taken, so no window was judged", what), count > 0);
+    $display("%s: %0d of %0d steps taken, from step %0d", what, count, taken.size(), first_taken);
+  endtask
+
+  // The resync frame's bit 47 rises at the same phase of the ADC and core
+  // clocks in every step, and the trigger from 170 ns after it on. DELAY_A 3
+  // puts the first pair three samples after the ports restart.
+  localparam real RESYNC_TRIGGER_FIRST_NS = 170.0;
+  localparam real RESYNC_TRIGGER_LAST_NS  = 400.0;
+
+  task automatic resync_trigger_sweep();
+    bit  taken [$];
+    bit  took;
+    real after;
+
+    u_adc_a.delay = 3;
+    u_adc_b.delay = 0;
+    u_adc_b.offset = 1.0 - (u_adc_b.start - u_adc_a.start);
+    reg_write(REG_ALIGN, 32'h3);
+    reg_write(REG_PRETRIGGER, 32'h0);
+    reg_write(REG_CONTROL, ENABLE | SERVO_ENABLE);
+    after = RESYNC_TRIGGER_FIRST_NS;
+    while (after <= RESYNC_TRIGGER_LAST_NS + 0.001 && !taken_run(taken)) begin
+      held_write(REG_COMMAND, ADC_RESYNC);
+      @(posedge u_adc_a.clk);
+      @(posedge core_clk);
+      #(0.3 * period);
+      u_spi.go_on = 1;
+      restart_trigger($realtime + after, 0, 0, $sformatf("trigger %0.0f ns after a resync", after), took);
+      taken.push_back(took);
+      wait_status(RESYNC_BUSY, 0, 400, "resync of the trigger sweep");
+      after += RESTART_STEP_NS;
+    end
+    judge_restart_sweep("triggers after a resync with PRETRIGGER 0 and DELAY_A 3", taken);
+    reg_write(REG_PRETRIGGER, params[0]);
+  endtask
+
+  // Port B is silent through each reset and resumes on its own edge grid
+  // long after port A, so the early port's FIFO is being emptied. The
+  // trigger rises LATE_TRIGGER_FIRST_NS to LATE_TRIGGER_LAST_NS after B's
+  // first rising edge. After such a drain the ports pair within one sample.
+  localparam real LATE_TRIGGER_FIRST_NS = 0.0;
+  localparam real LATE_TRIGGER_LAST_NS  = 300.0;
+
+  task automatic late_port_trigger_sweep();
+    bit     taken [$];
+    bit     took;
+    real    after;
+    real    b_edge;
+
+    u_adc_a.delay = 0;
+    u_adc_b.delay = 0;
+    u_adc_b.offset = 1.0 - (u_adc_b.start - u_adc_a.start);
+    after = LATE_TRIGGER_FIRST_NS;
+    while (after <= LATE_TRIGGER_LAST_NS + 0.001 && !taken_run(taken)) begin
+      u_adc_b.running = 0;
+      chip_reset(8, 0);
+      #(2.0 * period);
+      reg_write(REG_PRETRIGGER, 32'h0);
+      reg_write(REG_CONTROL, ENABLE);
+      cycles(20);
+      b_edge = u_adc_b.start + u_adc_b.offset +
+               u_adc_b.period * $ceil(($realtime - u_adc_b.start - u_adc_b.offset) / u_adc_b.period + 2.0);
+      #(b_edge - 1.0 - $realtime);
+      u_adc_b.running = 1;
+      restart_trigger(b_edge + after, -1, 1, $sformatf("trigger %0.0f ns after port B starts late", after), took);
+      taken.push_back(took);
+      after += RESTART_STEP_NS;
+    end
+    judge_restart_sweep("triggers after a late port start with PRETRIGGER 0", taken);
   endtask
 
   // TEST MODE
