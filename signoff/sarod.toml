@@ -154,3 +154,24 @@ workload = "test=workload"
 [[goal]]
 figure = "clock_arrival_core_clk_func_slow_1p08V_125C_ns"
 max = 3.5
+
+# FAULTS
+# Each repair of the set rule and of the first trigger after a restart is
+# planted back as it was, and the runs that check it must fail. A set rule
+# that forgets the bunch holding the window must fail too.
+[[fault]]
+patch = "tests/faults/set_rule_for_good.patch"
+fails = "bench:run/test=setswitch,seed=2"
+
+[[fault]]
+patch = "tests/faults/set_rule_ignores_window.patch"
+fails = "bench:run/test=setswitch,seed=2"
+
+[[fault]]
+patch = "tests/faults/trigger_before_first_pair.patch"
+fails = "bench:run/test=align,seed=3"
+
+[[fault]]
+patch = "tests/faults/trigger_before_first_pair.patch"
+name = "trigger_before_first_pair_late_port"
+fails = "bench:run/test=ports,seed=9"
