@@ -220,11 +220,8 @@ under way when ``rst_n`` falls:
 
 - The result record being stored may be left with cleared or mixed data in
   either of its two words.
-- A committed template or fit-constant word that waits in the write buffer
-  while the correlator or the fitter reads its macro is written as soon as
-  the reset ends that read. If ``rst_n`` takes effect within the macro's
-  setup time before a core clock edge (about 1 ns), that write can reach
-  another word of the same macro, which must then be loaded again.
+- A committed template or fit-constant word that still waits in the write
+  buffer is dropped.
 
 .. list-table::
    :header-rows: 1
@@ -279,10 +276,11 @@ the 64-bit word. One staging register serves both windows. Reset clears
 it, and otherwise only an even-address template or fit-constant write
 changes it. A template or fit-constant word of set S is committed only
 if processing is idle (``STATUS.IDLE`` = 1), or if S is neither
-``CONTROL.ACTIVE_SET`` nor the set of the bunch in flight. Otherwise the
-word is dropped and ``REJECT_COUNT`` counts it. A committed word waits in a
-one-word buffer for a cycle in which the correlator and fitter leave its
-macro free. Because the correlator's run starts at least 16 cycles after
+``CONTROL.ACTIVE_SET`` nor the set of a bunch that still holds the window
+(from its acceptance to the window's release after the fitter's last
+read). Otherwise the word is dropped and ``REJECT_COUNT`` counts it. A
+committed word waits in a one-word buffer for a cycle outside every
+bunch's reads, from the bunch's start to the window's release. Because the correlator's run starts at least 16 cycles after
 the previous bunch's fitter ends, a committed word is always written before
 the next bunch reads that macro, also when ``CONTROL.ACTIVE_SET`` is
 switched to S while the word waits.
@@ -476,19 +474,22 @@ Processing
 ----------
 
 Window. A rising edge of ``trigger`` is accepted when ``ENABLE`` is 1, the
-window is free, no BIST or resync is running, and the history holds at
-least ``PRETRIGGER`` samples paired since the last reset or resync.
-Otherwise it is dropped and counted: in ``DROP_COUNT`` when processing
-is disabled, in BIST, in resync (from the cycle after the command's write) or before
-the history is fresh, else in ``OVERRUN_COUNT`` when the window is in use.
-A trigger in the cycle of a resync that aborts a window counts twice in
-``DROP_COUNT``. The window then holds 16 paired
-samples ``x_e[t]`` (t = 0 to 15), of which the first ``PRETRIGGER`` were
-paired before the acceptance. The trigger and ADC clocks are asynchronous
-to the core, so the window's first sample is known only to within one
-sample of the trigger time. The window becomes free once the fitter has
-read it (see Parts for the time), so triggers at the part's bunch spacing
-are all accepted, and closer ones may be dropped as overruns.
+window is free, no BIST or resync is running, and the history is fresh. The
+history is fresh once at least one sample, and at least ``PRETRIGGER``
+samples, have been paired since the last reset or resync. The one sample
+matters with ``PRETRIGGER`` 0, because a trigger that came before the
+pairing had started would otherwise open a window whose first sample was
+taken after its own. A trigger that is not accepted is dropped and counted:
+in ``DROP_COUNT`` when processing is disabled, in BIST, in resync (from the
+cycle after the command's write) or before the history is fresh, else in
+``OVERRUN_COUNT`` when the window is in use. A trigger in the cycle of a
+resync that aborts a window counts twice in ``DROP_COUNT``. An accepted
+window holds 16 paired samples ``x_e[t]`` (t = 0 to 15), of which the first
+``PRETRIGGER`` were paired before the acceptance. The trigger and ADC
+clocks are asynchronous to the core, so the window's first sample is known
+only to within one sample of the trigger time. The window becomes free once
+the fitter has read it (see Parts for the time), so triggers at the part's
+bunch spacing are all accepted, and closer ones may be dropped as overruns.
 
 Sum and flags. ``s[t] = x_0[t] + x_1[t] + x_2[t] + x_3[t]`` as a 14-bit
 signed number. A sample is at full scale when it is 2047 or -2048.
@@ -660,9 +661,9 @@ Resets and resync
      - a completed write still reaches the core
 
 The reset is released through a synchronizer in the core and each ADC
-domain. After its release the first trigger edge is accepted only once
-``PRETRIGGER`` fresh samples are paired, and a trigger held high through
-the release is not an edge. Likewise ``freeze`` held high through the
+domain. After its release a trigger edge is accepted only once the
+history is fresh (see Processing), and a trigger held high through the
+release is not an edge. Likewise ``freeze`` held high through the
 release does not freeze the ring. An SPI frame may start 2 core cycles
 after ``rst_n`` rises.
 
