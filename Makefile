@@ -881,7 +881,7 @@ ci:
 	  echo "release 1.2:"; cat $(ECO_DIR)/ci-eco.log; echo "16-lane part:"; cat $(PART16_DIR)/ci.log; \
 	  test $$status = 0 && test "$$(cat $(ECO_DIR)/ci-eco.status)" = 0 && test "$$(cat $(PART16_DIR)/ci.status)" = 0
 
-# Release 1.1's sources and flow, and the frame_reset run seen to fail on a
+# Release 1.1's sources and flow, and the resets run seen to fail on a
 # copy of the RTL whose cut-frame mark rst_n does not set.
 ci-release:
 	signoff run signoff/sarod.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-ci

@@ -22,7 +22,6 @@
       "+test=bist +sram_fault=u_ring2 +bist_expect=40",
       "+test=resets +seed=5",
       "+test=spi +seed=6",
-      "+test=frame_reset +seed=12",
       "+test=freeze +seed=7",
       "+test=stress +seed=8",
       "+test=ports +seed=9",

@@ -25,7 +25,7 @@ CI runs ``make ci`` through ``.ci/run``. It runs three parts side by side:
 - Release 1.1: the reference model's tests and the check of the generated
   cases, the sign-off command's lock, design and bench checks, the
   four-state reset check and the register map check (each with its bad
-  input), the frame_reset run on a copy whose cut-frame mark is never set,
+  input), the resets run on a copy whose cut-frame mark is never set,
   then synthesis with the check of the SPI slave's cut-frame mark (and its
   bad inputs), the flow through global placement with its own checks, the
   equivalence proof of the placed netlist against the RTL, the early

@@ -1360,6 +1360,9 @@ module sarod_tb;
     wait_drain();
     check_counters("after a reset in mid-traffic");
     check_last_bunch("after a reset in mid-traffic");
+
+    // The bench allows twelve runs, so resets inside a frame close this one.
+    run_frame_reset();
   endtask
 
   // Register port: fields, read-only registers, unmapped addresses, memory
@@ -2596,7 +2599,6 @@ module sarod_tb;
       "bist":      run_bist();
       "resets":    run_resets();
       "spi":       run_spi();
-      "frame_reset": run_frame_reset();
       "freeze":    run_freeze();
       "stress":    run_stress();
       "ports":     run_ports();
