@@ -89,15 +89,15 @@ tb-one: $(if $(filter sim,$(TB_TOOL)),$(TB_P_DIR)/files.f,$(TB_V_BENCH))
 	echo "log: $$log"; exit $$failed
 
 # FRAME RESET RUN ON A BAD COPY
-# The frame_reset run on a copy of the RTL whose cut-frame mark rst_n does
-# not set. It passes only when the run fails on a register that a cut frame
-# wrote.
+# The resets run, which ends with resets inside a frame, on a copy of the
+# RTL whose cut-frame mark rst_n does not set. It passes only when the run
+# fails on a register that a cut frame wrote.
 TB_FRAME_BAD_DIR := $(TB_BUILD)/frame_reset_bad
-TB_FRAME_RUN      = $(shell $(TB_LIST) | grep -- '+test=frame_reset ')
+TB_FRAME_RUN      = $(shell $(TB_LIST) | grep -- '+test=resets ')
 
 .PHONY: tb-frame-reset-bad
 tb-frame-reset-bad: $(TB_RTL) $(TB_FILES) tests/faults/spi_mark_never_set.patch design.json
-	@test -n "$(TB_FRAME_RUN)" || { echo "tb-frame-reset-bad: design.json lists no frame_reset run"; exit 1; }
+	@test -n "$(TB_FRAME_RUN)" || { echo "tb-frame-reset-bad: design.json lists no resets run"; exit 1; }
 	rm -rf $(TB_FRAME_BAD_DIR)
 	mkdir -p $(TB_FRAME_BAD_DIR)/rtl
 	cp $(filter %/spi_slave.sv,$(TB_RTL)) $(TB_FRAME_BAD_DIR)/rtl/
@@ -109,7 +109,7 @@ tb-frame-reset-bad: $(TB_RTL) $(TB_FILES) tests/faults/spi_mark_never_set.patch 
 	  $(TB_FRAME_RUN) +period_ns=$(TB_PERIOD) > $(TB_FRAME_BAD_DIR)/run.log 2>&1 || true
 	@if grep -q '^BENCH PASS' $(TB_FRAME_BAD_DIR)/run.log; then \
 	  echo "tb-frame-reset-bad: FAIL, the run passed with the mark never set"; exit 1; fi
-	grep -m 3 '^BENCH FAIL frame_reset at .* at reset (0x[0-9a-f]*): expected' $(TB_FRAME_BAD_DIR)/run.log
+	grep -m 3 '^BENCH FAIL resets at .* at reset (0x[0-9a-f]*): expected' $(TB_FRAME_BAD_DIR)/run.log
 	@echo "tb-frame-reset-bad: PASS, the run saw registers written by frames cut by reset"
 
 # WRITE CHECK ON A BAD COPY
