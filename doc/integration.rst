@@ -138,10 +138,17 @@ decouple each core pad pair.
 Power-up and reset
 ------------------
 
-Every register has an asynchronous reset, so ``rst_n`` acts at once and
-no clock is needed while it is low. (One SPI frame flag is cleared by a
-high ``spi_cs_n`` instead.) Each clock domain leaves reset through its
-own two-flop synchronizer, on its own clock. We therefore advise holding
+Every register but those that drive the SRAM ports has an asynchronous
+reset, so ``rst_n`` acts on it at once and no clock is needed while it is
+low. The SRAM port registers (the ring and result writers' write enables,
+addresses and data, and the host write buffer) are cleared at a
+``core_clk`` edge, by a copy of the core reset taken through two flops,
+so that the assertion of ``rst_n`` never moves an SRAM input inside the
+macro's setup and hold window. They are cleared on the third rising
+``core_clk`` edge after ``rst_n`` falls. The SPI slave's cut-frame mark is
+set while ``rst_n`` is low and cleared only while ``spi_cs_n`` is high.
+Each clock domain leaves reset through its own two-flop synchronizer, on
+its own clock. We therefore advise holding
 ``rst_n`` low until both supplies are up and ``core_clk`` runs. No order of
 the two supplies has been analysed.
 
@@ -166,6 +173,11 @@ the two supplies has been analysed.
      - as ADC A, through ``u_sync_rst_adc_b``
      - on the second or third rising ``adc_b_clk`` edge
      - ``rst_n`` directly
+   * - SRAM port registers (``core_clk``)
+     - the core reset through two flops without a clear, as a synchronous
+       clear
+     - two core cycles after the core
+     - ``rst_n`` through the same two flops
    * - FIFO read sides (``core_clk``)
      - the core reset, or an ADC resync
      - one core cycle after the core

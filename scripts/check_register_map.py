@@ -31,6 +31,9 @@ class Fault(Exception):
 
 
 # NUMBERS
+WINDOW_VARIABLES = {}
+
+
 def literal(text):
     text = text.replace("_", "").strip()
     match = re.fullmatch(r"(\d+)?'s?([bdhBDH])([0-9a-fA-F]+)", text)
@@ -525,6 +528,20 @@ def read_bench(bench_path, design_path):
             constants[name] = literal(value)[0]
         elif re.fullmatch(r"[\d\s<>|&+*()-]+", value):
             constants[name] = int(eval(value, {"__builtins__": {}}))
+        else:
+            # An address built from constants declared before it
+            expression = re.sub(r"(\d+)?'[hdb][0-9a-fA-F_]+", lambda match: str(literal(match.group(0))[0]), value)
+            names = set(re.findall(r"[A-Za-z_]\w*", expression))
+            if re.fullmatch(r"[\w\s<>|&+*()-]+", expression) and names <= set(constants):
+                constants[name] = int(eval(expression, {"__builtins__": {}}, dict(constants)))
+    # Variables that every assignment sets from the same window base
+    assigned = {}
+    for name, base in re.findall(r"(?<![\w.])(\w+)\s*=\s*(\w+)\s*\|", text):
+        assigned.setdefault(name, set()).add(base)
+    WINDOW_VARIABLES.clear()
+    for name, bases in assigned.items():
+        if len(bases) == 1 and next(iter(bases)) in constants and name not in constants:
+            WINDOW_VARIABLES[name] = constants[next(iter(bases))]
     arrays = {}
     for name, body in re.findall(r"localparam\s+logic\s*\[[^\]]+\]\s*(\w+)\s*\[[^\]]+\]\s*=\s*'\{([^}]*)\}\s*;", text):
         arrays[name] = [literal(value)[0] for value in split_top(body)]
@@ -570,8 +587,10 @@ def read_bench(bench_path, design_path):
 
     # Access routines: the frame tasks of the SPI host and every routine that
     # passes its own address on to one of them.
+    # claim and frame send a raw frame. The bench sends one only across a
+    # reset, where the interface ignores the frame, so it is no access.
     access = {"u_spi.write": [("write", 0)], "u_spi.read": [("read", 0)]}
-    others = set(re.findall(r"\bu_spi\.(\w+)\s*\(", text)) - {"write", "read"}
+    others = set(re.findall(r"\bu_spi\.(\w+)\s*\(", text)) - {"write", "read", "claim", "frame"}
     if others:
         raise Fault(f"SPI host tasks of unknown kind: {' '.join(sorted(others))}")
     changed = True
@@ -658,6 +677,9 @@ def evaluate_address(argument, body, position, constants, arrays, filters):
         base = re.match(r"(\w+)\s*\|", argument)
         if base and base.group(1) in constants:
             return [("window", constants[base.group(1)])]
+        # A variable that the bench sets only from one window base
+        if argument.strip() in WINDOW_VARIABLES:
+            return [("window", WINDOW_VARIABLES[argument.strip()])]
         raise Fault(f"unparsed register access: {argument}")
 
     guard = re.search(r"if\s*\(\s*(\w+)\s*\(\s*\d+'\(\s*(\w+)\s*\)\s*\)\s*!=\s*0\s*\)", line)
