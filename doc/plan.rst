@@ -1442,7 +1442,7 @@ Places
   (Manhattan) from every cluster, the farthest such flop gets a cluster at
   the clear point nearest to it, on a 10 um lattice, until none is left.
 - On the repaired sources that gives 10 channel clusters, 29
-  grid clusters and 4 reach clusters, 43 in all, with 1,118 cells, more
+  grid clusters and 2 reach clusters, 41 in all, with 1,066 cells, more
   than the 25 to 30 clusters first estimated. Release 2.1's placement
   needed no reach cluster (39 clusters, 1,014 cells).
 - Every flip-flop must lie within 400 um of a cluster's centre. The
