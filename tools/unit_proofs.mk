@@ -3,7 +3,13 @@
 # every other module as a box and the parameters that the part gives it. A
 # module whose reference holds an x is synthesized alone and proved equal to
 # that reference with x free, from its reset and whatever its inputs and
-# boxes do, so no run of the unit shows an x at its ports.
+# boxes do, so no run of the unit shows an x at its ports. Registers are
+# kept as in the chip's synthesis, since a register that only a clocked
+# clear holds constant would otherwise go without a partner. The reset holds
+# the memory port registers' clocked clear too, where a unit has one. A unit
+# with the kit's flop with set and clear (the SPI slave's cut-frame mark)
+# is proved with the control rule off, as the mutant proofs are, so
+# glitches on its resets are not looked for.
 ifeq ($(PART),16)
 UNIT_PROOF_DIR = $(PART16_DIR)/unit_proofs
 UNIT_PROOF_PARAMETERS = LANES=16 TEMPLATE_MACROS=4
@@ -27,7 +33,7 @@ define unit_proofs
 	    > $(1)/$$unit/reference.log 2>&1 || { tail -5 $(1)/$$unit/reference.log; exit 1; }; \
 	  grep -q '^x ' $(1)/$$unit/in/findings.txt || continue; \
 	  TMPDIR=/tmp gatesyn --top $$unit $$parameters --boxes-by-parameters $$boxes $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
-	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --same-polarity --threads $(THREADS) -o $(1)/$$unit/in/netlist.v $(2) \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --same-polarity --registers keep --threads $(THREADS) -o $(1)/$$unit/in/netlist.v $(2) \
 	    > $(1)/$$unit/synthesis.log 2>&1 || { tail -5 $(1)/$$unit/synthesis.log; exit 1; }; \
 	  clocks=$$(sed -nE "s/^  input (clk[a-z_]*);$$/'\1'/p" $(1)/$$unit/in/reference.v | paste -sd, -); \
 	  test -n "$$clocks" && grep -q '^  input rst_n;$$' $(1)/$$unit/in/reference.v || \
@@ -39,7 +45,9 @@ define unit_proofs
 	    echo "verilog_design2_top: '$$unit'"; \
 	    echo "liberty_files: [$(foreach lib,$(filter-out %_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS)),'$(lib)',)]" | sed 's/,]/]/'; \
 	    echo "mode: reset"; \
-	    echo "reset: {rst_n: 0}"; \
+	    if grep -q '^  input rst_mem_n;$$' $(1)/$$unit/in/reference.v; then \
+	      echo "reset: {rst_n: 0, rst_mem_n: 0}"; else echo "reset: {rst_n: 0}"; fi; \
+	    if grep -q 'sg13g2_sdfbbp' $$source; then echo "control_rule: off"; fi; \
 	    echo "reset_cycles: 2"; \
 	    echo "golden_x: free"; \
 	    echo "coarse_cells: true"; \
