@@ -307,6 +307,17 @@ kit's deck as sign-off runs it.
      - 0 (sign-off)
      - 996,737 (sign-off's cell area)
      - 9f8011e
+   * - `22 <22_repairs.rst>`_ repairs in every configuration
+     - release 1.1, release 1.2's ECO and the 16-lane part laid out again
+       from the repaired RTL and signed off in a development build
+     - +1.442 (8 lanes), -3.161 (release 1.2), +0.727 (16 lanes), flow's
+       reports
+     - 0.00, -37.27 (release 1.2)
+     - +0.102 (8 lanes), +0.061 (16 lanes)
+     - not read
+     - 0 (sign-off, release 1.1)
+     - not read
+     - 6546325
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the

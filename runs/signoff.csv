@@ -3,20 +3,20 @@ sarod,bench_bunch_cycles,250
 sarod,bench_loop_cycles,154.7
 sarod,bench_sustained_end_ns,2.45808e+06
 sarod,bench_sustained_start_ns,2.31158e+06
-sarod,cell_area_um2,742385
+sarod,cell_area_um2,744720
 sarod,core_area_um2,4.15145e+06
 sarod,die_area_um2,7.6397e+06
 sarod,excepted_endpoints,12466
 sarod,exceptions,15
-sarod,hold_slack_ns,0.057614
+sarod,hold_slack_ns,0.064383
 sarod,max_delays_ns,10
 sarod,multicycles,1
 sarod,period_ns,10
-sarod,power_mw,19.6196
-sarod,setup_slack_ns,1.60157
-sarod,synth_cells,34867
-sarod,timed_endpoints,46032
-sarod,wire_length_um,2.84861e+06
+sarod,power_mw,19.5438
+sarod,setup_slack_ns,1.44256
+sarod,synth_cells,34765
+sarod,timed_endpoints,46037
+sarod,wire_length_um,2.87575e+06
 sarod16,bench_bunch_cycles,186
 sarod16,bench_loop_cycles,90.7
 sarod16,bench_sustained_end_ns,2.40206e+06

@@ -33,13 +33,13 @@ their release bars, and `make handoff` built both parts' views.
 [Sarod-BPM releases][releases] gives every release with its commit and
 run.
 
-Release 2.1 is under way on main and is not yet released. The 16-lane
-part now carries 39 clusters of spare cells (1,014 cells) for a later
-metal-only change, and its layout with them gave SIGNOFF PASS with every
-project check, and on the release bars, in development run [21][r21]
-(see below). The unattended
-release run, which makes the committed base-layer record, is still to be
-made.
+Main now carries four repairs of the RTL, which every configuration takes:
+the set rule of template and fit-constant writes, a trigger right after a
+restart with `PRETRIGGER` 0, SRAM writes at the assertion of `rst_n`, and
+an SPI frame cut by a reset (see [Repaired sources](#repaired-sources-run-22)).
+The handed-over releases 1.2 and 2.0 do not carry them. Release 2.1, the
+16-lane part's spare cells of development run [21][r21], was never
+released on its own, and the part now carries its spares with the repairs.
 
 Sign-off is the installed command `signoff`, configured in `signoff/`. A
 configuration is signed off only when it gives SIGNOFF PASS. The project
@@ -47,6 +47,62 @@ also needs Verilator, OpenROAD, Yosys and KLayout, the IHP SG13G2 PDK in
 `$PDK_ROOT`, and the synthesis, place-and-route, simulation and
 equivalence tools named in [Tools](tools/README.rst), which gives their
 versions.
+
+## Repaired sources (run 22)
+
+Run [22][r22] laid release 1.1, release 1.2 and the 16-lane part out again
+from the repaired sources, in a development build folder, and ran the
+sign-off command and the project's checks on each. It is not a release
+run. Layouts and sign-off come from commit 6546325. Later commits change
+the project's check scripts, the unit proofs' job files and documents
+only.
+
+| Target | Release 1.1 | Release 1.2 (ECO) | 16-lane part |
+|---|---|---|---|
+| sign-off command | SIGNOFF PASS, 30 checks, with the four fault cases of the set rule and the restart | SIGNOFF FAIL: `equiv` (32 registers) and `slack` (setup -3.158 ns), run stopped after 20 checks | 26 of 30 checks passed and none failed when this was written; the run goes on |
+| release bars (`--release`) | not asked | not run | not run |
+| timing, all modes and corners | setup +1.443 ns, hold +0.064 ns (sign-off) | setup -3.158 ns (sign-off) | setup +0.727 ns, hold +0.061 ns (flow's routed reports); sign-off's slack check passed |
+| bench runs on RTL and netlists | pass, bunch spacing 250 cycles, loop 154.7 cycles | bench not reached | bench passed |
+| coverage, mutants | pass (sign-off) | not reached | coverage passed |
+| synthesized logic cells | 34,765 (sign-off's count), 19.54 mW | as release 1.1 plus the ECO | 47,378 |
+| ECO cells added, start cells moved | | 677 (goal 705), 0 | |
+| spare cells | | | 41 clusters, 1,066 cells, farthest flop 390.3 um |
+| project checks of the routed design | every one passed: core clock insertion 2.04 to 2.60 ns and skew 0.563 ns (slow), 0.219 ns (fast), hold buffers 1.51%, the cut-frame mark on the routed netlist | not run | not finished |
+
+Each repair has a test that fails on the sources before it and passes
+after it: the setswitch run and two fault cases for the set rule, the
+align and ports runs' trigger sweeps and two fault cases for the restart,
+the memreset run (80 resets swept across ring, result and buffered host
+writes, judged by the SRAM models' setup and hold windows) for the SRAM
+writes, and `make check-frame-mark` on every gate netlist for the SPI
+frame, with the resets run's frames cut by a reset. The integration notes
+say how the SRAM port registers and the cut-frame mark now take their
+reset.
+
+Open for the repaired sources:
+
+- Release 1.2 is not signed off on the repaired sources. Its ECO, applied
+  again to the repaired release 1.1 layout, placed the limit logic's new
+  cells in scattered fill, so the limits path misses setup by 3.158 ns,
+  and sign-off finds 32 registers whose next states differ from the
+  patched synthesis (the limit registers and the read data that reads
+  them). The project's proof of the routed netlist gave no answer in its
+  budget. The next step is to lay release 1.2 out as a run of its own from
+  its patched sources, keeping the ECO's scripts at the commit that ran
+  them (run [22][r22]).
+- The 16-lane part's sign-off and project checks, and the release bars of
+  release 1.2 and the part, had not ended at this commit.
+- One mutant of the new cut-frame gating survives in release 1.1's draw
+  (survivor 105, `~frame_lost` stuck at 1 in the read load): no run cuts a
+  read frame with a reset. It needs a better test.
+- The bench runs took 69 s together under load, where sign-off asks for
+  40 s, which slows its gate-level and mutant checks.
+- The time from acceptance to the window's release was not measured
+  again. No repair touches the release, and the bench's bunch spacing of
+  250 cycles still passes.
+- The result record being stored when `rst_n` falls can still be spoiled,
+  as the interface allows, because the fitter and the servo are frozen
+  units whose registers clear at once.
 
 ## 8-lane part (release 1.2)
 
@@ -312,3 +368,4 @@ and from then on main builds the part with them.
 [r19]: runs/19_release_2_0_clean.rst
 [r20]: runs/20_sarod16_equivalence.rst
 [r21]: runs/21_sarod16_spares.rst
+[r22]: runs/22_repairs.rst
