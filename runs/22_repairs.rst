@@ -125,10 +125,10 @@ SPI slave. The mutant draw left survivor 105 in the new gating of a read's
 load by the cut-frame mark: no run cuts a read frame with a reset, so it
 needs a better test.
 
-The 16-lane part's sign-off (``signoff/sarod16.toml``) had passed 26 of
+The 16-lane part's sign-off (``signoff/sarod16.toml``) had passed 29 of
 its 30 checks, with none failed, when this record was written, among them
 crossings (with the mended scan stitch), LVS, DRC, slack, electrical,
-bench and coverage. Its routed timing in the flow's report is setup +0.727
+bench, coverage, gatesim and mutants. Its fault cases were still running. Its routed timing in the flow's report is setup +0.727
 ns and hold +0.061 ns. The spare-plan check on the placed design passed
 with 41 clusters, the farthest flop 384.5 um from a cluster.
 

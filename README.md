@@ -59,11 +59,11 @@ only.
 
 | Target | Release 1.1 | Release 1.2 (ECO) | 16-lane part |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS, 30 checks, with the four fault cases of the set rule and the restart | SIGNOFF FAIL: `equiv` (32 registers) and `slack` (setup -3.158 ns), run stopped after 20 checks | 26 of 30 checks passed and none failed when this was written; the run goes on |
+| sign-off command | SIGNOFF PASS, 30 checks, with the four fault cases of the set rule and the restart | SIGNOFF FAIL: `equiv` (32 registers) and `slack` (setup -3.158 ns), run stopped after 20 checks | 29 of 30 checks passed and none failed when this was written, `faults` still running |
 | release bars (`--release`) | not asked | not run | not run |
 | timing, all modes and corners | setup +1.443 ns, hold +0.064 ns (sign-off) | setup -3.158 ns (sign-off) | setup +0.727 ns, hold +0.061 ns (flow's routed reports); sign-off's slack check passed |
-| bench runs on RTL and netlists | pass, bunch spacing 250 cycles, loop 154.7 cycles | bench not reached | bench passed |
-| coverage, mutants | pass (sign-off) | not reached | coverage passed |
+| bench runs on RTL and netlists | pass, bunch spacing 250 cycles, loop 154.7 cycles | bench not reached | pass (sign-off `bench`, `gatesim`) |
+| coverage, mutants | pass (sign-off) | not reached | pass (sign-off) |
 | synthesized logic cells | 34,765 (sign-off's count), 19.54 mW | as release 1.1 plus the ECO | 47,378 |
 | ECO cells added, start cells moved | | 677 (goal 705), 0 | |
 | spare cells | | | 41 clusters, 1,066 cells, farthest flop 390.3 um |
