@@ -2,12 +2,13 @@
 
 # RELEASES AND PARTS
 # Release 1.1 is built from the files at the top. Release 1.2 is release
-# 1.1 with the functional ECO in eco/: make applies its patch to a copy in
-# build/eco1/src, and make ECO=1 works on that copy and on the ECO's layout,
-# in build/eco1. The 16-lane part is release 1.2's copy with the patch in
-# sarod16/ applied after it, in build/sarod16/src. make PART=16 builds it
-# from its own flow settings in flow/sarod16, which make lays over a copy of
-# the flow's scripts in build/sarod16/flow.
+# 1.1 with the phase code limits of the change in eco/: make applies its
+# patch to a copy in build/eco1/src, and make ECO=1 synthesizes that copy
+# and lays it out with release 1.1's flow and settings, in build/eco1. The
+# 16-lane part is release 1.2's copy with the patch in sarod16/ applied
+# after it, in build/sarod16/src. make PART=16 builds it from its own flow
+# settings in flow/sarod16, which make lays over a copy of the flow's
+# scripts in build/sarod16/flow.
 ECO ?=
 PART ?= 8
 ECO_DIR := build/eco1
@@ -129,7 +130,7 @@ $(STAMPS)/flow-checks: $(PLACED) $(FLOW_COMMON) $(FLOW)/checks.tcl $(CONSTRAINTS
 $(STAMPS)/picture: $(PNR_DIR)/3_place.def $(FLOW)/picture.tcl FORCE
 	$(call content_stamp,)
 
-EQUIVALENCE_NETLIST := $(PNR_DIR)/$(if $(filter 1,$(ECO))$(EQUIVALENCE_ROUTED),6_final,3_place).v
+EQUIVALENCE_NETLIST := $(PNR_DIR)/$(if $(EQUIVALENCE_ROUTED),6_final,3_place).v
 
 $(STAMPS)/equivalence$(if $(EQUIVALENCE_ROUTED),-routed): $(EQUIVALENCE_NETLIST) $(NETLIST) $(RTL) tools/tools.mk FORCE
 	$(call content_stamp,$(EQUIVALENCE_BUDGET))
@@ -292,7 +293,6 @@ $(NETLIST): $(STAMPS)/synth-lanes$(LANES)
 
 TIMING_REPORTS := $(FLOW)/report_timing.tcl $(FLOW)/report_scan_enable.tcl
 
-ifneq ($(ECO),1)
 # FLOORPLAN, PADS, MACROS, SCAN SWAP AND POWER GRID
 floorplan: $(PNR_DIR)/2_floorplan.odb
 
@@ -354,10 +354,6 @@ $(PNR_DIR)/5_3_route.spef $(PNR_DIR)/5_3_route_slow.spef $(PNR_DIR)/5_3_route_fa
 	EXTRACT_DEF=$< EXTRACT_SPEF=$@ EXTRACT_ODB=$(PNR_DIR)/5_3_route_openroad.odb \
 	  LAYOUT_LEFS="$(LAYOUT_LEFS)" openroad -no_init -exit $(FLOW)/extract.tcl \
 	  > $(PNR_DIR)/5_3_route_extract.log 2>&1 || { rm -f $@; tail -20 $(PNR_DIR)/5_3_route_extract.log; exit 1; }
-
-else
-include flow/eco1.mk
-endif
 
 # Extraction and the routed timing of every scene.
 $(PNR_DIR)/6_final.spef $(PNR_DIR)/6_final_slow.spef $(PNR_DIR)/6_final_fast.spef $(PNR_DIR)/6_final_openroad.odb &: \
@@ -637,8 +633,7 @@ ROUTED_CHECKS := check-floorplan-routed check-gds-keepout check-clocks check-hol
                  sim-checks-routed check-pads check-pads-faults worst-paths check-record-faults check-handoff-faults \
                  correlation adc-window check-adc-window-faults check-frame-mark-routed
 ifeq ($(ECO),1)
-ROUTED_CHECKS += equivalence check-eco-frozen check-eco-frozen-faults eco1-gds-diff eco1-servo-paths \
-                 check-register-map check-register-map-faults
+ROUTED_CHECKS += equivalence check-register-map check-register-map-faults
 endif
 ifeq ($(PART),16)
 ROUTED_CHECKS += equivalence equivalence-routed check-register-map check-register-map-faults mutant-proofs check-spares-routed \
@@ -786,7 +781,7 @@ endif
 # ROUTED PICTURE
 routed-picture: $(ROUTED_PICTURE)
 
-$(if $(filter 16,$(PART)),doc/sarod16_routed.png,doc/sarod_routed.png): $(PNR_DIR)/6_final.def $(FLOW)/picture.tcl
+$(ROUTED_PICTURE): $(PNR_DIR)/6_final.def $(FLOW)/picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $(PNR_DIR)/routed.png) PICTURE_RESOLUTION=3 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(FLOW)/picture.tcl > $(PNR_DIR)/routed_picture.log 2>&1 || \
 	  { tail -20 $(PNR_DIR)/routed_picture.log; exit 1; }
@@ -1272,7 +1267,7 @@ handoff_corner_order = awk '/^CLOCK TO OUTPUT/ { if (count && ($$6 >= early || $
   END { exit !(count == $(words $(HANDOFF_CORNERS)) && !reversed) }' $(1)
 
 # Two chips are handed over, release 1.2 and the 16-lane part, so make
-# handoff makes the views of the ECO's layout and then those of the part.
+# handoff makes the views of release 1.2 and then those of the part.
 # make handoff-views makes those of the layout at hand.
 ifeq ($(ECO),1)
 handoff: handoff-views
@@ -1506,7 +1501,3 @@ endif
 	  { echo "reversed corners: the check passed"; exit 1; }; cat $(HANDOFF_FAULTS)/reversed.txt
 	@echo "check-handoff-faults: every read-back failed on its bad view"
 
-# RELEASE 1.2 RECORDS AND CHECKS
-ifeq ($(ECO),1)
-include flow/eco1_checks.mk
-endif

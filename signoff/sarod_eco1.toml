@@ -1,22 +1,22 @@
-include = ["signoff/sarod.limits.toml", "signoff/sarod_eco1_frozen.toml"]
+include = ["signoff/sarod.limits.toml"]
 design = "build/eco1/src/design.json"
 
 # RELEASE 1.2
-# Release 1.1 with the phase code limits, brought into its routed database
-# by a functional ECO. make applies eco/phase_limits.patch to a copy of the
-# sources in build/eco1/src and builds the ECO in build/eco1.
+# Release 1.1 with the phase code limits. make applies eco/phase_limits.patch
+# to a copy of the sources in build/eco1/src, and synthesizes and lays out
+# that copy in build/eco1 with release 1.1's flow and settings.
 [files]
 synth = "build/eco1/synth/sarod_chip.v"
 odb = "build/eco1/pnr/6_final_openroad.odb"
 gds = "build/eco1/gds/sarod_chip.gds"
 
 # FROZEN
-# Everything that the change need not touch stays as release 1.1 left it:
-# ports, pin shapes and order, the outline, the place of every cell and the
-# clock tree.
+# A board made for release 1.1 takes release 1.2: its ports, pad pin shapes
+# and their order, and the outline stay as release 1.1 has them.
 [frozen]
 start = "build/pnr/6_final_openroad.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 goes on release 1.1's board and package"
 
 # DECKS
 # The extra rules run on one core and take over an hour on this die. They
@@ -236,14 +236,3 @@ reason = "unchanged from release 1.1, whose sign-off drew its mutants"
 [[goal]]
 figure = "clock_arrival_core_clk_func_slow_1p08V_125C_ns"
 max = 3.5
-
-# ECO TARGETS
-# No start cell moves, and the ECO adds no more cells than the plan derives
-# from the patched synthesis's cone: 641 cells and 10% for repair buffers.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 705
