@@ -197,10 +197,10 @@ $(filter-out $(PART16_FLOW)/copied,$(addprefix $(PART16_FLOW)/,$(sort $(notdir $
 endif
 
 # 16-LANE PART MUTANT PROOFS
-# Three survivors of the part's mutant draw reach no pin under legal inputs.
+# Four survivors of the part's mutant draw reach no pin under legal inputs.
 # Each is written into a copy of the RTL by its patch in tests/mutants and
-# decided by a proof, the SPI slave's by equivalence (tools/mutants.mk) and
-# the other two by model checking here. Every proof runs once more on a bad
+# decided by a proof, the SPI slave's two by equivalence (tools/mutants.mk)
+# and the other two by model checking here. Every proof runs once more on a bad
 # input, which it must reject. The RTL's concurrent assertions are left out
 # of the copies, as the mutant draw leaves them out.
 MUTANT_DIR := $(PART16_DIR)/mutants
@@ -261,7 +261,7 @@ endef
         check-mutant-fit-address-bad
 
 mutant-proofs: check-mutant-spi-fill check-mutant-spi-fill-bad check-mutant-part-valid check-mutant-part-valid-bad \
-               check-mutant-fit-address check-mutant-fit-address-bad
+               check-mutant-fit-address check-mutant-fit-address-bad check-mutant-spi-cut check-mutant-spi-cut-bad
 
 check-mutant-part-valid: $(PART16_SRC)/patched
 	$(call correlator_miter,$(MUTANT_DIR)/part_valid,$(MUTANT_PATCHES)/part_valid.patch,prove cover,)
@@ -876,13 +876,15 @@ ci:
 	  echo "release 1.2:"; cat $(ECO_DIR)/ci-eco.log; echo "16-lane part:"; cat $(PART16_DIR)/ci.log; \
 	  test $$status = 0 && test "$$(cat $(ECO_DIR)/ci-eco.status)" = 0 && test "$$(cat $(PART16_DIR)/ci.status)" = 0
 
-# Release 1.1's sources and flow, and the resets run seen to fail on a
-# copy of the RTL whose cut-frame mark rst_n does not set.
+# Release 1.1's sources and flow, the resets run seen to fail on a copy of
+# the RTL whose cut-frame mark rst_n does not set, and the proof of the
+# SPI slave's cut-frame survivor, which every configuration shares.
 ci-release:
 	signoff run signoff/sarod.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-ci
 	$(MAKE) check-reset-x check-reset-x-bad
 	$(MAKE) check-register-map check-register-map-faults
 	$(MAKE) tb-frame-reset-bad
+	$(MAKE) check-mutant-spi-cut check-mutant-spi-cut-bad
 	$(MAKE) ci-flow
 
 # Release 1.2's sources: its model, cases, design description and bench,
