@@ -170,3 +170,73 @@ the routed netlist against the RTL gave no answer within its budget
 (857 s), so it is not known whether the ECO's connections or sign-off's
 comparison of inverted set registers is at fault. The release bars were not
 run.
+
+Window-free time
+----------------
+
+The repairs touch ``bunch_control`` (``set_reading``) and hold the write
+buffer from a bunch's start to its window's release, so we measured the
+time from a trigger's acceptance until the window is free again, which had
+not been measured since. ``make window-free`` runs the testbench's workload
+run in RTL simulation with a monitor bound into ``sarod_core``, from the
+edge that accepts a trigger to the edge that returns the window to
+``FREE`` after its release. The workload runs at ``PRETRIGGER`` 6, the
+case files' value. The bound is the interface's time with its extra cycle.
+
+We ran it at commit a1f4d2f, whose sources are those of 0d346fb, in every
+configuration (``make window-free``, ``make ECO=1 window-free``,
+``make PART=16 window-free``). For the sources before the repairs we
+exported commit 5fbfdd6 into a scratch folder outside the repository,
+copied the monitor, its judge, the make include and the fault patch into
+it, and ran the same three targets there with that commit's own bench.
+
+.. code-block:: text
+
+   WINDOW_FREE lanes 8 pretrigger 6 bunches 62 min 185 max 185 bound 186
+   WINDOW_FREE lanes 16 pretrigger 6 bunches 64 min 122 max 122 bound 123
+   window-free: PASS, 64 bunches within the bound
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Bunches
+     - Before (5fbfdd6), min to max
+     - After (a1f4d2f), min to max
+     - Bound
+   * - release 1.1
+     - 62
+     - 185 to 185
+     - 185 to 185
+     - 186
+   * - release 1.2
+     - 62
+     - 185 to 185
+     - 185 to 185
+     - 186
+   * - 16-lane part
+     - 64
+     - 122 to 122
+     - 122 to 122
+     - 123
+
+No configuration got longer, and every window was at the lower of the two
+documented values. The same runs give the loop time and the bunch spacing
+before and after alike: 153.7 and 250.00 cycles on both 8-lane
+configurations, 91.7 and 186.00 on the 16-lane part (``FIGURE loop_cycles``
+and ``FIGURE bunch_cycles`` of the RTL runs). Each run took about 20 s.
+
+``make window-free-bad`` runs the check on a copy of the RTL whose window
+is released two cycles late, and passes only when the check fails on the
+bound and on nothing else. It failed as expected in all three
+configurations (187 over 186, and 124 over 123 on the 16-lane part). In
+every one of them the workload run still ended with ``BENCH PASS``, so
+the testbench alone does not see a window-free time one cycle past the
+interface's figure. CI now runs ``window-free window-free-bad`` in release
+1.1's stream and ``window-free`` in the other two.
+
+Not covered: only ``PRETRIGGER`` 6 was measured, so the reset value's 189
+cycles and the upper value of each pair (one cycle more, which depends on
+the phase of the trigger's sample) were not seen. The workload's ADC
+phases are fixed. The figures come from zero-delay RTL simulation, not
+from the netlists.
