@@ -5,8 +5,8 @@ make builds three configurations from one checkout, and writes everything
 under ``build/``, which is not committed:
 
 - release 1.1, the 8-lane part, from the files at the top, in ``build/``
-- release 1.2, its functional ECO (``make ECO=1``), in ``build/eco1``, with
-  sources from ``make eco1-src``
+- release 1.2 (``make ECO=1``), in ``build/eco1``, with sources from
+  ``make eco1-src``, laid out by release 1.1's flow and settings
 - the 16-lane part (``make PART=16``), in ``build/sarod16``, with sources
   from ``make sarod16-src``
 
@@ -55,13 +55,12 @@ the hand-off views' read-backs, each with its bad input, and the SPI
 slave's cut-frame mark in the routed netlist.
 
 It then runs ``make ECO=1 signoff``. That applies the patch, synthesizes
-the patched RTL and makes the ECO on release 1.1's routed database
-(``flow/eco1.mk``). It runs the whole sign-off command on
-``signoff/sarod_eco1.toml`` and the same project checks on the ECO's
-layout, together with the equivalence proof of its netlist against the
-patched RTL, the check of the frozen exceptions, the GDS layer table and
-the servo's paths, and last the sign-off command with the release bars.
-This took 128 minutes on 8 threads from an empty build folder in run 13.
+the patched RTL and lays it out to GDS with release 1.1's flow. It runs
+the whole sign-off command on ``signoff/sarod_eco1.toml``, which also
+holds release 1.1's ports, pin shapes, pin order and outline unchanged,
+and the same project checks on its layout, together with the equivalence
+proof of its placed netlist against the patched RTL and its register map,
+and last the sign-off command with the release bars.
 
 Beside these, ``make PART=16 signoff`` runs on the cores left
 (``PART16_THREADS``, 7 by default). It builds the 16-lane part from its
@@ -93,9 +92,8 @@ Other targets
 - ``make place``, ``make route``, ``make gds``, ``make pads``,
   ``make worst-paths``, ``make correlation``, ``make decap-capacitance``,
   ``make tb-verilator`` and ``make sim-checks``
-- with ``ECO=1``, the ECO's own steps ``eco1-src``, ``eco-compare``,
-  ``eco-cone``, ``final``, ``eco1-frozen``, ``eco1-gds-diff`` and
-  ``eco1-servo-paths``
+- with ``ECO=1``, the same flow targets for release 1.2, after
+  ``make eco1-src``
 - with ``PART=16``, the same flow targets for the 16-lane part, after
   ``make sarod16-src``
 
@@ -125,9 +123,11 @@ Folders
    * - ``constraints/``
      - SDC for the ``func``, ``shift`` and ``capture`` modes
    * - ``flow/``
-     - the Tcl flow library, a file per stage, the ECO's stages and make
-       include, and in ``flow/sarod16`` the 16-lane part's settings, macro
-       placement, channel report and metal fill
+     - the Tcl flow library, a file per stage, and in ``flow/sarod16`` the
+       16-lane part's settings, macro placement, channel report and metal
+       fill. The ``eco1`` files are release 1.2's former functional ECO on
+       release 1.1's routed database, which no target calls; they ran at
+       commit b91e036
    * - ``signoff/``
      - sign-off configuration, locked limits, pending items
    * - ``doc/``

@@ -553,7 +553,9 @@ Hand-off views
 Each chip goes to integration as a set of views of its layout. They are
 written from the routed database, its GDS and the parasitics that sign-off
 timed, and never from a layout that make builds for them. For release 1.2
-that is the ECO's database. Each view counts only after the tool that
+as handed over (run 13) that was the ECO's database. Main now lays
+release 1.2 out from its patched sources with release 1.1's flow, and its
+views come from that layout. Each view counts only after the tool that
 consumes it has read it back, and the target fails when a read fails.
 
 ``make handoff`` writes release 1.2's views to ``build/eco1/handoff/`` and
@@ -713,9 +715,10 @@ Versions (in ``tools/``):
 ``make signoff`` builds release 1.1 from synthesis to GDS, runs the
 sign-off command ``signoff`` and the project's checks of its routed
 design, and then does the same for release 1.2: it patches a copy of the
-sources, applies the ECO to release 1.1's routed database in
-``build/eco1/`` and signs it off with ``signoff/sarod_eco1.toml``, followed
-by a run of the release bars. Beside them it builds the 16-lane part in
+sources, lays it out with release 1.1's flow in ``build/eco1/`` and signs
+it off with ``signoff/sarod_eco1.toml``, followed by a run of the release
+bars. The handed-over release 1.2, made by the ECO on release 1.1's routed
+database, is rebuilt from commit 10de8ff. Beside them it builds the 16-lane part in
 ``build/sarod16/`` and signs it off with ``signoff/sarod16.toml``. The
 checks include ``make ECO=1 check-clocks`` and
 ``make PART=16 check-clocks``, which write the two clock reports, so the

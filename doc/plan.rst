@@ -1102,11 +1102,19 @@ Release 1.2 ECO
 ---------------
 
 Release 1.2 adds ``PHASE_LIMITS`` (0x14) and holds the servo's code between
-its limits. It is made as a functional ECO on release 1.1's routed
-database, not as a new layout, so the floorplan, the placement of every
-release 1.1 cell, the clock tree and the pin shapes stay as they are. The
-change adds no pipeline stage: the limits act inside the servo's third
-stage, where the saturation was, so the loop keeps its 3 servo cycles.
+its limits. The change adds no pipeline stage: the limits act inside the
+servo's third stage, where the saturation was, so the loop keeps its 3
+servo cycles.
+
+The handed-over release 1.2 (run 13) was made as a functional ECO on
+release 1.1's routed database, as this section describes, so the
+floorplan, the placement of every release 1.1 cell, the clock tree and the
+pin shapes stayed as they were. Once the RTL repairs of run 22 had changed
+release 1.1's layout, that ECO no longer met setup on it (run 22), so main
+now lays release 1.2 out from its patched sources with release 1.1's flow
+and settings (run 23). The pads, pin shapes, pin order and outline stay
+release 1.1's, and sign-off holds them frozen. The ECO's scripts are kept
+in ``flow/`` and ``scripts/`` as they ran at commit b91e036.
 
 The size of the ECO follows from the patched synthesis. The equivalence
 checker compares it with release 1.1's synthesis, with the 16 new registers

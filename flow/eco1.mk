@@ -1,3 +1,7 @@
+# Kept as it ran at commit b91e036, where the Makefile included it for
+# make ECO=1. Release 1.2 is now laid out by the flow, and nothing includes
+# this file.
+
 # FUNCTIONAL ECO 1
 # The start is release 1.1's routed database, scan chains and netlists, as
 # make builds them at the top. The ECO's stages end in a 6_final database

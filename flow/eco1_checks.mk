@@ -1,3 +1,7 @@
+# Kept as it ran at commit b91e036, where the Makefile included it for
+# make ECO=1. Release 1.2 is now laid out by the flow, and nothing includes
+# this file.
+
 # FUNCTIONAL ECO 1, RECORDS AND CHECKS
 # Included at the end of the Makefile, since they name its GDS and sign-off
 # folders.
