@@ -237,13 +237,14 @@ endef
 # $(1) is the folder, $(2) the spacing of SPI requests in core cycles and
 # $(3) the tasks. The modules and wires that are cut become free, which
 # only adds behaviour, and the wrappers of the kit's multiplexer and SRAMs
-# are read as their ports alone. Leaves the exit code in sby.status.
+# are read as their ports alone, as is the SPI slave, which holds a kit
+# cell. Leaves the exit code in sby.status.
 define fit_address_model
 	rm -rf $(1)
 	mkdir -p $(1)/rtl
 	for file in $(filter-out %/sarod16_chip.sv,$(wildcard $(PART16_SRC)/rtl/*.sv)); do \
 	  case $$(basename $$file) in \
-	    clock_mux.sv|sram_*.sv) awk '{ print } /^\);/ { print "endmodule"; exit }' $$file > $(1)/rtl/$$(basename $$file) ;; \
+	    clock_mux.sv|spi_slave.sv|sram_*.sv) awk '{ print } /^\);/ { print "endmodule"; exit }' $$file > $(1)/rtl/$$(basename $$file) ;; \
 	    *) sed '/assert property/d' $$file > $(1)/rtl/$$(basename $$file) ;; \
 	  esac; \
 	done
