@@ -30,8 +30,11 @@ SIM_TESTS := $(PART16_SRC)/tests
 # The proof of the part's placed netlist takes an x of the RTL as any value,
 # and its unit proofs show that no x reaches a unit's port. Beside the part's
 # sign-off it took 16 s, where the job with x free had taken 1,999 s, and it
-# refuted a wrong netlist in about 60 s. It gets 300 s.
-EQUIVALENCE_BUDGET ?= 300
+# refuted a wrong netlist in about 60 s. On the repaired RTL, beside two
+# sign-offs on 5 threads, the placed netlist took 133 s and the routed one
+# 210 s, and both had run out of 300 s on 4 threads beside three. It gets
+# 900 s.
+EQUIVALENCE_BUDGET ?= 900
 else ifeq ($(ECO),1)
 DESIGN := $(ECO_SRC)/design.json
 FLOW := flow
