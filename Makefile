@@ -835,6 +835,10 @@ $(EQUIVALENCE_DIR)/passed: $(STAMPS)/equivalence$(if $(EQUIVALENCE_ROUTED),-rout
 	cp $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/hints $(EQUIVALENCE_DIR)/in/hints
 	$(call pad_models,$(EQUIVALENCE_DIR)/in/pads.v)
+	# Each stage of the hints instantiates the pads, which only pads.v
+	# defines. Without a copy of the models the checker reads no stage, and
+	# its unguided search took the part's placed netlist past 300 s.
+	for stage in $(EQUIVALENCE_DIR)/in/hints/*.v; do cat $(EQUIVALENCE_DIR)/in/pads.v >> $$stage || exit 1; done
 	$(call equivalence_job,$(EQUIVALENCE_DIR)/job.yaml)
 	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || \
 	  { tail -20 run.log; exit 1; }
