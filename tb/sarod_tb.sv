@@ -2216,8 +2216,15 @@ module sarod_tb;
   // edge. The memory models judge each write's setup and hold. A reset
   // clears the registers that address the memories, so a torn write lands in
   // word 0 of its macro: ring window 0 and result slot 0 are read back after
-  // each reset, and word 0 of the template and fit macros at the end with
-  // the other host words.
+  // each reset, fit-constant word 0 after each buffer step with a fit word,
+  // and word 0 of the template and fit macros at the end with the other host
+  // words.
+  //
+  // A buffer step holds the odd half of its word before bit 47 and releases
+  // it 0.3 of a period after a core clock edge, so that its reset falls in
+  // the cycle between the commit and the buffer's write at any phase of the
+  // SPI clock. The host address is cleared at once by the reset there while
+  // the buffer still writes.
   //
   // A fourth class commits a word while the correlation reads the templates
   // and resets while it waits in the buffer. That word may be lost, and
@@ -2227,7 +2234,7 @@ module sarod_tb;
   localparam int  RING_SPAN    = 16;    // cycles of the 16 ring writes
   localparam real RESULT_FIRST = -4.0;  // cycles from the start of the record at the pins
   localparam int  RESULT_SPAN  = 4;
-  localparam real BUFFER_FIRST = 1.8;   // cycles from chip select's rise after a committing frame
+  localparam real BUFFER_FIRST = 4.0;   // cycles from the core edge before bit 47 of a committing frame
   localparam int  BUFFER_SPAN  = 1;
   localparam real READ_FIRST   = 60.0;  // cycles from a trigger to the commit behind its correlation
   localparam real FRAME_NS     = 2395.0;  // chip select low for a write frame
@@ -2291,6 +2298,7 @@ module sarod_tb;
     int           offset;
     int           classes;
     bit           fit_word;
+    logic [14:0]  address;
     sweep_class_t kind;
     logic [31:0]  earlier;
     logic [31:0]  got;
@@ -2349,13 +2357,20 @@ module sarod_tb;
         end
         BUFFER_WRITES: begin
           wait (u_spi.frames == frames + 2 && !u_spi.busy);
-          frames = u_spi.frames;
-          fork
-            host_word(fit_word, 0, offset | 2, {$urandom, $urandom});
-          join_none
-          wait (u_spi.frames == frames + 2);
+          address = (fit_word ? FIT_BASE : TEMPLATE_BASE) | 15'(offset | 2);
+          value = {$urandom, $urandom};
+          u_spi.write(address, value[31:0]);
+          held_write(address | 15'h1, value[63:32]);
+          @(posedge core_clk);
           moment = $realtime + sweep_moment(round, BUFFER_FIRST, BUFFER_SPAN);
+          #(0.3 * period);
+          u_spi.go_on = 1;
           sweep_reset(moment);
+          if (fit_word) begin
+            read_word(FIT_BASE, value);
+            expect_equal($sformatf("step %0d: fit-constant word 0 after a reset at %0.3f ns with 0x%h in the write buffer",
+                                   step, moment, address), value, kept_fit[0]);
+          end
         end
         default: begin
           wait (!u_spi.busy);
