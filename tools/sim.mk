@@ -135,3 +135,41 @@ tb-memreset-bad:
 	@grep -q 'BENCH FAIL sram .*u_ring0.* A_ADDR changed' $(TB_BAD_DIR)/run.log || \
 	  { echo "tb-memreset-bad: FAIL, no ring write torn by the clear, log in $(TB_BAD_DIR)"; exit 1; }
 	@echo "tb-memreset-bad: PASS, the write check failed on ring port registers cleared by rst_n"
+
+# FIT-CONSTANT RESET RUN ON A BAD COPY
+# The memreset run in the simulator on a copy of the RTL whose write buffer
+# addresses the fit-constant macro with the host's word address. It passes
+# only when the run fails on fit-constant word 0 or on a write to the fit
+# macro, and on nothing else. make ECO=1 and make PART=16 run it on their
+# patched sources.
+TB_FIT_BAD_DIR     = $(BUILD)/tb/fit_reset_bad
+TB_FIT_BAD_FAULT  := tests/faults/fit_buffer_host_address.patch
+TB_FIT_BAD_DESIGN  = import json, glob; d = json.load(open("$(DESIGN)"))
+TB_FIT_BAD_SOURCES = $(if $(filter 16,$(PART)),$(PART16_SRC)/patched,$(if $(filter 1,$(ECO)),$(ECO_SRC)/patched))
+TB_FIT_BAD_LINES  := fit-constant word 0 after a reset|fit word at 0x2000 after the sweep|^BENCH FAIL sram [^ ]*u_fit
+TB_FIT_BAD_TIMEOUT ?= 600
+
+.PHONY: tb-fit-reset-bad
+tb-fit-reset-bad: $(TB_FIT_BAD_FAULT) $(TB_FIT_BAD_SOURCES)
+	rm -rf $(TB_FIT_BAD_DIR)
+	mkdir -p $(TB_FIT_BAD_DIR)/rtl
+	cp $$(python3 -c '$(TB_FIT_BAD_DESIGN); print(" ".join(f for p in d["files"] for f in sorted(glob.glob(p))))') $(TB_FIT_BAD_DIR)/rtl/
+	cp $(TB_FIT_BAD_DIR)/rtl/mem_access.sv $(TB_FIT_BAD_DIR)/mem_access.orig
+	patch -s --no-backup-if-mismatch $(TB_FIT_BAD_DIR)/rtl/mem_access.sv < $(TB_FIT_BAD_FAULT)
+	! cmp -s $(TB_FIT_BAD_DIR)/mem_access.orig $(TB_FIT_BAD_DIR)/rtl/mem_access.sv
+	{ ls $(TB_FIT_BAD_DIR)/rtl/*.sv; \
+	  python3 -c '$(TB_FIT_BAD_DESIGN); print("\n".join(f for p in d["bench"]["files"] for f in sorted(glob.glob(p))))'; \
+	  echo $(TB_STDCELL)/verilog/sg13g2_udp.v $(TB_STDCELL)/verilog/sg13g2_stdcell.v $(TB_IO) | tr ' ' '\n'; } > $(TB_FIT_BAD_DIR)/files.f
+	python3 -c '$(TB_FIT_BAD_DESIGN); print([r for r in d["bench"]["plusargs"] if r.split()[0] == "+test=memreset"][0])' \
+	  > $(TB_FIT_BAD_DIR)/run.txt
+	timeout $(TB_FIT_BAD_TIMEOUT) poppy sim -f $(TB_FIT_BAD_DIR)/files.f \
+	  --top $$(python3 -c '$(TB_FIT_BAD_DESIGN); print(d["bench"]["top"])') --timescale 1ns/1ps -DFUNCTIONAL -nospecify \
+	  --seed 1 --threads 1 --build-threads $(TB_THREADS) --cache $(TB_FIT_BAD_DIR)/cache $$(cat $(TB_FIT_BAD_DIR)/run.txt) \
+	  +period_ns=$$(python3 -c '$(TB_FIT_BAD_DESIGN); print("%g" % d["clocks"][0]["period_ns"])') > $(TB_FIT_BAD_DIR)/run.log 2>&1 || true
+	@if grep -q '^BENCH PASS' $(TB_FIT_BAD_DIR)/run.log; then \
+	  echo "tb-fit-reset-bad: FAIL, the run passed with the buffer on the host's address"; exit 1; fi
+	@grep -E '$(TB_FIT_BAD_LINES)' $(TB_FIT_BAD_DIR)/run.log | grep -m 3 '^BENCH FAIL' || \
+	  { echo "tb-fit-reset-bad: FAIL, no failure on fit-constant word 0, log in $(TB_FIT_BAD_DIR)"; exit 1; }
+	@if grep '^BENCH FAIL' $(TB_FIT_BAD_DIR)/run.log | grep -v -E '$(TB_FIT_BAD_LINES)|^BENCH FAIL memreset: [0-9]+ failures in'; then \
+	  echo "tb-fit-reset-bad: FAIL, the run also failed on the lines above, log in $(TB_FIT_BAD_DIR)"; exit 1; fi
+	@echo "tb-fit-reset-bad: PASS, the run failed on fit-constant word 0 with the buffer on the host's address"
