@@ -197,12 +197,15 @@ $(filter-out $(PART16_FLOW)/copied,$(addprefix $(PART16_FLOW)/,$(sort $(notdir $
 endif
 
 # 16-LANE PART MUTANT PROOFS
-# Four survivors of the part's mutant draw reach no pin under legal inputs.
-# Each is written into a copy of the RTL by its patch in tests/mutants and
-# decided by a proof, the SPI slave's two by equivalence (tools/mutants.mk)
-# and the other two by model checking here. Every proof runs once more on a bad
-# input, which it must reject. The RTL's concurrent assertions are left out
-# of the copies, as the mutant draw leaves them out.
+# Four survivors of the part's mutant draw are each written into a copy of
+# the RTL by its patch in tests/mutants and decided by a proof, the SPI
+# slave's two by equivalence (tools/mutants.mk) and the other two by model
+# checking here. Every proof runs once more on a bad input, which it must
+# reject. The RTL's concurrent assertions are left out of the copies, as the
+# mutant draw leaves them out. Since the memory port registers are cleared
+# at a clock edge the fit-address proof fails, because a reset between a fit
+# word's commit and its write clears the host address first, and the
+# memreset run catches that mutant (make PART=16 tb-fit-reset-bad).
 MUTANT_DIR := $(PART16_DIR)/mutants
 MUTANT_PATCHES := $(PART16_SRC)/tests/mutants
 MUTANT_CUT_MODULES := clock_reset adc_capture sample_align window_buffer phase_servo result_tx phase_tx spi_slave \
@@ -878,15 +881,17 @@ ci:
 	  test $$status = 0 && test "$$(cat $(ECO_DIR)/ci-eco.status)" = 0 && test "$$(cat $(PART16_DIR)/ci.status)" = 0
 
 # Release 1.1's sources and flow, the resets run seen to fail on a copy of
-# the RTL whose cut-frame mark rst_n does not set, the window-free time with
-# its late-release copy, and the proof of the SPI slave's cut-frame
-# survivor, which every configuration shares.
+# the RTL whose cut-frame mark rst_n does not set, the memreset run seen to
+# fail on a copy whose fit-constant buffer takes the host's address, the
+# window-free time with its late-release copy, and the proof of the SPI
+# slave's cut-frame survivor, which every configuration shares.
 ci-release:
 	signoff run signoff/sarod.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff-ci
 	$(MAKE) window-free window-free-bad
 	$(MAKE) check-reset-x check-reset-x-bad
 	$(MAKE) check-register-map check-register-map-faults
 	$(MAKE) tb-frame-reset-bad
+	$(MAKE) tb-fit-reset-bad
 	$(MAKE) check-mutant-spi-cut check-mutant-spi-cut-bad
 	$(MAKE) ci-flow
 
