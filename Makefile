@@ -903,24 +903,25 @@ ci-release:
 	$(MAKE) ci-flow
 
 # Release 1.2's sources: its model, cases, design description and bench,
-# the window-free time and the cut-frame mark of its synthesized netlist.
+# the window-free time, the memreset run's fit buffer fault and the
+# cut-frame mark of its synthesized netlist.
 ci-eco:
 	python3 $(ECO_SRC)/model/test_model.py
 	python3 $(ECO_SRC)/tests/gen_cases.py --check
 	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(THREADS) --out $(BUILD)/signoff-ci
-	$(MAKE) window-free
+	$(MAKE) window-free tb-fit-reset-bad
 	$(MAKE) check-register-map check-register-map-faults
 	$(MAKE) check-frame-mark check-frame-mark-faults
 
 # The 16-lane part: its model and cases, with the 8-lane part's template
-# file unchanged, the window-free time, the lock, design, bench, coverage
-# and mutants, the reset and register map checks, and beside them the flow
-# to placement.
+# file unchanged, the window-free time, the memreset run's fit buffer fault,
+# the lock, design, bench, coverage and mutants, the reset and register map
+# checks, and beside them the flow to placement.
 ci-part16:
 	python3 $(PART16_SRC)/model/test_model.py
 	python3 $(PART16_SRC)/tests/gen_cases.py --check
 	cmp tests/cases/templates.hex $(PART16_SRC)/tests/cases/templates.hex
-	$(MAKE) PART=16 window-free
+	$(MAKE) PART=16 window-free tb-fit-reset-bad
 	{ $(MAKE) PART=16 ci-flow > $(BUILD)/ci-flow.log 2>&1; echo $$? > $(BUILD)/ci-flow.status; } & \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff-ci && \
 	  $(MAKE) PART=16 check-reset-x check-reset-x-bad && $(MAKE) PART=16 check-register-map check-register-map-faults; \
