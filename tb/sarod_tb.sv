@@ -2359,8 +2359,13 @@ module sarod_tb;
           wait (u_spi.frames == frames + 2 && !u_spi.busy);
           address = (fit_word ? FIT_BASE : TEMPLATE_BASE) | 15'(offset | 2);
           value = {$urandom, $urandom};
-          u_spi.write(address, value[31:0]);
-          held_write(address | 15'h1, value[63:32]);
+          if (fit_word) begin
+            u_spi.write(FIT_BASE | 15'(offset | 2), value[31:0]);
+            held_write(FIT_BASE | 15'(offset | 3), value[63:32]);
+          end else begin
+            u_spi.write(TEMPLATE_BASE | 15'(offset | 2), value[31:0]);
+            held_write(TEMPLATE_BASE | 15'(offset | 3), value[63:32]);
+          end
           @(posedge core_clk);
           moment = $realtime + sweep_moment(round, BUFFER_FIRST, BUFFER_SPAN);
           #(0.3 * period);
