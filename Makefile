@@ -635,7 +635,7 @@ endif
 SIGNOFF_NAME := $(if $(filter 1,$(ECO)),sarod_eco1,$(if $(filter 16,$(PART)),sarod16,sarod))
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_DIR := $(BUILD)/signoff/$(SIGNOFF_NAME)
-ROUTED_PICTURE := doc/$(if $(filter 1,$(ECO)),sarod_eco1,$(if $(filter 16,$(PART)),sarod16,sarod))_routed.png
+ROUTED_PICTURE := doc/$(if $(filter 1,$(ECO)),sarod_release12,$(if $(filter 16,$(PART)),sarod16,sarod))_routed.png
 ROUTED_CHECKS := check-floorplan-routed check-gds-keepout check-clocks check-hold-buffers check-backend-faults \
                  sim-checks-routed check-pads check-pads-faults worst-paths check-record-faults check-handoff-faults \
                  correlation adc-window check-adc-window-faults check-frame-mark-routed
