@@ -318,6 +318,17 @@ kit's deck as sign-off runs it.
      - 0 (sign-off, release 1.1)
      - not read
      - 6546325
+   * - `23 <23_release12_run.rst>`_ release 1.2 from its sources
+     - release 1.2 laid out by the flow and the 16-lane part's lead cell
+       on the results macro's clock, both signed off with the release
+       bars in a development build
+     - +0.887 (release 1.2), +0.727 (16 lanes), sign-off
+     - 0.00
+     - +0.061 (release 1.2), +0.050 (16 lanes), sign-off
+     - 555 (release 1.2)
+     - 0 (sign-off)
+     - 744,759 (release 1.2), 1,002,084 (16 lanes), sign-off's cell area
+     - 073c643, 5f4535c
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the

@@ -21,35 +21,35 @@ sarod16,bench_bunch_cycles,186
 sarod16,bench_loop_cycles,90.7
 sarod16,bench_sustained_end_ns,2.40206e+06
 sarod16,bench_sustained_start_ns,2.29202e+06
-sarod16,cell_area_um2,996737
+sarod16,cell_area_um2,1.00208e+06
 sarod16,core_area_um2,4.87314e+06
 sarod16,die_area_um2,8.60836e+06
-sarod16,excepted_endpoints,15694
+sarod16,excepted_endpoints,15350
 sarod16,exceptions,15
-sarod16,hold_slack_ns,0.097879
+sarod16,hold_slack_ns,0.050329
 sarod16,max_delays_ns,10
 sarod16,multicycles,1
 sarod16,period_ns,10
-sarod16,power_mw,21.656
-sarod16,setup_slack_ns,0.654074
-sarod16,synth_cells,47467
-sarod16,timed_endpoints,57365
-sarod16,wire_length_um,4.2619e+06
+sarod16,power_mw,22.1941
+sarod16,setup_slack_ns,0.727164
+sarod16,synth_cells,47434
+sarod16,timed_endpoints,57042
+sarod16,wire_length_um,4.01959e+06
 sarod_eco1,bench_bunch_cycles,250
 sarod_eco1,bench_loop_cycles,154.7
 sarod_eco1,bench_sustained_end_ns,2.45808e+06
 sarod_eco1,bench_sustained_start_ns,2.31158e+06
-sarod_eco1,cell_area_um2,739519
+sarod_eco1,cell_area_um2,744759
 sarod_eco1,core_area_um2,4.15145e+06
 sarod_eco1,die_area_um2,7.6397e+06
-sarod_eco1,excepted_endpoints,12828
+sarod_eco1,excepted_endpoints,12504
 sarod_eco1,exceptions,15
-sarod_eco1,hold_slack_ns,0.100098
+sarod_eco1,hold_slack_ns,0.061294
 sarod_eco1,max_delays_ns,10
 sarod_eco1,multicycles,1
 sarod_eco1,period_ns,10
-sarod_eco1,power_mw,19.4129
-sarod_eco1,setup_slack_ns,0.349384
-sarod_eco1,synth_cells,34919
-sarod_eco1,timed_endpoints,46464
-sarod_eco1,wire_length_um,2.89497e+06
+sarod_eco1,power_mw,19.7214
+sarod_eco1,setup_slack_ns,0.886676
+sarod_eco1,synth_cells,35155
+sarod_eco1,timed_endpoints,46152
+sarod_eco1,wire_length_um,2.92421e+06

@@ -17,11 +17,13 @@ pads in the same order and package, so a board takes either.
 
 <img src="doc/sarod16_routed.png" width="320" alt="routed 16-lane chip">
 
-The routed 16-lane part (runs 18 and 19). Column A holds templates 0 to 3
-around the two correlator channels and the fit constants over the fitter
-channel, and column B the four ring macros with the results macro on top.
-The placed picture is [doc/sarod16_placed.png](doc/sarod16_placed.png),
-and the 8-lane part's pictures are in [Sarod-BPM releases][releases].
+The routed 16-lane part with the repaired sources and its spare clusters
+(red squares), run 23. Column A holds templates 0 to 3 around the two
+correlator channels and the fit constants over the fitter channel, and
+column B the four ring macros with the results macro on top. The placed
+picture is [doc/sarod16_placed.png](doc/sarod16_placed.png), and the
+8-lane part's pictures of its releases are in
+[Sarod-BPM releases][releases].
 
 Release 2.0 is commit ff6c84a (run 19). From a clean clone and an empty
 build folder, one `make signoff` gave SIGNOFF PASS on release 1.1, release
@@ -36,8 +38,10 @@ run.
 Main now carries four repairs of the RTL, which every configuration takes:
 the set rule of template and fit-constant writes, a trigger right after a
 restart with `PRETRIGGER` 0, SRAM writes at the assertion of `rst_n`, and
-an SPI frame cut by a reset (see [Repaired sources](#repaired-sources-run-22)).
-The handed-over releases 1.2 and 2.0 do not carry them. Release 2.1, the
+an SPI frame cut by a reset (see [Repaired sources](#repaired-sources-runs-22-and-23)).
+Main lays release 1.2 out from its patched sources with release 1.1's
+flow, where the handed-over release 1.2 was an ECO on release 1.1's routed
+database. The handed-over releases 1.2 and 2.0 do not carry the repairs. Release 2.1, the
 16-lane part's spare cells of development run [21][r21], was never
 released on its own, and the part now carries its spares with the repairs.
 
@@ -48,26 +52,33 @@ also needs Verilator, OpenROAD, Yosys and KLayout, the IHP SG13G2 PDK in
 equivalence tools named in [Tools](tools/README.rst), which gives their
 versions.
 
-## Repaired sources (run 22)
+## Repaired sources (runs 22 and 23)
 
-Run [22][r22] laid release 1.1, release 1.2 and the 16-lane part out again
-from the repaired sources, in a development build folder, and ran the
-sign-off command and the project's checks on each. It is not a release
-run. Layouts and sign-off come from commit 6546325. Later commits change
-the project's check scripts, the unit proofs' job files and documents
-only.
+Run [22][r22] laid release 1.1 out again from the repaired sources and
+signed it off. Run [23][r23] laid release 1.2 out from its patched sources
+with release 1.1's flow, mended the 16-lane part's clock skew with a lead
+cell in its routed ECO stage, and signed both off with the release bars.
+These are development runs, not release runs. The layouts and sign-off
+come from commit 6546325 for release 1.1, 073c643 for release 1.2 and
+5f4535c for the 16-lane part. Later commits change the bench's memreset
+run, the project's checks and documents, and not the RTL, constraints or
+flow of a signed-off layout (see below).
 
-| Target | Release 1.1 | Release 1.2 (ECO) | 16-lane part |
+| Target | Release 1.1 (run 22) | Release 1.2 (run 23) | 16-lane part (run 23) |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS, 30 checks, with the four fault cases of the set rule and the restart | SIGNOFF FAIL: `equiv` (32 registers) and `slack` (setup -3.158 ns), run stopped after 20 checks | 29 of 30 checks passed and none failed when this was written, `faults` still running |
-| release bars (`--release`) | not asked | not run | not run |
-| timing, all modes and corners | setup +1.443 ns, hold +0.064 ns (sign-off) | setup -3.158 ns (sign-off) | setup +0.727 ns, hold +0.061 ns (flow's routed reports); sign-off's slack check passed |
-| bench runs on RTL and netlists | pass, bunch spacing 250 cycles, loop 154.7 cycles | bench not reached | pass (sign-off `bench`, `gatesim`) |
-| coverage, mutants | pass (sign-off) | not reached | pass (sign-off) |
-| synthesized logic cells | 34,765 (sign-off's count), 19.54 mW | as release 1.1 plus the ECO | 47,378 |
-| ECO cells added, start cells moved | | 677 (goal 705), 0 | |
-| spare cells | | | 41 clusters, 1,066 cells, farthest flop 390.3 um |
-| project checks of the routed design | every one passed: core clock insertion 2.04 to 2.60 ns and skew 0.563 ns (slow), 0.219 ns (fast), hold buffers 1.51%, the cut-frame mark on the routed netlist | not run | not finished |
+| sign-off command | SIGNOFF PASS, 30 checks | SIGNOFF PASS with the release bars, 31 checks, its record compared | SIGNOFF PASS with the release bars, 31 checks, its record compared |
+| release bars (`--release`) | not asked | as above | as above |
+| timing, all modes and corners (sign-off) | setup +1.443 ns, hold +0.064 ns | setup +0.887 ns (the fitter's `second_coef` to `second_low`), hold +0.061 ns | setup +0.727 ns, hold +0.050 ns |
+| bunch spacing and loop (`bench_bunch_cycles`, `bench_loop_cycles`) | 250 and 154.7 cycles (limits 250 and 180) | 250 and 154.7 | 186 and 90.7 (limits 186 and 116) |
+| window free after acceptance (`make window-free`, `PRETRIGGER` 6) | 185 cycles, as before the repairs (bound 186) | 185, as before | 122, as before (bound 123) |
+| synthesized cells, power | 34,765, 19.54 mW | 35,155, 19.72 mW | 47,434, 22.19 mW |
+| core clock, slow corner (project check) | insertion 2.04 to 2.60 ns, skew 0.563 ns | 2.21 to 2.78 ns, skew 0.562 ns | 2.35 to 2.91 ns, skew 0.568 ns |
+| hold buffers | 965 cells, 1.51% | 1,071 cells, 1.79% | 1,507 cells, 1.71% |
+| coverage, mutants (sign-off) | pass; survivor 105 | pass (99.82% lines, 28 of 30 and 18 of 20); survivors are the counters' high halves | pass (99.83% lines, 28 of 30 and 18 of 20); survivors 14, 27, 94, 105, of which 27 the bench now catches |
+| project checks of the routed design | all passed | all passed, with the proof of the placed netlist, the register map and the hand-off views (`make ECO=1 handoff-views`) | all passed but the proof for mutant 27 (see below), with both netlist proofs, the spare checks and the hand-off views (`make PART=16 handoff-views`) |
+| frozen against release 1.1 | | ports, pin shapes, pin order and outline unchanged (sign-off `frozen`) | |
+| spare cells | | | 41 clusters, 1,066 cells, farthest flop 385.0 um |
+| routed picture | [doc/sarod_routed.png](doc/sarod_routed.png) | [doc/sarod_release12_routed.png](doc/sarod_release12_routed.png) | [doc/sarod16_routed.png](doc/sarod16_routed.png) |
 
 Each repair has a test that fails on the sources before it and passes
 after it: the setswitch run and two fault cases for the set rule, the
@@ -79,34 +90,45 @@ frame, with the resets run's frames cut by a reset. The integration notes
 say how the SRAM port registers and the cut-frame mark now take their
 reset.
 
+After the sign-offs above:
+
+- The memreset run's buffer steps now reset in the cycle between a host
+  word's commit and the buffer's write, and read fit-constant word 0 back
+  after each fit step. Since the repairs the host address clears at once
+  at a reset while the buffer still writes, so a buffer addressed with the
+  host's word (the 16-lane part's mutant 27) writes the word into word 0;
+  the run now fails on that mutant in every configuration
+  (`make tb-fit-reset-bad`). The new bench passed sign-off's `bench` check
+  on the RTL of all three configurations. The sign-off runs above used the
+  bench before it, and their gate-level, coverage and mutant checks were
+  not run again with it.
+- The cut-frame mark's mutant (survivor 105 of release 1.1's draw) changes
+  no pin, and `make check-mutant-spi-cut` proves it equal to the RTL from
+  reset, with a bad twin that the proof refutes.
+- Release 1.2's functional ECO scripts (`flow/eco1*.mk`, `flow/eco1_*.tcl`,
+  `scripts/eco_*.py`, `signoff/sarod_eco1_frozen.toml`, `tools/eco.mk`)
+  stay in the tree and are no longer called. They ran at commit b91e036
+  (`make ECO=1 final` and its routed checks there).
+
 Open for the repaired sources:
 
-- Release 1.2 is not signed off on the repaired sources. Its ECO, applied
-  again to the repaired release 1.1 layout, placed the limit logic's new
-  cells in scattered fill, so the limits path misses setup by 3.158 ns,
-  and sign-off finds 32 registers whose next states differ from the
-  patched synthesis (the limit registers and the read data that reads
-  them). The project's proof of the routed netlist gave no answer in its
-  budget. The next step is to lay release 1.2 out as a run of its own from
-  its patched sources, keeping the ECO's scripts at the commit that ran
-  them (run [22][r22]).
-- The 16-lane part's sign-off and project checks, and the release bars of
-  release 1.2 and the part, had not ended at this commit.
-- One mutant of the new cut-frame gating survives in release 1.1's draw
-  (survivor 105, `~frame_lost` stuck at 1 in the read load): no run cuts a
-  read frame with a reset. It needs a better test.
-- The bench runs took 69 s together under load, where sign-off asks for
+- The 16-lane part's proof that mutant 27 reaches no pin
+  (`make PART=16 check-mutant-fit-address`, among `mutant-proofs`) fails
+  since the repairs, on the reset case above, so the part's routed checks
+  and `make PART=16 signoff` fail on it. The bench now catches the mutant,
+  and the proof stays in as a listed miss.
+- Sign-off's gate-level, coverage and mutant checks have not been run with
+  the new memreset run, and release 1.1 has no release-bar run.
+- The bench runs took 70 s together under load, where sign-off asks for
   40 s, which slows its gate-level and mutant checks.
-- CI on a clean clone of bf0d35c took 61 minutes with two sign-offs
-  running beside it. Release 1.1's and the 16-lane part's streams passed.
-  Release 1.2's stream was stopped by hand in that run, and its rerun on
-  the same clone passed.
-- The time from acceptance to the window's release was not measured
-  again. No repair touches the release, and the bench's bunch spacing of
-  250 cycles still passes.
+- The window-free time was measured at `PRETRIGGER` 6 only, in zero-delay
+  RTL simulation, and the bench alone does not see a release one cycle
+  late.
 - The result record being stored when `rst_n` falls can still be spoiled,
   as the interface allows, because the fitter and the servo are frozen
   units whose registers clear at once.
+- `make handoff` as one target was not run. Each layout's
+  `handoff-views` was, with the sign-off folder of its release-bar run.
 
 ## 8-lane part (release 1.2)
 
@@ -312,9 +334,9 @@ that run), so CI takes about 35 minutes rather than 20, and every check
 is kept ([Runs][runs]).
 
 `make signoff` runs outside CI. From a clean checkout it builds release
-1.1, its ECO (release 1.2) and the 16-lane part to GDS, runs the sign-off
-command and the project's checks on each layout, and then the release bars
-on release 1.2 and on the 16-lane part. In run 19 it took 252 minutes from
+1.1, release 1.2 (from its patched sources) and the 16-lane part to GDS,
+runs the sign-off command and the project's checks on each layout, and
+then the release bars on release 1.2 and on the 16-lane part. In run 19 it took 252 minutes from
 an empty build folder, on 8 threads for the 8-lane part and 7 for the
 16-lane part. Since then the part's routed checks also run its mutant
 proofs (20 minutes in run 21) and a proof of its routed netlist (about 2
@@ -373,3 +395,4 @@ and from then on main builds the part with them.
 [r20]: runs/20_sarod16_equivalence.rst
 [r21]: runs/21_sarod16_spares.rst
 [r22]: runs/22_repairs.rst
+[r23]: runs/23_release12_run.rst
