@@ -329,12 +329,10 @@ by side, with the flow through global placement of release 1.1 and of the
 16-lane part ([Sarod-BPM build and test][build] lists them). CI passed at
 b91e036 in 2,774 s. On a clean clone of 54c3be7 (the last change of code
 and bench; later commits rename release 1.2's picture and add documents),
-run with 4 threads beside the 16-lane part's release-bar run, release
-1.1's and release 1.2's streams passed, and so did the part's flow to
-placement with its unit and netlist proofs, and its bench and coverage
-(4,446 s, with the bench's runs at 92 s). Its mutant check was still
-running when this was written. The part's bench, coverage and mutant
-checks set CI's length, and every check is kept ([Runs][runs]).
+`.ci/run` passed in 85.5 minutes with 4 threads, partly beside the
+16-lane part's release-bar run. The part's bench, coverage and mutant
+checks set CI's length (bench and coverage 4,446 s, mutants 5,058 s, with
+the bench's runs at 92 s), and every check is kept ([Runs][runs]).
 
 `make signoff` runs outside CI. From a clean checkout it builds release
 1.1, release 1.2 (from its patched sources) and the 16-lane part to GDS,
