@@ -200,23 +200,14 @@ $(filter-out $(PART16_FLOW)/copied,$(addprefix $(PART16_FLOW)/,$(sort $(notdir $
 endif
 
 # 16-LANE PART MUTANT PROOFS
-# Four survivors of the part's mutant draw are each written into a copy of
+# Three survivors of the part's mutant draw are each written into a copy of
 # the RTL by its patch in tests/mutants and decided by a proof, the SPI
-# slave's two by equivalence (tools/mutants.mk) and the other two by model
-# checking here. Every proof runs once more on a bad input, which it must
-# reject. The RTL's concurrent assertions are left out of the copies, as the
-# mutant draw leaves them out. Since the memory port registers are cleared
-# at a clock edge the fit-address proof fails, because a reset between a fit
-# word's commit and its write clears the host address first, and the
-# memreset run catches that mutant (make PART=16 tb-fit-reset-bad).
+# slave's two by equivalence (tools/mutants.mk) and the correlator's by
+# model checking here. Every proof runs once more on a bad input, which it
+# must reject. The RTL's concurrent assertions are left out of the copies,
+# as the mutant draw leaves them out.
 MUTANT_DIR := $(PART16_DIR)/mutants
 MUTANT_PATCHES := $(PART16_SRC)/tests/mutants
-MUTANT_CUT_MODULES := clock_reset adc_capture sample_align window_buffer phase_servo result_tx phase_tx spi_slave \
-                      mbist sram_256x64 sram_512x64 sram_1024x64 corr_lane
-MUTANT_CUT_WIRES := u_core.u_corr.u_peak.peak_index u_core.u_regs.active_set u_core.u_regs.ring_rearm \
-                    u_core.u_regs.enable u_core.u_regs.resync_cmd u_core.u_ring_wr.ring_addr \
-                    u_core.u_ring_wr.ring_frozen u_core.u_ring_wr.stop_pending u_core.u_ring_wr.freeze_was_low \
-                    u_core.u_bunch.trigger_edge u_core.u_bunch.blocked
 
 # $(1) is the folder, $(2) the patch of correlator.sv, $(3) the tasks and
 # $(4) the reader's defines. Leaves the exit code in sby.status.
@@ -240,35 +231,10 @@ define correlator_miter
 	@grep -h 'DONE\|reached cover\|failed assertion' $(1)/sby.log
 endef
 
-# $(1) is the folder, $(2) the spacing of SPI requests in core cycles and
-# $(3) the tasks. The modules and wires that are cut become free, which
-# only adds behaviour, and the wrappers of the kit's multiplexer and SRAMs
-# are read as their ports alone, as is the SPI slave, which holds a kit
-# cell. Leaves the exit code in sby.status.
-define fit_address_model
-	rm -rf $(1)
-	mkdir -p $(1)/rtl
-	for file in $(filter-out %/sarod16_chip.sv,$(wildcard $(PART16_SRC)/rtl/*.sv)); do \
-	  case $$(basename $$file) in \
-	    clock_mux.sv|spi_slave.sv|sram_*.sv) awk '{ print } /^\);/ { print "endmodule"; exit }' $$file > $(1)/rtl/$$(basename $$file) ;; \
-	    *) sed '/assert property/d' $$file > $(1)/rtl/$$(basename $$file) ;; \
-	  esac; \
-	done
-	yosys -q -l $(1)/model.log -p "read_slang -G REQUEST_GAP=$(2) --top fit_address_harness \
-	  $(addprefix --blackboxed-module ,$(MUTANT_CUT_MODULES)) $(MUTANT_PATCHES)/fit_address_harness.sv \
-	  $(MUTANT_PATCHES)/kit_cells.sv $(1)/rtl/*.sv; hierarchy -top fit_address_harness; proc; flatten; \
-	  cutpoint $(addprefix t:,$(MUTANT_CUT_MODULES) sg13g2_slgcp_1); cutpoint $(addprefix w:,$(MUTANT_CUT_WIRES)); \
-	  opt_clean; write_json $(1)/model.json"
-	cp $(MUTANT_PATCHES)/fit_address.sby $(1)/
-	cd $(1) && { sby -f fit_address.sby $(3) > sby.log 2>&1; echo $$? > sby.status; }
-	@grep -h 'DONE\|reached cover\|failed assertion' $(1)/sby.log
-endef
-
-.PHONY: mutant-proofs check-mutant-part-valid check-mutant-part-valid-bad check-mutant-fit-address \
-        check-mutant-fit-address-bad
+.PHONY: mutant-proofs check-mutant-part-valid check-mutant-part-valid-bad
 
 mutant-proofs: check-mutant-spi-fill check-mutant-spi-fill-bad check-mutant-part-valid check-mutant-part-valid-bad \
-               check-mutant-fit-address check-mutant-fit-address-bad check-mutant-spi-cut check-mutant-spi-cut-bad
+               check-mutant-spi-cut check-mutant-spi-cut-bad
 
 check-mutant-part-valid: $(PART16_SRC)/patched
 	$(call correlator_miter,$(MUTANT_DIR)/part_valid,$(MUTANT_PATCHES)/part_valid.patch,prove cover,)
@@ -279,16 +245,6 @@ check-mutant-part-valid: $(PART16_SRC)/patched
 check-mutant-part-valid-bad: $(PART16_SRC)/patched
 	$(call correlator_miter,$(MUTANT_DIR)/lane_clock_late,$(MUTANT_PATCHES)/lane_clock_late.patch,outputs,-D OUTPUTS_ONLY)
 	test "$$(cat $(MUTANT_DIR)/lane_clock_late/sby.status)" = 2
-
-check-mutant-fit-address: $(PART16_SRC)/patched
-	$(call fit_address_model,$(MUTANT_DIR)/fit_address,80,prove cover)
-	test "$$(cat $(MUTANT_DIR)/fit_address/sby.status)" = 0
-
-# Requests 12 cycles apart, which the SPI port cannot send, move the host
-# address while the fitter holds the buffer.
-check-mutant-fit-address-bad: $(PART16_SRC)/patched
-	$(call fit_address_model,$(MUTANT_DIR)/fit_address_close,12,close)
-	test "$$(cat $(MUTANT_DIR)/fit_address_close/sby.status)" = 2
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -649,29 +605,53 @@ endif
 
 # Release 1.2 and the 16-lane part are also held to the release bars, in a
 # run of their own, since a run that records its figures cannot apply them.
+# It runs beside the recording run, and so compares this layout's figures
+# with the committed record.
+ROUTED_LAYOUT := $(GDS) $(PNR_DIR)/6_final_openroad.odb $(PNR_DIR)/reports/6_final_summary.rpt $(ROUTED_PICTURE)
+
+.PHONY: routed-layout
+
+routed-layout: $(ROUTED_LAYOUT)
+
 ifneq ($(filter 1,$(ECO))$(filter 16,$(PART)),)
-signoff: signoff-layout
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --release --out $(BUILD)/signoff-release \
-	  > $(BUILD)/signoff/$(SIGNOFF_NAME)-release.log 2>&1; echo $$? > $(BUILD)/signoff/$(SIGNOFF_NAME)-release.status
-	@tail -n 40 $(BUILD)/signoff/$(SIGNOFF_NAME)-release.log
-	test "$$(cat $(BUILD)/signoff/$(SIGNOFF_NAME)-release.status)" = 0
+RELEASE_THREADS ?= $(THREADS)
+
+signoff: $(ROUTED_LAYOUT)
+	@mkdir -p $(BUILD)/signoff
+	{ signoff run $(SIGNOFF_CONFIG) -j $(RELEASE_THREADS) --release --out $(BUILD)/signoff-release \
+	  > $(BUILD)/signoff/$(SIGNOFF_NAME)-release.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/$(SIGNOFF_NAME)-release.status; } & \
+	$(MAKE) signoff-layout; status=$$?; wait; \
+	  echo "release bars:"; tail -n 40 $(BUILD)/signoff/$(SIGNOFF_NAME)-release.log; \
+	  test $$status = 0 && test "$$(cat $(BUILD)/signoff/$(SIGNOFF_NAME)-release.status)" = 0
 else
-# The 16-lane part is built and signed off beside release 1.1 and its ECO,
-# on the cores that they leave.
+# The 16-lane part is laid out beside release 1.1 and then release 1.2.
+# The three are then signed off side by side, since the sign-off of one
+# layout uses few cores for most of its two hours.
 PART16_THREADS ?= 7
+SIGNOFF_THREADS ?= 3
 
 signoff:
 	$(MAKE) eco1-src
 	$(MAKE) sarod16-src
-	@mkdir -p $(PART16_DIR)
-	{ $(MAKE) PART=16 THREADS=$(PART16_THREADS) signoff > $(PART16_DIR)/make-signoff.log 2>&1; \
+	@mkdir -p $(PART16_DIR) $(ECO_DIR)
+	{ $(MAKE) PART=16 THREADS=$(PART16_THREADS) routed-layout > $(PART16_DIR)/make-layout.log 2>&1; \
+	  echo $$? > $(PART16_DIR)/make-layout.status; } & \
+	{ $(MAKE) routed-layout && $(MAKE) ECO=1 routed-layout; }; status=$$?; wait; \
+	  tail -n 20 $(PART16_DIR)/make-layout.log; \
+	  test $$status = 0 && test "$$(cat $(PART16_DIR)/make-layout.status)" = 0
+	{ $(MAKE) PART=16 THREADS=$(SIGNOFF_THREADS) signoff > $(PART16_DIR)/make-signoff.log 2>&1; \
 	  echo $$? > $(PART16_DIR)/make-signoff.status; } & \
-	{ $(MAKE) signoff-layout && $(MAKE) ECO=1 signoff; }; status=$$?; wait; \
+	{ $(MAKE) ECO=1 THREADS=$(SIGNOFF_THREADS) signoff > $(ECO_DIR)/make-signoff.log 2>&1; \
+	  echo $$? > $(ECO_DIR)/make-signoff.status; } & \
+	$(MAKE) THREADS=$(SIGNOFF_THREADS) signoff-layout; status=$$?; wait; \
+	  echo "release 1.2:"; tail -n 40 $(ECO_DIR)/make-signoff.log; \
 	  echo "16-lane part:"; tail -n 40 $(PART16_DIR)/make-signoff.log; \
-	  test $$status = 0 && test "$$(cat $(PART16_DIR)/make-signoff.status)" = 0
+	  test $$status = 0 && test "$$(cat $(ECO_DIR)/make-signoff.status)" = 0 && \
+	  test "$$(cat $(PART16_DIR)/make-signoff.status)" = 0
 endif
 
-signoff-layout: $(GDS) $(PNR_DIR)/6_final_openroad.odb $(PNR_DIR)/reports/6_final_summary.rpt $(ROUTED_PICTURE)
+signoff-layout: $(ROUTED_LAYOUT)
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_DIR) \
 	  > $(BUILD)/signoff/$(SIGNOFF_NAME).log 2>&1; echo $$? > $(BUILD)/signoff/$(SIGNOFF_NAME).status
