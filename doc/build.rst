@@ -47,26 +47,34 @@ are in *Runs*.
 Sign-off
 --------
 
-``make signoff`` runs outside CI. It builds release 1.1 to GDS, runs the
-whole sign-off command and then the project's checks of the routed design:
-floorplan, keep-out, clocks, hold buffers, scan flush, reset, pad list,
-worst paths, the correlation with sign-off, the ADC capture windows and
-the hand-off views' read-backs, each with its bad input, and the SPI
-slave's cut-frame mark in the routed netlist.
+``make signoff`` runs outside CI. It first builds the three layouts to
+GDS, the 16-lane part (``PART16_THREADS``, 7 by default) beside release
+1.1 and then release 1.2 (``THREADS``). Release 1.2 is its patched RTL,
+synthesized and laid out with release 1.1's flow.
 
-It then runs ``make ECO=1 signoff``. That applies the patch, synthesizes
-the patched RTL and lays it out to GDS with release 1.1's flow. It runs
-the whole sign-off command on ``signoff/sarod_eco1.toml``, which also
-holds release 1.1's ports, pin shapes, pin order and outline unchanged,
-and the same project checks on its layout, together with the equivalence
-proof of its placed netlist against the patched RTL and its register map,
-and last the sign-off command with the release bars.
+It then signs the three off side by side, each on ``SIGNOFF_THREADS``
+cores (3 by default):
 
-Beside these, ``make PART=16 signoff`` runs on the cores left
-(``PART16_THREADS``, 7 by default). It builds the 16-lane part from its
-sources to GDS, runs the whole sign-off command on ``signoff/sarod16.toml``
-and the same project checks with its register map and the hand-off views'
-read-backs, and then the release bars.
+- Release 1.1: the whole sign-off command on ``signoff/sarod.toml``, which
+  writes its figures to ``runs/signoff.csv``, and then the project's
+  checks of the routed design. These are floorplan, keep-out, clocks, hold
+  buffers, scan flush, reset, pad list, worst paths, the correlation with
+  sign-off, the ADC capture windows and the hand-off views' read-backs,
+  each with its bad input, and the SPI slave's cut-frame mark in the
+  routed netlist.
+- Release 1.2 (``make ECO=1 signoff``): the same on
+  ``signoff/sarod_eco1.toml``, which also holds release 1.1's ports, pin
+  shapes, pin order and outline unchanged, with the equivalence proof of
+  its placed netlist against the patched RTL and its register map.
+- The 16-lane part (``make PART=16 signoff``): the same on
+  ``signoff/sarod16.toml``, with the proofs of its placed and routed
+  netlists, its register map, its mutant proofs and its spare checks.
+
+Beside the recording run of release 1.2 and of the 16-lane part, a second
+run of the sign-off command applies the release bars, which compare the
+layout's figures with the committed ``runs/signoff.csv``. A layout whose
+figures have changed therefore passes its release bars only once its new
+record is committed.
 
 A project check that fails passes only where ``signoff/pending`` lists it
 under the configuration's name and the check's target.

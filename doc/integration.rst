@@ -712,19 +712,19 @@ Versions (in ``tools/``):
    make PART=16 check-clocks
    make handoff
 
-``make signoff`` builds release 1.1 from synthesis to GDS, runs the
-sign-off command ``signoff`` and the project's checks of its routed
-design, and then does the same for release 1.2: it patches a copy of the
-sources, lays it out with release 1.1's flow in ``build/eco1/`` and signs
-it off with ``signoff/sarod_eco1.toml``, followed by a run of the release
-bars. The handed-over release 1.2, made by the ECO on release 1.1's routed
-database, is rebuilt from commit 10de8ff. Beside them it builds the 16-lane part in
-``build/sarod16/`` and signs it off with ``signoff/sarod16.toml``. The
-checks include ``make ECO=1 check-clocks`` and
-``make PART=16 check-clocks``, which write the two clock reports, so the
-second and third commands are needed alone only for a build folder that
-holds a signed-off layout without its clock report. Without the 16-lane part the whole
-target took 128 minutes on 8 threads from an empty build folder (run 13).
+``make signoff`` builds release 1.1, release 1.2 and the 16-lane part
+from synthesis to GDS, and then signs the three off side by side with the
+sign-off command ``signoff`` and the project's checks of each routed
+design. Release 1.2 is a patched copy of the sources, laid out with
+release 1.1's flow in ``build/eco1/`` and signed off with
+``signoff/sarod_eco1.toml``, and the 16-lane part is built in
+``build/sarod16/`` and signed off with ``signoff/sarod16.toml``. Both are
+also held to the release bars. The handed-over release 1.2, made by the
+ECO on release 1.1's routed database, is rebuilt from commit 10de8ff. The
+checks include ``make ECO=1 check-clocks`` and ``make PART=16
+check-clocks``, which write the two clock reports, so the second and
+third commands are needed alone only for a build folder that holds a
+signed-off layout without its clock report.
 
 ``make handoff`` then writes the views of the table above to
 ``build/eco1/handoff/``, and the 16-lane part's. Release 1.2's took under

@@ -329,6 +329,16 @@ kit's deck as sign-off runs it.
      - 0 (sign-off)
      - 744,759 (release 1.2), 1,002,084 (16 lanes), sign-off's cell area
      - 073c643, 5f4535c
+   * - `24 <24_repaired_signoff.rst>`_ sign-off with the current testbench
+     - one ``make signoff`` on the layouts of runs 22 and 23, the three
+       signed off side by side
+     - as 22 and 23, sign-off
+     - 0.00
+     - as 22 and 23, sign-off
+     - as 22 and 23
+     - 0 (sign-off)
+     - as 22 and 23
+     - 6e7994f
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the
@@ -368,8 +378,10 @@ release 1.2, which ``make ECO=1 check-clocks`` writes to
 16-lane part (``make PART=16 check-clocks``, run 18; run 19 wrote the
 same file). ``runs/signoff.csv`` is written by the sign-off command
 (``--record``) at the end of every ``make signoff``, for ``sarod``,
-``sarod_eco1`` and ``sarod16``, and the committed copy is that of run 18's
-release run, which run 19 wrote again unchanged.
+``sarod_eco1`` and ``sarod16``. The committed copy is that of run 23's
+recording runs for release 1.2 and the 16-lane part and of run 22's for
+release 1.1, which run 24 wrote again unchanged for release 1.1 and
+release 1.2.
 
 In run 19 (release 2.0, ff6c84a, 8 threads for the 8-lane part and 7 for
 the 16-lane part side by side) ``make signoff`` took 252 minutes from an
@@ -377,3 +389,17 @@ empty build folder, and the 16-lane part's release bars, started by hand
 after make had stopped on the proof of its placed netlist, ended
 09:35; ``make handoff`` then took 40 s, since the project checks
 had made every view.
+
+CI on a clean clone of 6e7994f (run 24), with an empty home folder and
+nothing else running on the 15-core machine, passed in 3,054 s. The
+16-lane part's sign-off checks set its length (bench 1,549 s, mutants
+2,217 s, coverage 2,956 s), so CI takes about 51 minutes rather than the
+20 aimed at.
+
+In run 24 ``make signoff`` began at 20:47 on a build folder that held the
+layouts. It rebuilt the three GDS files by 21:07 and then ran five
+sign-off runs side by side on 3 cores each. Release 1.1's recording run
+took 13,041 s (its fault cases last) and release 1.2's two runs 12,390 s
+and 12,151 s, and the project checks of each ended at 00:49 and 00:40.
+The 16-lane part's two runs had not finished at landing, 3 h 47 min in,
+with 27 checks passed in each.

@@ -38,7 +38,7 @@ run.
 Main now carries four repairs of the RTL, which every configuration takes:
 the set rule of template and fit-constant writes, a trigger right after a
 restart with `PRETRIGGER` 0, SRAM writes at the assertion of `rst_n`, and
-an SPI frame cut by a reset (see [Repaired sources](#repaired-sources-runs-22-and-23)).
+an SPI frame cut by a reset (see [Repaired sources](#repaired-sources-run-24)).
 Main lays release 1.2 out from its patched sources with release 1.1's
 flow, where the handed-over release 1.2 was an ECO on release 1.1's routed
 database. The handed-over releases 1.2 and 2.0 do not carry the repairs. Release 2.1, the
@@ -52,30 +52,33 @@ also needs Verilator, OpenROAD, Yosys and KLayout, the IHP SG13G2 PDK in
 equivalence tools named in [Tools](tools/README.rst), which gives their
 versions.
 
-## Repaired sources (runs 22 and 23)
+## Repaired sources (run 24)
 
-Run [22][r22] laid release 1.1 out again from the repaired sources and
-signed it off. Run [23][r23] laid release 1.2 out from its patched sources
-with release 1.1's flow, mended the 16-lane part's clock skew with a lead
-cell in its routed ECO stage, and signed both off with the release bars.
-These are development runs, not release runs. The layouts and sign-off
-come from commit 6546325 for release 1.1, 073c643 for release 1.2 and
-5f4535c for the 16-lane part. Later commits change the bench's memreset
-run, the project's checks and documents, and not the RTL, constraints or
-flow of a signed-off layout (see below).
+Run [22][r22] laid release 1.1 out again from the repaired sources, and
+run [23][r23] laid release 1.2 out from its patched sources with release
+1.1's flow and mended the 16-lane part's clock skew with a lead cell in
+its routed ECO stage. Run [24][r24] is one `make signoff` at commit
+6e7994f on those three layouts, with the current testbench, in a
+development build that held them. make's content stamps kept each layout
+and rebuilt only its GDS. The layouts come from commit 6546325 for release
+1.1, 073c643 for release 1.2 and 5f4535c for the 16-lane part, and later
+commits change the bench, the project's checks and the documents, not
+what the flow reads. These are development runs, not release runs.
 
-| Target | Release 1.1 (run 22) | Release 1.2 (run 23) | 16-lane part (run 23) |
+| Target | Release 1.1 | Release 1.2 | 16-lane part |
 |---|---|---|---|
-| sign-off command | SIGNOFF PASS, 30 checks | SIGNOFF PASS with the release bars, 31 checks, its record compared | SIGNOFF PASS with the release bars, 31 checks, its record compared |
-| release bars (`--release`) | not asked | as above | as above |
-| timing, all modes and corners (sign-off) | setup +1.443 ns, hold +0.064 ns | setup +0.887 ns (the fitter's `second_coef` to `second_low`), hold +0.061 ns | setup +0.727 ns, hold +0.050 ns |
+| `make signoff` of the configuration (run 24) | passed: recording run, then every project check | passed: recording run and release bars side by side, then every project check | not finished at landing (see below) |
+| sign-off command, current testbench (run 24) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, and with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) | not finished at landing: both runs had passed 27 checks, to the gate-level simulation, with none failed (run 23's layout gave SIGNOFF PASS with the release bars on the earlier testbench) |
+| timing, all modes and corners (sign-off) | setup +1.443 ns, hold +0.064 ns | setup +0.887 ns (the fitter's `second_coef` to `second_low`), hold +0.061 ns | setup +0.727 ns, hold +0.050 ns (run 23) |
 | bunch spacing and loop (`bench_bunch_cycles`, `bench_loop_cycles`) | 250 and 154.7 cycles (limits 250 and 180) | 250 and 154.7 | 186 and 90.7 (limits 186 and 116) |
-| window free after acceptance (`make window-free`, `PRETRIGGER` 6) | 185 cycles, as before the repairs (bound 186) | 185, as before | 122, as before (bound 123) |
+| gate-level simulation (sign-off) | 22 of 22 items | 24 of 24 items | 24 of 24 items, in both runs |
+| coverage (sign-off) | 99.82% lines, 99.59% branches | 99.82% lines, 99.60% branches | 99.83% lines (run 23) |
+| mutants (sign-off) | 28 of 30 and 18 of 20; survivors 12, 25, 94 and 105 | 28 of 30 and 18 of 20 over the changed units; survivors are the event counters' high halves | 29 of 30 and 18 of 20 in CI at 6e7994f; survivors 14, 94 and 105, each proved to reach no pin (`make PART=16 mutant-proofs`) |
+| window free after acceptance (`make window-free`, `PRETRIGGER` 6) | 185 cycles (bound 186) | 185 | 122 (bound 123) |
 | synthesized cells, power | 34,765, 19.54 mW | 35,155, 19.72 mW | 47,434, 22.19 mW |
 | core clock, slow corner (project check) | insertion 2.04 to 2.60 ns, skew 0.563 ns | 2.21 to 2.78 ns, skew 0.562 ns | 2.35 to 2.91 ns, skew 0.568 ns |
 | hold buffers | 965 cells, 1.51% | 1,071 cells, 1.79% | 1,507 cells, 1.71% |
-| coverage, mutants (sign-off) | pass; survivor 105 | pass (99.82% lines, 28 of 30 and 18 of 20); survivors are the counters' high halves | pass (99.83% lines, 28 of 30 and 18 of 20); survivors 14, 27, 94, 105, of which 27 the bench now catches |
-| project checks of the routed design | all passed | all passed, with the proof of the placed netlist, the register map and the hand-off views (`make ECO=1 handoff-views`) | all passed but the proof for mutant 27 (see below), with both netlist proofs, the spare checks and the hand-off views (`make PART=16 handoff-views`) |
+| project checks of the routed design (run 24) | all passed, with the cut-frame mark of the routed netlist and the hand-off views' read-backs | all passed, with the proof of the placed netlist and the register map | all passed, run by hand beside the sign-off runs, with both netlist proofs, the mutant proofs, the spare checks and the register map, except the record and hand-off fault cases, which wait for the recording run's report |
 | frozen against release 1.1 | | ports, pin shapes, pin order and outline unchanged (sign-off `frozen`) | |
 | spare cells | | | 41 clusters, 1,066 cells, farthest flop 385.0 um |
 | routed picture | [doc/sarod_routed.png](doc/sarod_routed.png) | [doc/sarod_release12_routed.png](doc/sarod_release12_routed.png) | [doc/sarod16_routed.png](doc/sarod16_routed.png) |
@@ -83,57 +86,42 @@ flow of a signed-off layout (see below).
 Each repair has a test that fails on the sources before it and passes
 after it: the setswitch run and two fault cases for the set rule, the
 align and ports runs' trigger sweeps and two fault cases for the restart,
-the memreset run (80 resets swept across ring, result and buffered host
-writes, judged by the SRAM models' setup and hold windows) for the SRAM
-writes, and `make check-frame-mark` on every gate netlist for the SPI
+the memreset run (resets swept across ring, result and buffered host
+writes, judged by the SRAM models' setup and hold windows, and a reset in
+the cycle between a host word's commit and its buffered write) for the
+SRAM writes, and `make check-frame-mark` on every gate netlist for the SPI
 frame, with the resets run's frames cut by a reset. The integration notes
 say how the SRAM port registers and the cut-frame mark now take their
-reset.
-
-After the sign-offs above:
-
-- The memreset run's buffer steps now reset in the cycle between a host
-  word's commit and the buffer's write, and read fit-constant word 0 back
-  after each fit step. Since the repairs the host address clears at once
-  at a reset while the buffer still writes, so a buffer addressed with the
-  host's word (the 16-lane part's mutant 27) writes the word into word 0;
-  the run now fails on that mutant in every configuration
-  (`make tb-fit-reset-bad`). The new bench passed sign-off's `bench` check
-  on the RTL of all three configurations. The sign-off runs above used the
-  bench before it, and their gate-level, coverage and mutant checks were
-  not run again with it.
-- The cut-frame mark's mutant (survivor 105 of release 1.1's draw) changes
-  no pin, and `make check-mutant-spi-cut` proves it equal to the RTL from
-  reset, with a bad twin that the proof refutes.
-- Release 1.2's functional ECO scripts (`flow/eco1*.mk`, `flow/eco1_*.tcl`,
-  `scripts/eco_*.py`, `signoff/sarod_eco1_frozen.toml`, `tools/eco.mk`)
-  stay in the tree and are no longer called. They ran at commit b91e036
-  (`make ECO=1 final` and its routed checks there).
+reset. Release 1.2's functional ECO scripts (`flow/eco1*.mk`,
+`flow/eco1_*.tcl`, `scripts/eco_*.py`, `signoff/sarod_eco1_frozen.toml`,
+`tools/eco.mk`) stay in the tree, and no target calls them. They ran at
+commit b91e036.
 
 Open for the repaired sources:
 
-- The 16-lane part's proof that mutant 27 reaches no pin
-  (`make PART=16 check-mutant-fit-address`, among `mutant-proofs`) fails
-  since the repairs, on the reset case above, so the part's routed checks
-  and `make PART=16 signoff` fail on it. The bench now catches the mutant,
-  and the proof stays in as a listed miss.
-- Sign-off's gate-level, coverage and mutant checks have not been run with
-  the new memreset run, and release 1.1 has no release-bar run.
-- The bench runs took 70 s together under load, where sign-off asks for
-  40 s, which slows its gate-level and mutant checks.
+- The 16-lane part's `make PART=16 signoff` had not finished when this
+  was written, so the part is not signed off with the current testbench,
+  and one `make signoff` has not yet passed on every configuration. Its
+  recording run and its release bars, each on 3 cores, had passed 27
+  checks with none failed, and its mutant and fault checks were still
+  running.
+- Release 1.1 has no release-bar run, since none was asked for.
+- `make handoff` as one target was not run on these layouts.
+- The bench runs take 70 to 110 s together, where sign-off asks for 40 s,
+  which slows its gate-level and mutant checks.
 - The window-free time was measured at `PRETRIGGER` 6 only, in zero-delay
   RTL simulation, and the bench alone does not see a release one cycle
   late.
 - The result record being stored when `rst_n` falls can still be spoiled,
-  as the interface allows, because the fitter and the servo are frozen
-  units whose registers clear at once.
-- `make handoff` as one target was not run. Each layout's
-  `handoff-views` was, with the sign-off folder of its release-bar run.
+  as the interface allows. The record's data comes from the fitter's and
+  the servo's registers, which clear at once when `rst_n` falls, while its
+  address and write enable are clocked.
 
-## 8-lane part (release 1.2)
+## 8-lane part (release 1.2 as handed over)
 
-The figures come from run 13, release 1.2's release run at commit
-c8bb6e2. Run 19 (release 2.0, ff6c84a) signed the same layout off again
+This section describes release 1.2 as it was handed over, an ECO on
+release 1.1's routed database, without the repairs. The figures come from
+run 13, its release run at commit c8bb6e2. Run 19 (release 2.0, ff6c84a) signed the same layout off again
 and recorded the same figures. Timing is sign-off's, with extracted
 parasitics, 5% derates and 0.3 ns setup uncertainty, in all three modes at
 the slow, typical and fast corners. Clock figures are the project's clock
@@ -165,10 +153,10 @@ check on the routed design.
 | whole sign-off, release 1.1 and release 1.2 | SIGNOFF PASS | SIGNOFF PASS, both | [13][r13], [19][r19] |
 | release bars (`--release`) on release 1.2 | SIGNOFF PASS | SIGNOFF PASS, 31 checks | [13][r13], [19][r19] |
 
-Release 1.1's RTL, bench, constraints and design description are frozen.
-Release 1.2 changes them only through `eco/phase_limits.patch`, which make
-applies to a copy. [Sarod-BPM releases][releases] gives the ECO's method
-and the rest of its figures.
+In the handed-over release 1.2, release 1.1's RTL, bench, constraints and
+design description were frozen, and the ECO changed them only through
+`eco/phase_limits.patch`. [Sarod-BPM releases][releases] gives the ECO's
+method and the rest of its figures.
 
 Closed:
 
@@ -189,8 +177,8 @@ Closed:
 Open: nothing of releases 1.1 and 1.2 stands in `signoff/pending`. Not
 done, and said so in the records:
 
-- The servo's limits now set the chip's worst setup path, +0.349 ns
-  against release 1.1's +1.311 ns elsewhere.
+- In the handed-over layout the servo's limits set the chip's worst setup
+  path, +0.349 ns against release 1.1's +1.311 ns elsewhere.
 - The mutant draw leaves out the limit comparisons. Its survivors are the
   event counters' high halves, which only 65,535 events reach, and a
   second draw for review left five survivors in release 1.1's logic
@@ -257,11 +245,13 @@ SIGNOFF PASS with 30 checks in both runs.
 
 ### Release 2.1 so far: spare cells
 
-Main builds the part with 39 clusters of spare cells: two at the quarter
-points of each macro channel and the rest on a 350 um grid, 26 cells each
-([Sarod-BPM plan](doc/plan.rst), section Spare cells of the 16-lane part).
-Run 21 signed the layout with spares off at commit 9f8011e in a
-development build (not the release run).
+Main builds the part with 41 clusters of spare cells, 1,066 cells in all:
+two at the quarter points of each macro channel, the rest on a 350 um
+grid, and two more where blocked grid points leave a flop beyond 400 um,
+26 cells each ([Sarod-BPM plan](doc/plan.rst), section Spare cells of the
+16-lane part). Run 21 signed off the first layout with spares, which had
+39 clusters, at commit 9f8011e in a development build (not the release
+run). The table gives run 21's figures.
 
 | Target | Limit | Run 21 (release 2.0 in brackets) |
 |---|---|---|
@@ -293,8 +283,12 @@ Closed:
   input buffers, and the RTL freeze with its outline
 - the whole sign-off with every project check (runs 14 to 19) and its
   release bars (run 19)
-- proofs that its three mutant survivors reach no pin
-  (`make PART=16 mutant-proofs`, in the part's bench notes)
+- proofs that the three survivors of main's draw reach no pin
+  (`make PART=16 mutant-proofs`, in the part's bench notes): the SPI
+  slave's shift fill (14) and its cut-frame mark in the read load (105)
+  by equivalence, and the correlator's `part_valid` (94) by model
+  checking. The bench kills the fit buffer's mutant (27) in its memreset
+  run, and `make PART=16 tb-fit-reset-bad` holds it to that.
 - its hand-off views, made and read back by the project checks and by
   `make handoff` of run 19, and the slack of each board-facing port
   (`make PART=16 port-slacks`, run 19)
@@ -302,18 +296,13 @@ Closed:
 Open:
 
 - The release run of release 2.1 has not been made: one `make signoff`
-  from a clean checkout, which builds the part with its spares, runs the
-  mutant proofs among its checks and then the release bars, followed by
-  `make handoff` and the committed base-layer record. Until then the
-  spares stand on run 21 alone.
-- The three mutant survivors are decided by proofs under the interface's
-  SPI timing, not caught by the bench. Sign-off's draw still counts them
-  as survivors. The proofs now run among the part's routed checks in
-  `make signoff` (20 minutes in run 21).
-- The spare plan gives 39 clusters where 25 to 30 were first estimated.
-- CI takes about 37 minutes, not the 20 aimed at. The faster proof took
-  the part's flow off the critical path, and its bench, coverage and
-  mutant checks now set the length.
+  from a clean checkout, followed by `make handoff` and the committed
+  base-layer record. The layout with spares was signed off in development
+  builds, in run 21 and, with the repaired sources, in run 23.
+- The three survivors of main's draw (14, 94 and 105) are decided by
+  proofs under the interface's SPI timing, not caught by the bench, and
+  sign-off's draw still counts them as survivors.
+- The spare plan gives 41 clusters where 25 to 30 were first estimated.
 - The part's timing models cover the `func` mode only.
 - The placer leaves the lanes free. About half of channel 0's own cells
   and a fifth of channel 1's stand inside their channel.
@@ -326,23 +315,23 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the checks of release 1.1, release 1.2 and the 16-lane part side
 by side, with the flow through global placement of release 1.1 and of the
-16-lane part ([Sarod-BPM build and test][build] lists them). CI passed at
-b91e036 in 2,774 s. On a clean clone of 54c3be7 (the last change of code
-and bench; later commits rename release 1.2's picture and add documents),
-`.ci/run` passed in 85.5 minutes with 4 threads, partly beside the
-16-lane part's release-bar run. The part's bench, coverage and mutant
-checks set CI's length (bench and coverage 4,446 s, mutants 5,058 s, with
-the bench's runs at 92 s), and every check is kept ([Runs][runs]).
+16-lane part ([Sarod-BPM build and test][build] lists them). On a clean
+clone of commit 6e7994f with an empty home folder and nothing beside it,
+`.ci/run` passed in 3,054 s (51 minutes) on the 15-core build machine,
+which misses the 20 minutes aimed at. The 16-lane part's sign-off
+checks set its length: bench 1,549 s, mutants 2,217 s and coverage
+2,956 s, with the bench's runs at 110 s. Every check is kept
+([Runs][runs]).
 
 `make signoff` runs outside CI. From a clean checkout it builds release
 1.1, release 1.2 (from its patched sources) and the 16-lane part to GDS,
-runs the sign-off command and the project's checks on each layout, and
-then the release bars on release 1.2 and on the 16-lane part. In run 19 it took 252 minutes from
-an empty build folder, on 8 threads for the 8-lane part and 7 for the
-16-lane part. Since then the part's routed checks also run its mutant
-proofs (20 minutes in run 21) and a proof of its routed netlist (about 2
-minutes), and its proof of the placed netlist takes under a minute rather
-than 20 to 35.
+and then signs the three off side by side: the sign-off command and the
+project's checks on each layout, and the release bars on release 1.2 and
+on the 16-lane part beside their recording runs.
+In run 24 it took 19 minutes to rebuild the three GDS files from layouts
+that the build folder held. Release 1.1's sign-off and checks then ended
+3 h 43 min later and release 1.2's 3 h 34 min later, while the 16-lane
+part's runs were still going.
 
 `make handoff` then writes the hand-off views of release 1.2 under
 `build/eco1/handoff/` and those of the 16-lane part, named
@@ -397,3 +386,4 @@ and from then on main builds the part with them.
 [r21]: runs/21_sarod16_spares.rst
 [r22]: runs/22_repairs.rst
 [r23]: runs/23_release12_run.rst
+[r24]: runs/24_repaired_signoff.rst
