@@ -53,12 +53,13 @@ in use at 22:30.
    * - recording run
      - SIGNOFF PASS, 30 checks, 13,041 s
      - SIGNOFF PASS, 30 checks, 12,390 s
-     - not finished at landing: 27 checks passed to the gate-level
-       simulation, none failed; mutants and fault cases still running
+     - not finished at landing: 29 checks passed, none failed; the
+       fault cases, which come last, still running
    * - release-bar run
      - not part of its ``make signoff``
      - SIGNOFF PASS, 31 checks, record 20 of 20, 12,151 s
-     - not finished at landing: 27 checks passed, none failed
+     - not finished at landing: 29 checks passed, none failed; the fault
+       cases still running
    * - bench runs (sign-off's note)
      - 73 s
      - 78 s (recording), 84 s (release bars)
@@ -75,7 +76,7 @@ in use at 22:30.
      - 28 of 30, 18 of 20; survivors 12, 25, 94, 105
      - 28 of 30, 18 of 20 over the changed units; survivors 21, 26, 96,
        105, all in the event counters' high halves
-     - not finished at landing; in CI at 6e7994f 29 of 30 and 18 of 20,
+     - 29 of 30, 18 of 20 in both runs (13,796 s and 14,070 s), as in CI;
        survivors 14, 94, 105
    * - project checks
      - all passed
@@ -129,7 +130,8 @@ Not run
 - The 16-lane part's sign-off with the current testbench did not finish
   before landing, so its ``make PART=16 signoff``, and with it the one
   ``make signoff`` over all three configurations, has not passed. Its two
-  runs had passed 27 checks each with none failed. Its record and
+  runs had passed 29 checks each with none failed, and their fault cases
+  were still running. Its record and
   hand-off fault cases did not run, since they read the recording run's
   report.
 - ``make handoff`` was not run.

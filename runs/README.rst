@@ -401,5 +401,5 @@ layouts. It rebuilt the three GDS files by 21:07 and then ran five
 sign-off runs side by side on 3 cores each. Release 1.1's recording run
 took 13,041 s (its fault cases last) and release 1.2's two runs 12,390 s
 and 12,151 s, and the project checks of each ended at 00:49 and 00:40.
-The 16-lane part's two runs had not finished at landing, 3 h 47 min in,
-with 27 checks passed in each.
+The 16-lane part's two runs had not finished at landing, 4 h in, with 29
+checks passed in each and their fault cases still running.

@@ -68,12 +68,12 @@ what the flow reads. These are development runs, not release runs.
 | Target | Release 1.1 | Release 1.2 | 16-lane part |
 |---|---|---|---|
 | `make signoff` of the configuration (run 24) | passed: recording run, then every project check | passed: recording run and release bars side by side, then every project check | not finished at landing (see below) |
-| sign-off command, current testbench (run 24) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, and with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) | not finished at landing: both runs had passed 27 checks, to the gate-level simulation, with none failed (run 23's layout gave SIGNOFF PASS with the release bars on the earlier testbench) |
+| sign-off command, current testbench (run 24) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, and with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) | not finished at landing: the recording run and the release bars had each passed 29 checks with none failed, and only sign-off's fault cases were still running (run 23 gave this layout SIGNOFF PASS with the release bars on the earlier testbench) |
 | timing, all modes and corners (sign-off) | setup +1.443 ns, hold +0.064 ns | setup +0.887 ns (the fitter's `second_coef` to `second_low`), hold +0.061 ns | setup +0.727 ns, hold +0.050 ns (run 23) |
 | bunch spacing and loop (`bench_bunch_cycles`, `bench_loop_cycles`) | 250 and 154.7 cycles (limits 250 and 180) | 250 and 154.7 | 186 and 90.7 (limits 186 and 116) |
 | gate-level simulation (sign-off) | 22 of 22 items | 24 of 24 items | 24 of 24 items, in both runs |
 | coverage (sign-off) | 99.82% lines, 99.59% branches | 99.82% lines, 99.60% branches | 99.83% lines (run 23) |
-| mutants (sign-off) | 28 of 30 and 18 of 20; survivors 12, 25, 94 and 105 | 28 of 30 and 18 of 20 over the changed units; survivors are the event counters' high halves | 29 of 30 and 18 of 20 in CI at 6e7994f; survivors 14, 94 and 105, each proved to reach no pin (`make PART=16 mutant-proofs`) |
+| mutants (sign-off) | 28 of 30 and 18 of 20; survivors 12, 25, 94 and 105 | 28 of 30 and 18 of 20 over the changed units; survivors are the event counters' high halves | 29 of 30 and 18 of 20 (both runs, and CI at 6e7994f); survivors 14, 94 and 105, each proved to reach no pin (`make PART=16 mutant-proofs`) |
 | window free after acceptance (`make window-free`, `PRETRIGGER` 6) | 185 cycles (bound 186) | 185 | 122 (bound 123) |
 | synthesized cells, power | 34,765, 19.54 mW | 35,155, 19.72 mW | 47,434, 22.19 mW |
 | core clock, slow corner (project check) | insertion 2.04 to 2.60 ns, skew 0.563 ns | 2.21 to 2.78 ns, skew 0.562 ns | 2.35 to 2.91 ns, skew 0.568 ns |
@@ -102,9 +102,9 @@ Open for the repaired sources:
 - The 16-lane part's `make PART=16 signoff` had not finished when this
   was written, so the part is not signed off with the current testbench,
   and one `make signoff` has not yet passed on every configuration. Its
-  recording run and its release bars, each on 3 cores, had passed 27
-  checks with none failed, and its mutant and fault checks were still
-  running.
+  recording run and its release bars, each on 3 cores, had passed 29
+  checks with none failed, and sign-off's fault cases, which come last,
+  were still running.
 - Release 1.1 has no release-bar run, since none was asked for.
 - `make handoff` as one target was not run on these layouts.
 - The bench runs take 70 to 110 s together, where sign-off asks for 40 s,
