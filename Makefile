@@ -626,8 +626,10 @@ signoff: $(ROUTED_LAYOUT)
 	  test $$status = 0 && test "$$(cat $(BUILD)/signoff/$(SIGNOFF_NAME)-release.status)" = 0
 else
 # The 16-lane part is laid out beside release 1.1 and then release 1.2.
-# The three are then signed off side by side, since the sign-off of one
-# layout uses few cores for most of its two hours.
+# The three are then signed off side by side, five sign-off runs on
+# SIGNOFF_THREADS each, since one after another they took over six hours.
+# Side by side on 3 threads, release 1.1's and release 1.2's took 3.4 to
+# 3.6 hours (run 24).
 PART16_THREADS ?= 7
 SIGNOFF_THREADS ?= 3
 
