@@ -339,6 +339,17 @@ kit's deck as sign-off runs it.
      - 0 (sign-off)
      - as 22 and 23
      - 6e7994f
+   * - `25 <25_part_signoff.rst>`_ the 16-lane part's sign-off
+     - ``make PART=16 signoff`` on the layout of run 23, recording run and
+       release bars side by side; release 1.1's release bars; ``make
+       handoff``
+     - as 23, sign-off
+     - 0.00
+     - as 23, sign-off
+     - as 23
+     - 0 (sign-off)
+     - as 23
+     - 41e3658
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the
@@ -381,7 +392,7 @@ same file). ``runs/signoff.csv`` is written by the sign-off command
 ``sarod_eco1`` and ``sarod16``. The committed copy is that of run 23's
 recording runs for release 1.2 and the 16-lane part and of run 22's for
 release 1.1, which run 24 wrote again unchanged for release 1.1 and
-release 1.2.
+release 1.2 and run 25 for the 16-lane part.
 
 In run 19 (release 2.0, ff6c84a, 8 threads for the 8-lane part and 7 for
 the 16-lane part side by side) ``make signoff`` took 252 minutes from an
@@ -402,4 +413,8 @@ sign-off runs side by side on 3 cores each. Release 1.1's recording run
 took 13,041 s (its fault cases last) and release 1.2's two runs 12,390 s
 and 12,151 s, and the project checks of each ended at 00:49 and 00:40.
 The 16-lane part's two runs had not finished at landing, 4 h in, with 29
-checks passed in each and their fault cases still running.
+checks passed in each and their fault cases still running. In run 25 the
+part's own ``make PART=16 signoff``, its two runs on 7 threads each, took
+3 h 27 min on the same build folder: 2 h 57 min for the sign-off runs and
+30 min for the project checks. The CI run of commit 41e3658 passed in
+3,186 s.

@@ -38,7 +38,7 @@ run.
 Main now carries four repairs of the RTL, which every configuration takes:
 the set rule of template and fit-constant writes, a trigger right after a
 restart with `PRETRIGGER` 0, SRAM writes at the assertion of `rst_n`, and
-an SPI frame cut by a reset (see [Repaired sources](#repaired-sources-run-24)).
+an SPI frame cut by a reset (see [Repaired sources](#repaired-sources-runs-24-and-25)).
 Main lays release 1.2 out from its patched sources with release 1.1's
 flow, where the handed-over release 1.2 was an ECO on release 1.1's routed
 database. The handed-over releases 1.2 and 2.0 do not carry the repairs. Release 2.1, the
@@ -52,7 +52,7 @@ also needs Verilator, OpenROAD, Yosys and KLayout, the IHP SG13G2 PDK in
 equivalence tools named in [Tools](tools/README.rst), which gives their
 versions.
 
-## Repaired sources (run 24)
+## Repaired sources (runs 24 and 25)
 
 Run [22][r22] laid release 1.1 out again from the repaired sources, and
 run [23][r23] laid release 1.2 out from its patched sources with release
@@ -63,22 +63,26 @@ development build that held them. make's content stamps kept each layout
 and rebuilt only its GDS. The layouts come from commit 6546325 for release
 1.1, 073c643 for release 1.2 and 5f4535c for the 16-lane part, and later
 commits change the bench, the project's checks and the documents, not
-what the flow reads. These are development runs, not release runs.
+what the flow reads. Run 24 was stopped while the 16-lane part's two
+sign-off runs were in their fault cases, so run [25][r25] is the part's
+own `make PART=16 signoff` at commit 41e3658, with the same sources, on
+the same layout, with release 1.1's release bars beside it. These are
+development runs, not release runs.
 
 | Target | Release 1.1 | Release 1.2 | 16-lane part |
 |---|---|---|---|
-| `make signoff` of the configuration (run 24) | passed: recording run, then every project check | passed: recording run and release bars side by side, then every project check | not finished at landing (see below) |
-| sign-off command, current testbench (run 24) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks, and with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) | not finished at landing: the recording run and the release bars had each passed 29 checks with none failed, and only sign-off's fault cases were still running (run 23 gave this layout SIGNOFF PASS with the release bars on the earlier testbench) |
-| timing, all modes and corners (sign-off) | setup +1.443 ns, hold +0.064 ns | setup +0.887 ns (the fitter's `second_coef` to `second_low`), hold +0.061 ns | setup +0.727 ns, hold +0.050 ns (run 23) |
+| `make signoff` of the configuration | passed (run 24): recording run, then every project check | passed (run 24): recording run and release bars side by side, then every project check | passed (`make PART=16 signoff`, run 25): recording run and release bars side by side, then every project check |
+| sign-off command, current testbench | SIGNOFF PASS, 30 checks (run 24); with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 25) | SIGNOFF PASS, 30 checks, and with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 24) | SIGNOFF PASS, 30 checks, and with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 25) |
+| timing, all modes and corners (sign-off) | setup +1.443 ns, hold +0.064 ns | setup +0.887 ns (the fitter's `second_coef` to `second_low`), hold +0.061 ns | setup +0.727 ns, hold +0.050 ns |
 | bunch spacing and loop (`bench_bunch_cycles`, `bench_loop_cycles`) | 250 and 154.7 cycles (limits 250 and 180) | 250 and 154.7 | 186 and 90.7 (limits 186 and 116) |
-| gate-level simulation (sign-off) | 22 of 22 items | 24 of 24 items | 24 of 24 items, in both runs |
-| coverage (sign-off) | 99.82% lines, 99.59% branches | 99.82% lines, 99.60% branches | 99.83% lines (run 23) |
-| mutants (sign-off) | 28 of 30 and 18 of 20; survivors 12, 25, 94 and 105 | 28 of 30 and 18 of 20 over the changed units; survivors are the event counters' high halves | 29 of 30 and 18 of 20 (both runs, and CI at 6e7994f); survivors 14, 94 and 105, each proved to reach no pin (`make PART=16 mutant-proofs`) |
+| gate-level simulation (sign-off) | 22 of 22 items | 24 of 24 items | 24 of 24 items, in both runs of run 25 |
+| coverage (sign-off) | 99.82% lines, 99.59% branches | 99.82% lines, 99.60% branches | 99.83% lines, 99.61% branches |
+| mutants (sign-off) | 28 of 30 and 18 of 20; survivors 12, 25, 94 and 105 | 28 of 30 and 18 of 20 over the changed units; survivors are the event counters' high halves | 29 of 30 and 18 of 20 (both runs of run 25, and CI at 6e7994f); survivors 14, 94 and 105, each proved to reach no pin (`make PART=16 mutant-proofs`) |
 | window free after acceptance (`make window-free`, `PRETRIGGER` 6) | 185 cycles (bound 186) | 185 | 122 (bound 123) |
 | synthesized cells, power | 34,765, 19.54 mW | 35,155, 19.72 mW | 47,434, 22.19 mW |
 | core clock, slow corner (project check) | insertion 2.04 to 2.60 ns, skew 0.563 ns | 2.21 to 2.78 ns, skew 0.562 ns | 2.35 to 2.91 ns, skew 0.568 ns |
 | hold buffers | 965 cells, 1.51% | 1,071 cells, 1.79% | 1,507 cells, 1.71% |
-| project checks of the routed design (run 24) | all passed, with the cut-frame mark of the routed netlist and the hand-off views' read-backs | all passed, with the proof of the placed netlist and the register map | all passed, run by hand beside the sign-off runs, with both netlist proofs, the mutant proofs, the spare checks and the register map, except the record and hand-off fault cases, which wait for the recording run's report |
+| project checks of the routed design | all passed (run 24), with the cut-frame mark of the routed netlist and the hand-off views' read-backs | all passed (run 24), with the proof of the placed netlist and the register map | all passed (run 25), with both netlist proofs, the mutant proofs, the spare checks, the register map and the record and hand-off fault cases |
 | frozen against release 1.1 | | ports, pin shapes, pin order and outline unchanged (sign-off `frozen`) | |
 | spare cells | | | 41 clusters, 1,066 cells, farthest flop 385.0 um |
 | routed picture | [doc/sarod_routed.png](doc/sarod_routed.png) | [doc/sarod_release12_routed.png](doc/sarod_release12_routed.png) | [doc/sarod16_routed.png](doc/sarod16_routed.png) |
@@ -99,15 +103,11 @@ commit b91e036.
 
 Open for the repaired sources:
 
-- The 16-lane part's `make PART=16 signoff` had not finished when this
-  was written, so the part is not signed off with the current testbench,
-  and one `make signoff` has not yet passed on every configuration. Its
-  recording run and its release bars, each on 3 cores, had passed 29
-  checks with none failed, and sign-off's fault cases, which come last,
-  were still running.
-- Release 1.1 has no release-bar run, since none was asked for.
-- `make handoff` as one target was not run on these layouts.
-- The bench runs take 70 to 110 s together, where sign-off asks for 40 s,
+- No single `make signoff` has run through all three configurations on
+  these layouts: release 1.1's and release 1.2's targets passed inside
+  run 24's, and the 16-lane part's on its own in run 25, at commits with
+  the same sources, bench and scripts.
+- The bench runs take 69 to 110 s together, where sign-off asks for 40 s,
   which slows its gate-level and mutant checks.
 - The window-free time was measured at `PRETRIGGER` 6 only, in zero-delay
   RTL simulation, and the bench alone does not see a release one cycle
@@ -290,7 +290,7 @@ Closed:
   checking. The bench kills the fit buffer's mutant (27) in its memreset
   run, and `make PART=16 tb-fit-reset-bad` holds it to that.
 - its hand-off views, made and read back by the project checks and by
-  `make handoff` of run 19, and the slack of each board-facing port
+  `make handoff` of runs 19 and 25, and the slack of each board-facing port
   (`make PART=16 port-slacks`, run 19)
 
 Open:
@@ -298,7 +298,8 @@ Open:
 - The release run of release 2.1 has not been made: one `make signoff`
   from a clean checkout, followed by `make handoff` and the committed
   base-layer record. The layout with spares was signed off in development
-  builds, in run 21 and, with the repaired sources, in run 23.
+  builds, in run 21 and, with the repaired sources, in run 23, and with
+  the current testbench in run 25.
 - The three survivors of main's draw (14, 94 and 105) are decided by
   proofs under the interface's SPI timing, not caught by the bench, and
   sign-off's draw still counts them as survivors.
@@ -331,7 +332,10 @@ on the 16-lane part beside their recording runs.
 In run 24 it took 19 minutes to rebuild the three GDS files from layouts
 that the build folder held. Release 1.1's sign-off and checks then ended
 3 h 43 min later and release 1.2's 3 h 34 min later, while the 16-lane
-part's runs were still going.
+part's runs were still going. In run 25 the part's own `make PART=16
+signoff`, with its two runs on 7 threads each, took 3 h 27 min on a
+build folder that held its layout, and `make handoff` then took 32 s,
+since the project checks had made every view.
 
 `make handoff` then writes the hand-off views of release 1.2 under
 `build/eco1/handoff/` and those of the 16-lane part, named
@@ -387,3 +391,4 @@ and from then on main builds the part with them.
 [r22]: runs/22_repairs.rst
 [r23]: runs/23_release12_run.rst
 [r24]: runs/24_repaired_signoff.rst
+[r25]: runs/25_part_signoff.rst
