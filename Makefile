@@ -103,7 +103,7 @@ PLACE_SCRIPTS += $(FLOW)/spares.tcl
 endif
 
 .PHONY: all synth floorplan place flow-checks picture equivalence early check-floorplan check-faults
-.PHONY: cts route final gds signoff check-floorplan-routed check-gds-keepout sim-checks-routed routed-picture check-clocks check-hold-buffers check-backend-faults
+.PHONY: cts route final gds signoff check-floorplan-routed check-gds-keepout check-wide-spacing sim-checks-routed routed-picture check-clocks check-hold-buffers check-backend-faults
 .PHONY: ci-flow ci clean-flow FORCE
 .PHONY: handoff handoff-views check-handoff-faults decap-capacitance correlation signoff-layout eco1-src ci-eco ci-release ci-part16
 
@@ -440,8 +440,9 @@ check-hold-buffers: $(PNR_DIR)/6_final.def
 
 # Each check fails once on a bad copy of its input: an SRAM clock pin made
 # 1 ns late, a table without the fast corner, a DEF in which 8,000 cells
-# carry the names of hold buffers, and a GDS with a square of Metal3 fill in
-# the middle of the keep-out.
+# carry the names of hold buffers, a GDS with a square of Metal3 fill in
+# the middle of the keep-out, and a GDS with a 10 um TopMetal2 line 4 um
+# from the south ring.
 check-backend-faults: $(CLOCK_DIR)/arrivals_slow.tsv $(CLOCK_DIR)/arrivals_fast.tsv $(PNR_DIR)/6_final.def $(GDS)
 	rm -rf $(FAULT_DIR)/backend
 	mkdir -p $(FAULT_DIR)/backend
@@ -458,6 +459,9 @@ check-backend-faults: $(CLOCK_DIR)/arrivals_slow.tsv $(CLOCK_DIR)/arrivals_fast.
 	python3 tests/faults/fill_in_keepout.py $(GDS) $(FAULT_DIR)/backend/fill_in_keepout.gds
 	$(GDS_KEEPOUT_CHECK) -rd gds_file=$(FAULT_DIR)/backend/fill_in_keepout.gds > $(FAULT_DIR)/backend/fill_in_keepout.txt && \
 	  { echo "fill_in_keepout: the check passed"; exit 1; }; grep -A1 '^FAIL gds_keepout' $(FAULT_DIR)/backend/fill_in_keepout.txt
+	python3 tests/faults/wide_spacing.py $(GDS) $(FAULT_DIR)/backend/wide_spacing.gds
+	$(WIDE_SPACING_CHECK) -rd gds_file=$(FAULT_DIR)/backend/wide_spacing.gds > $(FAULT_DIR)/backend/wide_spacing.txt && \
+	  { echo "wide_spacing: the check passed"; exit 1; }; grep '^FAIL wide_spacing: TM2.bR' $(FAULT_DIR)/backend/wide_spacing.txt
 
 # ADC CAPTURE WINDOW
 # The setup and hold time that each ADC data pin needs at the capturing edge
@@ -592,7 +596,7 @@ SIGNOFF_NAME := $(if $(filter 1,$(ECO)),sarod_eco1,$(if $(filter 16,$(PART)),sar
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_DIR := $(BUILD)/signoff/$(SIGNOFF_NAME)
 ROUTED_PICTURE := doc/$(if $(filter 1,$(ECO)),sarod_release12,$(if $(filter 16,$(PART)),sarod16,sarod))_routed.png
-ROUTED_CHECKS := check-floorplan-routed check-gds-keepout check-clocks check-hold-buffers check-backend-faults \
+ROUTED_CHECKS := check-floorplan-routed check-gds-keepout check-wide-spacing check-clocks check-hold-buffers check-backend-faults \
                  sim-checks-routed check-pads check-pads-faults worst-paths check-record-faults check-handoff-faults \
                  correlation adc-window check-adc-window-faults check-frame-mark-routed
 ifeq ($(ECO),1)
@@ -689,6 +693,17 @@ GDS_KEEPOUT_CHECK = klayout -zz -r scripts/check_gds_keepout.py -rd def_file=$(P
 
 check-gds-keepout: $(GDS) $(PNR_DIR)/6_final.def
 	$(GDS_KEEPOUT_CHECK) -rd gds_file=$(GDS)
+
+# WIDE-LINE SPACING
+# The kit's rule TM2.bR, held on the final GDS with its fill: TopMetal2 lines
+# 5.0 um apart where one is wider than 5.0 um and they run side by side for
+# more than 50 um, as the supply rings do. Sign-off's DRC runs the kit's deck,
+# whose TM2.bR finds no such space between two wide lines, so this check
+# stands in for that rule.
+WIDE_SPACING_CHECK = klayout -zz -r scripts/check_wide_spacing.py -rd top_cell=$(TOP)
+
+check-wide-spacing: $(GDS)
+	$(WIDE_SPACING_CHECK) -rd gds_file=$(GDS)
 
 sim-checks-routed: $(PNR_DIR)/6_final.v
 	$(MAKE) sim-checks SCAN_NETLIST=$(PNR_DIR)/6_final.v
