@@ -350,6 +350,17 @@ kit's deck as sign-off runs it.
      - 0 (sign-off)
      - as 23
      - 41e3658
+   * - `26 <26_ring_spacing.rst>`_ core rings 5 um apart
+     - releases 1.1 and 1.2 laid out from an empty build folder and signed
+       off (release 1.2 with its release bars); the TM2.bR check on all
+       three layouts
+     - release 1.1 +1.571, release 1.2 +1.228 (sign-off)
+     - 0.00
+     - +0.057, +0.087 (sign-off)
+     - 928, 555
+     - 0 (sign-off); TM2.bR 0, 0, and 2 on the 16-lane part
+     - 738,259, 746,457 (sign-off's cell area)
+     - a22a1fd
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the
@@ -389,10 +400,10 @@ release 1.2, which ``make ECO=1 check-clocks`` writes to
 16-lane part (``make PART=16 check-clocks``, run 18; run 19 wrote the
 same file). ``runs/signoff.csv`` is written by the sign-off command
 (``--record``) at the end of every ``make signoff``, for ``sarod``,
-``sarod_eco1`` and ``sarod16``. The committed copy is that of run 23's
-recording runs for release 1.2 and the 16-lane part and of run 22's for
-release 1.1, which run 24 wrote again unchanged for release 1.1 and
-release 1.2 and run 25 for the 16-lane part.
+``sarod_eco1`` and ``sarod16``. The committed copy is that of run 26's
+recording runs for release 1.1 and release 1.2 (with their new layouts)
+and of run 23's for the 16-lane part, which run 25 wrote again
+unchanged.
 
 In run 19 (release 2.0, ff6c84a, 8 threads for the 8-lane part and 7 for
 the 16-lane part side by side) ``make signoff`` took 252 minutes from an
@@ -418,3 +429,10 @@ part's own ``make PART=16 signoff``, its two runs on 7 threads each, took
 3 h 27 min on the same build folder: 2 h 57 min for the sign-off runs and
 30 min for the project checks. The CI run of commit 41e3658 passed in
 3,186 s.
+
+In run 26, on a new build machine with an empty build folder, release 1.1
+(8 threads) and release 1.2 (7 threads) reached their GDS side by side in
+16 minutes, synthesis included. Release 1.1's ``make signoff-layout`` and
+release 1.2's ``make ECO=1 signoff``, 4 threads per sign-off run, began at
+02:39 and ended at 05:11 and 05:18, with release 1.1's release bars on 3
+threads beside them (02:51 to 05:53).
