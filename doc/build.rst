@@ -57,7 +57,9 @@ cores (3 by default):
 
 - Release 1.1: the whole sign-off command on ``signoff/sarod.toml``, which
   writes its figures to ``runs/signoff.csv``, and then the project's
-  checks of the routed design. These are floorplan, keep-out, clocks, hold
+  checks of the routed design. These are floorplan, keep-out, the kit's
+  wide-line spacing rule TM2.bR on TopMetal2 (which the kit's deck that
+  sign-off runs does not find between two wide lines), clocks, hold
   buffers, scan flush, reset, pad list, worst paths, the correlation with
   sign-off, the ADC capture windows and the hand-off views' read-backs,
   each with its bad input, and the SPI slave's cut-frame mark in the

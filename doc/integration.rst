@@ -72,7 +72,9 @@ Supplies
      -
      - ``pad_iovss_w``, ``pad_iovss_n``, ``pad_iovss_s``
 
-The three core pairs feed a core ring on TopMetal1 and TopMetal2. The north
+The three core pairs feed a core ring on TopMetal1 and TopMetal2, two
+rings 10 um wide and 5 um apart (4 um in the 16-lane part and in every
+release handed over so far, which breaks the kit's rule TM2.bR). The north
 side has only an I/O pair, so the core is fed from the west, east and south.
 The I/O supplies reach every pad cell through the pad ring. The corners
 pair the supplies as the kit's Liberty does: 1.08 V with 3.0 V at 125 C,
@@ -512,7 +514,11 @@ What sign-off covered
      - The kit's extra rules did not run. The SRAMs, pad cells, bond
        pads, corner and pad fillers are black boxes, and 757 markers
        where a bond pad meets its pad cell (``Pad.fR_*``) were not
-       counted.
+       counted. The kit's deck finds no space between two TopMetal2 lines
+       wider than 5 um (rule TM2.bR), and this release's two core rings,
+       10 um wide, are 4 um apart along the south and north of the core,
+       which breaks that rule (*Sarod-BPM releases*, section Known issues
+       of the releases handed over).
    * - supplies
      - static drop of the core rails (see Supplies)
      - ``IOVDD`` and ``IOVSS``, dynamic drop, electromigration and

@@ -45,6 +45,26 @@ project's checks.
 The README gives the targets of release 1.2 and of the 16-lane part. The
 sections below keep what belongs to each release alone.
 
+Known issues of the releases handed over
+----------------------------------------
+
+- ``sarod:drc:rule/TM2.bR``, ``sarod_eco1:drc:rule/TM2.bR`` and
+  ``sarod16:drc:rule/TM2.bR``: every release so far (1.0, 1.1, 1.2 and
+  2.0) draws its two core supply rings, 10 um wide, 4.0 um apart, where
+  the kit's rule TM2.bR asks for 5.0 um beside a TopMetal2 line wider
+  than 5.0 um over a parallel run of more than 50 um. The TopMetal2 sides
+  of the rings run along the south and north of the core, so each layout
+  breaks the rule twice, over the whole core width. On main's 16-lane
+  layout, whose floorplan and rings are release 2.0's, ``make PART=16
+  check-wide-spacing`` finds 2 markers, space 4.00 um, at (1466.64,
+  344.88) and (1466.64, 2588.40) (run 26). In the 8-lane part the same
+  settings centre the two gaps at (1381.68, 344.88) and (1381.68,
+  2418.30). No layout of a handed-over release was checked. Sign-off's
+  DRC did not report the rule: the kit's deck, which it runs, finds no
+  such space between two wide lines. Main's releases 1.1 and 1.2 have
+  their rings 5.0 um apart from run 26 on; the 16-lane part still has
+  4.0 um.
+
 Release 2.0
 -----------
 
@@ -195,11 +215,12 @@ Release 1.1 is commit b25e65e, run 12: setup +1.311 ns, hold +0.100 ns
 and 19.33 mW, without ``PHASE_LIMITS``. Its routed database is the start
 of release 1.2's ECO, which keeps every cell of it in place.
 
-.. image:: sarod_routed.png
+.. image:: sarod_release11_routed.png
    :width: 50%
    :alt: the routed 8-lane chip
 
-The routed chip (release 1.1, run 12), which the ECO keeps: the template,
+The routed chip (release 1.1, run 12; the picture that run committed as
+``sarod_routed.png``, which now shows main's layout), which the ECO keeps: the template,
 fit and result macros in column A, the four post-mortem ring macros in
 column B, the gap between them that carries the clock trunk, the port
 registers beside their pads, the keep-out at the core's northeast corner

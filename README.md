@@ -38,7 +38,7 @@ run.
 Main now carries four repairs of the RTL, which every configuration takes:
 the set rule of template and fit-constant writes, a trigger right after a
 restart with `PRETRIGGER` 0, SRAM writes at the assertion of `rst_n`, and
-an SPI frame cut by a reset (see [Repaired sources](#repaired-sources-runs-24-and-25)).
+an SPI frame cut by a reset (see [Repaired sources](#repaired-sources-runs-24-to-26)).
 Main lays release 1.2 out from its patched sources with release 1.1's
 flow, where the handed-over release 1.2 was an ECO on release 1.1's routed
 database. The handed-over releases 1.2 and 2.0 do not carry the repairs. Release 2.1, the
@@ -52,7 +52,7 @@ also needs Verilator, OpenROAD, Yosys and KLayout, the IHP SG13G2 PDK in
 equivalence tools named in [Tools](tools/README.rst), which gives their
 versions.
 
-## Repaired sources (runs 24 and 25)
+## Repaired sources (runs 24 to 26)
 
 Run [22][r22] laid release 1.1 out again from the repaired sources, and
 run [23][r23] laid release 1.2 out from its patched sources with release
@@ -66,26 +66,36 @@ commits change the bench, the project's checks and the documents, not
 what the flow reads. Run 24 was stopped while the 16-lane part's two
 sign-off runs were in their fault cases, so run [25][r25] is the part's
 own `make PART=16 signoff` at commit 41e3658, with the same sources, on
-the same layout, with release 1.1's release bars beside it. These are
-development runs, not release runs.
+the same layout, with release 1.1's release bars beside it.
+
+Run [26][r26] laid release 1.1 and release 1.2 out again, from an empty
+build folder, with their two core rings 5.0 um apart instead of 4.0 um,
+as the kit's rule TM2.bR asks (commit 37d5e54), and signed both off with
+`make signoff-layout` (release 1.1) and `make ECO=1 signoff` (release
+1.2) at commit a22a1fd, which adds the project's check of that rule. The
+columns of release 1.1 and release 1.2 below are run 26's. The 16-lane
+part keeps 4.0 um and its column is run 25's (see
+[Known issues](#known-issues)). These are development runs, not release
+runs.
 
 | Target | Release 1.1 | Release 1.2 | 16-lane part |
 |---|---|---|---|
-| `make signoff` of the configuration | passed (run 24): recording run, then every project check | passed (run 24): recording run and release bars side by side, then every project check | passed (`make PART=16 signoff`, run 25): recording run and release bars side by side, then every project check |
-| sign-off command, current testbench | SIGNOFF PASS, 30 checks (run 24); with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 25) | SIGNOFF PASS, 30 checks, and with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 24) | SIGNOFF PASS, 30 checks, and with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 25) |
-| timing, all modes and corners (sign-off) | setup +1.443 ns, hold +0.064 ns | setup +0.887 ns (the fitter's `second_coef` to `second_low`), hold +0.061 ns | setup +0.727 ns, hold +0.050 ns |
+| `make signoff` of the configuration | passed (run 26): recording run, then every project check | passed (run 26): recording run and release bars side by side, then every project check | passed (`make PART=16 signoff`, run 25), before the wide-spacing check; that check now fails on its layout (run 26) |
+| sign-off command, current testbench | SIGNOFF PASS, 30 checks (run 26); with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 26) | SIGNOFF PASS, 30 checks, and with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 26) | SIGNOFF PASS, 30 checks, and with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 25) |
+| TopMetal2 wide-line spacing, rule TM2.bR (`make check-wide-spacing`) | no marker (run 26) | no marker (run 26) | 2 markers, space 4.00 um (run 26) |
+| timing, all modes and corners (sign-off) | setup +1.571 ns, hold +0.057 ns | setup +1.228 ns (the correlator's peak search, `low_value` to `best_value`), hold +0.087 ns | setup +0.727 ns, hold +0.050 ns |
 | bunch spacing and loop (`bench_bunch_cycles`, `bench_loop_cycles`) | 250 and 154.7 cycles (limits 250 and 180) | 250 and 154.7 | 186 and 90.7 (limits 186 and 116) |
 | gate-level simulation (sign-off) | 22 of 22 items | 24 of 24 items | 24 of 24 items, in both runs of run 25 |
 | coverage (sign-off) | 99.82% lines, 99.59% branches | 99.82% lines, 99.60% branches | 99.83% lines, 99.61% branches |
-| mutants (sign-off) | 28 of 30 and 18 of 20; survivors 12, 25, 94 and 105 | 28 of 30 and 18 of 20 over the changed units; survivors are the event counters' high halves | 29 of 30 and 18 of 20 (both runs of run 25, and CI at 6e7994f); survivors 14, 94 and 105, each proved to reach no pin (`make PART=16 mutant-proofs`) |
+| mutants (sign-off) | 28 of 30 and 18 of 20; survivors 12, 25, 94 and 105 | 28 of 30 and 18 of 20 over the changed units; survivors (21, 26, 96 and 105) are the event counters' high halves | 29 of 30 and 18 of 20 (both runs of run 25, and CI at 6e7994f); survivors 14, 94 and 105, each proved to reach no pin (`make PART=16 mutant-proofs`) |
 | window free after acceptance (`make window-free`, `PRETRIGGER` 6) | 185 cycles (bound 186) | 185 | 122 (bound 123) |
 | synthesized cells, power | 34,765, 19.54 mW | 35,155, 19.72 mW | 47,434, 22.19 mW |
-| core clock, slow corner (project check) | insertion 2.04 to 2.60 ns, skew 0.563 ns | 2.21 to 2.78 ns, skew 0.562 ns | 2.35 to 2.91 ns, skew 0.568 ns |
-| hold buffers | 965 cells, 1.51% | 1,071 cells, 1.79% | 1,507 cells, 1.71% |
-| project checks of the routed design | all passed (run 24), with the cut-frame mark of the routed netlist and the hand-off views' read-backs | all passed (run 24), with the proof of the placed netlist and the register map | all passed (run 25), with both netlist proofs, the mutant proofs, the spare checks, the register map and the record and hand-off fault cases |
+| core clock, slow corner (project check) | insertion 2.04 to 2.58 ns, skew 0.541 ns | 2.22 to 2.77 ns, skew 0.553 ns | 2.35 to 2.91 ns, skew 0.568 ns |
+| hold buffers | 812 cells, 1.36% | 1,300 cells, 2.01% | 1,507 cells, 1.71% |
+| project checks of the routed design | all passed (run 26), with the wide-line spacing, the cut-frame mark of the routed netlist and the hand-off views' read-backs | all passed (run 26), with the wide-line spacing, the proof of the placed netlist and the register map | all passed (run 25), with both netlist proofs, the mutant proofs, the spare checks, the register map and the record and hand-off fault cases; the wide-line spacing check, added later, fails (run 26) |
 | frozen against release 1.1 | | ports, pin shapes, pin order and outline unchanged (sign-off `frozen`) | |
 | spare cells | | | 41 clusters, 1,066 cells, farthest flop 385.0 um |
-| routed picture | [doc/sarod_routed.png](doc/sarod_routed.png) | [doc/sarod_release12_routed.png](doc/sarod_release12_routed.png) | [doc/sarod16_routed.png](doc/sarod16_routed.png) |
+| routed picture | [doc/sarod_routed.png](doc/sarod_routed.png) (run 26) | [doc/sarod_release12_routed.png](doc/sarod_release12_routed.png) (run 26) | [doc/sarod16_routed.png](doc/sarod16_routed.png) (run 23) |
 
 Each repair has a test that fails on the sources before it and passes
 after it: the setswitch run and two fault cases for the set rule, the
@@ -103,12 +113,14 @@ commit b91e036.
 
 Open for the repaired sources:
 
-- No single `make signoff` has run through all three configurations on
-  these layouts: release 1.1's and release 1.2's targets passed inside
-  run 24's, and the 16-lane part's on its own in run 25, at commits with
-  the same sources, bench and scripts.
-- The bench runs take 69 to 110 s together, where sign-off asks for 40 s,
-  which slows its gate-level and mutant checks.
+- No single `make signoff` has run through all three configurations:
+  release 1.1's and release 1.2's targets passed in run 26 on their new
+  layouts, and the 16-lane part's on its own in run 25, before the
+  wide-spacing check, which its layout fails.
+- The bench runs take 49 to 110 s together, where sign-off asks for 40 s,
+  which slows its gate-level and mutant checks (49 s for release 1.1 and
+  59 s for release 1.2 in run 26, 92 to 110 s for the 16-lane part in
+  runs 24 and 25).
 - The window-free time was measured at `PRETRIGGER` 6 only, in zero-delay
   RTL simulation, and the bench alone does not see a release one cycle
   late.
@@ -116,6 +128,25 @@ Open for the repaired sources:
   as the interface allows. The record's data comes from the fitter's and
   the servo's registers, which clear at once when `rst_n` falls, while its
   address and write enable are clocked.
+
+## Known issues
+
+- `sarod16:drc:rule/TM2.bR`: the 16-lane part's two core rings, 10 um
+  wide, are 4.0 um apart, where the kit's rule TM2.bR asks for 5.0 um
+  beside a TopMetal2 line wider than 5.0 um over a run of more than 50
+  um. `make PART=16 check-wide-spacing` finds 2 markers, space 4.00 um, at
+  (1466.64, 344.88) and (1466.64, 2588.40), along the south and north
+  sides of the core (run [26][r26]). The part was not laid out and signed
+  off again with the rings 5.0 um apart, so `make PART=16 signoff` now
+  fails that project check.
+- Every release handed over (1.0, 1.1, 1.2 and 2.0) has its rings 4.0 um
+  apart and breaks the same rule (`sarod:drc:rule/TM2.bR`,
+  `sarod_eco1:drc:rule/TM2.bR`, `sarod16:drc:rule/TM2.bR`); see
+  [Sarod-BPM releases][releases].
+- Sign-off's DRC runs the kit's deck, whose TM2.bR finds no space between
+  two wide lines (two 10 um TopMetal2 lines 4 um apart pass it, run
+  [26][r26]). `make check-wide-spacing`, a project check of the routed
+  design in every configuration's `make signoff`, stands in for that rule.
 
 ## 8-lane part (release 1.2 as handed over)
 
@@ -336,6 +367,12 @@ part's runs were still going. In run 25 the part's own `make PART=16
 signoff`, with its two runs on 7 threads each, took 3 h 27 min on a
 build folder that held its layout, and `make handoff` then took 32 s,
 since the project checks had made every view.
+In run 26, on a new build machine with an empty build folder, release
+1.1 (8 threads) and release 1.2 (7 threads) reached their GDS side by
+side in 16 minutes, synthesis included. Release 1.1's `make
+signoff-layout` and release 1.2's `make ECO=1 signoff`, on 4 threads per
+sign-off run, then took 2 h 33 min and 2 h 39 min side by side, with
+release 1.1's release bars on 3 threads beside them.
 
 `make handoff` then writes the hand-off views of release 1.2 under
 `build/eco1/handoff/` and those of the 16-lane part, named
@@ -392,3 +429,4 @@ and from then on main builds the part with them.
 [r23]: runs/23_release12_run.rst
 [r24]: runs/24_repaired_signoff.rst
 [r25]: runs/25_part_signoff.rst
+[r26]: runs/26_ring_spacing.rst
