@@ -1,13 +1,13 @@
 Core rings 5 um apart, and releases 1.1 and 1.2 laid out and signed off again
-============================================================================
+=============================================================================
 
 The two core supply rings, VDD and VSS, are 10 um wide. They were drawn
 4.0 um apart, and their TopMetal2 sides run along the south and north of
 the core for its whole width. The kit's rule TM2.bR asks for 5.0 um
 between TopMetal2 lines where one is wider than 5.0 um and they run side
-by side for more than 50 um, so every layout broke it twice, with the
-markers at the middle of each side's gap. Sign-off's DRC runs the kit's
-deck and did not report it.
+by side for more than 50 um, so the rings broke it along both sides,
+the marker of each at the middle of its gap. Sign-off's DRC runs the
+kit's deck and passed these layouts (runs 24 and 25).
 
 What changed
 ------------
@@ -40,9 +40,9 @@ The build machine was new and its build folder empty, so make built every
 stage from synthesis, with the sources and flow of commit 37d5e54 (commit
 a22a1fd adds the check and changes nothing that the flow reads): release
 1.1 (``make routed-layout``) on 8 threads, release 1.2 (``make ECO=1
-routed-layout``, from its patched sources) on 7 threads beside it. Each reached its GDS with fill
-in about 15 minutes. Timing is the flow's own, ``func`` slow for setup and
-the worst of six scenes for hold.
+routed-layout``, from its patched sources) on 7 threads beside it. Each
+reached its GDS with fill in about 15 minutes. Timing is the flow's own,
+``func`` slow for setup and the worst of six scenes for hold.
 
 .. list-table::
    :header-rows: 1
