@@ -435,4 +435,6 @@ In run 26, on a new build machine with an empty build folder, release 1.1
 16 minutes, synthesis included. Release 1.1's ``make signoff-layout`` and
 release 1.2's ``make ECO=1 signoff``, 4 threads per sign-off run, began at
 02:39 and ended at 05:11 and 05:18, with release 1.1's release bars on 3
-threads beside them (02:51 to 05:53).
+threads beside them (02:51 to 05:53). CI (``.ci/run`` with an empty home
+folder) on a clean clone of a22a1fd, started at 05:18 beside those
+release bars, passed in 2,994 s.
