@@ -80,7 +80,7 @@ runs.
 
 | Target | Release 1.1 | Release 1.2 | 16-lane part |
 |---|---|---|---|
-| `make signoff` of the configuration | passed (run 26): recording run, then every project check | passed (run 26): recording run and release bars side by side, then every project check | passed (`make PART=16 signoff`, run 25), before the wide-spacing check; that check now fails on its layout (run 26) |
+| `make signoff` of the configuration | passed (run 26, `make signoff-layout`, release 1.1's share of `make signoff`): recording run, then every project check | passed (run 26): recording run and release bars side by side, then every project check | passed (`make PART=16 signoff`, run 25), before the wide-spacing check; that check now fails on its layout (run 26) |
 | sign-off command, current testbench | SIGNOFF PASS, 30 checks (run 26); with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 26) | SIGNOFF PASS, 30 checks, and with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 26) | SIGNOFF PASS, 30 checks, and with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 25) |
 | TopMetal2 wide-line spacing, rule TM2.bR (`make check-wide-spacing`) | no marker (run 26) | no marker (run 26) | 2 markers, space 4.00 um (run 26) |
 | timing, all modes and corners (sign-off) | setup +1.571 ns, hold +0.057 ns | setup +1.228 ns (the correlator's peak search, `low_value` to `best_value`), hold +0.087 ns | setup +0.727 ns, hold +0.050 ns |
