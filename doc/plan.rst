@@ -521,10 +521,9 @@ TopMetal1.
 
 Power. A core ring on TopMetal1 and TopMetal2 in the 40 um channel is fed
 by the three core supply pairs (west, east and south). Its VDD and VSS
-rings are 10 um wide and 5 um apart, the space that the kit's rule TM2.bR
-asks beside a TopMetal2 line wider than 5 um (the 16-lane part's are still
-4 um apart, a known miss of that part). A TopMetal2 and
-TopMetal1 mesh covers the core. Metal5 stripes run over the macros and
+rings are 10 um wide and 5 um apart in both parts, the space that the
+kit's rule TM2.bR asks beside a TopMetal2 line wider than 5 um. A
+TopMetal2 and TopMetal1 mesh covers the core. Metal5 stripes run over the macros and
 cross their Metal4 supply pins, and Metal1 rails run under the cells.
 
 The static drop limit is 3% of the slow corner's 1.08 V, which is 32.4 mV

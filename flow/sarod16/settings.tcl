@@ -99,9 +99,12 @@ set ring_pair_channel 60.0
 set macro_halo 10.0
 
 # POWER GRID
+# The two rings are 10 um wide, so the kit's rule TM2.bR (TopMetal2 lines
+# beside a line wider than 5.0 um, over a parallel run of more than 50 um,
+# at least 5.0 um apart) sets their spacing; TopMetal1 has no such rule.
 set ring_layers {TopMetal1 TopMetal2}
 set ring_width 10.0
-set ring_spacing 4.0
+set ring_spacing 5.0
 set ring_core_offset 6.0
 set mesh_width 2.2
 set mesh_pitch 75.6
