@@ -64,6 +64,76 @@ foreach {sram count} $sram_lead_cells {
   }
 }
 
+# SRAM INPUT SLEW
+# The SRAMs' transition limit (0.595 ns at the slow corner) is in their
+# Liberty views, and repair_design does not hold their input pins to it.
+# Routed, an o21ai_1 driving ring 2's A_ADDR[9] over about 40 um read
+# 0.616 ns there, in the flow's SRAM slew report and at sign-off alike
+# (run 27). Each SRAM input whose slow-corner slew on the routed wires keeps
+# less than slew_margin of that limit gets a buffer of its own beside the
+# pin, and its net is routed again.
+proc sram_slew_limit {lib_file} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach {match value} [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)} $text] {
+    lappend values $value
+  }
+  if {$values == {}} {
+    error "no max_transition in $lib_file"
+  }
+  return [tcl::mathfunc::min {*}$values]
+}
+set_scene func_slow
+set slew_buffer_master [[ord::get_db] findMaster $sram_buffer_cell]
+set slew_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set lib_file [lsearch -inline -glob $lib_files "*/[$master getName]_*"]
+  if {$lib_file == ""} {
+    error "no slow Liberty view for [$master getName]"
+  }
+  set threshold [expr {[sram_slew_limit $lib_file] * (1.0 - $slew_margin / 100.0)}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] == "CLOCK"} {
+      continue
+    }
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    sta::with_output_to_variable text [list report_slews -scenes func_slow -digits 4 $pin_name]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+      error "no slew read at $pin_name: $text"
+    }
+    set slew [expr {max($rise, $fall)}]
+    if {$slew <= $threshold} {
+      continue
+    }
+    set name sram_slew_$slew_buffers
+    set buffer [odb::dbInst_create $block $slew_buffer_master $name]
+    set buffer_net [odb::dbNet_create $block ${name}_out]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "no pin shape at $pin_name"
+    }
+    $buffer setLocation [expr {$x - [$slew_buffer_master getWidth] / 2}] [expr {$y - [$slew_buffer_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    $iterm disconnect
+    $iterm connect $buffer_net
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts [format "ECO SRAM slew buffer %s at %s, %.3f ns where %.3f ns keeps the margin" $name $pin_name $slew $threshold]
+    incr slew_buffers
+  }
+}
+puts "ECO SRAM slew buffers $slew_buffers"
+
 tee -file $report_dir/${stage}_repair.rpt [list repair_design -cap_margin $cap_margin -slew_margin $slew_margin]
 
 # HOLD ON THE ROUTED WIRES
