@@ -73,8 +73,8 @@ Supplies
      - ``pad_iovss_w``, ``pad_iovss_n``, ``pad_iovss_s``
 
 The three core pairs feed a core ring on TopMetal1 and TopMetal2, two
-rings 10 um wide and 5 um apart (4 um in the 16-lane part and in every
-release handed over so far, which breaks the kit's rule TM2.bR). The north
+rings 10 um wide and 5 um apart in both parts (4 um in every release
+handed over so far, which breaks the kit's rule TM2.bR). The north
 side has only an I/O pair, so the core is fed from the west, east and south.
 The I/O supplies reach every pad cell through the pad ring. The corners
 pair the supplies as the kit's Liberty does: 1.08 V with 3.0 V at 125 C,

@@ -1451,9 +1451,9 @@ Places
 - Where the skipped grid points leave a flip-flop more than 400 um
   (Manhattan) from every cluster, the farthest such flop gets a cluster at
   the clear point nearest to it, on a 10 um lattice, until none is left.
-- On the repaired sources that gives 10 channel clusters, 29
-  grid clusters and 2 reach clusters, 41 in all, with 1,066 cells, more
-  than the 25 to 30 clusters first estimated. Release 2.1's placement
+- On the repaired sources, with the core rings 5.0 um apart, that gives
+  10 channel clusters, 29 grid clusters and 3 reach clusters, 42 in all,
+  with 1,092 cells, more than the 25 to 30 clusters first estimated. Release 2.1's placement
   needed no reach cluster (39 clusters, 1,014 cells).
 - Every flip-flop must lie within 400 um of a cluster's centre. The
   placement script stops if one does not.

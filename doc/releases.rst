@@ -54,16 +54,15 @@ Known issues of the releases handed over
   the kit's rule TM2.bR asks for 5.0 um beside a TopMetal2 line wider
   than 5.0 um over a parallel run of more than 50 um. The TopMetal2 sides
   of the rings run along the south and north of the core, so each layout
-  breaks the rule twice, over the whole core width. On main's 16-lane
-  layout, whose floorplan and rings are release 2.0's, ``make PART=16
-  check-wide-spacing`` finds 2 markers, space 4.00 um, at (1466.64,
-  344.88) and (1466.64, 2588.40) (run 26). In the 8-lane part the same
-  settings centre the two gaps at (1381.68, 344.88) and (1381.68,
-  2418.30). No layout of a handed-over release was checked. Sign-off's
-  DRC did not report the rule: the kit's deck, which it runs, finds no
-  such space between two wide lines. Main's releases 1.1 and 1.2 have
-  their rings 5.0 um apart from run 26 on; the 16-lane part still has
-  4.0 um.
+  breaks the rule twice, over the whole core width. A 16-lane layout
+  with release 2.0's floorplan and rings gave ``make PART=16
+  check-wide-spacing`` 2 markers, space 4.00 um, at (1466.64, 344.88)
+  and (1466.64, 2588.40) (run 26). In the 8-lane part the same settings
+  centre the two gaps at (1381.68, 344.88) and (1381.68, 2418.30). No
+  layout of a handed-over release was checked. Sign-off's DRC did not
+  report the rule: the kit's deck, which it runs, finds no such space
+  between two wide lines. Main draws the rings 5.0 um apart in all
+  three configurations.
 
 Release 2.0
 -----------

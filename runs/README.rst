@@ -361,6 +361,17 @@ kit's deck as sign-off runs it.
      - 0 (sign-off); TM2.bR 0, 0, and 2 on the 16-lane part
      - 738,259, 746,457 (sign-off's cell area)
      - a22a1fd
+   * - `27 <27_part_ring_spacing.rst>`_ 16-lane part's rings 5 um apart
+     - the part laid out from an empty part folder with its rings 5.0 um
+       apart, three SRAM input buffers in its routed ECO stage, and ``make
+       PART=16 signoff`` (recording run and release bars)
+     - +0.463 (sign-off)
+     - 0.00
+     - +0.074 (sign-off)
+     - 2,126
+     - 0 (sign-off); TM2.bR 0
+     - 1,000,986 (sign-off's cell area)
+     - 0dbc94b
 
 The CI path (``make ci-flow``) runs synthesis, floorplan and placement, the
 flow checks, equivalence, early sign-off, the floorplan check and the
@@ -401,9 +412,8 @@ release 1.2, which ``make ECO=1 check-clocks`` writes to
 same file). ``runs/signoff.csv`` is written by the sign-off command
 (``--record``) at the end of every ``make signoff``, for ``sarod``,
 ``sarod_eco1`` and ``sarod16``. The committed copy is that of run 26's
-recording runs for release 1.1 and release 1.2 (with their new layouts)
-and of run 23's for the 16-lane part, which run 25 wrote again
-unchanged.
+recording runs for release 1.1 and release 1.2 and of run 27's for the
+16-lane part.
 
 In run 19 (release 2.0, ff6c84a, 8 threads for the 8-lane part and 7 for
 the 16-lane part side by side) ``make signoff`` took 252 minutes from an
@@ -438,3 +448,11 @@ release 1.2's ``make ECO=1 signoff``, 4 threads per sign-off run, began at
 threads beside them (02:51 to 05:53). CI (``.ci/run`` with an empty home
 folder) on a clean clone of a22a1fd, started at 05:18 beside those
 release bars, passed in 2,994 s.
+
+In run 27 the 16-lane part reached its GDS from an empty part folder in
+13 minutes on 7 threads, synthesis included, and again from its routed
+ECO stage in 7 minutes. Its ``make PART=16 signoff``, two sign-off runs
+on 7 threads each, began at 10:36; the runs ended at 12:56 and 12:58 and
+the project checks at 13:24. CI on a clean clone of 38b0fa8, at
+low priority beside the part's layout and sign-off runs, passed in
+2,487 s.

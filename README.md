@@ -18,7 +18,7 @@ pads in the same order and package, so a board takes either.
 <img src="doc/sarod16_routed.png" width="320" alt="routed 16-lane chip">
 
 The routed 16-lane part with the repaired sources and its spare clusters
-(red squares), run 23. Column A holds templates 0 to 3 around the two
+(red squares), run 27. Column A holds templates 0 to 3 around the two
 correlator channels and the fit constants over the fitter channel, and
 column B the four ring macros with the results macro on top. The placed
 picture is [doc/sarod16_placed.png](doc/sarod16_placed.png), and the
@@ -38,7 +38,7 @@ run.
 Main now carries four repairs of the RTL, which every configuration takes:
 the set rule of template and fit-constant writes, a trigger right after a
 restart with `PRETRIGGER` 0, SRAM writes at the assertion of `rst_n`, and
-an SPI frame cut by a reset (see [Repaired sources](#repaired-sources-runs-24-to-26)).
+an SPI frame cut by a reset (see [Repaired sources](#repaired-sources)).
 Main lays release 1.2 out from its patched sources with release 1.1's
 flow, where the handed-over release 1.2 was an ECO on release 1.1's routed
 database. The handed-over releases 1.2 and 2.0 do not carry the repairs. Release 2.1, the
@@ -52,50 +52,37 @@ also needs Verilator, OpenROAD, Yosys and KLayout, the IHP SG13G2 PDK in
 equivalence tools named in [Tools](tools/README.rst), which gives their
 versions.
 
-## Repaired sources (runs 24 to 26)
+## Repaired sources
 
-Run [22][r22] laid release 1.1 out again from the repaired sources, and
-run [23][r23] laid release 1.2 out from its patched sources with release
-1.1's flow and mended the 16-lane part's clock skew with a lead cell in
-its routed ECO stage. Run [24][r24] is one `make signoff` at commit
-6e7994f on those three layouts, with the current testbench, in a
-development build that held them. make's content stamps kept each layout
-and rebuilt only its GDS. The layouts come from commit 6546325 for release
-1.1, 073c643 for release 1.2 and 5f4535c for the 16-lane part, and later
-commits change the bench, the project's checks and the documents, not
-what the flow reads. Run 24 was stopped while the 16-lane part's two
-sign-off runs were in their fault cases, so run [25][r25] is the part's
-own `make PART=16 signoff` at commit 41e3658, with the same sources, on
-the same layout, with release 1.1's release bars beside it.
-
-Run [26][r26] laid release 1.1 and release 1.2 out again, from an empty
-build folder, with their two core rings 5.0 um apart instead of 4.0 um,
-as the kit's rule TM2.bR asks (commit 37d5e54), and signed both off with
-`make signoff-layout` (release 1.1) and `make ECO=1 signoff` (release
-1.2) at commit a22a1fd, which adds the project's check of that rule. The
-columns of release 1.1 and release 1.2 below are run 26's. The 16-lane
-part keeps 4.0 um and its column is run 25's (see
-[Known issues](#known-issues)). These are development runs, not release
-runs.
+The table gives each configuration's layout on main and its sign-off.
+Release 1.1 and release 1.2 were laid out in run [26][r26] from an empty
+build folder, with the sources and flow of commit 37d5e54, and signed off
+at commit a22a1fd with `make signoff-layout` (release 1.1) and `make
+ECO=1 signoff` (release 1.2). The 16-lane part was laid out in run
+[27][r27] from an empty part folder at commit 38b0fa8, with its routed
+ECO stage and what follows it rerun at commit 0dbc94b, and signed off
+there with `make PART=16 signoff`. All three draw their two core rings
+5.0 um apart, as the kit's rule TM2.bR asks. These are development runs,
+not release runs.
 
 | Target | Release 1.1 | Release 1.2 | 16-lane part |
 |---|---|---|---|
-| `make signoff` of the configuration | passed (run 26, `make signoff-layout`, release 1.1's share of `make signoff`): recording run, then every project check | passed (run 26): recording run and release bars side by side, then every project check | passed (`make PART=16 signoff`, run 25), before the wide-spacing check; that check now fails on its layout (run 26) |
-| sign-off command, current testbench | SIGNOFF PASS, 30 checks (run 26); with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 26) | SIGNOFF PASS, 30 checks, and with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 26) | SIGNOFF PASS, 30 checks, and with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 25) |
-| TopMetal2 wide-line spacing, rule TM2.bR (`make check-wide-spacing`) | no marker (run 26) | no marker (run 26) | 2 markers, space 4.00 um (run 26) |
-| timing, all modes and corners (sign-off) | setup +1.571 ns, hold +0.057 ns | setup +1.228 ns (the correlator's peak search, `low_value` to `best_value`), hold +0.087 ns | setup +0.727 ns, hold +0.050 ns |
+| `make signoff` of the configuration | passed (run 26, `make signoff-layout`, release 1.1's share of `make signoff`): recording run, then every project check | passed (run 26): recording run and release bars side by side, then every project check | passed (run 27, `make PART=16 signoff`): recording run and release bars side by side, then every project check |
+| sign-off command, current testbench | SIGNOFF PASS, 30 checks (run 26); with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 26) | SIGNOFF PASS, 30 checks, and with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 26) | SIGNOFF PASS, 30 checks, and with the release bars SIGNOFF PASS, 31 checks, its record compared (20 of 20 figures) (run 27) |
+| TopMetal2 wide-line spacing, rule TM2.bR (`make check-wide-spacing`) | no marker (run 26) | no marker (run 26) | no marker (run 27) |
+| timing, all modes and corners (sign-off) | setup +1.571 ns, hold +0.057 ns | setup +1.228 ns (the correlator's peak search, `low_value` to `best_value`), hold +0.087 ns | setup +0.463 ns (the fitter's `phase[3]` to the A_MEN pin of template macro 0), hold +0.074 ns |
 | bunch spacing and loop (`bench_bunch_cycles`, `bench_loop_cycles`) | 250 and 154.7 cycles (limits 250 and 180) | 250 and 154.7 | 186 and 90.7 (limits 186 and 116) |
-| gate-level simulation (sign-off) | 22 of 22 items | 24 of 24 items | 24 of 24 items, in both runs of run 25 |
+| gate-level simulation (sign-off) | 22 of 22 items | 24 of 24 items | 24 of 24 items, in both runs |
 | coverage (sign-off) | 99.82% lines, 99.59% branches | 99.82% lines, 99.60% branches | 99.83% lines, 99.61% branches |
-| mutants (sign-off) | 28 of 30 and 18 of 20; survivors 12, 25, 94 and 105 | 28 of 30 and 18 of 20 over the changed units; survivors (21, 26, 96 and 105) are the event counters' high halves | 29 of 30 and 18 of 20 (both runs of run 25, and CI at 6e7994f); survivors 14, 94 and 105, each proved to reach no pin (`make PART=16 mutant-proofs`) |
+| mutants (sign-off) | 28 of 30 and 18 of 20; survivors 12, 25, 94 and 105 | 28 of 30 and 18 of 20 over the changed units; survivors (21, 26, 96 and 105) are the event counters' high halves | 29 of 30 and 18 of 20 (both runs); survivors 14, 94 and 105, each proved to reach no pin (`make PART=16 mutant-proofs`) |
 | window free after acceptance (`make window-free`, `PRETRIGGER` 6) | 185 cycles (bound 186) | 185 | 122 (bound 123) |
-| synthesized cells, power | 34,765, 19.54 mW | 35,155, 19.72 mW | 47,434, 22.19 mW |
-| core clock, slow corner (project check) | insertion 2.04 to 2.58 ns, skew 0.541 ns | 2.22 to 2.77 ns, skew 0.553 ns | 2.35 to 2.91 ns, skew 0.568 ns |
-| hold buffers | 812 cells, 1.36% | 1,300 cells, 2.01% | 1,507 cells, 1.71% |
-| project checks of the routed design | all passed (run 26), with the wide-line spacing, the cut-frame mark of the routed netlist and the hand-off views' read-backs | all passed (run 26), with the wide-line spacing, the proof of the placed netlist and the register map | all passed (run 25), with both netlist proofs, the mutant proofs, the spare checks, the register map and the record and hand-off fault cases; the wide-line spacing check, added later, fails (run 26) |
+| synthesized cells, power | 34,765, 19.54 mW | 35,155, 19.72 mW | 47,434, 22.13 mW |
+| core clock, slow corner (project check) | insertion 2.04 to 2.58 ns, skew 0.541 ns | 2.22 to 2.77 ns, skew 0.553 ns | 2.30 to 2.83 ns, skew 0.532 ns |
+| hold buffers | 812 cells, 1.36% | 1,300 cells, 2.01% | 1,608 cells, 1.68% |
+| project checks of the routed design | all passed (run 26), with the wide-line spacing, the cut-frame mark of the routed netlist and the hand-off views' read-backs | all passed (run 26), with the wide-line spacing, the proof of the placed netlist and the register map | all passed (run 27), with the wide-line spacing, both netlist proofs, the mutant proofs, the spare checks, the register map and the record and hand-off fault cases |
 | frozen against release 1.1 | | ports, pin shapes, pin order and outline unchanged (sign-off `frozen`) | |
-| spare cells | | | 41 clusters, 1,066 cells, farthest flop 385.0 um |
-| routed picture | [doc/sarod_routed.png](doc/sarod_routed.png) (run 26) | [doc/sarod_release12_routed.png](doc/sarod_release12_routed.png) (run 26) | [doc/sarod16_routed.png](doc/sarod16_routed.png) (run 23) |
+| spare cells | | | 42 clusters, 1,092 cells, farthest flop 384.5 um |
+| routed picture | [doc/sarod_routed.png](doc/sarod_routed.png) (run 26) | [doc/sarod_release12_routed.png](doc/sarod_release12_routed.png) (run 26) | [doc/sarod16_routed.png](doc/sarod16_routed.png) (run 27) |
 
 Each repair has a test that fails on the sources before it and passes
 after it: the setswitch run and two fault cases for the set rule, the
@@ -114,13 +101,15 @@ commit b91e036.
 Open for the repaired sources:
 
 - No single `make signoff` has run through all three configurations:
-  release 1.1's and release 1.2's targets passed in run 26 on their new
-  layouts, and the 16-lane part's on its own in run 25, before the
-  wide-spacing check, which its layout fails.
-- The bench runs take 49 to 110 s together, where sign-off asks for 40 s,
-  which slows its gate-level and mutant checks (49 s for release 1.1 and
-  59 s for release 1.2 in run 26, 92 to 110 s for the 16-lane part in
-  runs 24 and 25).
+  release 1.1's and release 1.2's targets passed in run 26, and the
+  16-lane part's on its own in run 27.
+- The bench runs take 47 to 63 s together, where sign-off asks for 40 s,
+  which slows its gate-level and mutant checks (47 to 61 s for releases
+  1.1 and 1.2 in run 26, 61 and 63 s for the 16-lane part in run 27).
+- Only the 16-lane part's routed ECO stage holds the SRAM inputs to the
+  macros' transition limit, which the flow's slew repair does not apply to
+  macro pins. Release 1.1's and release 1.2's flow has no such step; their
+  layouts pass sign-off's electrical check (run 26).
 - The window-free time was measured at `PRETRIGGER` 6 only, in zero-delay
   RTL simulation, and the bench alone does not see a release one cycle
   late.
@@ -131,16 +120,10 @@ Open for the repaired sources:
 
 ## Known issues
 
-- `sarod16:drc:rule/TM2.bR`: the 16-lane part's two core rings, 10 um
-  wide, are 4.0 um apart, where the kit's rule TM2.bR asks for 5.0 um
-  beside a TopMetal2 line wider than 5.0 um over a run of more than 50
-  um. `make PART=16 check-wide-spacing` finds 2 markers, space 4.00 um, at
-  (1466.64, 344.88) and (1466.64, 2588.40), along the south and north
-  sides of the core (run [26][r26]). The part was not laid out and signed
-  off again with the rings 5.0 um apart, so `make PART=16 signoff` now
-  fails that project check.
-- Every release handed over (1.0, 1.1, 1.2 and 2.0) has its rings 4.0 um
-  apart and breaks the same rule (`sarod:drc:rule/TM2.bR`,
+- Every release handed over (1.0, 1.1, 1.2 and 2.0) has its two core
+  rings, 10 um wide, 4.0 um apart, where the kit's rule TM2.bR asks for
+  5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than
+  50 um, and so breaks that rule (`sarod:drc:rule/TM2.bR`,
   `sarod_eco1:drc:rule/TM2.bR`, `sarod16:drc:rule/TM2.bR`); see
   [Sarod-BPM releases][releases].
 - Sign-off's DRC runs the kit's deck, whose TM2.bR finds no space between
@@ -276,9 +259,10 @@ SIGNOFF PASS with 30 checks in both runs.
 
 ### Release 2.1 so far: spare cells
 
-Main builds the part with 41 clusters of spare cells, 1,066 cells in all:
-two at the quarter points of each macro channel, the rest on a 350 um
-grid, and two more where blocked grid points leave a flop beyond 400 um,
+Main builds the part with 42 clusters of spare cells, 1,092 cells in all
+(run 27): two at the quarter points of each macro channel, the rest on a
+350 um grid, and three more where blocked grid points leave a flop beyond
+400 um,
 26 cells each ([Sarod-BPM plan](doc/plan.rst), section Spare cells of the
 16-lane part). Run 21 signed off the first layout with spares, which had
 39 clusters, at commit 9f8011e in a development build (not the release
@@ -321,7 +305,7 @@ Closed:
   checking. The bench kills the fit buffer's mutant (27) in its memreset
   run, and `make PART=16 tb-fit-reset-bad` holds it to that.
 - its hand-off views, made and read back by the project checks and by
-  `make handoff` of runs 19 and 25, and the slack of each board-facing port
+  `make handoff` of runs 19, 25 and 27, and the slack of each board-facing port
   (`make PART=16 port-slacks`, run 19)
 
 Open:
@@ -329,12 +313,13 @@ Open:
 - The release run of release 2.1 has not been made: one `make signoff`
   from a clean checkout, followed by `make handoff` and the committed
   base-layer record. The layout with spares was signed off in development
-  builds, in run 21 and, with the repaired sources, in run 23, and with
-  the current testbench in run 25.
+  builds, in run 21, with the repaired sources in run 23, with the
+  current testbench in run 25, and with its core rings 5.0 um apart in
+  run 27.
 - The three survivors of main's draw (14, 94 and 105) are decided by
   proofs under the interface's SPI timing, not caught by the bench, and
   sign-off's draw still counts them as survivors.
-- The spare plan gives 41 clusters where 25 to 30 were first estimated.
+- The spare plan gives 42 clusters where 25 to 30 were first estimated.
 - The part's timing models cover the `func` mode only.
 - The placer leaves the lanes free. About half of channel 0's own cells
   and a fifth of channel 1's stand inside their channel.
@@ -353,9 +338,9 @@ clone of commit 6e7994f with an empty home folder and nothing beside it,
 which misses the 20 minutes aimed at. The 16-lane part's sign-off
 checks set its length: bench 1,549 s, mutants 2,217 s and coverage
 2,956 s, with the bench's runs at 110 s. Every check is kept
-([Runs][runs]). On a clean clone of commit a22a1fd (run 26), with release
-1.1's release bars running beside it for its first 35 minutes, it passed
-in 2,994 s.
+([Runs][runs]). On a clean clone of commit 38b0fa8 (run 27), at low
+priority beside the 16-lane part's layout and sign-off runs, it passed in
+2,487 s.
 
 `make signoff` runs outside CI. From a clean checkout it builds release
 1.1, release 1.2 (from its patched sources) and the 16-lane part to GDS,
@@ -365,16 +350,19 @@ on the 16-lane part beside their recording runs.
 In run 24 it took 19 minutes to rebuild the three GDS files from layouts
 that the build folder held. Release 1.1's sign-off and checks then ended
 3 h 43 min later and release 1.2's 3 h 34 min later, while the 16-lane
-part's runs were still going. In run 25 the part's own `make PART=16
-signoff`, with its two runs on 7 threads each, took 3 h 27 min on a
-build folder that held its layout, and `make handoff` then took 32 s,
-since the project checks had made every view.
+part's runs were still going.
 In run 26, on a new build machine with an empty build folder, release
 1.1 (8 threads) and release 1.2 (7 threads) reached their GDS side by
 side in 16 minutes, synthesis included. Release 1.1's `make
 signoff-layout` and release 1.2's `make ECO=1 signoff`, on 4 threads per
 sign-off run, then took 2 h 33 min and 2 h 39 min side by side, with
 release 1.1's release bars on 3 threads beside them.
+In run 27 the 16-lane part reached its GDS from an empty part folder in
+13 minutes on 7 threads, synthesis included, and its `make PART=16
+signoff`, with its two runs on 7 threads each, took 2 h 49 min on
+the build folder that held that layout: 2 h 20 min for the recording
+run (the release bars beside it ended 2 min later) and 28 min for the
+project checks.
 
 `make handoff` then writes the hand-off views of release 1.2 under
 `build/eco1/handoff/` and those of the 16-lane part, named
