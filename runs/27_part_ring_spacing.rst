@@ -174,6 +174,17 @@ the channels, 29 on the grid and 3 for reach) with 1,092 cells, where run
 23's layout gave 41 with 1,066, one reach cluster fewer. The hand-off views were made
 and read back by the hand-off fault cases.
 
+Hand-off views
+--------------
+
+``make handoff`` at 286826c, on a clean tree, passed in 21 s: 15 views of
+release 1.2 (run 26's signed-off layout) and 16 of the part (this run's),
+each read back, with manifests that name that commit, a clean tree, the
+sign-off verdict PASS and the GDS that sign-off judged. The part's
+project checks had already made its views from this layout, and release
+1.2's had been made from its layout earlier in the run, so make found
+every view current and wrote the manifests.
+
 CI
 --
 

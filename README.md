@@ -362,7 +362,8 @@ In run 27 the 16-lane part reached its GDS from an empty part folder in
 signoff`, with its two runs on 7 threads each, took 2 h 49 min on
 the build folder that held that layout: 2 h 20 min for the recording
 run (the release bars beside it ended 2 min later) and 28 min for the
-project checks.
+project checks. `make handoff` at commit 286826c then took 21 s, since
+every view was already current.
 
 `make handoff` then writes the hand-off views of release 1.2 under
 `build/eco1/handoff/` and those of the 16-lane part, named
