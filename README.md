@@ -416,8 +416,5 @@ and from then on main builds the part with them.
 [r19]: runs/19_release_2_0_clean.rst
 [r20]: runs/20_sarod16_equivalence.rst
 [r21]: runs/21_sarod16_spares.rst
-[r22]: runs/22_repairs.rst
-[r23]: runs/23_release12_run.rst
-[r24]: runs/24_repaired_signoff.rst
-[r25]: runs/25_part_signoff.rst
 [r26]: runs/26_ring_spacing.rst
+[r27]: runs/27_part_ring_spacing.rst
