@@ -1,5 +1,5 @@
 16-lane part with its core rings 5 um apart, laid out and signed off again
-=========================================================================
+==========================================================================
 
 The 16-lane part still drew its two 10 um core rings 4.0 um apart, so its
 GDS broke the kit's rule TM2.bR along the south and north of the core and
