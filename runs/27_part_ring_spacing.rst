@@ -190,5 +190,7 @@ CI
 
 ``.ci/run`` on a clean clone of 38b0fa8 with an empty home folder, started
 at 08:54 and run at low priority beside the part's layout, its slack run
-and its first sign-off, passed in 2,487 s. Commit 0dbc94b changes only the
-part's routed ECO stage, which CI does not run.
+and its first sign-off, passed in 2,487 s. On a clean clone of 124bf45
+(the ECO stage's step, the records and the hand-off sentence), with
+nothing beside it, ``.ci/run`` passed in 2,701 s; the part's coverage
+(2,641 s) set its length.

@@ -455,4 +455,5 @@ ECO stage in 7 minutes. Its ``make PART=16 signoff``, two sign-off runs
 on 7 threads each, began at 10:36; the runs ended at 12:56 and 12:58 and
 the project checks at 13:24. CI on a clean clone of 38b0fa8, at
 low priority beside the part's layout and sign-off runs, passed in
-2,487 s.
+2,487 s, and on a clean clone of 124bf45, with nothing beside it, in
+2,701 s.

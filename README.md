@@ -338,9 +338,8 @@ clone of commit 6e7994f with an empty home folder and nothing beside it,
 which misses the 20 minutes aimed at. The 16-lane part's sign-off
 checks set its length: bench 1,549 s, mutants 2,217 s and coverage
 2,956 s, with the bench's runs at 110 s. Every check is kept
-([Runs][runs]). On a clean clone of commit 38b0fa8 (run 27), at low
-priority beside the 16-lane part's layout and sign-off runs, it passed in
-2,487 s.
+([Runs][runs]). On a clean clone of commit 124bf45 (run 27), with
+nothing beside it, it passed in 2,701 s.
 
 `make signoff` runs outside CI. From a clean checkout it builds release
 1.1, release 1.2 (from its patched sources) and the 16-lane part to GDS,
